@@ -1,0 +1,475 @@
+==============================
+Gahnite-RRC interface
+==============================
+
+Gahnite-RRC is the root-raised-cosine pulse shaper of one polarization of a
+beam-hopping DVB-S2X modulator. It takes APSK symbols and configuration on a
+128-bit AXI4-Stream at ``clk_sym`` and delivers eight complex 12-bit samples
+in every ``clk_core`` cycle, 8 GS/s at 1.0 GHz, for symbol rates of 1.0 to
+3.2 GBd. Beams are served in dwells. This document states everything that is
+seen at the ports, exactly enough to verify the design from it. The parameter
+``TAPS`` (the filter span) is 12.
+
+1. Ports
+========
+
+The block has the ports below. Every output is driven by a register.
+
+.. table:: Top-level ports of ``gahnite_rrc``
+
+   =================== ===== ====== ========== =================================================
+   Port                Dir   Width  Clock      Function
+   =================== ===== ====== ========== =================================================
+   ``clk_core``        in    1      .          core clock, 1.0 GHz
+   ``rst_core_n``      in    1      async      core reset, active low
+   ``clk_sym``         in    1      .          framer clock, 625 MHz, asynchronous to clk_core
+   ``rst_sym_n``       in    1      async      framer-side reset, active low
+   ``s_axis_tdata``    in    128    clk_sym    beat data (section 3)
+   ``s_axis_tvalid``   in    1      clk_sym    beat valid
+   ``s_axis_tlast``    in    1      clk_sym    last beat of a packet
+   ``s_axis_tready``   out   1      clk_sym    beat accepted when high with tvalid
+   ``sf_time``         in    48     clk_core   superframe time, advances by one every cycle
+   ``smp_data``        out   192    clk_core   lane k at bits 24k+23:24k, I in the upper 12 bits
+   ``smp_valid``       out   1      clk_core   smp_data holds a sample cycle
+   ``stat_*``          out   .      clk_core   status and event flags (section 8)
+   ``scan_clk``        in    1      .          scan shift clock, 100 MHz
+   ``scan_en``         in    1      scan_clk   scan shift enable
+   ``test_mode``       in    1      static     selects scan_clk at the clock roots
+   ``scan_in``         in    20     scan_clk   scan chain inputs
+   ``scan_out``        out   20     scan_clk   scan chain outputs
+   =================== ===== ====== ========== =================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. Samples and
+symbols are signed two's complement. A symbol is 16 bits, ``{I[7:0], Q[7:0]}``,
+and a sample is 24 bits, ``{I[11:0], Q[11:0]}``. ``smp_data`` is 0 in every
+cycle in which ``smp_valid`` is 0.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+``clk_core`` runs at 1.0 GHz and ``clk_sym`` at 625 MHz, with no phase
+relation. Both clocks must run during and after every reset. Each lane runs
+on a root-gated copy of ``clk_core``, which is invisible at the ports.
+
+2.2 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. The table gives what each reset clears and its minimum length.
+
+.. table:: Resets
+
+   ============== ======================= ===================================================================
+   Reset          Minimum low time        Effect
+   ============== ======================= ===================================================================
+   ``rst_core_n`` 8 clk_core cycles       Clears the parser, descriptor queue, active dwell, gearbox, window,
+                                          accumulator, lanes and outputs, and both sides of the input FIFO.
+                                          The coefficient banks and the beam table keep their contents.
+   ``rst_sym_n``  8 clk_sym cycles        Clears both sides of the input FIFO and the packet state at the
+                                          symbol interface. A dwell in progress goes on with the symbols
+                                          already in the gearbox, and reports an underrun when they run out.
+   ============== ======================= ===================================================================
+
+While either reset is asserted, and until the FIFO reset handshake of
+section 2.3 has completed on both sides, ``s_axis_tready`` is 0, so no beat
+is taken while the logic behind the port is in reset. ``s_axis_tready`` is a
+register in the ``clk_sym`` domain and changes only on a ``clk_sym`` edge,
+also when ``rst_core_n`` alone is asserted. It rises within 16 ``clk_sym``
+cycles after the later of the two resets is released, when the FIFO has
+room.
+
+While ``rst_core_n`` is asserted and for two ``clk_core`` cycles after its
+release, ``smp_valid`` and every ``stat_*`` output are 0. Every beat and
+packet that was in the FIFO, accepted or published, is lost in a reset of
+either domain. A packet that the parser had begun is discarded, so rows of a
+coefficient packet that were written before the reset stay written and the
+rest are not. After any reset the symbol interface takes no packet until a
+first beat (section 3.1) arrives. A continuation beat of a packet cut by the
+reset is dropped and reported on ``stat_pkt_drop``.
+
+2.3 FIFO reset handshake
+------------------------
+
+Both sides of the input FIFO are reset together, whichever reset is
+asserted. Each side enters its FIFO reset on its own reset or on the other
+side's reset request, brought in through a two-stage synchronizer, so the
+entry and the exit are both synchronous in each domain. A side leaves its FIFO
+reset only when its own request and the other side's request are gone and it
+has seen the other side in FIFO reset. While a side is in FIFO reset, its
+copy of the other side's pointer is held at 0. ``s_axis_tready`` stays 0 until
+both sides have left their FIFO reset. The handshake completes whatever the
+length of the reset, so the minimum lengths above serve only the reset
+synchronizers and the lane pipelines.
+
+3. Stream format
+================
+
+3.1 Beats and headers
+---------------------
+
+A beat is transferred at a rising edge of ``clk_sym`` at which
+``s_axis_tvalid`` and ``s_axis_tready`` are both 1. Every beat carries an
+8-bit header in ``tdata[127:120]`` and 120 bits of payload in
+``tdata[119:0]``.
+
+.. table:: Beat header
+
+   =========== ====== =============================================================
+   Bits        Field  Meaning
+   =========== ====== =============================================================
+   127:126     kind   0 symbol, 1 coefficient, 2 beam entry, 3 dwell descriptor
+   125:120     length number of beats in the packet (1 to 63) on a first beat;
+                      0 on every other beat of the packet
+   =========== ====== =============================================================
+
+A beat with a nonzero length field is a first beat. A packet is a first
+beat followed by length - 1 beats whose header is 0. ``s_axis_tlast`` must be
+1 on the last beat and only there. Reserved bits must be 0 and are ignored.
+
+.. table:: Packet kinds
+
+   ================ ====== ======================================================================
+   Kind             Length First-beat payload and later beats
+   ================ ====== ======================================================================
+   symbol beat      1      beam, dwell number, count and six symbols (table below)
+   coefficient      2..63  bank mask and first phase, then one coefficient row per beat
+   beam entry       4      beam, then the 256-bit entry in three beats
+   dwell descriptor 1      beam, dwell number, start time, length and step
+   ================ ====== ======================================================================
+
+.. table:: Symbol beat payload
+
+   ======== =========== ===========================================================
+   Bits     Field       Meaning
+   ======== =========== ===========================================================
+   119:114  beam        beam tag, 0 to 63
+   113:110  dwell       dwell number of the descriptor that this beat serves
+   109:107  count       symbols in this beat, 1 to 6
+   106:96   reserved
+   95:0     symbols     symbol i at bits 16i+15:16i, i = 0 to count - 1, symbol 0 first
+   ======== =========== ===========================================================
+
+.. table:: Coefficient packet
+
+   ============ ========= ==============================================================
+   Beat, bits   Field     Meaning
+   ============ ========= ==============================================================
+   0, 119:112   mask      bit k selects the coefficient bank of lane k
+   0, 111:104   phase     phase of the first row, 0 to 255
+   r, 119:0     row       row for phase (first + r - 1) mod 256, r = 1 to length - 1;
+                          tap j at bits 10j+9:10j, j = 0 to TAPS - 1, signed
+   ============ ========= ==============================================================
+
+.. table:: Beam entry packet
+
+   ============ ========= ==============================================================
+   Beat, bits   Field     Meaning
+   ============ ========= ==============================================================
+   0, 119:114   beam      beam whose entry is written
+   1, 119:0     entry     entry[119:0]
+   2, 119:0     entry     entry[239:120]
+   3, 15:0      entry     entry[255:240]
+   ============ ========= ==============================================================
+
+A beam entry holds 15 window symbols, symbol p at ``entry[16p+15:16p]`` with
+p = 0 the oldest, and the phase in ``entry[255:240]``, which is the upper 16
+bits of the 24-bit timing fraction.
+
+.. table:: Dwell descriptor payload
+
+   ======== =========== ===========================================================
+   Bits     Field       Meaning
+   ======== =========== ===========================================================
+   119:114  beam        beam of the dwell
+   113:110  dwell       dwell number, carried again by the dwell's symbol beats
+   109:62   start       value of ``sf_time`` at which the dwell starts
+   61:38    length      dwell length L in clk_core cycles, 32 to 2^24 - 1
+   37:14    step        symbol rate over 8 GS/s, in units of 2^-24; 2,097,152 to 6,710,886
+                        (0.125 to 0.4, that is 1.0 to 3.2 GBd)
+   13:0     reserved
+   ======== =========== ===========================================================
+
+The framer numbers its dwells so that two successive descriptors never carry
+the same dwell number.
+
+3.2 Acceptance at the symbol interface
+--------------------------------------
+
+The ``clk_sym`` side writes every accepted beat into the 64-beat FIFO and
+checks the packet against its length field. A packet becomes visible to the
+core only when its last beat has arrived with ``s_axis_tlast`` at exactly the
+beat that the length field names. The table lists what is dropped. Each drop
+gives one pulse on ``stat_pkt_drop``, within 8 ``clk_core`` cycles.
+
+.. table:: Drops at the symbol interface
+
+   ==================================================== ==============================================
+   Case                                                 Outcome
+   ==================================================== ==============================================
+   ``s_axis_tlast`` before the beat that length names   the packet so far is dropped; the next beat is
+                                                        expected to be a first beat
+   no ``s_axis_tlast`` on the beat that length names    the packet is dropped with that beat
+   a beat with header 0 where a first beat is expected  the beat is dropped
+   ==================================================== ==============================================
+
+A dropped packet leaves no trace in the FIFO. A packet of 63 beats fits the
+FIFO whole, so ``s_axis_tready`` never waits on a packet's own tlast. Packets
+are published to the core side at one beat per ``clk_sym`` cycle, so the core
+side never sees more than one beat per ``clk_sym`` cycle.
+
+4. Parser
+=========
+
+The parser takes packets from the FIFO in order, at most one beat per
+``clk_core`` cycle. A packet whose length does not suit its kind (symbol beat
+not 1 or count 0 or over 6, beam entry not 4, descriptor not 1, coefficient
+under 2) is discarded whole and reported on ``stat_bad_pkt``. Only three
+things make a beat wait at the FIFO head: a symbol beat for the next dwell
+while the active dwell still takes symbols, a symbol beat that the gearbox has
+no room for, and a beam entry write in the cycle of a save (one cycle).
+
+.. table:: Parser actions
+
+   ================ ====================================================================================
+   Kind             Action
+   ================ ====================================================================================
+   symbol beat      to the gearbox, held, or discarded, as section 6.4 states
+   coefficient      applied only if no dwell is active or ending (section 6.6) and the queue head, if
+                    any, starts at least 2 x length + 16 cycles after the cycle in which the parser reads
+                    the first beat. Otherwise the whole packet is discarded and reported on
+                    ``stat_coef_drop``. Rows are written to every bank in the mask as they arrive.
+   beam entry       written to the beam table (section 7.1), or rejected when the beam is the active
+                    dwell's beam (``stat_entry_reject``)
+   dwell descriptor entered into the descriptor queue, or dropped (section 5.1)
+   ================ ====================================================================================
+
+5. Dwells
+=========
+
+5.1 Descriptor queue
+--------------------
+
+Descriptors wait in a queue of 8 entries, in arrival order. The oldest entry
+is the queue head. A descriptor is dropped and reported on ``stat_desc_drop``
+in each case below, and has no other effect.
+
+.. table:: Descriptor drops
+
+   ========================================================= ====================================
+   Case                                                      Checked
+   ========================================================= ====================================
+   the queue is full                                         on arrival
+   step outside 2,097,152 to 6,710,886, or length under 32   on arrival
+   start less than 16 cycles after sf_time                   on arrival
+   start already passed (signed sf_time - start > 0)         at the head, every cycle
+   start before the active dwell's end (signed difference)   at the head, every cycle
+   beam entry not yet prefetched at the start                at the head, at its start
+   ========================================================= ====================================
+
+All comparisons with ``sf_time`` use the signed 48-bit difference, so time
+wraps cleanly at 2^48. The end of a dwell is start + L; a dwell may start in
+the cycle in which the previous one ends. A descriptor must reach the queue at
+least 16 cycles before its start. Because beats leave the FIFO in order, the
+framer sends a descriptor ahead of the symbol beats of the dwell before it.
+
+5.2 Dwell timeline
+------------------
+
+Let cycle c be the ``clk_core`` cycle in which ``sf_time`` equals the head's
+start. The dwell's sample state is restored in cycle c + 3, and sample cycle
+i (i = 0 to L - 1) is the state of cycle c + 3 + i. The eight samples of
+sample cycle i appear on ``smp_data`` in cycle c + 14 + i with ``smp_valid``
+high, so the dwell start latency is 14 cycles (the limit is 16), and
+``smp_valid`` is high for exactly L cycles. Dwells that follow each other
+without a gap give an unbroken ``smp_valid``.
+
+5.3 Restore
+-----------
+
+In cycle c + 3 the window and accumulator take the dwell's state:
+
+- window positions 0 to 5 take entry symbols 9 to 14 of the beam's entry,
+- window positions 6 to 14 take the first nine symbols in the gearbox,
+- the fraction f takes the entry's 16-bit phase as its upper bits, with the
+  lower 8 bits 0,
+- the step takes the descriptor's step.
+
+Only the six newest saved symbols come back, as history. The nine that had
+not yet passed the filter's centre when they were saved were sent in full in
+the flush, so no symbol's centre tap is transmitted twice. The nine window
+positions above them are filled with new symbols, which count among the
+dwell's symbols.
+
+5.4 Intake, flush and save
+--------------------------
+
+The last F sample cycles of a dwell are flush cycles, with
+
+    F = the smallest integer with F x step >= 15 x 2^21 (F = 15 at 1.0 GBd, 5 at 3.2 GBd),
+
+that is, the cycles in which the window moves at least 15 symbols. Let
+s = L - F - 1 be the last intake cycle. The window takes symbols from the
+gearbox in the moves into sample cycles 1 to s and zeros in the moves into
+cycles s + 1 to L - 1. The state of sample cycle s, its 15 window symbols and
+the upper 16 bits of its fraction, is written to the beam's entry (the save).
+The dwell therefore takes exactly
+
+    N = 9 + sum over i = 0 .. s - 1 of floor(f_i + 8 x step)
+
+symbols, where f_i is the fraction in sample cycle i (section 6.2), and the
+framer must send exactly N symbols of the dwell, in order.
+
+5.5 After the save
+------------------
+
+After the save the table serves the next descriptor's prefetch, and the
+gearbox discards any symbols of the ending dwell that it still holds (one
+``stat_beat_drop`` pulse) and fills with the next dwell's symbols. A dwell
+ends after sample cycle L - 1. Lanes stop when their pipelines are empty.
+
+6. Samples
+==========
+
+6.1 Window
+----------
+
+The window W holds 15 symbols, position 0 the oldest. A move by n symbols
+drops positions 0 to n - 1, shifts the rest down by n, and places the n
+incoming symbols at positions 15 - n to 14 in arrival order.
+
+6.2 Timing phase
+----------------
+
+The fraction f (24 bits) and the step (24 bits) are in units of 2^-24. In
+sample cycle i, with u = f_i + 8 x step, the window moves by floor(u) (0 to
+4) into cycle i + 1 and f_(i+1) = u mod 1. Lane k (k = 0 to 7) uses
+v_k = f_i + k x step: its offset is floor(v_k) (0 to 3) and its phase is
+floor(256 x (v_k mod 1)), the upper 8 fraction bits of v_k.
+
+6.3 Lane sum
+------------
+
+Lane k forms, for I and for Q separately,
+
+    acc = sum over j = 0 .. TAPS - 1 of c_k[phase][j] x W[offset + j]
+
+in full precision, where c_k[p][j] is tap j of row p of bank k, and gives
+
+    sample = saturate( floor((acc + 32) / 64) ) to -2048 .. 2047.
+
+6.4 Gearbox and symbol beats
+----------------------------
+
+The gearbox holds up to 16 symbols in arrival order. A symbol beat is taken
+by the pair of its beam and dwell number. While the active dwell takes
+symbols (through its last intake move), beats of the active dwell go to the
+gearbox, a beat of the queue head's dwell waits at the FIFO head, and any
+other beat is discarded. At any other time beats of the queue head's dwell go
+to the gearbox and any other beat is discarded. A discarded beat gives one
+``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
+symbols fit. A move that finds fewer symbols in the gearbox than it needs
+takes zeros for the missing ones, and the cycle is reported on
+``stat_underrun``. The restore does the same when the gearbox holds fewer
+than nine symbols.
+
+When the queue head is dropped while the gearbox holds its symbols, the
+gearbox discards them (one ``stat_beat_drop`` pulse) and fills with the new
+head's symbols.
+
+6.5 Sample order
+----------------
+
+``smp_data[24k+23:24k]`` holds lane k's sample. Within one cycle lane 0 is
+the earliest sample in time and lane 7 the latest.
+
+6.6 Coefficient banks
+---------------------
+
+Each lane reads its own bank of 256 rows. Bank k is read in every sample
+cycle of a dwell. A coefficient packet is applied only when no dwell is
+active and none has ended in the last 8 cycles, so that a write never meets a
+read.
+
+7. Shared resources
+===================
+
+7.1 Beam table port
+-------------------
+
+The beam table has one port. When requests meet in one cycle the order is:
+save, then configuration write, then prefetch. A configuration write waits
+one cycle behind a save. The outcome of a configuration write depends on the
+beam, as below.
+
+.. table:: Beam entry writes
+
+   ====================================== ================================================================
+   Beam of the write                      Outcome
+   ====================================== ================================================================
+   the active dwell's beam                rejected, ``stat_entry_reject``; the table is unchanged
+   the beam of a prefetched queue head    the table and the prefetched copy are both updated, so the
+                                          dwell starts with the written entry
+   any other beam                         the table is written
+   ====================================== ================================================================
+
+A save and a prefetch of the same beam (a beam that follows itself) are
+ordered, so the next dwell restores the state just saved.
+
+7.2 Other meeting points
+------------------------
+
+.. table:: Requests that meet
+
+   ==================================== ==================================================================
+   Requests                             Outcome
+   ==================================== ==================================================================
+   coefficient write and lane read      cannot meet; a coefficient packet is applied only with no dwell
+   descriptor arrival and queue head    the arrival joins the tail; drops at the head act in the same
+   drop in one cycle                    cycle, and the two never change the same entry
+   beat write and read of one FIFO      cannot meet; the core side reads only published beats
+   entry
+   ==================================== ==================================================================
+
+8. Status outputs
+=================
+
+All status outputs are registers in the ``clk_core`` domain. Event flags are
+high for one cycle per event, and two events of one kind in one cycle give
+one pulse.
+
+.. table:: Status outputs
+
+   ====================== ====== ==========================================================================
+   Output                 Width  Meaning
+   ====================== ====== ==========================================================================
+   ``stat_dwell_active``  1      high in cycles c + 3 to c + 2 + L of a dwell (its sample cycles)
+   ``stat_beam``          6      the active dwell's beam while stat_dwell_active is high, else 0
+   ``stat_pkt_drop``      1      a packet or beat dropped at the symbol interface (section 3.2)
+   ``stat_bad_pkt``       1      a packet whose length does not suit its kind (section 4)
+   ``stat_coef_drop``     1      a coefficient packet discarded (section 4)
+   ``stat_entry_reject``  1      a beam entry write to the active beam (section 7.1)
+   ``stat_desc_drop``     1      a descriptor dropped (section 5.1)
+   ``stat_beat_drop``     1      a symbol beat or the ending dwell's leftover symbols discarded
+   ``stat_underrun``      1      a window move or restore that took zeros for missing symbols
+   ====================== ====== ==========================================================================
+
+9. Configuration before use
+===========================
+
+The coefficient banks and the beam table are SRAMs with no reset, so their
+contents are undefined after power-up. Every bank row that a dwell can read
+and the entry of every beam that a dwell uses must be written before the
+first dwell. Loading all 256 rows of all eight banks takes five coefficient
+packets with a mask of 0xFF.
+
+10. Test
+========
+
+With ``test_mode`` at 1, ``scan_clk`` clocks every register of both clock
+domains and every lane's root gate is open. With ``scan_en`` at 1 the 20 scan
+chains shift from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 run
+through the lanes (lane k holds chains 2k and 2k + 1), and chains 16 to 19
+through the top's own registers.
