@@ -469,7 +469,8 @@ packets with a mask of 0xFF.
 ========
 
 With ``test_mode`` at 1, ``scan_clk`` clocks every register of both clock
-domains and every lane's root gate is open. With ``scan_en`` at 1 the 20 scan
-chains shift from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 run
+domains. With ``scan_en`` at 1 every clock gate is open, the lanes' root gates
+included, and the 20 scan chains shift from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 15 run
 through the lanes (lane k holds chains 2k and 2k + 1), and chains 16 to 19
 through the top's own registers.
