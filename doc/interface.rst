@@ -73,13 +73,17 @@ block. The table gives what each reset clears and its minimum length.
                                           already in the gearbox, and reports an underrun when they run out.
    ============== ======================= ===================================================================
 
-While either reset is asserted, and until the FIFO reset handshake of
-section 2.3 has completed on both sides, ``s_axis_tready`` is 0, so no beat
-is taken while the logic behind the port is in reset. ``s_axis_tready`` is a
-register in the ``clk_sym`` domain and changes only on a ``clk_sym`` edge,
-also when ``rst_core_n`` alone is asserted. It rises within 16 ``clk_sym``
-cycles after the later of the two resets is released, when the FIFO has
-room.
+``s_axis_tready`` is a register in the ``clk_sym`` domain and changes only
+on a ``clk_sym`` edge, also when ``rst_core_n`` alone is asserted, so that it
+never moves inside the framer's setup window. It is 0 from the first
+``clk_sym`` edge at which ``rst_sym_n`` is seen low, and from the third
+``clk_sym`` edge after ``rst_core_n`` falls (the fourth if the synchronizer
+resolves late), until the FIFO reset handshake of section 2.3 has completed on
+both sides. No beat is therefore taken while the ``clk_sym`` side of the FIFO
+is in reset. A beat taken in the two edges in which the ``clk_sym`` side has
+not yet seen a core reset is lost with the rest of the FIFO's contents.
+``s_axis_tready`` rises within 16 ``clk_sym`` cycles after the later of the
+two resets is released, when the FIFO has room.
 
 While ``rst_core_n`` is asserted and for two ``clk_core`` cycles after its
 release, ``smp_valid`` and every ``stat_*`` output are 0. Every beat and
@@ -127,7 +131,9 @@ A beat is transferred at a rising edge of ``clk_sym`` at which
 
 A beat with a nonzero length field is a first beat. A packet is a first
 beat followed by length - 1 beats whose header is 0. ``s_axis_tlast`` must be
-1 on the last beat and only there. Reserved bits must be 0 and are ignored.
+1 on the last beat and only there. Inside a packet the header of a beat is
+not checked, because only the first beat's length and ``s_axis_tlast`` decide
+where a packet ends. Reserved bits must be 0 and are ignored.
 
 .. table:: Packet kinds
 
@@ -270,7 +276,10 @@ in each case below, and has no other effect.
    ========================================================= ====================================
 
 All comparisons with ``sf_time`` use the signed 48-bit difference, so time
-wraps cleanly at 2^48. The end of a dwell is start + L; a dwell may start in
+wraps cleanly at 2^48. ``sf_time`` normally advances by one every cycle. When
+the payload reloads it, a dwell in progress still runs its full length, and a
+queued descriptor whose start has passed, or that reaches its start before
+its entry is prefetched, is dropped at the head. The end of a dwell is start + L; a dwell may start in
 the cycle in which the previous one ends. A descriptor must reach the queue at
 least 16 cycles before its start. Because beats leave the FIFO in order, the
 framer sends a descriptor ahead of the symbol beats of the dwell before it.
@@ -325,9 +334,9 @@ framer must send exactly N symbols of the dwell, in order.
 5.5 After the save
 ------------------
 
-After the save the table serves the next descriptor's prefetch, and the
-gearbox discards any symbols of the ending dwell that it still holds (one
-``stat_beat_drop`` pulse) and fills with the next dwell's symbols. A dwell
+After the save the table serves the next descriptor's prefetch. If the
+gearbox still holds symbols of the ending dwell, it discards them with one
+``stat_beat_drop`` pulse. It then fills with the next dwell's symbols. A dwell
 ends after sample cycle L - 1. Lanes stop when their pipelines are empty.
 
 6. Samples
@@ -409,7 +418,8 @@ beam, as below.
    ====================================== ================================================================
    Beam of the write                      Outcome
    ====================================== ================================================================
-   the active dwell's beam                rejected, ``stat_entry_reject``; the table is unchanged
+   the active dwell's beam (from cycle    rejected, ``stat_entry_reject``; the table is unchanged
+   c + 2 to its last sample cycle)
    the beam of a prefetched queue head    the table and the prefetched copy are both updated, so the
                                           dwell starts with the written entry
    any other beam                         the table is written

@@ -1,0 +1,345 @@
+# ---------------------------------------------------------------------------
+# test_model.py
+# Self-tests of the reference model
+# ---------------------------------------------------------------------------
+
+import filecmp
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import make_cases as mc  # noqa: E402
+import rrc_model as m  # noqa: E402
+
+COEFS = mc.COEFS
+BANKS = np.stack([COEFS] * m.LANES)
+
+# The save keeps the upper 16 bits of the fraction, so a later dwell of the
+# beam continues the uninterrupted stream exactly only while every fraction
+# has its low 8 bits at 0.  These steps keep them there: 1.0 GBd exactly and
+# the 3.2 GBd step rounded down to a multiple of 256.
+STEP_1G0 = 1 << 21
+STEP_3G2_ALIGNED = m.STEP_MAX & ~0xFF
+
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+
+def beam_sequence(seed: int, count: int) -> dict:
+    rng = np.random.default_rng(seed)
+    points = m.apsk_points(32)
+    return {n: points[i] for n, i in zip(range(-m.HISTORY, count),
+                                         rng.integers(0, 32, count + m.HISTORY))}
+
+
+def first_entry(sequence: dict, phase: int) -> m.Entry:
+    """Entry whose symbols 9 to 14 are the history symbols -6 to -1."""
+    syms = [(0, 0)] * m.FRESH + [sequence[n] for n in range(-m.HISTORY, 0)]
+    return m.Entry(syms, phase)
+
+
+def two_dwells(step: int, lengths=(200, 150), phase=0x3A00, restore=None):
+    """Two dwells of one beam, the second restoring the first's save."""
+    sequence = beam_sequence(7, 4000)
+    entry = first_entry(sequence, phase)
+    n1 = m.symbols_per_dwell(entry.phase, step, lengths[0])
+    first = m.run_dwell(entry, step, lengths[0],
+                        [sequence[n] for n in range(n1)], BANKS)
+    saved = first.saved if restore is None else restore(first)
+    n2 = m.symbols_per_dwell(saved.phase, step, lengths[1])
+    second = m.run_dwell(saved, step, lengths[1],
+                         [sequence[n] for n in range(n1, n1 + n2)], BANKS)
+    return sequence, entry, (first, n1), (second, n2)
+
+
+def beam_times(start: int, step: int, cycles: int) -> np.ndarray:
+    """Beam time of lane k in sample cycle i."""
+    i = np.arange(cycles)[:, None]
+    k = np.arange(m.LANES)[None, :]
+    return start + i * 8 * step + k * step
+
+
+def stream_mismatches(result, start, step, sequence, cycles) -> int:
+    times = beam_times(start, step, cycles)
+    wrong = 0
+    for i in range(cycles):
+        for k in range(m.LANES):
+            want = m.stream_output(sequence, int(times[i, k]), BANKS, k)
+            if tuple(result.samples[i, k]) != want:
+                wrong += 1
+    return wrong
+
+
+# ---------------------------------------------------------------------------
+# Arithmetic
+# ---------------------------------------------------------------------------
+
+def test_flush_cycles():
+    assert m.flush_cycles(STEP_1G0) == 15
+    assert m.flush_cycles(m.STEP_MAX) == 5
+    rng = np.random.default_rng(1)
+    for step in rng.integers(m.STEP_MIN, m.STEP_MAX + 1, 200):
+        f = m.flush_cycles(int(step))
+        assert f * step >= 15 << 21 > (f - 1) * step
+
+
+def test_round_and_saturate():
+    for k in range(-40, 40):
+        assert m.round_sample(64 * k - 32) == max(-2048, min(2047, k))
+        assert m.round_sample(64 * k - 33) == max(-2048, min(2047, k - 1))
+        assert m.round_sample(64 * k + 31) == max(-2048, min(2047, k))
+    assert m.round_sample(2047 * 64 + 31) == 2047
+    assert m.round_sample(2047 * 64 + 32) == 2047
+    assert m.round_sample(10 ** 6) == 2047
+    assert m.round_sample(-2048 * 64 - 32) == -2048
+    assert m.round_sample(-2048 * 64 - 33) == -2048
+    assert m.round_sample(-10 ** 6) == -2048
+
+
+def test_time_difference_wraps():
+    assert m.time_diff(5, (1 << 48) - 5) == 10
+    assert m.time_diff((1 << 48) - 5, 5) == -10
+    assert m.time_diff(100, 100) == 0
+
+
+def test_lane_offsets_and_phases():
+    for frac in (0, 0xFFFFFF, 0x800000):
+        for step in (m.STEP_MIN, m.STEP_MAX):
+            for k, (offset, phase) in enumerate(m.lane_offsets_phases(frac, step)):
+                v = frac + k * step
+                assert offset == v >> 24 and 0 <= offset <= 3
+                assert phase == (v >> 16) & 0xFF
+
+
+def test_moves_are_bounded():
+    for step in (m.STEP_MIN, 3_000_001, m.STEP_MAX):
+        _, moves = m.dwell_timeline(0xFFFF, step, 500)
+        assert min(moves) >= 0 and max(moves) <= 4
+
+
+def test_vector_and_scalar_sums_agree():
+    rng = np.random.default_rng(2)
+    banks = rng.integers(-512, 512, (m.LANES, m.PHASES, m.TAPS))
+    windows = rng.integers(-128, 128, (20, m.WINDOW, 2))
+    fracs = [int(f) for f in rng.integers(0, m.ONE, 20)]
+    step = 5_123_457
+    samples = m.window_samples(windows, fracs, step, banks)
+    for i in range(20):
+        window = [tuple(s) for s in windows[i]]
+        for k, (offset, phase) in enumerate(m.lane_offsets_phases(fracs[i], step)):
+            assert tuple(samples[i, k]) == m.lane_sum(banks[k, phase], window,
+                                                      offset)
+
+
+# ---------------------------------------------------------------------------
+# Coefficients, symbols and packets
+# ---------------------------------------------------------------------------
+
+def test_coefficients_fit_and_never_saturate():
+    assert COEFS.shape == (m.PHASES, m.TAPS)
+    assert COEFS.min() >= -512 and COEFS.max() <= 511
+    assert np.abs(COEFS).sum(axis=1).max() * 128 < 2048 * 64 - 32
+    assert np.argmax(COEFS[128]) == 6
+    assert (COEFS[128, 1:] == COEFS[128, :0:-1]).all()
+
+
+def test_apsk_points():
+    for order in (16, 32):
+        points = m.apsk_points(order)
+        assert len(set(points)) == order
+        assert all(-128 <= v <= 127 for p in points for v in p)
+
+
+def test_descriptor_fields():
+    desc = m.Descriptor(45, 9, 0xABCD_1234_5678, 0x123456, 0x456789)
+    data = m.descriptor_packet(desc, reserved=0x3FFF)[0].data
+    assert data >> 126 == m.KIND_DESC and (data >> 120) & 0x3F == 1
+    assert (data >> 114) & 0x3F == 45 and (data >> 110) & 0xF == 9
+    assert (data >> 62) & m.TIME_MASK == 0xABCD_1234_5678
+    assert (data >> 38) & 0xFFFFFF == 0x123456
+    assert (data >> 14) & 0xFFFFFF == 0x456789
+    back = m.decode_descriptor(data)
+    assert (back.beam, back.dwell, back.start, back.length, back.step) == (
+        45, 9, 0xABCD_1234_5678, 0x123456, 0x456789)
+
+
+def test_symbol_beat_fields():
+    syms = [(1, -1), (-128, 127), (5, 6)]
+    data = m.symbol_packet(33, 4, syms, filler=(1 << 96) - 1)[0].data
+    assert (data >> 114) & 0x3F == 33 and (data >> 110) & 0xF == 4
+    assert (data >> 107) & 7 == 3
+    assert data & 0xFFFF == 0x01FF
+    assert (data >> 16) & 0xFFFF == 0x807F
+    assert (data >> 48) & 0xFFFF == 0xFFFF
+
+
+def test_entry_packet_round_trip():
+    entry = m.Entry([(p, -p) for p in range(m.WINDOW)], 0xBEEF)
+    beats = m.entry_packet(17, entry, reserved=(1 << 113) - 1)
+    assert [b.last for b in beats] == [False, False, False, True]
+    word = beats[1].data | (beats[2].data << 120) | (
+        (beats[3].data & 0xFFFF) << 240)
+    back = m.Entry.unpack(word)
+    assert back.symbols == entry.symbols and back.phase == 0xBEEF
+
+
+def test_coefficient_packet_rows():
+    rows = [[j - 6 for j in range(m.TAPS)], [-512] * m.TAPS]
+    beats = m.coef_packet(0x81, 255, rows)
+    assert (beats[0].data >> 120) & 0x3F == 3
+    assert (beats[0].data >> 112) & 0xFF == 0x81
+    assert (beats[0].data >> 104) & 0xFF == 255
+    assert [m.signed(beats[1].data >> (10 * j), 10) for j in range(m.TAPS)] == rows[0]
+    assert beats[2].data >> 120 == 0 and beats[2].last
+
+
+# ---------------------------------------------------------------------------
+# Dwells
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("step", [STEP_1G0, 3_000_000, m.STEP_MAX])
+def test_dwell_takes_exactly_n_symbols(step):
+    sequence = beam_sequence(3, 3000)
+    entry = first_entry(sequence, 0x1234)
+    need = m.symbols_per_dwell(entry.phase, step, 300)
+    result = m.run_dwell(entry, step, 300, [sequence[n] for n in range(need + 50)],
+                         None)
+    assert result.taken == need
+    assert result.saved.symbols[-1] == sequence[need - 1]
+
+
+def test_restore_uses_entry_symbols_9_to_14():
+    entry = m.Entry([(p, p) for p in range(m.WINDOW)], 0)
+    fresh = [(100 + n, 0) for n in range(40)]
+    result = m.run_dwell(entry, STEP_1G0, 40, fresh, None)
+    assert [tuple(s) for s in result.windows[0]] == (
+        [(p, p) for p in range(9, 15)] + fresh[:9])
+
+
+@pytest.mark.parametrize("step", [STEP_1G0, STEP_3G2_ALIGNED])
+def test_intake_matches_uninterrupted_stream(step):
+    sequence, entry, (first, n1), (second, n2) = two_dwells(step)
+    start1 = -m.HISTORY * m.ONE + (entry.phase << 8)
+    assert stream_mismatches(first, start1, step, sequence,
+                             first.intake_last + 1) == 0
+    saved_time = start1 + first.intake_last * 8 * step
+    start2 = saved_time + m.FRESH * m.ONE
+    assert second.fracs[0] == start2 & (m.ONE - 1)
+    assert stream_mismatches(second, start2, step, sequence,
+                             second.intake_last + 1) == 0
+
+
+@pytest.mark.parametrize("step", [STEP_1G0, STEP_3G2_ALIGNED])
+def test_flush_sends_the_zero_padded_tail(step):
+    sequence, entry, (first, n1), _ = two_dwells(step)
+    start1 = -m.HISTORY * m.ONE + (entry.phase << 8)
+    tail = {n: s for n, s in sequence.items() if n < n1}
+    times = beam_times(start1, step, len(first.fracs))
+    for i in range(first.intake_last + 1, len(first.fracs)):
+        for k in range(m.LANES):
+            want = m.stream_output(tail, int(times[i, k]), BANKS, k)
+            assert tuple(first.samples[i, k]) == want
+
+
+def test_uninterrupted_check_catches_a_wrong_restore():
+    def shifted(first):
+        syms = [(0, 0)] + first.saved.symbols[:-1]
+        return m.Entry(syms, first.saved.phase)
+    sequence, entry, (first, n1), (second, n2) = two_dwells(STEP_1G0,
+                                                           restore=shifted)
+    start1 = -m.HISTORY * m.ONE + (entry.phase << 8)
+    start2 = start1 + first.intake_last * 8 * STEP_1G0 + m.FRESH * m.ONE
+    assert stream_mismatches(second, start2, STEP_1G0, sequence,
+                             second.intake_last + 1) > 0
+
+
+def test_unaligned_step_loses_fraction_bits():
+    step = m.STEP_MAX
+    sequence, entry, (first, n1), (second, n2) = two_dwells(step)
+    start1 = -m.HISTORY * m.ONE + (entry.phase << 8)
+    start2 = start1 + first.intake_last * 8 * step + m.FRESH * m.ONE
+    lost = (start2 & (m.ONE - 1)) - second.fracs[0]
+    assert 0 < lost < 256
+
+
+@pytest.mark.parametrize("step", [STEP_1G0, STEP_3G2_ALIGNED, 4_444_444])
+def test_no_symbol_centre_in_two_dwells(step):
+    """Tap 6 lies within half a symbol of the pulse centre (coefficient
+    design), so a symbol's centre is sent where it meets tap 6."""
+    sequence, entry, (first, n1), (second, n2) = two_dwells(step)
+
+    def centred(result, base):
+        seen = set()
+        for i, frac in enumerate(result.fracs):
+            window_base = base + sum(result.moves[:i])
+            for offset, _ in m.lane_offsets_phases(frac, step):
+                seen.add(window_base + offset + 6)
+        return seen
+
+    first_set = {n for n in centred(first, -m.HISTORY) if n < n1}
+    second_set = centred(second, n1 - m.HISTORY)
+    assert not first_set & second_set
+    assert first_set | second_set == set(range(min(first_set),
+                                               max(second_set) + 1))
+
+
+# ---------------------------------------------------------------------------
+# Port-level behaviour
+# ---------------------------------------------------------------------------
+
+def simulate(case):
+    return case.simulate(mc.VARIANTS[0])
+
+
+def test_descriptor_drops():
+    shaper = simulate(mc.case_descriptors())
+    reasons = [line.split(", ")[-1] for line in shaper.log if "dropped" in line]
+    assert reasons.count("start too close") == 2
+    assert reasons.count("step out of range") == 2
+    assert reasons.count("length out of range") == 1
+    assert reasons.count("queue full") == 1
+    assert reasons.count("overlaps the active dwell") == 2
+    assert reasons.count("start passed") == 1
+    starts = [rec.desc.start for rec in shaper.dwells]
+    assert any(s > (1 << 47) for s in starts) and any(s < 1 << 20 for s in starts)
+
+
+def test_beam_follows_itself_and_write_after_prefetch():
+    shaper = simulate(mc.case_hops())
+    dwells = shaper.dwells
+    assert dwells[1].entry.pack() == dwells[0].result.saved.pack()
+    assert dwells[3].entry.pack() == dwells[1].result.saved.pack()
+    assert any("prefetched copy updated" in line for line in shaper.log)
+    assert not shaper.pulses["underrun"]
+
+
+def test_parser_outcomes():
+    shaper = simulate(mc.case_config())
+    counts = {flag: len(cycles) for flag, cycles in shaper.pulses.items()}
+    assert counts == {"pkt_drop": 5, "bad_pkt": 6, "coef_drop": 2,
+                      "entry_reject": 1, "desc_drop": 0, "beat_drop": 0,
+                      "underrun": 0}
+
+
+def test_exact_supply_leaves_no_symbols():
+    shaper = simulate(mc.case_workload())
+    assert not shaper.pulses["beat_drop"] and not shaper.pulses["underrun"]
+    rec = shaper.dwells[0]
+    assert len(rec.supply) == m.symbols_per_dwell(rec.entry.phase, rec.desc.step,
+                                                  rec.desc.length)
+
+
+def test_committed_vectors_are_current(tmp_path):
+    for name, make in mc.RUNS.items():
+        case = make()
+        mc.write_case(case, mc.build(case), tmp_path)
+    mc.write_common(tmp_path)
+    for folder in sorted(p for p in tmp_path.iterdir()):
+        for path in folder.iterdir():
+            committed = mc.CASES / folder.name / path.name
+            assert committed.exists(), committed
+            assert filecmp.cmp(path, committed, shallow=False), committed

@@ -1,0 +1,31 @@
+// ---------------------------------------------------------------------------
+// rrc_clock_mux.sv
+// Static test clock select from kit cells
+// ---------------------------------------------------------------------------
+
+module rrc_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  // Kit cells keep the clock path fixed through synthesis, so that the SDC
+  // and the clock tree can find the mux by its instance name. The select is
+  // static, so the AND-OR structure needs no glitch protection.
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
+
+endmodule
