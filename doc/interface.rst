@@ -75,13 +75,15 @@ block. The table gives what each reset clears and its minimum length.
 
 ``s_axis_tready`` is a register in the ``clk_sym`` domain and changes only
 on a ``clk_sym`` edge, also when ``rst_core_n`` alone is asserted, so that it
-never moves inside the framer's setup window. It is 0 from the first
-``clk_sym`` edge at which ``rst_sym_n`` is seen low, and from the third
-``clk_sym`` edge after ``rst_core_n`` falls (the fourth if the synchronizer
-resolves late), until the FIFO reset handshake of section 2.3 has completed on
-both sides. No beat is therefore taken while the ``clk_sym`` side of the FIFO
-is in reset. A beat taken in the two edges in which the ``clk_sym`` side has
-not yet seen a core reset is lost with the rest of the FIFO's contents.
+never moves inside the framer's setup window. It falls at the first
+``clk_sym`` edge at which ``rst_sym_n`` is low, and at the third ``clk_sym``
+edge after ``rst_core_n`` falls (the fourth if the synchronizer resolves
+late), and stays 0 until the FIFO reset handshake of section 2.3 has
+completed on both sides. No beat is therefore taken while the ``clk_sym``
+side of the FIFO is in reset. A beat taken at the edge at which ``tready``
+falls, or in the two edges before the ``clk_sym`` side has seen a core reset,
+is lost with the rest of the FIFO's contents, and a drop report near a reset
+may be lost with it.
 ``s_axis_tready`` rises within 16 ``clk_sym`` cycles after the later of the
 two resets is released, when the FIFO has room.
 

@@ -1,0 +1,158 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Gahnite-RRC implementation flow
+# ---------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD        := build
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+PYTHON       ?= python3
+THREADS      := 4
+
+export FLOW_HOME
+
+# build/ may be a link into the cache whose folder is not there yet
+$(shell mkdir -p "$$(readlink -f $(BUILD))")
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage depends on the hashes of its inputs, not on their dates. Each
+# hash file is rewritten only when the content changes, so a checkout laid
+# anew over a kept build/ reruns nothing.
+STAMPS := $(BUILD)/stamps
+stamps = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum < $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Of a design description only the entries that the flow reads count, so a
+# change to the bench's runs leaves the layout alone.
+flow_entries = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps([d["top"], d["files"], d["flow"]]))' $(1)
+
+$(STAMPS)/%.json.flow.md5: %.json FORCE
+	@mkdir -p $(@D)
+	@$(call flow_entries,$<) | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ---------------------------------------------------------------------------
+# Stage commands
+# ---------------------------------------------------------------------------
+
+# $(1) level, $(2) build folder, $(3) script, $(4) log name, $(5) more variables
+define openroad_run
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "openroad $(3) -> $(2)/logs/$(4).log"
+	@$(5) LEVEL=$(1) BUILD_DIR=$(2) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(3) \
+	  > $(2)/logs/$(4).log 2>&1 || { tail -30 $(2)/logs/$(4).log; exit 1; }
+endef
+
+# $(1) level, $(2) build folder, $(3) RTL files
+define yosys_run
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "yosys flow/synth.tcl -> $(2)/logs/1_synth.log"
+	@LEVEL=$(1) BUILD_DIR=$(2) RTL_FILES="$(3)" $(YOSYS) -c flow/synth.tcl \
+	  > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Lane partition
+# ---------------------------------------------------------------------------
+
+LANE         := $(BUILD)/rrc_lane
+LANE_JSON    := designs/rrc_lane.json
+LANE_RTL     := $(call json_files,$(LANE_JSON))
+LANE_SDC     := constraints/rrc_lane_func.sdc
+LANE_COMMON  := flow/common.tcl flow/lane/settings.tcl
+LANE_VIEWS   := $(LANE)/views/rrc_lane.lef $(LANE)/views/rrc_lane_SS.lib $(LANE)/views/rrc_lane_FF.lib
+
+LANE_DESIGN  := $(STAMPS)/$(LANE_JSON).flow.md5
+
+$(LANE)/1_synth.v: $(call stamps,$(LANE_RTL) flow/synth.tcl $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call yosys_run,lane,$(LANE),$(LANE_RTL))
+
+$(LANE)/2_floorplan.odb: $(call stamps,$(LANE)/1_synth.v flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/floorplan.tcl,2_floorplan)
+
+$(LANE)/3_pdn.odb: $(call stamps,$(LANE)/2_floorplan.odb flow/lane/pdn.tcl $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/pdn.tcl,3_pdn)
+
+$(LANE)/4_place.odb: $(call stamps,$(LANE)/3_pdn.odb flow/lane/place.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/place.tcl,4_place)
+
+LANE_VIEW_INPUTS = $(call stamps,$(LANE)/4_place.odb flow/lane/views.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+
+$(LANE)/views/rrc_lane.lef: $(LANE_VIEW_INPUTS)
+	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,5_views_lef,VIEW=lef)
+
+$(LANE)/views/rrc_lane_%.lib: $(LANE_VIEW_INPUTS)
+	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,5_views_$*,VIEW=$*)
+
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-views
+lane: $(LANE)/4_place.odb $(LANE_VIEWS)
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-place: $(LANE)/4_place.odb
+lane-views: $(LANE_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Lane checks
+# ---------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py
+
+# The placed lane must pass, and each bad case must fail on the check that
+# its name gives (floorplan_bad_pins fails "pins").
+.PHONY: lane-check-floorplan lane-check-floorplan-cases
+lane-check-floorplan: $(LANE)/4_place.odb lane-check-floorplan-cases
+	$(CHECK_FLOORPLAN) lane $(LANE)/4_place.odb 2>&1 | grep -v '^swig/python'
+
+LANE_BAD_CASES := $(wildcard tests/cases/floorplan_bad_*.tcl)
+
+lane-check-floorplan-cases: $(LANE)/4_place.odb
+	@test -n "$(LANE_BAD_CASES)" || { echo "no floorplan_bad_* cases in tests/cases"; exit 1; }
+	@mkdir -p $(LANE)/cases
+	@for case in $(LANE_BAD_CASES); do \
+	  name=$$(basename $$case .tcl); check=$${name#floorplan_bad_}; \
+	  CASE_INPUT=$(LANE)/4_place.odb CASE_OUTPUT=$(LANE)/cases/$$name.odb \
+	    $(OPENROAD) -no_init -no_splash -exit $$case > $(LANE)/cases/$$name.log 2>&1 \
+	    || { echo "$$name: the case itself failed"; tail $(LANE)/cases/$$name.log; exit 1; }; \
+	  if $(CHECK_FLOORPLAN) lane $(LANE)/cases/$$name.odb > $(LANE)/cases/$$name.check 2>&1; then \
+	    echo "$$name: check_floorplan passed a bad database"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$check:" $(LANE)/cases/$$name.check \
+	    || { echo "$$name: check_floorplan failed, but not on $$check"; cat $(LANE)/cases/$$name.check; exit 1; }; \
+	  echo "$$name: fails $$check as it should"; \
+	done
+
+# Constraints and taps before routing
+.PHONY: lane-early
+lane-early: $(LANE)/4_place.odb
+	$(SIGNOFF) run -j $(THREADS) signoff/rrc_lane.toml --early $(LANE)/4_place.odb
+
+# ---------------------------------------------------------------------------
+# Whole flow and CI
+# ---------------------------------------------------------------------------
+
+.PHONY: all ci clean-lane
+all: lane
+
+ci: lane-place lane-early lane-check-floorplan
+
+clean-lane:
+	rm -rf $(LANE) $(STAMPS)/$(LANE)
