@@ -87,8 +87,9 @@ may be lost with it.
 ``s_axis_tready`` rises within 16 ``clk_sym`` cycles after the later of the
 two resets is released, when the FIFO has room.
 
-While ``rst_core_n`` is asserted and for two ``clk_core`` cycles after its
-release, ``smp_valid`` and every ``stat_*`` output are 0. Every beat and
+From the first ``clk_core`` edge at which ``rst_core_n`` is low until two
+``clk_core`` cycles after its release, ``smp_valid``, ``smp_data`` and every
+``stat_*`` output are 0. Every beat and
 packet that was in the FIFO, accepted or published, is lost in a reset of
 either domain. A packet that the parser had begun is discarded, so rows of a
 coefficient packet that were written before the reset stay written and the

@@ -40,24 +40,29 @@ module rrc_axis_fifo (
   // FIFO reset handshake
   //
   // A side enters its FIFO reset on its own reset or on the other side's
-  // reset seen through a synchronizer. It leaves when neither reset is seen
-  // and it has seen the other side's flag at 1 during this FIFO reset and
-  // after its own reset ended. Each flag therefore stays up until the other
-  // side has seen it, and the two FIFO resets overlap. During the overlap
-  // every pointer and every pointer copy is 0. The side that leaves first
-  // cannot move its pointer, because the core side reads only published
-  // beats and the symbol side raises s_axis_tready only once it sees the core
-  // side out of FIFO reset. Neither side compares a live pointer with a copy
-  // from before the reset.
+  // reset seen through a synchronizer. It leaves when it sees neither reset
+  // and has seen the other side's flag at 1 during this FIFO reset, after
+  // its own reset. The reset side raises its flag first and keeps it up until
+  // it sees the other flag, and the two FIFO resets therefore always overlap.
+  // In the overlap every pointer and every held copy is 0. The side that
+  // leaves first cannot move its pointer before the other leaves, because
+  // the core side reads only published beats and s_axis_tready waits for the
+  // core flag to fall. A side never compares a live pointer with a copy from
+  // before the reset.
   //
-  // No case waits forever. The reset alone of either side holds the other
-  // side in FIFO reset until it sees that reset end, two or three of its own
-  // cycles later, and the reset side samples the other flag in that time.
-  // With both resets the flags are both up while the resets overlap, and
-  // each side leaves once it sees the later reset end, whichever ends first.
+  // No case deadlocks. A reset lasts at least two cycles of its own clock,
+  // longer than one cycle of the other clock, and the other side always sees
+  // it. With one reset (clk_core alone or clk_sym alone) the other side then
+  // stays in FIFO reset for at least two of its own cycles after that reset
+  // ends. This is longer than one cycle of the reset side, which samples the
+  // other flag in that time, and both sides leave. With both resets,
+  // overlapping and released in either order, both flags are up together,
+  // each side sees the other, and each leaves once it sees the later reset
+  // end. The argument needs each clock period to be less than twice the
+  // other (1.0 ns and 1.6 ns).
   //
-  // The handshake synchronizers are never cleared, so that each side keeps
-  // watching the other side through its own reset.
+  // The handshake synchronizers are never cleared, because each side must
+  // keep watching the other through its own reset.
 
   // ===========================================================================
   // Symbol side: FIFO reset
@@ -156,7 +161,8 @@ module rrc_axis_fifo (
     end
   end
 
-  // Room counts uncommitted beats too, so a 63-beat packet always fits.
+  // Room counts the uncommitted beats as well. A packet of 63 beats always
+  // fits, and full means 64 beats written and not yet read.
   rrc_sync #(.WIDTH(7)) u_read_gray_to_sym (
     .clk   (clk_sym),
     .rst_n (!sym_fifo_reset),
@@ -216,12 +222,15 @@ module rrc_axis_fifo (
     end
   end
 
-  // Drop events
-  // clk_core (1.0 ns) is faster than clk_sym (1.6 ns) and the toggle changes
-  // at most once per clk_sym cycle, so every level lasts longer than one
-  // clk_core period. The core side samples each level and no event is lost.
-  // A beat taken in the cycle that enters the FIFO reset is lost with the
-  // FIFO contents and is not reported.
+  // ===========================================================================
+  // Symbol side: drop events
+  // ===========================================================================
+
+  // The toggle changes at most once per clk_sym cycle (1.6 ns), and every
+  // level therefore lasts longer than one clk_core period (1.0 ns). The core
+  // side samples each level and no event is lost. A beat taken in the cycle
+  // that enters the FIFO reset is lost with the FIFO contents and is not
+  // reported.
   always_ff @(posedge clk_sym) begin
     if (!sym_rst_n) begin
       drop_toggle <= 1'b0;
@@ -274,11 +283,11 @@ module rrc_axis_fifo (
   // ===========================================================================
 
   // A reset of clk_sym alone zeroes the published pointer before the core
-  // side sees the reset. The extra register after the synchronizer makes any
-  // code that the jump leaves reach the compare no earlier than the reset
-  // request, which stops the reads in that cycle.
+  // side sees the reset, and the copy can show a code from that jump for one
+  // cycle. A read issued on it does no harm, because its data would reach
+  // beat_data one cycle later, when the reset request has arrived and
+  // clears the buffer.
   logic [6:0]   publish_gray_at_core;
-  logic [6:0]   publish_gray_late;
   logic [6:0]   read_pointer_next;
   logic         beat_accepted;
   logic         buffer_open;
@@ -293,19 +302,11 @@ module rrc_axis_fifo (
     .q     (publish_gray_at_core)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (core_clear) begin
-      publish_gray_late <= '0;
-    end else begin
-      publish_gray_late <= publish_gray_at_core;
-    end
-  end
-
-  // At most two beats are held or in flight, the head (beat_data) and the
-  // spare, so that a read can be issued in every cycle in which one is taken.
+  // Up to two beats are held or in flight, in the head (beat_data) and the
+  // spare. A read can then be issued in every cycle in which a beat is taken.
   assign beat_accepted     = beat_valid && beat_ready;
   assign buffer_open       = !beat_valid || (!spare_valid && !read_pending);
-  assign read_issue        = !core_clear && (publish_gray_late != read_gray) && (buffer_open || beat_accepted);
+  assign read_issue        = !core_clear && (publish_gray_at_core != read_gray) && (buffer_open || beat_accepted);
   assign read_pointer_next = read_pointer + 7'd1;
 
   always_ff @(posedge clk_core) begin

@@ -12,9 +12,9 @@ module rrc_clock_mux (
 
   logic select_func;
 
-  // Kit cells keep the clock path fixed through synthesis, so that the SDC
-  // and the clock tree can find the mux by its instance name. The select is
-  // static, so the AND-OR structure needs no glitch protection.
+  // Kit cells keep the clock path unchanged through synthesis and let the SDC
+  // and the clock tree find the mux by instance name. The select is static
+  // and needs no glitch protection.
   INVx2_ASAP7_75t_R u_select_inv (
     .A (select_test),
     .Y (select_func)

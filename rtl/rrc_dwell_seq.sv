@@ -248,12 +248,23 @@ module rrc_dwell_seq (
     end
   end
 
+  // The end time is added in two halves, the lower one in the match cycle,
+  // to keep a 48-bit carry chain out of the restore cycle. The head does not
+  // change between the two.
+  logic [24:0] end_lower_q;
+
+  always_ff @(posedge clk) begin
+    if (check && match) begin
+      end_lower_q <= {1'b0, head.start[23:0]} + {1'b0, head.length};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_q) begin
       active_dwell_q <= head.dwell;
       remaining_q    <= head.length - 24'd1;
       flush_end_q    <= head.flush_end;
-      active_end_q   <= head.start + {24'd0, head.length};
+      active_end_q   <= {head.start[47:24] + {23'd0, end_lower_q[24]}, end_lower_q[23:0]};
     end else if (active_q) begin
       remaining_q    <= remaining_q - 24'd1;
     end
