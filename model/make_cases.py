@@ -96,9 +96,9 @@ class Case:
         self.beats += beats
         return beats
 
-    def random_entry(self, phase: int | None = None) -> m.Entry:
-        points = m.apsk_points(32)
-        syms = [points[i] for i in self.rng.integers(0, 32, m.WINDOW)]
+    def random_entry(self, phase: int | None = None,
+                     order: int = 32) -> m.Entry:
+        syms = self.symbols(m.WINDOW, order)
         if phase is None:
             phase = int(self.rng.integers(0, 1 << 16))
         return m.Entry(syms, phase)
@@ -110,6 +110,10 @@ class Case:
             self.state[beam] = entry
 
     def symbols(self, count: int, order: int = 32) -> list[tuple[int, int]]:
+        """APSK points, or with order 0 any 8-bit values, -128 included."""
+        if order == 0:
+            values = self.rng.integers(-128, 128, (count, 2))
+            return [(int(i), int(q)) for i, q in values]
         points = m.apsk_points(order)
         return [points[i] for i in self.rng.integers(0, order, count)]
 
@@ -150,7 +154,8 @@ class Case:
             cycles += [item["c"] + m.RESTORE + i] * moves[i]
         return cycles
 
-    def stream(self, item: dict, packing: str = "fill", lead: int | None = None,
+    def stream(self, item: dict, packing: str | list[int] = "fill",
+               lead: int | None = None,
                first: int = 0, count: int | None = None, not_before: int = 0,
                gap: int = 0) -> None:
         """Symbol beats of a planned dwell, from symbol first on.
@@ -165,7 +170,9 @@ class Case:
         pos = first
         sizes = []
         while pos < stop:
-            if packing == "fill":
+            if isinstance(packing, list):
+                size = packing[len(sizes)] if len(sizes) < len(packing) else 6
+            elif packing == "fill":
                 size = [6, 6, 4][len(sizes)] if len(sizes) < 3 else 6
             elif packing == "random":
                 size = int(self.rng.integers(1, 7))
@@ -367,19 +374,30 @@ def case_idle() -> Case:
 
 
 def case_rate(name: str, step: int, seed: int, packing: str) -> Case:
+    # Symbols here take any 8-bit value, because the quantized APSK points
+    # leave bit patterns that some multiplier digits would never see.
     case = Case(name, t0=0x0000_0000_0100_0000 + seed, seed=seed)
     for beam in (5, 6, 9):
-        case.write_entry(beam, case.random_entry())
-    first = case.dwell(5, 700, 200, step)
-    other = case.dwell(6, 950, 64, step)
-    again = case.dwell(5, 1014, 160, step)
-    last = case.dwell(9, 1250, 48, step)
+        case.write_entry(beam, case.random_entry(order=0))
+    first = case.dwell(5, 700, 200, step, order=0)
+    other = case.dwell(6, 950, 64, step, order=0)
+    again = case.dwell(5, 1014, 160, step, order=0)
+    last = case.dwell(9, 1250, 48, step, order=0)
     for item in (first, other, again, last):
         case.descriptor(item)
     for item in (first, other, again, last):
         case.stream(item, packing=packing)
     case.end = 1250 + m.LATENCY + 48 + 40
     return case
+
+
+# Length, symbol beat sizes and train length of each dwell in the entry
+# write chain of the hops run
+HOPS_CHAIN = [(34, [6, 6, 4, 6, 5], 4),
+              (34, [6, 6, 4, 3, 3, 3, 2], 4),
+              (34, [6, 6, 4, 3, 2, 2, 2, 2], 4),
+              (34, [6, 6, 4, 2, 2, 2, 2, 2, 1], 3),
+              (40, "fill", 0)]
 
 
 def case_hops() -> Case:
@@ -404,7 +422,34 @@ def case_hops() -> Case:
              tag="surplus")
     case.write_entry(beam_c, written, not_before=1135 + 40)
     case.stream(d5)
-    case.end = 1250 + m.LATENCY + 80 + 40
+
+    # Entry writes that meet a save. Each dwell of the chain below is
+    # followed in the FIFO by a train of entry packets for the next dwell's
+    # beam. The train waits behind the dwell's last symbol beat, which waits
+    # for gearbox room until the restore, and then runs at one beat per
+    # cycle. The beat sizes and train lengths place the last write from one
+    # cycle before the save to two after it, so that one of them meets the
+    # save and waits a cycle even if the parser latency moves. The next
+    # dwell restores that write.
+    beams = [50, 51, 52, 53, 54]
+    case.write_entry(beams[0], case.random_entry(order=0))
+    chain = []
+    trains = []
+    for n, (beam, (length, _, writes)) in enumerate(zip(beams, HOPS_CHAIN)):
+        chain.append(case.dwell(beam, 1420 + 70 * n, length, STEP_1G0,
+                                order=0))
+        train = [case.random_entry(order=0) for _ in range(writes)]
+        if train:
+            case.state[beams[n + 1]] = train[-1]
+        trains.append(train)
+    for item in chain:
+        case.descriptor(item)
+    for n, item in enumerate(chain):
+        case.stream(item, packing=HOPS_CHAIN[n][1])
+        for entry in trains[n]:
+            case.add(m.entry_packet(beams[n + 1], entry),
+                     tag=f"entry {beams[n + 1]}")
+    case.end = chain[-1]["c"] + m.LATENCY + 40 + 40
     return case
 
 
@@ -538,7 +583,25 @@ def case_descriptors() -> Case:
     case.stream(d7)
     case.descriptor(d10, not_before=1400)
     case.stream(d10)
-    case.end = d10["c"] + m.LATENCY + 64 + 40
+
+    # A full queue of eight descriptors that all start, back to back, so that
+    # every queue entry is written on arrival and read at the head. They
+    # arrive after d10 has left the queue, so the queue is empty.
+    full = [(20, 40, STEP_3G2), (21, 36, 4_000_000), (22, 32, STEP_2G0),
+            (20, 34, 5_000_000), (23, 38, 3_300_000), (24, 32, STEP_3G2),
+            (25, 44, 2_500_000), (26, 32, STEP_1G0)]
+    for beam in sorted({beam for beam, _, _ in full}):
+        case.write_entry(beam, case.random_entry(order=0))
+    start = 1700
+    queued = []
+    for beam, length, step in full:
+        queued.append(case.dwell(beam, start, length, step, order=0))
+        start += length
+    for item in queued:
+        case.descriptor(item)
+    for item in queued:
+        case.stream(item)
+    case.end = start + m.LATENCY + 40
     return case
 
 

@@ -308,6 +308,67 @@ def test_descriptor_drops():
     assert any(s > (1 << 47) for s in starts) and any(s < 1 << 20 for s in starts)
 
 
+def test_full_queue_of_descriptors_all_start():
+    shaper = simulate(mc.case_descriptors())
+    depth = 0
+    deepest = 0
+    for line in shaper.log:
+        if " queued, lead " in line:
+            depth += 1
+        elif " starts, phase " in line or "dropped at the head" in line:
+            depth -= 1
+        deepest = max(deepest, depth)
+    assert deepest == m.QUEUE_DEPTH
+    queued = [line.split(": descriptor ")[1].split(" queued")[0]
+              for line in shaper.log if " queued, lead " in line]
+    started = {f"beam {rec.desc.beam} dwell {rec.desc.dwell}"
+               for rec in shaper.dwells}
+    assert all(key in started for key in queued[-m.QUEUE_DEPTH:])
+
+
+def digit_patterns(symbols) -> set:
+    """(channel, digit, pattern) of every radix-4 recoding window."""
+    seen = set()
+    for sym in symbols:
+        for ch, value in enumerate(sym):
+            bits = (value & 0xFF) << 1
+            for digit in range(4):
+                seen.add((ch, digit, (bits >> (2 * digit)) & 7))
+    return seen
+
+
+def test_rate_runs_use_every_symbol_bit_pattern():
+    every = digit_patterns([(v, v) for v in range(-128, 128)])
+    for make in (mc.RUNS["rate_1g0"], mc.RUNS["rate_2g0"]):
+        case = make()
+        symbols = [s for item in case.plan for s in item["symbols"]]
+        assert digit_patterns(symbols) == every
+        assert any(s[0] == -128 or s[1] == -128 for s in symbols)
+    apsk = [s for item in mc.case_workload().plan for s in item["symbols"]]
+    assert digit_patterns(apsk) != every
+
+
+def test_entry_chain_restores_the_last_write():
+    case = mc.case_hops()
+    shaper = simulate(case)
+    beats = mc.config_beats() + case.beats
+    written = {}
+    n = 0
+    while n < len(beats):
+        data = beats[n].data
+        if data >> 126 == m.KIND_ENTRY and (data >> 120) & 0x3F == 4:
+            word = (beats[n + 1].data | (beats[n + 2].data << 120)
+                    | ((beats[n + 3].data & 0xFFFF) << 240))
+            written[(data >> 114) & 0x3F] = word
+            n += 4
+        else:
+            n += 1
+    chain = [rec for rec in shaper.dwells if rec.desc.beam in (51, 52, 53, 54)]
+    assert len(chain) == 4
+    for rec in chain:
+        assert rec.entry.pack() == written[rec.desc.beam]
+
+
 def test_beam_follows_itself_and_write_after_prefetch():
     shaper = simulate(mc.case_hops())
     dwells = shaper.dwells
