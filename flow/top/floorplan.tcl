@@ -1,0 +1,431 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl
+# Top outline, lane array, macros, pins, taps and scan flops
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+
+read_platform {SS FF}
+read_macro_views {SS FF}
+read_verilog $build_dir/1_synth.v
+link_design $design
+set_layer_parasitics
+read_constraints [design_entry {flow sdc}]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# Synthesis buffers are rebuilt by repair after placement
+remove_buffers
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Largest position at or below value on a grid of pitch from offset
+proc snap_down {value pitch {offset 0.0}} {
+  return [expr {$offset + floor(($value - $offset) / $pitch + 1e-9) * $pitch}]
+}
+
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu)**2}]
+}
+
+proc master_size {name} {
+  set master [$::db findMaster $name]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set flops      0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+  }
+}
+set scan_area [expr {$flops * ([master_area [$db findMaster SDFHx1_ASAP7_75t_R]] -
+                               [master_area [$db findMaster DFFHQNx1_ASAP7_75t_R]])}]
+set grown_area [expr {($cell_area + $scan_area) * $floorplan_growth}]
+set core_area  [expr {($grown_area + $macro_area) / $floorplan_utilization}]
+
+lassign $core_margins margin_left margin_bottom margin_right margin_top
+set rows        [expr {round(sqrt($core_area / $floorplan_aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [snap_down [expr {$core_area / $core_height}] $site_width]
+set die_width   [expr {$margin_left + $core_width + $margin_right}]
+set die_height  [expr {$margin_bottom + $core_height + $margin_top}]
+set core_left   $margin_left
+set core_bottom $margin_bottom
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+
+puts [format "Floorplan: cells %.1f um2 (%d flops, scan %.1f um2, grown %.1f um2), macros %.1f um2" \
+  $cell_area $flops $scan_area $grown_area $macro_area]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
+  $die_width $die_height $core_width $core_height $rows]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Macro placement
+# ---------------------------------------------------------------------------
+
+proc planned_orientation {name} {
+  dict for {pattern orientation} $::macro_orientations {
+    if {[string match $pattern $name]} {
+      return $orientation
+    }
+  }
+  flow_error "macro $name has no planned orientation"
+}
+
+proc place_macro_at {inst x y} {
+  $inst setOrient [planned_orientation [$inst getName]]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %-24s %-5s (%.3f %.3f) (%.3f %.3f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+
+set lanes [macros_of $lane_module]
+set banks [macros_of fakeram_256x128]
+lassign [master_size $lane_module] lane_width lane_height
+lassign [master_size fakeram_256x128] bank_width bank_height
+if {[llength $lanes] != 2 * $array_columns || [llength $banks] != [llength $lanes]} {
+  flow_error "expected [expr {2 * $array_columns}] lanes and banks, found [llength $lanes] and [llength $banks]"
+}
+if {abs($lane_height - $bank_height) > 1e-6} {
+  flow_error "lane height $lane_height differs from the bank height $bank_height"
+}
+
+# Rows of the array. Lane pins on M4 lie 0.060 um above a multiple of the
+# pitch, so a mirrored row starts half a pitch off to keep them on tracks.
+set upper_y [snap_down [expr {$core_top - $lane_height}] $macro_pitch [expr {$macro_pitch / 2}]]
+set lower_y [snap_down [expr {$upper_y - $spine_height - $lane_height}] $macro_pitch]
+set spine_bottom [expr {$lower_y + $lane_height}]
+set spine_top    $upper_y
+if {$lower_y - $core_bottom < $south_strip_min} {
+  flow_error [format "south strip of %.1f um is under %.1f um" [expr {$lower_y - $core_bottom}] $south_strip_min]
+}
+
+# Columns from the east strip westwards. Lane k stands in column k mod 4 of
+# the lower row for k < 4 and of the upper row otherwise.
+set column_right [expr {$core_right - $east_strip}]
+set column_x {}
+for {set column [expr {$array_columns - 1}]} {$column >= 0} {incr column -1} {
+  set lane_x [snap_down [expr {$column_right - $lane_width}] $macro_pitch]
+  set bank_x [expr {$lane_x - $coef_gap - $bank_width}]
+  set column_x [linsert $column_x 0 [list $bank_x $lane_x]]
+  set column_right [expr {$bank_x - $lane_gap}]
+}
+set array_left [lindex $column_x 0 0]
+set array_right [expr {[lindex $column_x end 1] + $lane_width}]
+if {$array_left - $core_left < $west_strip_min} {
+  flow_error [format "west strip of %.1f um is under %.1f um" [expr {$array_left - $core_left}] $west_strip_min]
+}
+
+# Channels between partitions, as placed
+set channels [list spine [expr {$spine_top - $spine_bottom}]]
+for {set column 0} {$column < $array_columns} {incr column} {
+  lassign [lindex $column_x $column] bank_x lane_x
+  lappend channels "bank to lane $column" [expr {$lane_x - $bank_x - $bank_width}]
+  if {$column > 0} {
+    lappend channels "lane to bank $column" [expr {$bank_x - [lindex $column_x $column-1 1] - $lane_width}]
+  }
+}
+foreach {name width} $channels {
+  if {$width > $max_channel} {
+    flow_error [format "the %s channel of %.3f um is wider than %.3f um" $name $width $max_channel]
+  }
+}
+
+foreach lane $lanes bank $banks {
+  regexp {([0-9]+)} [$lane getName] -> index
+  lassign [lindex $column_x [expr {$index % $array_columns}]] bank_x lane_x
+  set row_y [expr {$index < $array_columns ? $lower_y : $upper_y}]
+  place_macro_at $bank $bank_x $row_y
+  place_macro_at $lane $lane_x $row_y
+}
+
+# FIFO macros stacked by the symbol pins, centred on the spine
+set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+set fifos [macros_of fakeregfile_64x64]
+lassign [master_size fakeregfile_64x64] fifo_width fifo_height
+set stack_height [expr {[llength $fifos] * $fifo_height + ([llength $fifos] - 1) * $fifo_gap}]
+set fifo_x [expr {$core_left + $fifo_offset}]
+set fifo_y [snap_down [expr {$spine_centre - $stack_height / 2}] $macro_pitch]
+set fifo_bottom $fifo_y
+foreach fifo $fifos {
+  place_macro_at $fifo $fifo_x $fifo_y
+  set fifo_y [expr {$fifo_y + $fifo_height + $fifo_gap}]
+}
+set fifo_top [expr {$fifo_y - $fifo_gap}]
+
+# Beam table beside the window registers at the west end of the spine
+set table [lindex [macros_of fakeram7_64x256] 0]
+lassign [master_size fakeram7_64x256] table_width table_height
+set table_x [expr {$array_left - $table_offset - $table_width}]
+set table_y [snap_down [expr {$spine_centre - $table_height / 2}] $macro_pitch]
+place_macro_at $table $table_x $table_y
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+proc hard_blockage {x0 y0 x1 y1} {
+  odb::dbBlockage_create [ord::get_db_block] [um $x0] [um $y0] [um $x1] [um $y1]
+}
+
+lassign $macro_halo halo_x halo_y
+
+# Lanes, and the channels between a bank and its lane and between a lane
+# and the next bank: no cell has a place there.
+foreach row_y [list $lower_y $upper_y] {
+  set row_top [expr {$row_y + $lane_height}]
+  foreach column $column_x {
+    lassign $column bank_x lane_x
+    hard_blockage [expr {$bank_x + $bank_width}] $row_y [expr {$lane_x + $lane_width}] $row_top
+  }
+  for {set column 1} {$column < $array_columns} {incr column} {
+    set previous_right [expr {[lindex $column_x [expr {$column - 1}] 1] + $lane_width}]
+    hard_blockage $previous_right $row_y [lindex $column_x $column 0] $row_top
+  }
+}
+if {[llength $fifos] > 1} {
+  hard_blockage $fifo_x $fifo_bottom [expr {$fifo_x + $fifo_width}] $fifo_top
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Ports that match the patterns, each pattern in bus order
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      if {![string match $pattern $name] || $name in $names} continue
+      set index 0
+      regexp {\[([0-9]+)\]$} $name -> index
+      lappend matched [list $index $name]
+    }
+    if {![llength $matched]} {
+      flow_error "pin pattern $pattern matches no port"
+    }
+    foreach item [lsort -integer -index 0 $matched] {
+      lappend names [lindex $item 1]
+    }
+  }
+  return $names
+}
+
+proc side_layer {side} {
+  return [dict get $::pin_plan $side layer]
+}
+
+# Spreads the ports evenly over the layer's tracks between low and high
+proc spread_pins {side low high names} {
+  set layer [[ord::get_db_tech] findLayer [side_layer $side]]
+  set grid  [[ord::get_db_block] findTrackGrid $layer]
+  set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set inside {}
+  foreach track $tracks {
+    set position [expr {$track / double($::dbu)}]
+    if {$position >= $low && $position <= $high} {
+      lappend inside $position
+    }
+  }
+  if {[llength $names] > [llength $inside]} {
+    flow_error "[llength $names] pins on the $side edge from $low to $high, but [llength $inside] tracks"
+  }
+  set step [expr {double([llength $inside] - 1) / max([llength $names] - 1, 1)}]
+  set slot 0
+  foreach name $names {
+    set position [lindex $inside [expr {int(round($slot * $step))}]]
+    switch $side {
+      west  { set location [list 0 $position];               set size {0.192 0.024} }
+      east  { set location [list $::die_width $position];    set size {0.192 0.024} }
+      south { set location [list $position 0];               set size {0.024 0.192} }
+    }
+    place_pin -pin_name $name -layer [side_layer $side] -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    incr slot
+  }
+}
+
+# Symbol interface beside the FIFO macros, with its clock and reset in the
+# middle of the group
+set data_pins [ports_matching {s_axis_tdata*}]
+set symbol_pins [concat [lrange $data_pins 0 63] [ports_matching {clk_sym rst_sym_n}] \
+  [lrange $data_pins 64 end] [ports_matching {s_axis_tvalid s_axis_tlast s_axis_tready}]]
+spread_pins west [expr {$fifo_bottom - 10.0}] [expr {$fifo_top + 10.0}] $symbol_pins
+
+# Samples along the east strip, over the height of the array
+spread_pins east $lower_y [expr {$upper_y + $lane_height}] [ports_matching {smp_data* smp_valid}]
+
+# The top's own chains: the clk_sym chain by the symbol interface at the
+# west end of the south edge, the clk_core chains by the clock pins
+set sym_chains [lindex $scan_domains 1]
+set sym_chain_pins {}
+set core_chain_pins {}
+for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+  set pins [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"]
+  if {$chain < $scan_first_chain + $sym_chains} {
+    lappend sym_chain_pins {*}$pins
+  } else {
+    lappend core_chain_pins {*}$pins
+  }
+}
+
+# Superframe time and status under the west strip, by the dwell sequencer
+spread_pins south [expr {$core_left + $pin_corner_keepout}] [expr {$table_x - $pin_corner_keepout}] \
+  [concat $sym_chain_pins [ports_matching {sf_time* stat_*}]]
+
+# Core clock, reset and test controls at the west end of the array, where
+# the clock trunk enters the spine
+spread_pins south [expr {$table_x + $pin_corner_keepout}] [expr {$array_left + $pin_corner_keepout}] \
+  [concat $core_chain_pins [ports_matching {scan_en scan_clk test_mode rst_core_n clk_core}]]
+
+# Lane chains under the array, column by column: lane k holds chains 2k and
+# 2k + 1, and its scan pins face the spine.
+set lane_chain_pins {}
+for {set column 0} {$column < $array_columns} {incr column} {
+  foreach lane [list $column [expr {$column + $array_columns}]] {
+    foreach chain [list [expr {2 * $lane}] [expr {2 * $lane + 1}]] {
+      lappend lane_chain_pins "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+    }
+  }
+}
+spread_pins south [expr {$array_left + 2 * $pin_corner_keepout}] [expr {$array_right - $pin_corner_keepout}] \
+  $lane_chain_pins
+
+# Every signal port must be placed, on the side that the plan gives it
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    flow_error "port $name is not placed"
+  }
+  set planned ""
+  dict for {side plan} $pin_plan {
+    foreach pattern [dict get $plan ports] {
+      if {[string match $pattern $name]} {
+        set planned $side
+      }
+    }
+  }
+  if {$planned eq ""} {
+    flow_error "port $name is on no side of the pin plan"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ---------------------------------------------------------------------------
+# Root clock gates
+# ---------------------------------------------------------------------------
+
+# Each lane's root gate stands in the spine beside its clk_lane pin, in the
+# half of the spine next to its row, on the first free sites of its row.
+proc free_site {row x width} {
+  set block [ord::get_db_block]
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  for {set offset 0} {$offset < 200} {incr offset} {
+    foreach candidate [list [expr {$x + $offset * [um $::site_width]}] [expr {$x - $offset * [um $::site_width]}]] {
+      set candidate [expr {[$row_box xMin] + (($candidate - [$row_box xMin]) / [um $::site_width]) * [um $::site_width]}]
+      if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+      set clear 1
+      foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $y + [um $::row_height] && $y < [$box yMax] &&
+            [$box xMin] < $candidate + $width && $candidate < [$box xMax]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  flow_error "no free site near $x in row [$row getName]"
+}
+
+# Row segment at x that lies nearest to the edge y, on the side of the spine
+proc spine_row {x edge direction} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} continue
+    set distance [expr {$direction > 0 ? [$box yMin] - $edge : $edge - [$box yMax]}]
+    if {$distance < 0} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_error "no row in the spine at x = [expr {$x / double($::dbu)}]"
+  }
+  return $best
+}
+
+foreach lane $lanes {
+  regexp {([0-9]+)} [$lane getName] -> index
+  set gate [$block findInst u_root_gate_$index.u_icg]
+  if {$gate eq "NULL"} {
+    flow_error "root gate u_root_gate_$index.u_icg is missing"
+  }
+  set pin_box [[$lane findITerm clk_lane] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$index < $array_columns} {
+    set row [spine_row $pin_x [um $spine_bottom] 1]
+  } else {
+    set row [spine_row $pin_x [um $spine_top] -1]
+  }
+  set width [[$gate getMaster] getWidth]
+  set x [free_site $row [expr {$pin_x - $width / 2}] $width]
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x [[$row getBBox] yMin]
+  $gate setPlacementStatus FIRM
+  puts [format "Root gate %-20s at (%.3f %.3f) for %s" [$gate getName] [expr {$x / double($dbu)}] \
+    [expr {[[$row getBBox] yMin] / double($dbu)}] [$lane getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+swap_scan_flops $scan_enable $scan_exclude
+
+report_design_area
+save_checkpoint 2_floorplan

@@ -1,0 +1,174 @@
+# ---------------------------------------------------------------------------
+# scan.tcl
+# Stitching of the top's own scan chains
+# ---------------------------------------------------------------------------
+
+# Orders flops in a serpentine over bands of rows, the bands rising or falling
+proc serpentine {flops band_height rising} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {$y / $band_height}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$rising ? $band : -$band}] $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# The instance at the root of a flop's clock, through clock gates and
+# clock buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
+# Stitches the top's scan flops into chains first_chain onwards. Each clock
+# domain gets its own chains, in the order and number that domains gives
+# ({root pattern chains ...}), so that no functional-mode path runs through
+# a scan input between clk_sym and clk_core.
+#
+# A domain's flops are split into vertical strips, one per chain, west to
+# east. Each chain rises through the west half of its strip and falls
+# through the east half, so that both of its ends lie near the south edge,
+# where its scan pins are. In functional mode the scan pins keep their port
+# budgets, so the ends must stay close to them.
+#
+# A chain must not end on the first stage of a synchronizer, because its
+# scan output would then carry a signal that has not yet settled. Such a
+# flop is swapped with the one before it.
+proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows} {
+  global row_height
+  set block [ord::get_db_block]
+  set band_height [expr {round($band_rows * $row_height * [$block getDbUnitsPerMicron])}]
+
+  # Flops by clock domain
+  set by_domain {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root $inst]
+    set domain ""
+    foreach {pattern chains} $domains {
+      if {[string match $pattern $root]} {
+        set domain $pattern
+        break
+      }
+    }
+    if {$domain eq ""} {
+      flow_error "scan flop [$inst getName] is clocked from $root, which is in no scan domain"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend by_domain $domain [list $inst $x $y]
+  }
+
+  set port $first_chain
+  foreach {domain chains} $domains {
+    if {![dict exists $by_domain $domain]} {
+      flow_error "no scan flop is clocked from $domain"
+    }
+    set flops [lsort -integer -index 1 [dict get $by_domain $domain]]
+    set length [expr {([llength $flops] + $chains - 1) / $chains}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+      set half [expr {[llength $strip] / 2}]
+      set members [concat \
+        [serpentine [lrange $strip 0 $half-1] $band_height 1] \
+        [serpentine [lrange $strip $half end] $band_height 0]]
+      set members [end_near_output $members "${scan_out_port}\[$port\]"]
+      set last [expr {[llength $members] - 1}]
+      if {[string match *.first_stage* [[lindex $members $last] getName]]} {
+        set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+      }
+      connect_chain $scan_in_port $scan_out_port $port $members
+      puts "Scan: chain $port has [llength $members] flops clocked from $domain"
+      incr port
+    }
+  }
+}
+
+# The chain, turned if need be so that it ends at its end nearer the scan
+# output. The path to the scan output starts with the flop's clock-to-output
+# delay, so it has less time for the wire than the path from the scan input.
+proc end_near_output {members out_name} {
+  set out_term [[ord::get_db_block] findBTerm $out_name]
+  if {$out_term eq "NULL"} {
+    flow_error "scan output $out_name is missing"
+  }
+  set box [[lindex [$out_term getBPins] 0] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set distances {}
+  foreach inst [list [lindex $members 0] [lindex $members end]] {
+    lassign [$inst getLocation] x y
+    lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  if {[lindex $distances 0] < [lindex $distances 1]} {
+    return [lreverse $members]
+  }
+  return $members
+}
+
+proc connect_chain {scan_in_port scan_out_port port members} {
+  set block [ord::get_db_block]
+  set in_term  [$block findBTerm "${scan_in_port}\[$port\]"]
+  set out_term [$block findBTerm "${scan_out_port}\[$port\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    flow_error "scan ports for chain $port are missing"
+  }
+  set source_net [$in_term getNet]
+  if {$source_net eq "NULL"} {
+    set source_net [odb::dbNet_create $block "${scan_in_port}\[$port\]"]
+    $in_term connect $source_net
+  }
+  foreach inst $members {
+    set scan_pin [$inst findITerm SI]
+    if {[$scan_pin getNet] ne "NULL"} {
+      $scan_pin disconnect
+    }
+    $scan_pin connect $source_net
+    set source_net [[$inst findITerm QN] getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $source_net
+    }
+  }
+
+  # The scan output took a tie cell in synthesis
+  set out_net [$out_term getNet]
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    $out_term disconnect
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+  }
+  $out_term connect $source_net
+}

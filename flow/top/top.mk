@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# top.mk
+# Top-level flow targets, included by the Makefile
+# ---------------------------------------------------------------------------
+
+TOP          := $(BUILD)/gahnite_rrc
+TOP_JSON     := design.json
+TOP_RTL      := $(call json_files,$(TOP_JSON))
+TOP_SDC      := constraints/gahnite_rrc_func.sdc
+TOP_SDC_ALL  := $(TOP_SDC) constraints/gahnite_rrc_shift.sdc
+TOP_COMMON   := flow/common.tcl flow/top/settings.tcl flow/top/macros.tcl
+TOP_DESIGN   := $(STAMPS)/$(TOP_JSON).flow.md5
+TOP_CONFIG   := signoff/gahnite_rrc.toml
+
+# Every top stage reads the lane's placed abstract and timing views
+TOP_LANE     := $(call stamps,$(LANE_VIEWS))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# The top's own synthesis script reads the SRAM views and keeps the lane a
+# black box.
+$(TOP)/1_synth.v: $(call stamps,$(TOP_RTL) flow/top/synth.tcl $(TOP_COMMON)) $(TOP_DESIGN)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "yosys flow/top/synth.tcl -> $(TOP)/logs/1_synth.log"
+	@LEVEL=top BUILD_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/top/synth.tcl \
+	  > $(TOP)/logs/1_synth.log 2>&1 || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
+
+$(TOP)/2_floorplan.odb: $(call stamps,$(TOP)/1_synth.v flow/top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/floorplan.tcl,2_floorplan)
+
+$(TOP)/3_pdn.odb: $(call stamps,$(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/pdn.tcl,3_pdn)
+
+$(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/place.tcl,4_place)
+
+.PHONY: top top-synth top-floorplan top-pdn top-place
+top: $(TOP)/4_place.odb
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Sign-off reads the lane's typical view too, for power
+TOP_LANE_TT  := $(LANE)/views/rrc_lane_TT.lib
+
+.PHONY: top-design top-early top-early-synth top-check-floorplan clean-top
+top-design:
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --only lock,design --out $(BUILD)/signoff_top_design
+
+# Both modes' constraints and the taps on the placed database
+top-early: $(TOP)/4_place.odb $(TOP_LANE_TT) $(call stamps,$(TOP_SDC_ALL))
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/4_place.odb
+
+# The same on the synthesized netlist, with views of the placed lane, so
+# that CI can check the top's constraints before the lane is routed
+TOP_EARLY_VIEWS := $(TOP)/lane_early
+TOP_EARLY_LIBS  := $(foreach corner,SS FF TT,$(TOP_EARLY_VIEWS)/rrc_lane_$(corner).lib)
+TOP_EARLY_INPUTS = $(call stamps,$(LANE)/4_place.odb flow/top/lane_views.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+
+$(TOP_EARLY_VIEWS)/rrc_lane.lef: $(TOP_EARLY_INPUTS)
+	$(call openroad_run,lane,$(TOP_EARLY_VIEWS),flow/top/lane_views.tcl,views_lef,VIEW=lef LANE_DB=$(LANE)/4_place.odb)
+
+$(TOP_EARLY_VIEWS)/rrc_lane_%.lib: $(TOP_EARLY_INPUTS)
+	$(call openroad_run,lane,$(TOP_EARLY_VIEWS),flow/top/lane_views.tcl,views_$*,VIEW=$* LANE_DB=$(LANE)/4_place.odb)
+
+top-early-synth: $(TOP)/1_synth.v $(TOP_EARLY_VIEWS)/rrc_lane.lef $(TOP_EARLY_LIBS) $(call stamps,$(TOP_SDC_ALL))
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --early $(TOP)/1_synth.v -D lane_views=$(TOP_EARLY_VIEWS)
+
+top-check-floorplan: $(TOP)/4_place.odb
+	$(CHECK_FLOORPLAN) top $(TOP)/4_place.odb 2>&1 | grep -v '^swig/python'
+
+all: top
+ci: top-early-synth
+
+clean-top:
+	rm -rf $(TOP) $(STAMPS)/$(TOP)
