@@ -94,20 +94,36 @@ $(LANE)/3_pdn.odb: $(call stamps,$(LANE)/2_floorplan.odb flow/lane/pdn.tcl $(LAN
 $(LANE)/4_place.odb: $(call stamps,$(LANE)/3_pdn.odb flow/lane/place.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
 	$(call openroad_run,lane,$(LANE),flow/lane/place.tcl,4_place)
 
-LANE_VIEW_INPUTS = $(call stamps,$(LANE)/4_place.odb flow/lane/views.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+$(LANE)/5_cts.odb: $(call stamps,$(LANE)/4_place.odb flow/lane/cts.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/cts.tcl,5_cts)
+
+$(LANE)/6_route.odb $(LANE)/6_route.spef &: $(call stamps,$(LANE)/5_cts.odb flow/lane/route.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/route.tcl,6_route)
+
+# The finishing run writes the database, DEF, netlist, SPEF, GDS and picture
+LANE_FINAL   := $(LANE)/7_final.odb $(LANE)/7_final.def $(LANE)/7_final.v $(LANE)/7_final.spef \
+                $(LANE)/7_final.gds $(LANE)/7_final.png
+
+$(LANE_FINAL) &: $(call stamps,$(LANE)/6_route.odb $(LANE)/6_route.spef flow/lane/finish.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/lane/finish.tcl,7_final)
+
+LANE_VIEW_INPUTS = $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/lane/views.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
 
 $(LANE)/views/rrc_lane.lef: $(LANE_VIEW_INPUTS)
-	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,5_views_lef,VIEW=lef)
+	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,8_views_lef,VIEW=lef)
 
 $(LANE)/views/rrc_lane_%.lib: $(LANE_VIEW_INPUTS)
-	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,5_views_$*,VIEW=$*)
+	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,8_views_$*,VIEW=$*)
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-views
-lane: $(LANE)/4_place.odb $(LANE_VIEWS)
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-views
+lane: $(LANE_FINAL) $(LANE_VIEWS)
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb
+lane-cts: $(LANE)/5_cts.odb
+lane-route: $(LANE)/6_route.odb
+lane-finish: $(LANE_FINAL)
 lane-views: $(LANE_VIEWS)
 
 # ---------------------------------------------------------------------------
@@ -145,6 +161,12 @@ lane-check-floorplan-cases: $(LANE)/4_place.odb
 lane-early: $(LANE)/4_place.odb
 	$(SIGNOFF) run -j $(THREADS) signoff/rrc_lane.toml --early $(LANE)/4_place.odb
 
+# Whole sign-off of the final layout. Its report stays in the default
+# folder, where the top's check of its levels looks for it.
+.PHONY: lane-signoff
+lane-signoff: $(LANE_FINAL)
+	$(SIGNOFF) run -j $(THREADS) signoff/rrc_lane.toml
+
 # ---------------------------------------------------------------------------
 # Whole flow and CI
 # ---------------------------------------------------------------------------
@@ -156,3 +178,30 @@ ci: lane-place lane-early lane-check-floorplan
 
 clean-lane:
 	rm -rf $(LANE) $(STAMPS)/$(LANE)
+
+# ---------------------------------------------------------------------------
+# Top level and the project's own checks
+# ---------------------------------------------------------------------------
+
+include flow/top/top.mk
+include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# Function checks at both levels
+# ---------------------------------------------------------------------------
+
+# Testbenches, coverage and mutants, each level in its own folder
+.PHONY: lane-function top-function model-test
+lane-function:
+	$(SIGNOFF) run -j $(THREADS) signoff/rrc_lane.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_lane_function
+
+top-function:
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_top_function
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+ci: lane-function top-function four-state-checks
+	$(PYTHON) -m pytest -q model/test_model.py

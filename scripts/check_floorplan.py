@@ -248,9 +248,46 @@ def scan_targets(net, tail_name):
     return flops, tail_seen
 
 
+# At the top, chains below the first own chain run through the partitions,
+# so each of their ports must reach a partition's scan pin.
+def has_setting(name):
+    return design.evalTclString(f"info exists {name}") == "1"
+
+
+first_chain = int(setting("scan_first_chain")) if has_setting("scan_first_chain") else 0
+
+
+def reaches_block(net, pin_prefix, inputs):
+    seen, nets = set(), [(net, 0)]
+    while nets:
+        current, depth = nets.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock() and iterm.getMTerm().getName().startswith(pin_prefix):
+                return True
+            wanted = iterm.isInputSignal() if inputs else iterm.isOutputSignal()
+            if wanted and re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) and depth < 8:
+                for other in inst.getITerms():
+                    side = other.isOutputSignal() if inputs else other.isInputSignal()
+                    if side and other.getNet() is not None:
+                        nets.append((other.getNet(), depth + 1))
+    return False
+
+
+for chain in range(first_chain):
+    head = block.findBTerm(f"{scan_in}[{chain}]")
+    tail = block.findBTerm(f"{scan_out}[{chain}]")
+    if head is None or head.getNet() is None or not reaches_block(head.getNet(), scan_in, True):
+        failures.append(f"chain {chain} does not enter a partition")
+    if tail is None or tail.getNet() is None or not reaches_block(tail.getNet(), scan_out, False):
+        failures.append(f"chain {chain} does not leave a partition")
+
 in_chain = {}
 lengths = []
-for chain in range(chains):
+for chain in range(first_chain, first_chain + chains):
     head = block.findBTerm(f"{scan_in}[{chain}]")
     tail = block.findBTerm(f"{scan_out}[{chain}]")
     if head is None or tail is None or head.getNet() is None:
@@ -282,7 +319,8 @@ for name in scan_flops:
     if name not in in_chain:
         failures.append(f"{name} is in no chain")
 report("scan", failures,
-       f"{len(scan_flops)} scan flops in {chains} chains of {', '.join(str(n) for n in lengths)}")
+       f"{len(scan_flops)} scan flops in {chains} chains of {', '.join(str(n) for n in lengths)}"
+       + (f", and {first_chain} chains through the partitions" if first_chain else ""))
 
 # ---------------------------------------------------------------------------
 # Layers
