@@ -185,6 +185,7 @@ clean-lane:
 
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # ---------------------------------------------------------------------------
 # Function checks at both levels
