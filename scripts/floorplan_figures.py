@@ -15,7 +15,10 @@ from pathlib import Path
 
 import openroad
 
+# The specification gives each utilization as a target, not a ceiling, so a
+# final layout must land within three points of it on either side.
 UTILIZATION_LIMIT = {"rrc_lane": 0.58, "gahnite_rrc": 0.52}
+UTILIZATION_BAND = 0.03
 CHANNEL_LIMIT_UM = 12.0
 PARTITIONS = {"rrc_lane"}
 
@@ -41,8 +44,9 @@ def check_utilization(block, limit):
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in block.getInsts() if not inst.getMaster().isFiller())
     utilization = used / (core.dx() * core.dy())
-    state = "PASS" if utilization <= limit else "FAIL"
-    print(f"{state} utilization: {100 * utilization:.1f}% of the core, target {100 * limit:.0f}%")
+    state = "PASS" if abs(utilization - limit) <= UTILIZATION_BAND else "FAIL"
+    print(f"{state} utilization: {100 * utilization:.1f}% of the core, "
+          f"target {100 * limit:.0f}% +/- {100 * UTILIZATION_BAND:.0f} points")
     return state == "PASS"
 
 

@@ -25,4 +25,13 @@ $enable disconnect
 $enable connect $tie_net
 puts "scan enable of [$flop getName] tied low"
 
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $::env(CASE_OUTPUT)
+# Fill and taps of every threshold flavour have no function
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(CASE_OUTPUT)
