@@ -36,12 +36,49 @@ $(TOP)/3_pdn.odb: $(call stamps,$(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_CO
 $(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/place.tcl,4_place)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place
-top: $(TOP)/4_place.odb
+# The clock stage builds the scheduled branches, so it also follows the
+# schedule's script
+$(TOP)/5_cts.odb: $(call stamps,$(TOP)/4_place.odb flow/top/cts.tcl scripts/skew_schedule.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/cts.tcl,5_cts)
+
+$(TOP)/6_route.odb $(TOP)/6_route.spef &: $(call stamps,$(TOP)/5_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/route.tcl,6_route)
+
+# The finishing run tunes the schedule and hold on the routed database,
+# then writes the database, DEF, netlist, SPEF, GDS with the lanes' layout
+# merged, and the picture.
+TOP_FINAL    := $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef \
+                $(TOP)/7_final.gds $(TOP)/7_final.png
+
+$(TOP_FINAL) &: $(call stamps,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/finish.tcl scripts/skew_schedule.tcl \
+                  $(LANE)/7_final.gds $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/finish.tcl,7_final)
+
+# Views for chip integration. Each timing view also writes the clock
+# arrivals at its corner for the schedule table.
+TOP_VIEWS    := $(TOP)/views/gahnite_rrc.lef $(TOP)/views/gahnite_rrc_SS.lib $(TOP)/views/gahnite_rrc_FF.lib
+TOP_VIEW_INPUTS = $(call stamps,$(TOP)/7_final.odb $(TOP)/7_final.spef flow/top/views.tcl scripts/skew_schedule.tcl \
+                    $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+
+$(TOP)/views/gahnite_rrc.lef: $(TOP_VIEW_INPUTS)
+	$(call openroad_run,top,$(TOP),flow/top/views.tcl,8_views_lef,VIEW=lef)
+
+$(TOP)/views/gahnite_rrc_%.lib $(TOP)/reports/7_arrivals_%.tsv: $(TOP_VIEW_INPUTS)
+	$(call openroad_run,top,$(TOP),flow/top/views.tcl,8_views_$*,VIEW=$*)
+
+runs/gahnite_rrc_layout.png: $(TOP)/7_final.png
+	cp $< $@
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-views
+top: $(TOP_FINAL) $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/6_route.odb
+top-finish: $(TOP_FINAL)
+top-views: $(TOP_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -75,6 +112,22 @@ top-early-synth: $(TOP)/1_synth.v $(TOP_EARLY_VIEWS)/rrc_lane.lef $(TOP_EARLY_LI
 
 top-check-floorplan: $(TOP)/4_place.odb
 	$(CHECK_FLOORPLAN) top $(TOP)/4_place.odb 2>&1 | grep -v '^swig/python'
+
+# Skew schedule table at SS and FF. The bad case must fail first, so that a
+# check that passes everything is caught.
+.PHONY: top-skew-schedule top-signoff
+top-skew-schedule: $(TOP)/reports/7_arrivals_SS.tsv $(TOP)/reports/7_arrivals_FF.tsv
+	@if $(PYTHON) scripts/skew_schedule.py tests/cases/skew_schedule_bad.tsv > $(TOP)/reports/skew_schedule_bad.txt; then \
+	  echo "skew_schedule passed tests/cases/skew_schedule_bad.tsv"; exit 1; fi
+	@grep -q '^coef_banks .*FAIL' $(TOP)/reports/skew_schedule_bad.txt \
+	  || { echo "skew_schedule failed the bad case, but not on coef_banks"; exit 1; }
+	@echo "skew_schedule_bad: fails coef_banks as it should"
+	$(PYTHON) scripts/skew_schedule.py $^ | tee $(TOP)/reports/skew_schedule.txt
+
+# Whole sign-off of the final layout, with the lane's report in its default
+# folder
+top-signoff: $(TOP_FINAL) $(TOP_LANE_TT)
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --out $(BUILD)/signoff_top_full
 
 all: top
 ci: top-early-synth

@@ -1,0 +1,430 @@
+# ---------------------------------------------------------------------------
+# skew_schedule.tcl
+# Clock skew schedule, branch building and arrival dump
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Schedule
+# ---------------------------------------------------------------------------
+
+# Offsets are in ps from the mean clk_core arrival at the ordinary
+# registers. A branch is built for each pin (each), for all pins together
+# (group), or as taps of the spine trunk (trunk), which feeds each lane
+# through its root gate. Groups with a branch of their own are taken off the tree before
+# it is built. The output registers in the east strip get a branch as
+# well, because the tree reaches them across the lane array 150 ps after
+# the rest. The window and gearbox pointer stay on the tree and are listed
+# only to be reported.
+set schedule_groups {
+  coef_banks   {offset -100 branch each  pins {u_coef_bank_*.u_ram/clk}}
+  beam_table   {offset -100 branch each  pins {u_beam_table.u_ram/clk}}
+  accumulator  {offset -60  branch group pins {u_phase_acc.frac_q*/CLK u_phase_acc.step_q*/CLK}}
+  sample_out   {offset 0    branch group pins {smp_*/CLK}}
+  lanes        {offset 0    branch trunk pins {u_lane_*/clk_lane}}
+  fifo_read    {offset 0    branch group pins {u_axis_fifo.*.u_ram/rclk}}
+  window       {offset 0    branch none  pins {u_window.window_q*/CLK u_gearbox.read_pointer_q*/CLK}}
+}
+
+# The FIFO write clocks are hung on the clk_sym tree at its mean arrival
+set symbol_branch {fifo_write {offset 0 branch group pins {u_axis_fifo.*.u_ram/wclk}}}
+
+set branch_stage_um   100.0
+set branch_tolerance  5.0
+
+# ---------------------------------------------------------------------------
+# Pins and arrivals
+# ---------------------------------------------------------------------------
+
+# ITerms that match a group's patterns, sorted by name
+proc schedule_iterms {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set full $name/[[$iterm getMTerm] getName]
+      if {[matches_any $patterns $full]} {
+        lappend found [list $full $iterm]
+      }
+    }
+  }
+  set sorted {}
+  foreach item [lsort -index 0 $found] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Latest rising arrival at a clock pin, in ps, on the corners loaded
+proc clock_arrival {iterm} {
+  set pin [get_pins [iterm_name $iterm]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    flow_error "no clock arrival at [iterm_name $iterm]"
+  }
+  return $arrival
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Register clock pins on a clock net tree, below the given driver net,
+# through buffers and inverters but not through clock gates
+proc tree_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set master_name [$master getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $master_name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+# Registers of a clock root's tree that are on no branch of their own
+proc ordinary_registers {root} {
+  global schedule_groups
+  set branch_pins {}
+  dict for {group entry} $schedule_groups {
+    if {[dict get $entry branch] ne "none"} {
+      lappend branch_pins {*}[dict get $entry pins]
+    }
+  }
+  set registers {}
+  foreach iterm [tree_registers $root] {
+    if {![matches_any $branch_pins [iterm_name $iterm]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+# Clock tree delay inside a hardened block, from its Liberty view
+proc block_insertion {liberty_file pin_name} {
+  set channel [open $liberty_file r]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    flow_error "$liberty_file has no pin $pin_name"
+  }
+  set section [string range $text $start [expr {$start + 4000}]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+         $section -> delay]} {
+    flow_error "$liberty_file gives no clock tree delay for $pin_name"
+  }
+  return $delay
+}
+
+# ---------------------------------------------------------------------------
+# Branches
+# ---------------------------------------------------------------------------
+
+proc make_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Splits sinks into clusters of at most cluster_size along the longer side
+# of their bounding box
+proc sink_clusters {sinks cluster_size} {
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    lappend keyed [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width > $height ? 1 : 2}]
+  set ordered [lsort -integer -index $index $keyed]
+  set count [expr {int(ceil([llength $ordered] / double($cluster_size)))}]
+  set size [expr {int(ceil([llength $ordered] / double($count)))}]
+  set clusters {}
+  for {set i 0} {$i < [llength $ordered]} {incr i $size} {
+    set cluster {}
+    foreach item [lrange $ordered $i [expr {$i + $size - 1}]] {
+      lappend cluster [lindex $item 0]
+    }
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Builds a chain of buffers from the source net to the sinks, one buffer
+# every branch_stage_um. A chain that crosses the lane array runs along the
+# spine (corridor_y), which is free of macros. More than 30 sinks get one
+# leaf driver per cluster, fed by the chain's last stage at their centre.
+# The sinks must already be off their old net.
+proc build_branch {name source_net source_xy sinks corridor} {
+  global branch_stage_um
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign $source_xy source_x source_y
+  lassign [centroid $sinks] sink_x sink_y
+  lassign $corridor corridor_y corridor_x0 corridor_x1
+
+  # Corners of the path
+  set corners [list [list $source_x $source_y]]
+  if {$sink_x > $corridor_x0 && abs($sink_y - $corridor_y) > 20 * $units} {
+    lappend corners [list $source_x $corridor_y] [list $sink_x $corridor_y]
+  } else {
+    lappend corners [list $source_x $sink_y]
+  }
+  lappend corners [list $sink_x $sink_y]
+
+  set length 0.0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set stages [expr {max(0, int(ceil($length / $units / $branch_stage_um)) - 1)}]
+
+  # The head stands beside the source, so that the root net stays short
+  # however many branches it feeds. Stage buffers follow along the path,
+  # the last one at the sinks.
+  set points [list [list $source_x $source_y]]
+  for {set i 1} {$i <= $stages + 1} {incr i} {
+    set distance [expr {$i * $length / ($stages + 1)}]
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+      set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$distance <= $segment || $b eq [lindex $corners end]} {
+        set fraction [expr {$segment > 0 ? min(1.0, $distance / $segment) : 0.0}]
+        lappend points [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+                             [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+      set distance [expr {$distance - $segment}]
+    }
+  }
+
+  set leaf_master [expr {[llength $sinks] > 8 ? "BUFx12_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+  set input_net $source_net
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set master [expr {$index == [llength $points] - 1 ? $leaf_master : "BUFx24_ASAP7_75t_R"}]
+    set buffer [make_buffer ${name}_stage$index $master $x $y]
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_net$index]
+    $output_net setSigType CLOCK
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+    incr index
+  }
+
+  if {[llength $sinks] <= 30} {
+    foreach iterm $sinks {
+      $iterm connect $input_net
+    }
+    return
+  }
+  set cluster_index 0
+  foreach cluster [sink_clusters $sinks 30] {
+    lassign [centroid $cluster] x y
+    set leaf [make_buffer ${name}_leaf$cluster_index BUFx12_ASAP7_75t_R $x $y]
+    [$leaf findITerm A] connect $input_net
+    set leaf_net [odb::dbNet_create $block ${name}_leafnet$cluster_index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $cluster {
+      $iterm connect $leaf_net
+    }
+    incr cluster_index
+  }
+}
+
+# Puts a delay buffer in front of a pin, beside its instance
+proc insert_delay {iterm name master} {
+  set block [ord::get_db_block]
+  set source_net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set pad [make_buffer $name $master $x $y]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  $iterm disconnect
+  [$pad findITerm A] connect $source_net
+  [$pad findITerm Y] connect $pad_net
+  $iterm connect $pad_net
+}
+
+# Slows a branch by a delay buffer at its head
+proc pad_branch {name pad_index master} {
+  set head [[ord::get_db_block] findInst ${name}_stage0]
+  insert_delay [$head findITerm A] ${name}_pad$pad_index $master
+}
+
+# Branches of the schedule: name, measured pins, driven pins, offset. A
+# lane is measured at its clock pin and driven at its root gate.
+proc schedule_branches {groups} {
+  set block [ord::get_db_block]
+  set branches {}
+  dict for {group entry} $groups {
+    set kind [dict get $entry branch]
+    if {$kind eq "none"} continue
+    set measured [schedule_iterms [dict get $entry pins]]
+    if {![llength $measured]} {
+      flow_error "schedule group $group matches no pin"
+    }
+    if {$kind eq "group"} {
+      lappend branches [list $group $measured $measured [dict get $entry offset]]
+      continue
+    }
+    foreach iterm $measured {
+      set driven $iterm
+      if {$kind eq "trunk"} {
+        regexp {u_lane_([0-9]+)} [iterm_name $iterm] -> lane
+        set driven [[$block findInst u_root_gate_$lane.u_icg] findITerm CLK]
+      }
+      set name [string map {. _ / _} [[$iterm getInst] getName]]
+      lappend branches [list ${group}_$name [list $iterm] [list $driven] [dict get $entry offset]]
+    }
+  }
+  return $branches
+}
+
+# Spine trunk: one BUFx24 a column of root gates, west to east along the
+# spine, each feeding the next and the root gates of its column
+proc build_trunk {source_net gates corridor_y} {
+  set block [ord::get_db_block]
+  set columns {}
+  foreach iterm $gates {
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend columns $x $iterm
+  }
+  set input_net $source_net
+  set index 0
+  foreach x [lsort -integer [dict keys $columns]] {
+    set node [make_buffer spine_trunk_$index BUFx24_ASAP7_75t_R [expr {$x - 3000}] $corridor_y]
+    [$node findITerm A] connect $input_net
+    set net [odb::dbNet_create $block spine_trunk_net$index]
+    $net setSigType CLOCK
+    [$node findITerm Y] connect $net
+    foreach iterm [dict get $columns $x] {
+      $iterm connect $net
+    }
+    set input_net $net
+    incr index
+  }
+}
+
+# Slows a branch by one delay buffer: at the head of its chain, or for a
+# tap of the trunk in front of the root gate
+proc slow_branch {name driven pad_index master} {
+  set head [[ord::get_db_block] findInst ${name}_stage0]
+  if {$head ne "NULL"} {
+    insert_delay [$head findITerm A] ${name}_pad$pad_index $master
+    return
+  }
+  foreach iterm $driven {
+    insert_delay $iterm ${name}_pad$pad_index $master
+  }
+}
+
+# Error of each branch against its target, in ps (positive when early).
+# The target is the offset from the mean of its domain's ordinary
+# registers, less the clock tree inside a lane, which the lane's view gives.
+proc clock_root {mux} {
+  return [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]
+}
+
+proc domain_of {name} {
+  return [expr {[string match fifo_write* $name] ? "sym" : "core"}]
+}
+
+proc domain_means {} {
+  return [list \
+    core [mean_arrival [ordinary_registers [clock_root u_clk_mux_core.u_mux]]] \
+    sym  [mean_arrival [ordinary_registers [clock_root u_clk_mux_sym.u_mux]]]]
+}
+
+proc schedule_errors {branches lane_liberty} {
+  set means [domain_means]
+  set insertion [block_insertion $lane_liberty clk_lane]
+  set errors {}
+  foreach branch $branches {
+    lassign $branch name measured driven offset
+    set target [expr {[dict get $means [domain_of $name]] + $offset}]
+    if {[string match lanes_* $name]} {
+      set target [expr {$target - $insertion}]
+    }
+    dict set errors $name [expr {$target - [mean_arrival $measured]}]
+  }
+  return $errors
+}
+
+proc report_schedule {title branches lane_liberty} {
+  set means [domain_means]
+  puts [format "Schedule, %s: clk_core mean %.1f ps, clk_sym mean %.1f ps" $title \
+    [dict get $means core] [dict get $means sym]]
+  dict for {name error} [schedule_errors $branches $lane_liberty] {
+    puts [format "  %-40s %+7.1f ps to its target" $name $error]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Arrival dump
+# ---------------------------------------------------------------------------
+
+# Writes one line per clock pin of the schedule: group, pin, corner, offset,
+# arrival, and the clock tree delay inside a block (the lane's, from its
+# view). The ordinary registers form the reference group.
+proc write_schedule_arrivals {file corner reference_iterms block_liberty} {
+  global schedule_groups
+  set channel [open $file a]
+  set listed {}
+  dict for {group entry} $schedule_groups {
+    set internal 0.0
+    if {$group eq "lanes"} {
+      set internal [block_insertion $block_liberty clk_lane]
+    }
+    foreach iterm [schedule_iterms [dict get $entry pins]] {
+      puts $channel [format "%s\t%s\t%s\t%d\t%.1f\t%.1f" $group [iterm_name $iterm] $corner \
+        [dict get $entry offset] [clock_arrival $iterm] $internal]
+      dict set listed [iterm_name $iterm] 1
+    }
+  }
+  foreach iterm $reference_iterms {
+    if {[dict exists $listed [iterm_name $iterm]]} continue
+    puts $channel [format "%s\t%s\t%s\t%d\t%.1f\t%.1f" ordinary [iterm_name $iterm] $corner 0 \
+      [clock_arrival $iterm] 0.0]
+  }
+  close $channel
+}
