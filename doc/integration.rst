@@ -11,10 +11,12 @@ design, its clocking and its floorplan in Gahnite-RRC specification.
 1. Hand-off views
 =================
 
-The Makefile writes the views of each level under ``build/rrc_lane/views/``
-and ``build/gahnite_rrc/views/``. ``make lane-views`` writes the lane's
-placed LEF and Liberty views, and the top's views have no target yet. The SDC
-files are kept under ``constraints/``, one for each level and mode
+The Makefile writes the views of each level under ``build/rrc_lane/`` and
+``build/gahnite_rrc/``. ``make lane-finish`` writes the lane's final
+database, DEF, netlist, SPEF and GDS (``7_final.*``), and ``make lane-views``
+its LEF and Liberty views from the routed layout into ``views/``. The top's
+stages ``top-finish`` and ``top-views`` do the same at the top. The SDC files
+are kept under ``constraints/``, one for each level and mode
 (``rrc_lane_func.sdc``, ``rrc_lane_shift.sdc``, ``gahnite_rrc_func.sdc`` and
 ``gahnite_rrc_shift.sdc``). The table lists the views and their state.
 
@@ -27,30 +29,28 @@ files are kept under ``constraints/``, one for each level and mode
      - State
    * - GDS
      - both
-     - not yet written
+     - lane written and signed off; top not yet routed
    * - LEF abstract
      - both
-     - lane placed abstract only
+     - lane from the routed layout; top not yet
    * - Liberty timing model, SS and FF
      - both
-     - lane placed model only
+     - lane from the routed layout with extracted parasitics; top not yet
    * - gate-level netlist with scan
      - both
-     - not yet written
+     - lane written; top not yet
    * - SPEF
      - both
-     - not yet written
+     - lane written; top not yet
    * - SDC, ``func`` and ``shift``
      - both
-     - lane written, top not yet
+     - written for both levels
    * - skew schedule table, SS and FF
      - top
-     - not yet written
+     - ``make top-skew-schedule`` once the top is routed
 
-The flow stops at placement for now. The GDS, the final LEF and Liberty
-views, the netlists, the SPEF and the skew schedule table do not exist yet.
-The lane's placed LEF and Liberty serve only the top's floorplan and
-placement, and must not be used for chip timing.
+The top is globally routed but not yet detail-routed, so its views do not
+exist yet. The lane's views are final for the lane as signed off.
 
 Each Liberty view is written in a session with one corner loaded, from an SDC
 without an input driver. The views therefore carry no driver delay, and the

@@ -593,8 +593,8 @@ metastable value at a scan output.
 ===========
 
 The table lists the targets of the design and the check that measures each.
-``signoff`` is the project's sign-off command, run on each level. The project
-scripts marked so are still to be written.
+``signoff`` is the project's sign-off command, run on each level. The other
+checks are the project's own scripts in ``scripts/``, run by make.
 
 .. list-table:: Targets and checks
    :header-rows: 1
@@ -618,22 +618,22 @@ scripts marked so are still to be written.
      - ``signoff``: crossings, constrained
    * - skew schedule after routing
      - 15 ps of each offset at SS, reported at FF
-     - skew schedule script, to be written
+     - ``scripts/skew_schedule.py``
    * - skew outside the scheduled offsets
      - 100 ps per domain
-     - skew schedule script, to be written
+     - ``scripts/clock_report.py``
    * - insertion delay
      - at most 600 ps
-     - skew schedule script, to be written
+     - ``scripts/clock_report.py``
    * - hold buffers
      - under 8% lane, 10% top
-     - cell-use script, to be written
+     - ``scripts/cell_use.py``
    * - SLVT cells
      - at most 35%
-     - cell-use script, to be written
+     - ``scripts/cell_use.py``
    * - idle standard-cell power
      - at most 15% of full load
-     - idle-ratio script, to be written
+     - ``scripts/idle_ratio.py``
    * - throughput
      - 8 GS/s
      - ``signoff``: goals, from the workload testbench run
@@ -644,11 +644,13 @@ scripts marked so are still to be written.
      - 0 cycles
      - ``signoff``: goals, from the testbench
    * - utilization
-     - 58% lane, 52% top
-     - floorplan check in CI, and ``signoff``: placement on the final layout
+     - 58% lane, 52% top, each within 3 points
+     - floorplan check in CI, and ``scripts/floorplan_figures.py`` on the
+       final layout
    * - channels between partitions
      - at most 12 um
-     - floorplan check in CI
+     - ``scripts/floorplan_figures.py``, and the floor plan script stops on a
+       wider channel
    * - outline and pin sides
      - about 2:1, section 8.2, and Gahnite-RRC integration notes
      - floorplan check in CI
@@ -660,13 +662,13 @@ scripts marked so are still to be written.
      - ``signoff``: grid, ir
    * - scan chains complete
      - 20 chains
-     - floorplan check in CI, and the scan shift simulation, to be written
+     - floorplan check in CI, and ``scripts/scan_shift_sim.py``
    * - control outputs after reset
      - none unknown
-     - four-state simulation (Icarus), to be written
+     - ``scripts/four_state_sim.py`` (Icarus)
    * - timing across the hierarchy
      - slack 0 or more
-     - flat timing script, to be written
+     - ``scripts/flat_timing.tcl``
    * - both levels signed off
      - SIGNOFF PASS
      - ``signoff``: levels, at the top

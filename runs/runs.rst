@@ -7,7 +7,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specification's
 uncertainty; before the clock tree they use ideal clocks and placement
 parasitics. Hold before the clock tree is not meaningful and is left out.
 Hold is the worst at the fast corner (FF), estimated at the clock tree stage
-and extracted after routing. Overflow is the global router's, and DRC the
+and extracted after routing; the top's figure of run T7 is before its hold
+repair. Runs T5 and T6 (clock tree trials on the lane's placed abstract) are
+described in their record and left out of the table. Overflow is the global router's, and DRC the
 detailed router's count. Area is
 the standard-cell area that OpenROAD reports. The record of each run is the
 file named in the last column.
@@ -25,4 +27,5 @@ file named in the last column.
    T2    gahnite_rrc  placement    -314.2    -314.2      .       .          .     .          top_place.rst
    T3    gahnite_rrc  placement    +65.1     0           .       .          .     .          top_place.rst
    T4    gahnite_rrc  placement    -14.0     -14.0       .       .          .     49,917     top_place.rst
+   T7    gahnite_rrc  global route +9.2      0           -64.9   0          .     .          top_backend.rst
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
