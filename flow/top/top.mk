@@ -134,3 +134,11 @@ ci: top-early-synth
 
 clean-top:
 	rm -rf $(TOP) $(STAMPS)/$(TOP)
+
+# Placement picture of the top, committed under runs/
+$(TOP)/4_place.json: $(TOP)/4_place.odb scripts/placement_dump.py
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/placement_dump.py $< $@ 2>&1 | grep -v '^swig/python' || true
+	@test -s $@
+
+runs/gahnite_rrc_placement.png: $(TOP)/4_place.json scripts/placement_draw.py
+	klayout -zz -rd src=$< -rd dst=$@ -r scripts/placement_draw.py
