@@ -72,6 +72,10 @@ about 330 um from the parser) and the accumulator carry into
 3. Figures of T4
 ================
 
+The placement of run T4 is pictured in ``gahnite_rrc_placement.png``: the
+lanes in blue, the banks in green, the beam table in orange, the FIFO
+macros in purple, flops in red and other cells in pink.
+
 .. table:: Placed top
 
    =============================== ==========================================
