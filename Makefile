@@ -206,3 +206,13 @@ model-test:
 
 ci: lane-function top-function four-state-checks
 	$(PYTHON) -m pytest -q model/test_model.py
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Every level from its RTL to GDS, the sign-off command at each level (the
+# lane first, because the top's levels check reads the lane's report), and
+# the project's own scripts. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: lane-signoff lane-checks top-signoff top-checks top-skew-schedule flat-checks
