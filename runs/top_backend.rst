@@ -181,10 +181,13 @@ global route.
 Detailed routing of run T7 started at 12:55 on the machine clock. Its first
 pass took 20 minutes on 4 threads (20 GB) and left 13,338 violations, most
 of them end-of-line keep-out, shorts and spacing on M2 (6,965), with 164
-``Rect Only`` on M4 at the SRAM pins. The repair passes were still running
-when this record was written, so the routed figures, the hold ECO, the GDS,
-the views and the sign-off run are not available, and nothing below has been
-checked on a routed database.
+``Rect Only`` on M4 at the SRAM pins. The run was ended in its first repair
+pass, with 10,558 violations left at 40% of that pass, when the session's
+runs were stopped. The routed figures, the hold ECO, the GDS, the views and
+the sign-off run are therefore not available, and nothing below has been
+checked on a routed database. At about 20 minutes a pass, detailed routing
+needs its own session; the M2 end-of-line and short markers should be read
+on the congestion map before the next attempt.
 
 .. code-block:: text
 

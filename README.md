@@ -8,7 +8,7 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Placed lane partition](runs/rrc_lane_layout.png)
+![Routed lane partition, run L4](runs/rrc_lane_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS (run L4, commit
 34f4ab5) and misses only its utilization target. The top `gahnite_rrc` has
