@@ -4,28 +4,27 @@ Gahnite-RRC run table
 
 Each row is one flow run that decided something. Slack figures are at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specification's
-uncertainty; before the clock tree they use ideal clocks and placement
-parasitics. Hold before the clock tree is not meaningful and is left out.
-Hold is the worst at the fast corner (FF), estimated at the clock tree stage
-and extracted after routing; the top's figure of run T7 is before its hold
-repair. Runs T5 and T6 (clock tree trials on the lane's placed abstract) are
-described in their record and left out of the table. Overflow is the global router's, and DRC the
-detailed router's count. Area is
-the standard-cell area that OpenROAD reports. The record of each run is the
-file named in the last column.
+uncertainty. Before the clock tree they use ideal clocks and placement
+parasitics, and hold is left out. Hold is the worst at the fast corner (FF),
+estimated at the clock tree stage and extracted after routing. The top's
+hold of run T7 is from before its hold repair. Runs T5 and T6, clock tree
+trials on the lane's placed abstract, are described in their record and
+left out of the table. Overflow is the global router's count, and DRC the
+detailed router's. Area is the standard-cell area that OpenROAD reports. The
+last column names the record of the run by its title.
 
 .. table:: Runs
 
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
    Run   Level        Stage        WNS (ps)  TNS (ps)    Hold    Overflow   DRC   Area (um2) Record
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
-   L1    rrc_lane     placement    +177.0    0           .       .          .     1,882      lane_place.rst
-   L2    rrc_lane     clock tree   +140.4    0           +6.3    .          .     2,010      lane_backend.rst
-   L3    rrc_lane     route        +150.2    0           +6.3    0          0     1,989      lane_backend.rst
-   L4    rrc_lane     final        +153.5    0           +6.3    0          0     2,019      lane_backend.rst
-   T1    gahnite_rrc  placement    -599.0    -101,564    .       .          .     .          top_place.rst
-   T2    gahnite_rrc  placement    -314.2    -314.2      .       .          .     .          top_place.rst
-   T3    gahnite_rrc  placement    +65.1     0           .       .          .     .          top_place.rst
-   T4    gahnite_rrc  placement    -14.0     -14.0       .       .          .     49,917     top_place.rst
-   T7    gahnite_rrc  global route +9.2      0           -64.9   0          .     .          top_backend.rst
+   L1    rrc_lane     placement    +177.0    0           .       .          .     1,882      Run L1
+   L2    rrc_lane     clock tree   +140.4    0           +6.3    .          .     2,010      Runs L2 to L4
+   L3    rrc_lane     route        +150.2    0           +6.3    0          0     1,989      Runs L2 to L4
+   L4    rrc_lane     final        +153.5    0           +6.3    0          0     2,019      Runs L2 to L4
+   T1    gahnite_rrc  placement    -599.0    -101,564    .       .          .     .          Runs T1 to T4
+   T2    gahnite_rrc  placement    -314.2    -314.2      .       .          .     .          Runs T1 to T4
+   T3    gahnite_rrc  placement    +65.1     0           .       .          .     .          Runs T1 to T4
+   T4    gahnite_rrc  placement    -14.0     -14.0       .       .          .     49,917     Runs T1 to T4
+   T7    gahnite_rrc  global route +9.2      0           -64.9   0          .     .          Runs T5 to T7
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -18,7 +18,7 @@ misses by up to 81 ps. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs in `runs/runs.rst`, at the slow corner (SS,
+Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV unless stated. The commit is the one that landed
 the figure's flow or bench.
 
@@ -67,7 +67,7 @@ Open, with figures in `signoff/pending`:
 - The idle ratio and flat timing have run only on the placed top, as
   estimates.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
-  (reasons in `doc/verification.rst`).
+  (reasons in Gahnite-RRC verification, section 4).
 
 The RTL is not frozen yet.
 
