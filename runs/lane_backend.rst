@@ -158,8 +158,22 @@ pass of run L3.
   growth from the synthesized netlist with scan, and the routed lane grew by
   7% (1,889 to 2,019 um2), since timing was met with margin. A lane sized
   for this growth would be about 45 um wide in place of 49.7 um.
-- The ``record`` check stays open until a run that is kept writes its figures
-  with ``--record``.
+- The ``record`` check was open until a kept run wrote its figures. The
+  whole run ``signoff run signoff/rrc_lane.toml --record`` on run L4 then
+  gave SIGNOFF PASS, and ``runs/signoff.csv`` keeps its figures:
+
+  .. code-block:: text
+
+     PASS  slack        30 of 30 items passed, 121 s
+     PASS  clocks       10 of 10 items passed, 238 s
+     PASS  ir           2 of 2 items passed, 282 s
+     PASS  gatesim      12 of 12 items passed, 302 s
+     PASS  mutants      2 of 2 items passed, 434 s
+     PASS  drc          3 of 3 items passed, 449 s
+     N/A   record       14 figures were written to runs/signoff.csv, not compared
+     SIGNOFF PASS rrc_lane: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+
 - Antenna rules were not checked, because the kit has none. ``check_antennas``
   reported no violation and sign-off gives N/A.
 - DRC ran on 36 of the die's 45 windows, and LVS traced metal to the cells'
