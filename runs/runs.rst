@@ -22,6 +22,7 @@ last column names the record of the run by its title.
    L2    rrc_lane     clock tree   +140.4    0           +6.3    .          .     2,010      Runs L2 to L4
    L3    rrc_lane     route        +150.2    0           +6.3    0          0     1,989      Runs L2 to L4
    L4    rrc_lane     final        +153.5    0           +6.3    0          0     2,019      Runs L2 to L4
+   L5    rrc_lane     final        +145.8    0           +5.7    0          0     2,022      Run L5
    T1    gahnite_rrc  placement    -599.0    -101,564    .       .          .     .          Runs T1 to T4
    T2    gahnite_rrc  placement    -314.2    -314.2      .       .          .     .          Runs T1 to T4
    T3    gahnite_rrc  placement    +65.1     0           .       .          .     .          Runs T1 to T4

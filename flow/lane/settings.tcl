@@ -27,12 +27,13 @@ set tie_low_cell                 {TIELOx1_ASAP7_75t_L L}
 # ---------------------------------------------------------------------------
 
 # The core is sized from the synthesized area with scan flops, grown for the
-# clock tree and timing repair, at the planned utilization. The height is the
+# clock tree and timing repair, at the planned utilization. The routed lane of
+# run L4 grew 7% from the scan netlist, so 8% is allowed. The height is the
 # coefficient bank's, which stands beside the lane at the top level. The width
 # is a multiple of 0.432 um, a whole number of sites and of M5 tracks. Core
 # margins are left, bottom, right and top.
 set floorplan_utilization  0.58
-set floorplan_growth       1.20
+set floorplan_growth       1.08
 set die_height             84.000
 set die_width_step         0.432
 set core_margins           {1.080 0.540 1.080 0.540}
