@@ -8,11 +8,11 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed lane partition, run L4](runs/rrc_lane_layout.png)
+![Routed lane partition, run L5](runs/rrc_lane_layout.png)
 
-**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS (run L4, commit
-34f4ab5) and misses only its utilization target. The top `gahnite_rrc` has
-its clock tree built to the skew schedule and is globally routed (run T7);
+**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS and meets every target
+of its own (run L5). The top `gahnite_rrc` has its clock tree built to the
+skew schedule and is globally routed (run T7, on the earlier 49.68 um lane);
 it has no detailed routing, GDS or sign-off run yet, and its skew schedule
 misses by up to 81 ps. Open items are listed in `signoff/pending`.
 
@@ -27,20 +27,20 @@ the figure's flow or bench.
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +153.5 ps (signoff) | +9.2 ps after global route, placement parasitics | L4 34f4ab5, T7 6b28025 |
-| Hold at SS and FF | slack >= 0 | +13.5 ps SS, +6.3 ps FF (signoff) | -53.8 ps SS, -64.9 ps FF before hold repair | L4, T7 |
-| Clock insertion | 600 ps | 192 ps at the last flop from clk_lane | 574 to 576 ps mean at ordinary registers | L4, T7 |
-| Skew outside the schedule | 100 ps | 17.7 ps (signoff), 45.7 ps (own script) | -19 to +25 ps around the mean | L4, T7 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +9.2 ps after global route, placement parasitics | L5 d12ae6b, T7 6b28025 |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -53.8 ps SS, -64.9 ps FF before hold repair | L5, T7 |
+| Clock insertion | 600 ps | 196 ps at the last flop from clk_lane | 574 to 576 ps mean at ordinary registers | L5, T7 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff), 50.7 ps (own script) | -19 to +25 ps around the mean | L5, T7 |
 | Skew schedule within 15 ps at SS | 15 ps | . | banks 41 ps, lanes 81 ps, output registers 49 ps off; missed | T7 |
-| Hold buffers | 8% lane, 10% top | 3.84% | 0% (repair not run yet) | L4, T7 |
-| SLVT cells | 35% | 0% | 0.3% | L4, T7 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 0% (repair not run yet) | L5, T7 |
+| SLVT cells | 35% | 0% | 0.3% | L5, T7 |
 | Idle over full-load standard-cell power | 15% | . | not measured on a built tree | . |
-| Utilization | 58% lane, 52% top | 51.8%, missed | 51% | L4, T7 |
+| Utilization | 58% lane, 52% top | 57.7% | 51% | L5, T7 |
 | Channels between partitions | 12 um | . | spine 10.8 um, bank to lane 2.9 um | T4 adb1535 |
-| Outline | about 2:1 | 49.68 x 84 um | 447.39 x 225.99 um | L4, T4 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L4, T7 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.39% (signoff) | not measured | L4 |
-| DRC and LVS | clean | clean (signoff) | no GDS yet | L4 |
+| Outline | about 2:1 | 44.93 x 84 um | 447.39 x 225.99 um on the 49.68 um lane | L5, T4 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T7 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | not measured | L5 |
+| DRC and LVS | clean | clean (signoff) | no GDS yet | L5 |
 | Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 21,548 placed standard cells | L1 ca54b58, T4 |
 | Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches | e91ad2c |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 | e91ad2c |
@@ -62,8 +62,8 @@ Open, with figures in `signoff/pending`:
 - The top has no detailed routing, GDS, views or sign-off run.
 - The skew schedule misses at the clock stage on the far banks, lanes and
   the east-strip output registers.
-- Lane utilization is 51.8% against 58%; the lane is to be narrowed to
-  about 45 um, which also shrinks the top.
+- The top's floorplan, placement and clock tree were made on the 49.68 um
+  lane of run L4 and must be rebuilt on the 44.93 um lane of run L5.
 - The idle ratio and flat timing have run only on the placed top, as
   estimates.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
