@@ -28,4 +28,5 @@ last column names the record of the run by its title.
    T3    gahnite_rrc  placement    +65.1     0           .       .          .     .          Runs T1 to T4
    T4    gahnite_rrc  placement    -14.0     -14.0       .       .          .     49,917     Runs T1 to T4
    T7    gahnite_rrc  global route +9.2      0           -64.9   0          .     .          Runs T5 to T7
+   T8    gahnite_rrc  placement    +36.2     0           .       .          .     .          Runs T1 to T4
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -72,9 +72,9 @@ about 330 um from the parser) and the accumulator carry into
 3. Figures of T4
 ================
 
-The placement of run T4 is pictured in ``gahnite_rrc_placement.png``: the
-lanes in blue, the banks in green, the beam table in orange, the FIFO
-macros in purple, flops in red and other cells in pink.
+The placement picture ``gahnite_rrc_placement.png`` shows run T8 (section
+4): the lanes in blue, the banks in green, the beam table in orange, the
+FIFO macros in purple, flops in red and other cells in pink.
 
 .. table:: Placed top
 
@@ -95,3 +95,22 @@ gave SIGNOFF PARTIAL with no failed item. Every figure rests on the lane's
 placed abstract and on typical-only SRAM views, so the slack is an
 estimate. Hold before the clock tree, IR drop and routing were not checked
 in these runs.
+
+4. Run T8: placement on the narrowed lane
+=========================================
+
+After the lane was narrowed to 44.93 um (run L5), ``make top-place`` rebuilt
+the top from its floorplan on the new lane views, with no other change. The
+floorplan script sized the die at 433.296 x 218.970 um (94,879 um2, 1.98:1),
+with the core at 428.976 x 214.650 um. Placement gave WNS +36.2 ps and TNS 0
+at SS, 50.7% utilization and a widest channel of 10.824 um (the spine), and
+the floorplan check passed on all six of its items. The clock tree and
+routing of runs T5 to T7 were made on the earlier lane and have not been
+rebuilt on this placement.
+
+.. code-block:: text
+
+   Floorplan: die 433.296 x 218.970 um, core 428.976 x 214.650 um, 795 rows
+   Stage 4_place: worst slack max 36.2;worst slack min -48.5;tns max 0.0
+   PASS utilization: 50.7% of the core, target 52% +/- 3 points
+   PASS channels: widest 10.824 um, u_lane_7 south to u_lane_3, limit 12 um
