@@ -12,9 +12,10 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS and meets every target
 of its own (run L5). The top `gahnite_rrc` has its clock tree built to the
-skew schedule and is globally routed (run T7, on the earlier 49.68 um lane);
-it has no detailed routing, GDS or sign-off run yet, and its skew schedule
-misses by up to 81 ps. Open items are listed in `signoff/pending`.
+skew schedule and was globally routed (run T7, on the earlier 49.68 um
+lane), and is placed on the narrowed lane (run T8); it has no detailed
+routing, GDS or sign-off run yet, and its skew schedule misses by up to
+81 ps. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ the figure's flow or bench.
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +9.2 ps after global route, placement parasitics | L5 d12ae6b, T7 6b28025 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +36.2 ps placed (T8); +9.2 ps after global route on the earlier lane (T7) | L5 d12ae6b, T8 364d5a1, T7 6b28025 |
 | Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -53.8 ps SS, -64.9 ps FF before hold repair | L5, T7 |
 | Clock insertion | 600 ps | 196 ps at the last flop from clk_lane | 574 to 576 ps mean at ordinary registers | L5, T7 |
 | Skew outside the schedule | 100 ps | 21.9 ps (signoff), 50.7 ps (own script) | -19 to +25 ps around the mean | L5, T7 |
@@ -35,9 +36,9 @@ the figure's flow or bench.
 | Hold buffers | 8% lane, 10% top | 3.96% | 0% (repair not run yet) | L5, T7 |
 | SLVT cells | 35% | 0% | 0.3% | L5, T7 |
 | Idle over full-load standard-cell power | 15% | . | not measured on a built tree | . |
-| Utilization | 58% lane, 52% top | 57.7% | 51% | L5, T7 |
-| Channels between partitions | 12 um | . | spine 10.8 um, bank to lane 2.9 um | T4 adb1535 |
-| Outline | about 2:1 | 44.93 x 84 um | 447.39 x 225.99 um on the 49.68 um lane | L5, T4 |
+| Utilization | 58% lane, 52% top | 57.7% | 50.7% placed | L5, T8 |
+| Channels between partitions | 12 um | . | spine 10.8 um, bank to lane 2.9 um | T8 364d5a1 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.30 x 218.97 um (1.98:1) | L5, T8 |
 | Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T7 |
 | Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | not measured | L5 |
 | DRC and LVS | clean | clean (signoff) | no GDS yet | L5 |
@@ -62,8 +63,8 @@ Open, with figures in `signoff/pending`:
 - The top has no detailed routing, GDS, views or sign-off run.
 - The skew schedule misses at the clock stage on the far banks, lanes and
   the east-strip output registers.
-- The top's floorplan, placement and clock tree were made on the 49.68 um
-  lane of run L4 and must be rebuilt on the 44.93 um lane of run L5.
+- The top's clock tree and global route (run T7) were made on the 49.68 um
+  lane of run L4 and must be rebuilt on the placement of run T8.
 - The idle ratio and flat timing have run only on the placed top, as
   estimates.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
