@@ -31,6 +31,10 @@ set symbol_branch {fifo_write {offset 0 branch group pins {u_axis_fifo.*.u_ram/w
 set branch_stage_um   100.0
 set branch_tolerance  5.0
 
+# Sinks a leaf driver of a large branch. With 30, one leaf of the output
+# registers in the east strip took 101 ps at SS (run T7).
+set leaf_cluster_size 20
+
 # ---------------------------------------------------------------------------
 # Pins and arrivals
 # ---------------------------------------------------------------------------
@@ -257,7 +261,7 @@ proc build_branch {name source_net source_xy sinks corridor} {
     return
   }
   set cluster_index 0
-  foreach cluster [sink_clusters $sinks 30] {
+  foreach cluster [sink_clusters $sinks $::leaf_cluster_size] {
     lassign [centroid $cluster] x y
     set leaf [make_buffer ${name}_leaf$cluster_index BUFx12_ASAP7_75t_R $x $y]
     [$leaf findITerm A] connect $input_net
@@ -268,6 +272,72 @@ proc build_branch {name source_net source_xy sinks corridor} {
       $iterm connect $leaf_net
     }
     incr cluster_index
+  }
+}
+
+# Nets of a clock tree below a root net, through buffers, each with its
+# driver's location
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lappend found [list [$output getNet] $output]
+      lappend pending [$output getNet]
+    }
+  }
+  return $found
+}
+
+# Estimated delay of a branch chain, in ps a um at SS, and of its head and
+# leaf together, from the chains of run T9. The leaf of the FIFO read
+# clocks drove 55 fF and took 83 ps, so the fixed part allows for that.
+set chain_ps_per_um   0.60
+set chain_fixed_ps    80.0
+
+# The tree net nearest the sinks from which a chain can still reach the
+# target, as {net location arrival}, or nothing when no net can
+proc tree_tap {nets sinks target} {
+  global chain_ps_per_um chain_fixed_ps
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [centroid $sinks] sink_x sink_y
+  set best {}
+  foreach item $nets {
+    lassign $item net output
+    lassign [[$output getInst] getLocation] x y
+    set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($units)}]
+    set arrival [get_property [get_pins [iterm_name $output]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    set estimate [expr {$arrival + $chain_fixed_ps + $chain_ps_per_um * $distance}]
+    if {$estimate > $target - 5} continue
+    if {$best eq "" || $distance < [lindex $best 3]} {
+      set best [list $net [list $x $y] $arrival $distance]
+    }
+  }
+  return [lrange $best 0 2]
+}
+
+# Takes a branch's chain out, leaving its sinks unconnected
+proc remove_branch {name sinks} {
+  set block [ord::get_db_block]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp "^${name}_(stage|leaf|pad)\\d+\$" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp "^${name}_(net|leafnet|pad\\d+_net)\\d*\$" [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
   }
 }
 
@@ -320,28 +390,28 @@ proc schedule_branches {groups} {
   return $branches
 }
 
-# Spine trunk: one BUFx24 a column of root gates, west to east along the
-# spine, each feeding the next and the root gates of its column
-proc build_trunk {source_net gates corridor_y} {
+# Spine trunk: two BUFx24 in the middle of the spine, one for the root
+# gates west of it and one for those east of it. A chain of one buffer a
+# column, fed from the west end, reached the far column three stages (about
+# 150 ps at SS) after the near one.
+proc build_trunk {source_net gates corridor_y centre_x} {
   set block [ord::get_db_block]
-  set columns {}
+  set sides {}
   foreach iterm $gates {
     lassign [$iterm getAvgXY] ok x y
-    dict lappend columns $x $iterm
+    dict lappend sides [expr {$x < $centre_x ? "west" : "east"}] $iterm
   }
-  set input_net $source_net
-  set index 0
-  foreach x [lsort -integer [dict keys $columns]] {
-    set node [make_buffer spine_trunk_$index BUFx24_ASAP7_75t_R [expr {$x - 3000}] $corridor_y]
-    [$node findITerm A] connect $input_net
-    set net [odb::dbNet_create $block spine_trunk_net$index]
+  foreach side {west east} {
+    if {![dict exists $sides $side]} continue
+    set x [expr {$side eq "west" ? $centre_x - 1500 : $centre_x + 1500}]
+    set node [make_buffer spine_trunk_$side BUFx24_ASAP7_75t_R $x $corridor_y]
+    [$node findITerm A] connect $source_net
+    set net [odb::dbNet_create $block spine_trunk_net_$side]
     $net setSigType CLOCK
     [$node findITerm Y] connect $net
-    foreach iterm [dict get $columns $x] {
+    foreach iterm [dict get $sides $side] {
       $iterm connect $net
     }
-    set input_net $net
-    incr index
   }
 }
 

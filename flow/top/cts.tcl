@@ -16,6 +16,55 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Clock mux
+# ---------------------------------------------------------------------------
+
+# The clk_core mux is moved to the middle of the spine, above the clock
+# pins, where the trunk to the lanes and the branches start. Placed among
+# the west strip's logic, it left the far lanes 300 um of chain away, and
+# at the west end of the spine the far lanes were still 80 ps late and the
+# mux, the branch roots and the delay buffers crowded the window registers
+# (the top back-end record, run T7). From the middle, the tree to the west
+# strip is the longest path, and the tree is the one part that needs no
+# delay of its own to meet the schedule. The mux is moved before the port
+# nets are repaired, so that the repeaters of the clk_core port net stand
+# between the pin and the mux, and it is fixed, because the tree builder
+# moves the driver of a clock net to the middle of its sinks.
+set lower_lane [[$block findInst u_lane_0] getBBox]
+set upper_lane [[$block findInst u_lane_4] getBBox]
+set lower_bank [[$block findInst u_coef_bank_0.u_ram] getBBox]
+set east_lane [[$block findInst u_lane_3] getBBox]
+set spine_y [expr {([$lower_lane yMax] + [$upper_lane yMin]) / 2}]
+set spine_west [$lower_bank xMin]
+set spine_centre [expr {([$lower_bank xMin] + [$east_lane xMax]) / 2}]
+set mux [$block findInst u_clk_mux_core.u_mux]
+$mux setLocation $spine_centre [expr {$spine_y - 1000}]
+detailed_placement -max_displacement $legalise_displacement
+$mux setPlacementStatus FIRM
+lassign [$mux getLocation] mux_x mux_y
+puts [format "Clock mux at (%.3f %.3f)" [expr {$mux_x / double($units)}] [expr {$mux_y / double($units)}]]
+
+# The clk_core port drives its wire to the mux through a buffer at the pin.
+# Driven by the port alone, the 140 um wire took 70 ps and gave the mux a
+# 91 ps slew, and the mux then took 86 ps.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set port_net [[$block findBTerm clk_core] getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] clk_core_pin_buffer]
+$port_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
+$port_buffer setPlacementStatus PLACED
+set buffered_net [odb::dbNet_create $block clk_core_buffered]
+$buffered_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $buffered_net
+global_connect
+detailed_placement -max_displacement $legalise_displacement
+$port_buffer setPlacementStatus FIRM
+
+# ---------------------------------------------------------------------------
 # Port buffers and scan enable
 # ---------------------------------------------------------------------------
 
@@ -52,43 +101,25 @@ puts "Schedule: [llength $branches] branches taken off the tree"
 # Register tree
 # ---------------------------------------------------------------------------
 
-# The clk_core mux is moved to the west end of the spine, where the trunk
-# to the lanes and the branches to the banks start. Placed among the
-# west strip's logic, it left the far lanes 300 um of chain away.
-set lower_lane [[$block findInst u_lane_0] getBBox]
-set upper_lane [[$block findInst u_lane_4] getBBox]
-set lower_bank [[$block findInst u_coef_bank_0.u_ram] getBBox]
-set spine_y [expr {([$lower_lane yMax] + [$upper_lane yMin]) / 2}]
-set spine_west [$lower_bank xMin]
-set mux [$block findInst u_clk_mux_core.u_mux]
-$mux setLocation [expr {$spine_west + 2000}] [expr {$spine_y - 1000}]
-
-# The repeaters that placement put on the clk_core port net are spread
-# evenly between the pin and the mux's new place.
-set pin_box [[$block findBTerm clk_core] getBBox]
-set repeaters {}
-set net [[$block findBTerm clk_core] getNet]
-while {1} {
-  set next {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set next [$iterm getInst]
-    }
+# The register tree hangs on a buffer of its own beside the mux, fixed
+# like the mux, so that the mux drives only short wires to this buffer, the
+# branch root and the trunk. When the tree builder moved the mux to the
+# west strip, the trunk's 30 fF wire back to the spine took the mux to
+# 207 ps with a 317 ps slew at SS.
+set tree_hub [make_buffer core_tree_hub BUFx24_ASAP7_75t_R [expr {$mux_x - 1500}] $mux_y]
+set hub_net [odb::dbNet_create $block core_tree_hub_net]
+$hub_net setSigType CLOCK
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $hub_net
   }
-  if {$next eq ""} break
-  lappend repeaters $next
-  set net [[$next findITerm Y] getNet]
 }
-lassign [$mux getLocation] mux_x mux_y
-set count [llength $repeaters]
-for {set i 0} {$i < $count} {incr i} {
-  set fraction [expr {($i + 1.0) / ($count + 1)}]
-  [lindex $repeaters $i] setLocation \
-    [expr {round([$pin_box xMin] + $fraction * ($mux_x - [$pin_box xMin]))}] \
-    [expr {round([$pin_box yMax] + $fraction * ($mux_y - [$pin_box yMax]))}]
-}
-puts "Clock mux moved to the spine, with $count repeaters on the clk_core port net"
+[$tree_hub findITerm A] connect $core_root
+[$tree_hub findITerm Y] connect $hub_net
+global_connect
 detailed_placement -max_displacement $legalise_displacement
+$tree_hub setPlacementStatus FIRM
 
 # The platform's clock wire estimate (51 ohm/um) is that of the lower
 # layers, while the tree routes on M4 and above (19 ohm/um on M5).
@@ -144,8 +175,32 @@ foreach {domain mux root} [list core u_clk_mux_core.u_mux $core_root sym u_clk_m
   dict set branch_roots $domain [list $net [list $x $y]]
 }
 
-# The trunk hangs on the mux itself, which saves the lanes a stage. The
-# other branches hang on the branch root.
+# A branch far from the mux starts from a net of the register tree where
+# the tree passes near its sinks, if that net is early enough for the
+# branch's target (tree_tap). From the branch root in the middle of the
+# spine, the FIFO read clocks in the west strip were 84 ps and the beam
+# table 46 ps late, and delaying the whole tree for them took the mean to
+# 586 ps at SS, against the 600 ps limit (run T9, first clock stage).
+measure
+set tree_means [domain_means]
+set taps [dict create core [tree_nets $core_root] sym [tree_nets $sym_root]]
+
+# The trunk hangs on the mux itself, which saves the lanes a stage, since
+# the lanes' own trees make them the latest sinks. The other branches hang
+# on the branch root or on a tap of the tree.
+proc tap_branch {name driven target} {
+  global branch_roots taps corridor
+  set domain [domain_of $name]
+  lassign [dict get $branch_roots $domain] net location
+  set tap [tree_tap [dict get $taps $domain] $driven $target]
+  if {[llength $tap]} {
+    lassign $tap net location arrival
+    puts [format "Schedule: %s starts from tree net %s (%.1f ps) for a target of %.1f ps" \
+      $name [$net getName] $arrival $target]
+  }
+  build_branch $name $net $location $driven $corridor
+}
+
 set trunk_gates {}
 foreach branch $branches {
   lassign $branch name measured driven offset
@@ -153,10 +208,9 @@ foreach branch $branches {
     lappend trunk_gates {*}$driven
     continue
   }
-  lassign [dict get $branch_roots [expr {[string match fifo_write* $name] ? "sym" : "core"}]] net location
-  build_branch $name $net $location $driven $corridor
+  tap_branch $name $driven [expr {[dict get $tree_means [domain_of $name]] + $offset}]
 }
-build_trunk $core_root $trunk_gates $spine_y
+build_trunk $core_root $trunk_gates $spine_y $spine_centre
 global_connect
 detailed_placement -max_displacement $legalise_displacement
 measure
@@ -171,6 +225,30 @@ proc report_branches {title} {
   report_schedule $title $branches [dict get $lane_libs SS]
 }
 report_branches "branches built"
+
+# The chain estimate is rough, so a branch that came out late is built
+# again from a tap chosen for a target earlier by its lateness and 10 ps.
+# In the first clock stage of run T9 the FIFO read clocks came out 78 ps
+# late from the tap that the estimate chose.
+for {set round 0} {$round < 2} {incr round} {
+  set rebuilt 0
+  set errors [branch_errors]
+  foreach branch $branches {
+    lassign $branch name measured driven offset
+    if {[string match lanes_* $name]} continue
+    set error [dict get $errors $name]
+    if {$error >= -$branch_tolerance} continue
+    remove_branch $name $driven
+    set target [expr {[dict get $tree_means [domain_of $name]] + $offset + $error - 10.0}]
+    tap_branch $name $driven $target
+    incr rebuilt
+  }
+  if {!$rebuilt} break
+  global_connect
+  detailed_placement -max_displacement $legalise_displacement
+  measure
+  report_branches "late branches built again, round $round"
+}
 
 # A branch can only be slowed down, so a tree whose branches cannot reach
 # their targets is delayed at its root, up to a mean of 580 ps. That keeps
@@ -247,7 +325,7 @@ proc branch_leaf {name} {
   return [lindex $last 1]
 }
 
-set leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set trials {}
 foreach size $leaf_sizes {
   foreach branch $branches {

@@ -303,10 +303,17 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
 spread_pins south [expr {$core_left + $pin_corner_keepout}] [expr {$table_x - $pin_corner_keepout}] \
   [concat $sym_chain_pins [ports_matching {sf_time* stat_*}]]
 
-# Core clock, reset and test controls at the west end of the array, where
-# the clock trunk enters the spine
+# Core reset and test controls at the west end of the array
 spread_pins south [expr {$table_x + $pin_corner_keepout}] [expr {$array_left + $pin_corner_keepout}] \
-  [concat $core_chain_pins [ports_matching {scan_en scan_clk test_mode rst_core_n clk_core}]]
+  [concat $core_chain_pins [ports_matching {scan_en test_mode rst_core_n}]]
+
+# The clocks of the clk_core tree enter under the middle of the array, below
+# the clock mux in the spine, so that no branch to a lane, a bank or the east
+# strip is longer than half the array. At the west end of the array the far
+# lanes were 80 ps late (the top back-end record, run T7).
+set array_centre [expr {($array_left + $array_right) / 2}]
+spread_pins south [expr {$array_centre - $clock_pin_window / 2}] [expr {$array_centre + $clock_pin_window / 2}] \
+  [ports_matching {scan_clk clk_core}]
 
 # Lane chains under the array, column by column: lane k holds chains 2k and
 # 2k + 1, and its scan pins face the spine.
@@ -318,8 +325,11 @@ for {set column 0} {$column < $array_columns} {incr column} {
     }
   }
 }
-spread_pins south [expr {$array_left + 2 * $pin_corner_keepout}] [expr {$array_right - $pin_corner_keepout}] \
-  $lane_chain_pins
+set half [expr {[llength $lane_chain_pins] / 2}]
+spread_pins south [expr {$array_left + 2 * $pin_corner_keepout}] \
+  [expr {$array_centre - $clock_pin_window / 2 - $pin_corner_keepout}] [lrange $lane_chain_pins 0 $half-1]
+spread_pins south [expr {$array_centre + $clock_pin_window / 2 + $pin_corner_keepout}] \
+  [expr {$array_right - $pin_corner_keepout}] [lrange $lane_chain_pins $half end]
 
 # Every signal port must be placed, on the side that the plan gives it
 foreach bterm [$block getBTerms] {

@@ -22,8 +22,9 @@ proc read_macro_views {corners {with_lef 1}} {
 }
 
 proc open_top_checkpoint {name {corners {SS FF}}} {
-  global build_dir
+  global build_dir top_threads
   read_platform $corners
+  set_thread_count $top_threads
   read_macro_views $corners 0
   read_db $build_dir/$name.odb
   set_layer_parasitics

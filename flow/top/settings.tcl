@@ -92,6 +92,7 @@ set pin_plan {
   south {layer M5 ports {sf_time* stat_* clk_core rst_core_n test_mode scan_clk scan_en scan_in* scan_out*}}
 }
 set pin_corner_keepout     5.000
+set clock_pin_window       2.000
 set top_signal_layer       M7
 set top_supply_layer       M7
 
@@ -147,3 +148,11 @@ set setup_margin_ps        20
 # Repair buffers on the buses over the array can land on a lane, up to half
 # a lane's width or height from the nearest free row.
 set legalise_displacement  {60 50}
+
+# ---------------------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------------------
+
+# Detailed routing of the top took 20 minutes a pass on 4 threads (run T7).
+# Top sessions use 8, pinned so that each run repeats exactly.
+set top_threads            8
