@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] macros.tcl]
 # clocks, which are generated at the root gates, the fast corner's latency
 # at the slow corner too, and hold repair then chased 3,345 false misses of
 # up to 240 ps at the lane pins.
-open_top_checkpoint 6_route {FF}
+open_top_checkpoint 7_1_shift_hold {FF}
 read_spef $build_dir/6_route.spef
 set ::clock_tree_built 1
 read_constraints [design_entry {flow sdc}]
@@ -42,6 +42,24 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -start_incremental
+
+# The shift-mode session's new cells have no wires yet. Each of their nets
+# is reconnected inside the incremental window, so that the global router
+# routes it again.
+set channel [open $build_dir/7_1_shift_hold.nets r]
+set shift_nets [split [string trim [read $channel]] \n]
+close $channel
+foreach name $shift_nets {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    flow_error "net $name of the shift-mode session is missing"
+  }
+  dict set touched $name $net
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 if {$worst_hold < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 }
@@ -74,6 +92,25 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: $added cells added, [dict size $touched] nets routed again"
+
+# The first ECO route of run T9 stopped with DRT-1231 at a lane pin whose
+# net had not been touched (u_lane_4/win_data[153]): with their neighbours'
+# wires kept, the lane pins lost their access points. Every net on a lane
+# pin is therefore routed again too, along its old guides.
+set lane_nets 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_module} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr lane_nets
+    }
+  }
+}
+puts "ECO: $lane_nets nets on lane pins routed again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_eco.rpt
 
 if {[dict size $touched]} {

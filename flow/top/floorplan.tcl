@@ -174,11 +174,18 @@ set stack_height [expr {[llength $fifos] * $fifo_height + ([llength $fifos] - 1)
 set fifo_x [expr {$core_left + $fifo_offset}]
 set fifo_y [snap_down [expr {$spine_centre - $stack_height / 2}] $macro_pitch]
 set fifo_bottom $fifo_y
+
+# Each FIFO stands a whole number of M4 pitches above the one below, so that
+# the pins of both lie on tracks. With a step of 28 + 1.08 um the upper
+# FIFO's 210 pins were all 8 nm off the tracks, the only off-track pins of
+# any macro, and the first detailed route of run T9 found 116 rect-only
+# markers on M4.
+set fifo_step [expr {ceil(($fifo_height + $fifo_gap) / $macro_pitch - 1e-9) * $macro_pitch}]
 foreach fifo $fifos {
   place_macro_at $fifo $fifo_x $fifo_y
-  set fifo_y [expr {$fifo_y + $fifo_height + $fifo_gap}]
+  set fifo_top [expr {$fifo_y + $fifo_height}]
+  set fifo_y [expr {$fifo_y + $fifo_step}]
 }
-set fifo_top [expr {$fifo_y - $fifo_gap}]
 
 # Beam table beside the window registers at the west end of the spine
 set table [lindex [macros_of fakeram7_64x256] 0]

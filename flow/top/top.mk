@@ -44,13 +44,29 @@ $(TOP)/5_cts.odb: $(call stamps,$(TOP)/4_place.odb flow/top/cts.tcl scripts/skew
 $(TOP)/6_route.odb $(TOP)/6_route.spef &: $(call stamps,$(TOP)/5_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/route.tcl,6_route)
 
-# The finishing run tunes the schedule and hold on the routed database,
-# then writes the database, DEF, netlist, SPEF, GDS with the lanes' layout
-# merged, and the picture.
+# Setup is repaired at SS on the routed database, in a session of its own;
+# the finishing run routes the changed nets.
+$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets &: $(call stamps,$(TOP)/6_route.odb $(TOP)/6_route.spef \
+                  flow/top/setup_eco.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/setup_eco.tcl,7_0_setup_eco)
+
+# Shift mode gets its own session on the routed database: the clk_sym
+# tree is brought level with the clk_core tree under scan_clk, and hold is
+# repaired in shift mode. The new cells are routed by the finishing run.
+TOP_SHIFT_SDC := constraints/gahnite_rrc_shift.sdc
+
+$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets $(TOP)/6_route.spef \
+                  flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold)
+
+# The finishing run repairs func-mode hold, routes the new cells of both
+# modes, then writes the database, DEF, netlist, SPEF, GDS with the lanes'
+# layout merged, and the picture.
 TOP_FINAL    := $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef \
                 $(TOP)/7_final.gds $(TOP)/7_final.png
 
-$(TOP_FINAL) &: $(call stamps,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/finish.tcl scripts/skew_schedule.tcl \
+$(TOP_FINAL) &: $(call stamps,$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets $(TOP)/6_route.spef \
+                  flow/top/finish.tcl scripts/skew_schedule.tcl \
                   $(LANE)/7_final.gds $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/finish.tcl,7_final)
 
@@ -69,7 +85,7 @@ $(TOP)/views/gahnite_rrc_%.lib $(TOP)/reports/7_arrivals_%.tsv: $(TOP_VIEW_INPUT
 runs/gahnite_rrc_layout.png: $(TOP)/7_final.png
 	cp $< $@
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-views
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-setup-eco top-shift-hold top-finish top-views
 top: $(TOP_FINAL) $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -77,6 +93,8 @@ top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
+top-setup-eco: $(TOP)/7_0_setup_eco.odb
+top-shift-hold: $(TOP)/7_1_shift_hold.odb
 top-finish: $(TOP_FINAL)
 top-views: $(TOP_VIEWS)
 

@@ -1,0 +1,176 @@
+# ---------------------------------------------------------------------------
+# setup_eco.tcl
+# Top skew schedule on the routed database, at the slow corner
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
+
+# The branches were tuned at the clock stage with placement parasitics and
+# the clock wires estimated on M5. Extracted after routing, the register
+# tree came out 45 ps faster and every branch of clk_core 15 to 59 ps late
+# at SS (run T9), which cost the accumulator its 60 ps lead and left setup
+# at -52.1 ps from the accumulator into the window registers. Delay buffers
+# are taken out of the late branches here, one at a time, on the extracted
+# wires. repair_timing on this database stopped with a segmentation fault
+# in its setup repair (run T9), so setup is not repaired here.
+open_top_checkpoint 6_route {SS}
+read_spef $build_dir/6_route.spef
+set ::clock_tree_built 1
+read_constraints [design_entry {flow sdc}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Setup on extracted parasitics at SS: worst %.1f ps" $worst_setup]
+
+set branches [concat [schedule_branches $schedule_groups] [schedule_branches $symbol_branch]]
+proc routed_errors {} {
+  global branches lane_libs
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set errors [schedule_errors $branches [dict get $lane_libs SS]]
+  return $errors
+}
+proc report_routed {title} {
+  global branches lane_libs
+  unset_timing_derate
+  report_schedule $title $branches [dict get $lane_libs SS]
+}
+report_routed "routed"
+
+# A branch's delay buffers, latest first
+proc branch_pads {name} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${name}_pad(\\d+)\$" [$inst getName] -> index]} {
+      lappend pads [list $index $inst]
+    }
+  }
+  set sorted {}
+  foreach item [lsort -integer -decreasing -index 0 $pads] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+proc pad_delay {inst} {
+  set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set out [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  return [expr {$out - $in}]
+}
+
+# Takes a buffer out, moving its loads to its input net, whose wire is
+# routed again
+set removed 0
+set touched {}
+proc remove_pad {inst} {
+  global touched removed
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set touched [$input_net getName] 1
+  incr removed
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  set errors [routed_errors]
+  foreach branch $branches {
+    set name [lindex $branch 0]
+    set error [dict get $errors $name]
+    if {$error >= -$branch_tolerance} continue
+    set pads [branch_pads $name]
+    if {![llength $pads]} continue
+    set pad [lindex $pads 0]
+    if {abs($error + [pad_delay $pad]) >= abs($error)} continue
+    remove_pad $pad
+    incr changed
+  }
+  if {!$changed} break
+}
+
+# A branch left early by more than the tolerance gets one small delay
+# buffer at its head, if that brings it nearer its target.
+set added 0
+set errors [routed_errors]
+foreach branch $branches {
+  lassign $branch name measured driven
+  set error [dict get $errors $name]
+  if {$error <= $branch_tolerance} continue
+  set before_pad $error
+  slow_branch $name $driven eco$added BUFx2_ASAP7_75t_R
+  set pad [[ord::get_db_block] findInst ${name}_padeco$added]
+  set error [dict get [routed_errors] $name]
+  if {abs($error) >= abs($before_pad)} {
+    remove_pad $pad
+    incr removed -1
+    continue
+  }
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+  incr added
+}
+report_routed "after $removed delay buffers taken out and $added put in"
+read_constraints [design_entry {flow sdc}]
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Setup after the schedule ECO, with the changed nets as extracted before: worst %.1f ps" $worst_setup]
+
+# Only new and resized cells may move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+# A net listed when a delay buffer came out is gone if the buffer before it
+# came out later.
+set listed {}
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend listed $name
+  }
+}
+set channel [open $build_dir/7_0_setup_eco.nets w]
+puts $channel [join $listed \n]
+close $channel
+puts "Schedule ECO: $removed delay buffers out, $added in, [llength $changed] cells new or resized, [llength $listed] nets to route"
+save_checkpoint 7_0_setup_eco

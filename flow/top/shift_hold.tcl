@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------------------
+# shift_hold.tcl
+# Top shift-mode clock balance and hold repair on the routed database
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
+
+# In shift mode scan_clk drives both clock trees through the two clock
+# muxes, so paths between clk_sym and clk_core registers, which are
+# asynchronous in func mode, are timed as paths of one clock. OpenSTA's
+# sessions hold one mode, and swapping the SDC in a session crashed it, so
+# shift mode has this session of its own, with the fast corner only, before
+# the finishing session repairs func mode and routes the new cells. It
+# follows the setup repair, whose database it opens.
+set shift_sdc constraints/gahnite_rrc_shift.sdc
+open_top_checkpoint 7_0_setup_eco {FF}
+read_spef $build_dir/6_route.spef
+set ::clock_tree_built 1
+read_constraints [list $shift_sdc]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_vt_policy timing
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Mean clock arrivals of the two trees' ordinary registers, with the SDC's
+# derates, which scale both alike
+proc shift_means {} {
+  sta::worst_slack_cmd max
+  return [domain_means]
+}
+
+# ---------------------------------------------------------------------------
+# Balance of the two trees under scan_clk
+# ---------------------------------------------------------------------------
+
+# The clk_sym tree is short and its mux stands in the west strip, so under
+# scan_clk its registers were clocked about 200 ps before the clk_core
+# registers at FF, and hold from the clk_sym side failed by up to 210 ps at
+# the clk_core synchronizers (run T9, clock stage). Delay buffers in front
+# of the clk_sym mux's scan_clk input bring its tree level with the clk_core
+# tree in shift mode, and leave func mode untouched.
+set scan_input [[$block findInst u_clk_mux_sym.u_mux] findITerm B1]
+set pads 0
+for {set round 0} {$round < 40} {incr round} {
+  set means [shift_means]
+  set gap [expr {[dict get $means core] - [dict get $means sym]}]
+  puts [format "Shift balance: clk_core mean %.1f ps, clk_sym mean %.1f ps, gap %.1f ps" \
+    [dict get $means core] [dict get $means sym] $gap]
+  if {$gap < 8.0} break
+  set master [expr {$gap > 40.0 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  insert_delay $scan_input shift_scan_pad$pads $master
+  set scan_input [[$block findInst shift_scan_pad$pads] findITerm A]
+  incr pads
+}
+puts "Shift balance: $pads delay buffers at the clk_sym mux's scan_clk input"
+
+# The port budgets count from the register nearest the mean arrival, which
+# the SDC finds when it is read, so it is read again with the trees level.
+read_constraints [list $shift_sdc]
+
+# ---------------------------------------------------------------------------
+# Hold in shift mode
+# ---------------------------------------------------------------------------
+
+set hold_margin_ps 6
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Shift hold after the balance: worst %.1f ps" $worst_hold]
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {$worst_hold < $hold_margin_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# The nets of every new cell are listed for the finishing session, which
+# routes them with its own and with those of the setup repair.
+set touched {}
+set channel [open $build_dir/7_0_setup_eco.nets r]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name ne ""} {
+    dict set touched $name 1
+  }
+}
+close $channel
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set channel [open $build_dir/7_1_shift_hold.nets w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+puts "Shift ECO: $added cells added, [dict size $touched] nets to route"
+
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Shift hold after repair, estimated on the new nets: worst %.1f ps" $worst_hold]
+save_checkpoint 7_1_shift_hold
