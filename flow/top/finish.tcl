@@ -43,9 +43,11 @@ set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -start_incremental
 
-# The shift-mode session's new cells have no wires yet. Each of their nets
-# is reconnected inside the incremental window, so that the global router
-# routes it again.
+# The earlier sessions' new cells have no wires yet. The global router
+# routes in its incremental window only nets made or changed inside it, and
+# a net that is only reconnected there got no guides, which left 2,291 hold
+# buffer outputs open in the GDS (run T9, first finishing run). Each listed
+# net is therefore made anew inside the window, with its pins moved over.
 set channel [open $build_dir/7_1_shift_hold.nets r]
 set shift_nets [split [string trim [read $channel]] \n]
 close $channel
@@ -53,12 +55,24 @@ foreach name $shift_nets {
   if {$name eq ""} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    flow_error "net $name of the shift-mode session is missing"
+    flow_error "net $name of the earlier sessions is missing"
   }
-  dict set touched $name $net
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  set fresh [odb::dbNet_create $block ${name}__eco]
+  $fresh setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $fresh setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  dict set touched $name $fresh
 }
 if {$worst_hold < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
@@ -112,6 +126,18 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $lane_nets nets on lane pins routed again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_eco.rpt
+
+# Every net to be routed again must have guides, or detailed routing skips
+# it without a word.
+set unguided 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  flow_error "$unguided nets to be routed again have no global route"
+}
 
 if {[dict size $touched]} {
   detailed_route \
