@@ -118,7 +118,10 @@ its full-load figure. No power figure has been measured yet.
 =======
 
 Pin sides follow the data flow, and the north edge has no pins. The
-outline is about 2:1 and is fixed at RTL freeze.
+outline is about 2:1 and is fixed at RTL freeze. On the south edge,
+``clk_core`` and ``scan_clk`` enter under the middle of the lane array,
+below the clock mux in the middle of the spine; the other south pins lie
+under the west strip and the array.
 
 .. list-table:: Pin sides
    :header-rows: 1

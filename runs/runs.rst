@@ -7,7 +7,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specification's
 uncertainty. Before the clock tree they use ideal clocks and placement
 parasitics, and hold is left out. Hold is the worst at the fast corner (FF),
 estimated at the clock tree stage and extracted after routing. The top's
-hold of run T7 is from before its hold repair. Runs T5 and T6, clock tree
+hold of run T7 is from before its hold repair. The top's final figures of
+run T9 are from flat timing of the routed top with the routed lanes (setup
+at SS, hold at FF, func mode). Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
@@ -29,4 +31,9 @@ last column names the record of the run by its title.
    T4    gahnite_rrc  placement    -14.0     -14.0       .       .          .     49,917     Runs T1 to T4
    T7    gahnite_rrc  global route +9.2      0           -64.9   0          .     .          Runs T5 to T7
    T8    gahnite_rrc  placement    +36.2     0           .       .          .     .          Runs T1 to T4
+   T9    gahnite_rrc  placement    +41.3     0           .       .          .     .          Run T9
+   T9    gahnite_rrc  clock tree   +19.9     0           .       .          .     .          Run T9
+   T9    gahnite_rrc  global route -23.6     -828.4      .       0          .     .          Run T9
+   T9    gahnite_rrc  route        -52.1     -2,615.8    .       0          0     .          Run T9
+   T9    gahnite_rrc  final        -112.8    see record  -24.9   0          0     3,390      Run T9
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -210,3 +210,6 @@ on the congestion map before the next attempt.
   corner adds, and must be confirmed by sign-off.
 - The lane's typical view (``rrc_lane_TT.lib``), which sign-off reads for
   power, is not among the lane's views yet.
+
+The open items above were taken up in run T9 (record: Run T9: top clock
+tree, routing and GDS).

@@ -10,39 +10,43 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed lane partition, run L5](runs/rrc_lane_layout.png)
 
-**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS and meets every target
-of its own (run L5). The top `gahnite_rrc` has its clock tree built to the
-skew schedule and was globally routed (run T7, on the earlier 49.68 um
-lane), and is placed on the narrowed lane (run T8); it has no detailed
-routing, GDS or sign-off run yet, and its skew schedule misses by up to
-81 ps. Open items are listed in `signoff/pending`.
+![Routed top, run T9: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
+
+**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF
+PASS and meets every target of its own (run L5). The top `gahnite_rrc` is
+routed to GDS on the signed-off lane (run T9) with clean detailed routing
+and LVS, and its full sign-off run fails on timing, electrical limits, a
+scan chain end, and gate-level simulation. Each miss is listed with its
+figure in `signoff/pending`, and the top's record (`runs/`, run T9) gives
+the diagnosis.
 
 ## Targets and results
 
-Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV unless stated. The commit is the one that landed
-the figure's flow or bench.
+Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
+run T9 are from the sign-off run and the project's scripts on the final
+layout. The commit is the one that landed the figure's flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +36.2 ps placed (T8); +9.2 ps after global route on the earlier lane (T7) | L5 d12ae6b, T8 364d5a1, T7 6b28025 |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -53.8 ps SS, -64.9 ps FF before hold repair | L5, T7 |
-| Clock insertion | 600 ps | 196 ps at the last flop from clk_lane | 574 to 576 ps mean at ordinary registers | L5, T7 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff), 50.7 ps (own script) | -19 to +25 ps around the mean | L5, T7 |
-| Skew schedule within 15 ps at SS | 15 ps | . | banks 41 ps, lanes 81 ps, output registers 49 ps off; missed | T7 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 0% (repair not run yet) | L5, T7 |
-| SLVT cells | 35% | 0% | 0.3% | L5, T7 |
-| Idle over full-load standard-cell power | 15% | . | not measured on a built tree | . |
-| Utilization | 58% lane, 52% top | 57.7% | 50.7% placed | L5, T8 |
-| Channels between partitions | 12 um | . | spine 10.8 um, bank to lane 2.9 um | T8 364d5a1 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.30 x 218.97 um (1.98:1) | L5, T8 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T7 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | not measured | L5 |
-| DRC and LVS | clean | clean (signoff) | no GDS yet | L5 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 21,548 placed standard cells | L1 ca54b58, T4 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -112.8 ps (signoff, s_axis_tdata to s_axis_tready), 24 endpoints; missed | L5 d12ae6b, T9 fc6902a |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -24.9 ps FF func, -91.5 ps SS shift (signoff); missed | L5, T9 |
+| Clock insertion | 600 ps | 196 ps at the last flop from clk_lane | mean 560.0 ps, latest register 632.4 ps; missed | L5, T9 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff), 50.7 ps (own script) | clk_core 181.9 ps, clk_sym 51.7 ps (own script); missed | L5, T9 |
+| Skew schedule within 15 ps at SS | 15 ps | . | 6 of 8 groups off by 1.6 to 34.3 ps; missed | T9 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 4.90% | L5, T9 |
+| SLVT cells | 35% | 0% | 0.42% | L5, T9 |
+| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.14 over 110.15 mW) | T9 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.1% (own script; 50.9% in the flow's figure) | L5, T9 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T9 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.30 x 218.97 um (1.98:1) | L5, T9 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T9 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T9 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T9 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 24,712 standard cells | L1 ca54b58, T9 |
 | Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches | e91ad2c |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 | e91ad2c |
 
@@ -52,25 +56,31 @@ cannot reach the estimate at any accepted span, and no logic was added.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the reference
-model and both testbenches (every run passes), the full RTL, both levels
-placed on the planned floorplan, the lane taken to GDS and signed off, and
-the project's own checks (scan shift, four-state, cell use, clock, floorplan
-figures, flat timing, idle ratio, skew schedule), each seen to fail on a bad
-input.
+model and both testbenches (every RTL run passes), the full RTL, the lane
+taken to GDS and signed off, the top taken to GDS with clean routing and
+LVS, and the project's own checks (scan shift, four-state, cell use, clock,
+floorplan figures, flat timing, idle ratio, skew schedule), each seen to
+fail on a bad input and each run on the final layouts.
 
 Open, with figures in `signoff/pending`:
 
-- The top has no detailed routing, GDS, views or sign-off run.
-- The skew schedule misses at the clock stage on the far banks, lanes and
-  the east-strip output registers.
-- The top's clock tree and global route (run T7) were made on the 49.68 um
-  lane of run L4 and must be rebuilt on the placement of run T8.
-- The idle ratio and flat timing have run only on the placed top, as
-  estimates.
+- Gate-level simulation of the top fails on both netlists from every
+  start, while the RTL bench and the formal equivalence pass. Not yet
+  diagnosed; registers that reset does not clear are the first suspect.
+- Top timing: setup at the symbol input into `s_axis_tready` and into
+  bank 7, func hold at `lane_phase`, and shift-mode hold at the FIFO.
+- The skew schedule, insertion and skew miss at the top: the schedule was
+  trimmed on the route's extraction and the final extraction moved the
+  tree's mean by 36 ps.
+- Scan chain 16 ends on a synchronizer's first stage (crossings).
+- Slew on the `test_mode` net, which no repair buffers because case
+  analysis holds it.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 
-The RTL is not frozen yet.
+The RTL is not frozen: the gate-level simulation miss may call for an RTL
+change. With the present RTL the top floorplan script gives a die of
+433.296 x 218.970 um (94,879 um2) at the planned 52% utilization.
 
 ## Tools
 
@@ -93,7 +103,11 @@ It runs the testbenches, coverage and mutants through `signoff` at both
 levels, the model's self-tests, the lane flow through placement with its
 constraint and supply checks, the early sign-off of both levels and the
 floorplan check with its bad cases. `make` alone builds every stage that
-exists from the committed files. `build/` holds every result and may be a
+exists from the committed files. The top's stages after routing are
+`top-setup-eco` (the skew schedule trimmed on the extracted wires),
+`top-shift-hold` (the clk_sym tree levelled under scan_clk, and shift-mode
+hold) and `top-finish`; `make signoff` runs both levels' sign-off and the
+project's scripts. `build/` holds every result and may be a
 link to a cache folder; a stage reruns when the content of an input changes.
 
 ## Repository
