@@ -401,6 +401,14 @@ its failed items:
      error run: runs/signoff.csv has no row for gahnite_rrc: run once with --record, and commit it
    SIGNOFF FAIL gahnite_rrc (not signed off): 24 passed; failed: gatesim, crossings, slack, clocks, electrical, record
 
+A second full run with ``--record`` gave the same verdict and figures and
+wrote the top's 18 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gahnite_rrc (not signed off): 24 passed; failed: gatesim, crossings, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 IR drop was 1.90% on VSS and 1.77% on VDD against 2%, LVS found 0 of
 26,543 nets open and 0 shorts, and the DRC check passed: the deck's 258
 rules ran on 194 of the die's 968 windows, drawn by the tool, and 78,278
@@ -420,7 +428,11 @@ Diagnosis of the items that this run did not cover above:
   which Verilator starts from zeros, passes, as does the formal
   equivalence. This points at state that reset does not clear and that
   reaches the outputs after reset; the failing registers were not found in
-  this run, and the RTL is not frozen while this stands.
+  this run, and the RTL is not frozen while this stands. One known case:
+  the drop-toggle path from clk_sym to clk_core is left uncleared on
+  purpose (``rrc_axis_fifo``), so one spurious ``stat_pkt_drop`` can follow
+  a random start; 62 pulses in the idle run point at drops repeated on the
+  clk_sym side as well, which was not traced.
 - electrical: the ``test_mode`` net runs from its south-edge pin to both
   clock muxes with no buffer, since case analysis holds it and repair
   skips it.
