@@ -673,8 +673,14 @@ def case_reset_min() -> Case:
             case.reset("core", base + k, 8)
         if domain in ("sym", "both"):
             case.reset("sym", base + k, 8)
-        case.segment_break(base - 4, beat_drop=(0, 1))
-        case.segment_break(base + 45)
+        if domain == "core":
+            case.segment_break(base - 4, beat_drop=(0, 1))
+            case.segment_break(base + 45)
+        else:
+            # rst_sym_n lowers s_axis_tready at once, so the first stray beat
+            # is either taken before the reset and lost with the FIFO, or
+            # held and dropped after the release, close to the second stray.
+            case.segment_break(base - 4, beat_drop=(1, 2))
         case.stray(not_before=base + 50)
         base += 80
     d1 = case.dwell(3, base + 100, 100, STEP_3G2)

@@ -521,6 +521,8 @@ class Shaper:
         half = tp.sym_period_ps // 2
         self.core_resets: list[tuple[int, int]] = []
         self.fifo_resets: list[tuple[int, int]] = []
+        # Times at which rst_sym_n itself is low; s_axis_tready is low then.
+        self.sym_low: list[tuple[int, int]] = []
         for ev in resets:
             t_assert = ev.cycle * tp.core_period_ps
             if ev.domain == "core":
@@ -532,11 +534,14 @@ class Shaper:
                 t_release = (tp.sym_phase_ps + (ev.length - 1) * tp.sym_period_ps
                              + half)
                 self.fifo_resets.append((-1, t_release))
+                self.sym_low.append((-1, t_release))
             elif ev.domain == "sym":
                 first_fall = tp.sym_phase_ps + half
                 k = max(0, -(-(t_assert - first_fall) // tp.sym_period_ps))
                 t_fall = first_fall + k * tp.sym_period_ps
                 self.fifo_resets.append(
+                    (t_fall, t_fall + ev.length * tp.sym_period_ps))
+                self.sym_low.append(
                     (t_fall, t_fall + ev.length * tp.sym_period_ps))
             else:
                 raise ModelError(f"unknown reset domain {ev.domain}")
@@ -599,6 +604,11 @@ class Shaper:
             elif cycle >= beat.not_before:
                 self.drv_valid = True
         self.drv_take = self.drv_valid and self.tready
+        # rst_sym_n clears the synchronizer at once, and s_axis_tready falls
+        # with it before the next clk_sym edge.
+        if any(low <= t <= high for low, high in self.sym_low):
+            self.tready = False
+            self.drv_take = False
 
     def _sym_posedge(self, t: int) -> None:
         tp = self.tp

@@ -171,11 +171,39 @@ module rrc_axis_fifo (
   );
 
   assign read_pointer_at_sym = gray_to_binary(read_gray_at_sym);
-  assign full_next           = (write_pointer_next - read_pointer_at_sym) == 7'd64;
+
+  // The three fill levels are formed from registers alone, and the beat on
+  // the interface only selects among them, so that the input path to the
+  // ready register is the packet check and one mux.
+  logic full_if_kept;
+  logic full_if_added;
+  logic full_if_dropped;
+
+  assign full_if_kept    = (write_pointer - read_pointer_at_sym) == 7'd64;
+  assign full_if_added   = (write_pointer - read_pointer_at_sym) == 7'd63;
+  assign full_if_dropped = (commit_pointer - read_pointer_at_sym) == 7'd64;
+
+  always_comb begin
+    if (drop_packet) begin
+      full_next = full_if_dropped;
+    end else if (packet_beat) begin
+      full_next = full_if_added;
+    end else begin
+      full_next = full_if_kept;
+    end
+  end
+
+  // The ready register is cleared a cycle after the FIFO reset starts, and
+  // s_axis_tready must be low from the moment rst_sym_n falls, before any
+  // clk_sym edge, also from a random power-up state. The clk_sym reset
+  // synchronizer clears asynchronously, so its output masks the register.
+  logic tready_q;
 
   always_ff @(posedge clk_sym) begin
-    s_axis_tready <= !sym_clear && !core_fifo_reset_at_sym && !full_next;
+    tready_q <= !sym_clear && !core_fifo_reset_at_sym && !full_next;
   end
+
+  assign s_axis_tready = tready_q && sym_rst_n;
 
   rrc_fifo_ram u_ram_upper (
     .write_clk     (clk_sym),

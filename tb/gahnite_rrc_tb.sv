@@ -275,8 +275,10 @@ module gahnite_rrc_tb;
         core_release  = reset_length(reset_index);
         core_quiet_to = core_release + 2;
       end else begin
-        rst_sym_n = 1'b0;
-        sym_count = reset_length(reset_index);
+        rst_sym_n   = 1'b0;
+        sym_count   = reset_length(reset_index);
+        // s_axis_tready may fall at once with rst_sym_n.
+        sym_changed = 1'b1;
       end
       reset_index++;
     end
