@@ -153,9 +153,16 @@ proc make_buffer {name master_name x y} {
   return $inst
 }
 
-# Splits sinks into clusters of at most cluster_size along the longer side
-# of their bounding box
+# Splits sinks into clusters of at most cluster_size by halving them, by
+# count, across the longer side of their bounding box until each part is
+# small enough. Slices taken along one axis of the whole branch let a leaf
+# of the output registers span 125 um, from the east strip to the lane 0
+# registers in the middle, and gave its far clock pins 124.7 ps of slew at
+# TT (the top's sign-off, run T9).
 proc sink_clusters {sinks cluster_size} {
+  if {[llength $sinks] <= $cluster_size} {
+    return [list $sinks]
+  }
   set keyed {}
   set xs {}
   set ys {}
@@ -168,18 +175,14 @@ proc sink_clusters {sinks cluster_size} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set index [expr {$width > $height ? 1 : 2}]
-  set ordered [lsort -integer -index $index $keyed]
-  set count [expr {int(ceil([llength $ordered] / double($cluster_size)))}]
-  set size [expr {int(ceil([llength $ordered] / double($count)))}]
-  set clusters {}
-  for {set i 0} {$i < [llength $ordered]} {incr i $size} {
-    set cluster {}
-    foreach item [lrange $ordered $i [expr {$i + $size - 1}]] {
-      lappend cluster [lindex $item 0]
-    }
-    lappend clusters $cluster
+  set ordered {}
+  foreach item [lsort -integer -index $index $keyed] {
+    lappend ordered [lindex $item 0]
   }
-  return $clusters
+  set half [expr {[llength $ordered] / 2}]
+  return [concat \
+    [sink_clusters [lrange $ordered 0 [expr {$half - 1}]] $cluster_size] \
+    [sink_clusters [lrange $ordered $half end] $cluster_size]]
 }
 
 proc centroid {iterms} {
@@ -239,7 +242,16 @@ proc build_branch {name source_net source_xy sinks corridor} {
     }
   }
 
-  set leaf_master [expr {[llength $sinks] > 8 ? "BUFx12_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+  # A last stage that feeds leaf drivers spread over a strip gets the
+  # strongest buffer: a BUFx12 there reached a leaf 140 um away with 139 ps
+  # of slew at TT (run T9).
+  if {[llength $sinks] > 30} {
+    set leaf_master BUFx24_ASAP7_75t_R
+  } elseif {[llength $sinks] > 8} {
+    set leaf_master BUFx12_ASAP7_75t_R
+  } else {
+    set leaf_master BUFx4_ASAP7_75t_R
+  }
   set input_net $source_net
   set index 0
   foreach point $points {

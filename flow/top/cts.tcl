@@ -39,6 +39,10 @@ set spine_west [$lower_bank xMin]
 set spine_centre [expr {([$lower_bank xMin] + [$east_lane xMax]) / 2}]
 set mux [$block findInst u_clk_mux_core.u_mux]
 $mux setLocation $spine_centre [expr {$spine_y - 1000}]
+# Its select inverter goes with it: left where the placer put it, the
+# test_mode net and the inverted select spanned 140 um each and reached the
+# mux with 650 ps and 350 ps slews at SS (the top's sign-off, run T9).
+[$block findInst u_clk_mux_core.u_select_inv] setLocation [expr {$spine_centre - 2000}] [expr {$spine_y - 1000}]
 detailed_placement -max_displacement $legalise_displacement
 $mux setPlacementStatus FIRM
 lassign [$mux getLocation] mux_x mux_y
@@ -70,12 +74,13 @@ $port_buffer setPlacementStatus FIRM
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Case analysis holds the scan enable in both modes, so it is released for
-# one repair, which builds its buffer tree.
-unset_case_analysis [get_ports $scan_enable]
+# Case analysis holds the scan enable and test_mode in both modes, so both
+# are released for one repair, which builds their buffer trees. Held, the
+# test_mode net to the two clock muxes stayed one unbuffered wire.
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 global_connect
 detailed_placement -max_displacement $legalise_displacement
 

@@ -28,7 +28,11 @@ set touched {}
 # Hold on extracted parasitics
 # ---------------------------------------------------------------------------
 
-set hold_margin_ps 6
+# The margin covers the change between the route's extraction and the
+# final one, after the ECO nets are routed: with 6 ps, one path from the
+# accumulator group into lane_phase missed by 24.9 ps at FF in sign-off
+# (run T9).
+set hold_margin_ps 20
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Hold on extracted parasitics: worst %.1f ps" $worst_hold]
 

@@ -34,7 +34,11 @@ set ::clock_tree_built 1
 read_constraints [design_entry {flow sdc}]
 apply_vt_policy timing
 
-repair_design
+# Global-route estimates read the window nets to the lanes up to 20% faster
+# than sign-off's extraction at SS, where 57 pins stood 1 to 61 ps over the
+# 320 ps slew limit (the top's sign-off, run T9), so the repair keeps 20%
+# in hand.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 
 global_route -start_incremental
@@ -51,16 +55,53 @@ save_checkpoint 6_1_global_route
 # Detailed route
 # ---------------------------------------------------------------------------
 
+# The first pass of run T10 reached one metal spacing violation by its
+# eighth iteration and kept it through the fiftieth, between a window net's
+# M3 wire and the edge of u_lane_1. Iterations stop at 16 here, and nets
+# that still break a rule lose their wires and are routed again along their
+# guides, twice at most.
+proc route_violations {report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets]]
+}
+
+set drc_report $build_dir/reports/6_route_drc.rpt
 detailed_route \
-  -output_drc $build_dir/reports/6_route_drc.rpt \
+  -output_drc $drc_report \
   -output_maze $build_dir/logs/6_route_maze.log \
   -drc_report_iter_step 5 \
+  -droute_end_iter 16 \
   -verbose 1
-
-set channel [open $build_dir/reports/6_route_drc.rpt r]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+lassign [route_violations $drc_report] violations offenders
 puts "Detailed route: $violations violations"
+
+set block [ord::get_db_block]
+for {set round 1} {$violations && $round <= 2} {incr round} {
+  if {![llength $offenders]} break
+  foreach name $offenders {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Detailed route, round $round: routing [llength $offenders] nets again ([join $offenders {, }])"
+  detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter 16 \
+    -verbose 1
+  lassign [route_violations $drc_report] violations offenders
+  puts "Detailed route, round $round: $violations violations"
+}
 if {$violations} {
   write_db $build_dir/6_route_failed.odb
   flow_error "detailed route left $violations violations (see reports/6_route_drc.rpt)"

@@ -98,15 +98,32 @@ proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows
         [serpentine [lrange $strip 0 $half-1] $band_height 1] \
         [serpentine [lrange $strip $half end] $band_height 0]]
       set members [end_near_output $members "${scan_out_port}\[$port\]"]
-      set last [expr {[llength $members] - 1}]
-      if {[string match *.first_stage* [[lindex $members $last] getName]]} {
-        set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
-      }
+      set members [end_off_first_stage $members $port]
       connect_chain $scan_in_port $scan_out_port $port $members
       puts "Scan: chain $port has [llength $members] flops clocked from $domain"
       incr port
     }
   }
+}
+
+# A chain that would end on a synchronizer's first stage ends instead on
+# the nearest flop before it that is none, moved to the end. Synchronizer
+# stages sit side by side, so swapping the last two flops is not enough.
+proc end_off_first_stage {members port} {
+  set last [expr {[llength $members] - 1}]
+  for {set k $last} {$k >= 0} {incr k -1} {
+    if {![string match *first_stage* [[lindex $members $k] getName]]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    flow_error "chain $port holds only synchronizer first stages"
+  }
+  if {$k == $last} {
+    return $members
+  }
+  set end [lindex $members $k]
+  return [concat [lreplace $members $k $k] [list $end]]
 }
 
 # The chain, turned if need be so that it ends at its end nearer the scan

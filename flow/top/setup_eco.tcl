@@ -65,6 +65,15 @@ proc pad_delay {inst} {
   return [expr {$out - $in}]
 }
 
+# A net that the branch built for itself. The branches start from nets of
+# the register tree and from the lane trunk, and an ECO that changes the
+# pins of such a net has it routed again from scratch: in run T9 the tree's
+# first net, rerouted around the spine, came back 85 um longer and made
+# every ordinary register 37 ps later than the schedule had assumed.
+proc own_net {name net} {
+  return [regexp "^${name}_(net|leafnet|pad\\d+_net|padeco\\d+_net)\\d*\$" [$net getName]]
+}
+
 # Takes a buffer out, moving its loads to its input net, whose wire is
 # routed again
 set removed 0
@@ -92,9 +101,14 @@ for {set round 0} {$round < 6} {incr round} {
     set name [lindex $branch 0]
     set error [dict get $errors $name]
     if {$error >= -$branch_tolerance} continue
-    set pads [branch_pads $name]
-    if {![llength $pads]} continue
-    set pad [lindex $pads 0]
+    set pad NULL
+    foreach candidate [branch_pads $name] {
+      if {[own_net $name [[$candidate findITerm A] getNet]]} {
+        set pad $candidate
+        break
+      }
+    }
+    if {$pad eq "NULL"} continue
     if {abs($error + [pad_delay $pad]) >= abs($error)} continue
     remove_pad $pad
     incr changed
@@ -111,7 +125,18 @@ foreach branch $branches {
   set error [dict get $errors $name]
   if {$error <= $branch_tolerance} continue
   set before_pad $error
-  slow_branch $name $driven eco$added BUFx2_ASAP7_75t_R
+
+  # The delay buffer goes behind the head, on a net of the branch's own
+  set head [[ord::get_db_block] findInst ${name}_stage0]
+  if {$head eq "NULL"} continue
+  set loads {}
+  foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  insert_delay [lindex $loads 0] ${name}_padeco$added BUFx2_ASAP7_75t_R
   set pad [[ord::get_db_block] findInst ${name}_padeco$added]
   set error [dict get [routed_errors] $name]
   if {abs($error) >= abs($before_pad)} {

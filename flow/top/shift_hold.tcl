@@ -36,32 +36,27 @@ proc shift_means {} {
 }
 
 # ---------------------------------------------------------------------------
-# Balance of the two trees under scan_clk
+# The two trees under scan_clk
 # ---------------------------------------------------------------------------
 
 # The clk_sym tree is short and its mux stands in the west strip, so under
-# scan_clk its registers were clocked about 200 ps before the clk_core
-# registers at FF, and hold from the clk_sym side failed by up to 210 ps at
-# the clk_core synchronizers (run T9, clock stage). Delay buffers in front
-# of the clk_sym mux's scan_clk input bring its tree level with the clk_core
-# tree in shift mode, and leave func mode untouched.
-set scan_input [[$block findInst u_clk_mux_sym.u_mux] findITerm B1]
-set pads 0
-for {set round 0} {$round < 40} {incr round} {
-  set means [shift_means]
-  set gap [expr {[dict get $means core] - [dict get $means sym]}]
-  puts [format "Shift balance: clk_core mean %.1f ps, clk_sym mean %.1f ps, gap %.1f ps" \
-    [dict get $means core] [dict get $means sym] $gap]
-  if {$gap < 8.0} break
-  set master [expr {$gap > 40.0 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  insert_delay $scan_input shift_scan_pad$pads $master
-  set scan_input [[$block findInst shift_scan_pad$pads] findITerm A]
-  incr pads
-}
-puts "Shift balance: $pads delay buffers at the clk_sym mux's scan_clk input"
+# scan_clk its registers are clocked about 140 ps (FF) before the clk_core
+# registers. Run T9 levelled the two trees with eleven delay buffers in
+# front of the clk_sym mux's scan_clk input, balanced at FF. Those buffers
+# scale more with the corner than the clk_core tree does, so at SS the
+# clk_sym registers came 240 ps after the registers that the shift port
+# budgets count from: hold from s_axis_* failed by 91.5 ps at SS, and the
+# hold buffers put on those inputs cost func mode 260 ps of setup into
+# s_axis_tready (the top's sign-off, run T9). The trees are now left
+# apart, and hold repair below pads the few clk_sym to clk_core paths of
+# shift mode, which end at the clk_core synchronizers and in func mode are
+# bounded crossings with a nanosecond of room.
+set means [shift_means]
+puts [format "Shift trees: clk_core mean %.1f ps, clk_sym mean %.1f ps at FF" \
+  [dict get $means core] [dict get $means sym]]
 
 # The port budgets count from the register nearest the mean arrival, which
-# the SDC finds when it is read, so it is read again with the trees level.
+# the SDC finds when it is read, so it is read again on the routed trees.
 read_constraints [list $shift_sdc]
 
 # ---------------------------------------------------------------------------
@@ -70,7 +65,7 @@ read_constraints [list $shift_sdc]
 
 set hold_margin_ps 6
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Shift hold after the balance: worst %.1f ps" $worst_hold]
+puts [format "Shift hold before repair: worst %.1f ps" $worst_hold]
 
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -50,9 +50,8 @@ $(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets &: $(call stamps,$(TOP)/6_rou
                   flow/top/setup_eco.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/setup_eco.tcl,7_0_setup_eco)
 
-# Shift mode gets its own session on the routed database: the clk_sym
-# tree is brought level with the clk_core tree under scan_clk, and hold is
-# repaired in shift mode. The new cells are routed by the finishing run.
+# Shift mode gets its own session on the routed database, in which hold
+# is repaired in shift mode. The new cells are routed by the finishing run.
 TOP_SHIFT_SDC := constraints/gahnite_rrc_shift.sdc
 
 $(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets $(TOP)/6_route.spef \
