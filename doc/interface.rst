@@ -73,17 +73,19 @@ block. The table gives what each reset clears and its minimum length.
                                           already in the gearbox, and reports an underrun when they run out.
    ============== ======================= ===================================================================
 
-``s_axis_tready`` is a register in the ``clk_sym`` domain and changes only
-on a ``clk_sym`` edge, also when ``rst_core_n`` alone is asserted, so that it
-never moves inside the framer's setup window. It falls at the first
-``clk_sym`` edge at which ``rst_sym_n`` is low, and at the third ``clk_sym``
-edge after ``rst_core_n`` falls (the fourth if the synchronizer resolves
-late), and stays 0 until the FIFO reset handshake of section 2.3 has
-completed on both sides. No beat is therefore taken while the ``clk_sym``
-side of the FIFO is in reset. A beat taken at the edge at which ``tready``
-falls, or in the two edges before the ``clk_sym`` side has seen a core reset,
-is lost with the rest of the FIFO's contents, and a drop report near a reset
-may be lost with it.
+``s_axis_tready`` is a ``clk_sym`` register masked by the output of the
+``clk_sym`` reset synchronizer, which is cleared without a clock. It falls
+as soon as ``rst_sym_n`` is asserted, also before the first ``clk_sym`` edge
+after power-up, when the register itself holds no defined value. Otherwise it
+changes only on a ``clk_sym`` edge, also when ``rst_core_n`` alone is
+asserted, so that it never moves inside the framer's setup window. It falls
+at the third ``clk_sym`` edge after ``rst_core_n`` falls (the fourth if the
+synchronizer resolves late), and stays 0 until the FIFO reset handshake of
+section 2.3 has completed on both sides. No beat is therefore taken while
+the ``clk_sym`` side of the FIFO is in reset. A beat taken in the two edges
+before the ``clk_sym`` side has seen a core reset, or at the edge at which
+``tready`` falls for it, is lost with the rest of the FIFO's contents, and a
+drop report near a reset may be lost with it.
 ``s_axis_tready`` rises within 16 ``clk_sym`` cycles after the later of the
 two resets is released, when the FIFO has room.
 

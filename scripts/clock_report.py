@@ -7,11 +7,14 @@
 #   openroad -no_init -no_splash -exit -python scripts/clock_report.py LEVEL DATABASE
 #     [--spef FILE] [--offset PATTERN ...] [--block FIGURES ...] [--figures FILE]
 
-# Skew is the latest late arrival less the earliest early one, with the
-# SDC's derates, as report_clock_latency gives it. Registers that the skew
-# schedule clocks early on purpose (--offset) are left out of the skew but
-# not out of the insertion delay. A hardened block's registers are counted
-# behind its clock pin, from the arrivals that the block's own run wrote.
+# A sink's arrival is taken midway between its early and its late arrival,
+# as sign-off reads clock arrivals, so that the SDC's OCV derates, which
+# timing already applies, are not counted as skew. Taking the latest late
+# arrival less the earliest early one (run T9) added about 10% of the
+# insertion delay to every domain's skew. Registers that the skew schedule
+# clocks early on purpose (--offset) are left out of the skew but not out of
+# the insertion delay. A hardened block's registers are counted behind its
+# clock pin, from the arrivals that the block's own run wrote.
 
 import argparse
 import fnmatch
@@ -111,13 +114,14 @@ def clock_sinks(session, blocks):
         instance, port = pin.rsplit("/", 1)
         fanout[net] = fanout.get(net, 0) + 1
         sinks = domains.setdefault((clock, source), [])
+        arrival = (early + late) / 2
         if cell in DESIGNS.values():
             if (cell, port) not in blocks:
                 fail(f"{pin} is the clock of block {cell}, and no figures were given for it (--block)")
             low, high = blocks[(cell, port)]
-            sinks.append((f"{instance} registers", early + low, late + high, instance))
+            sinks.append((f"{instance} registers", arrival + low, arrival + high, instance))
         else:
-            sinks.append((pin, early, late, instance))
+            sinks.append((pin, arrival, arrival, instance))
 
     if not domains:
         fail(f"{session.name} has no clocked register")

@@ -105,8 +105,7 @@ constraint and supply checks, the early sign-off of both levels and the
 floorplan check with its bad cases. `make` alone builds every stage that
 exists from the committed files. The top's stages after routing are
 `top-setup-eco` (the skew schedule trimmed on the extracted wires),
-`top-shift-hold` (the clk_sym tree levelled under scan_clk, and shift-mode
-hold) and `top-finish`; `make signoff` runs both levels' sign-off and the
+`top-shift-hold` (shift-mode hold) and `top-finish`; `make signoff` runs both levels' sign-off and the
 project's scripts. `build/` holds every result and may be a
 link to a cache folder; a stage reruns when the content of an input changes.
 
