@@ -36,4 +36,7 @@ last column names the record of the run by its title.
    T9    gahnite_rrc  global route -23.6     -828.4      .       0          .     .          Run T9
    T9    gahnite_rrc  route        -52.1     -2,615.8    .       0          0     .          Run T9
    T9    gahnite_rrc  final        -112.8    see record  -24.9   0          0     3,390      Run T9
+   T10   gahnite_rrc  placement    +22.0     0           .       .          .     46,718     Run T10
+   T10   gahnite_rrc  clock tree   +17.4     0           .       .          .     46,860     Run T10
+   T10   gahnite_rrc  global route -0.2      -0.2        .       0          .     46,877     Run T10
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

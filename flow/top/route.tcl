@@ -57,9 +57,12 @@ save_checkpoint 6_1_global_route
 
 # The first pass of run T10 reached one metal spacing violation by its
 # eighth iteration and kept it through the fiftieth, between a window net's
-# M3 wire and the edge of u_lane_1. Iterations stop at 16 here, and nets
-# that still break a rule lose their wires and are routed again along their
-# guides, twice at most.
+# M3 wire and the M3 blockage of u_lane_1's abstract, which runs flush to
+# the lane's edge along the spine. Routing that net again alone brought it
+# back to the same spot twice. Iterations now stop at 16, and each net in a
+# violation is routed again together with every net whose guides pass
+# within 2 um of it. From the second round on, the spot itself is blocked
+# on its layer for the signal router.
 proc route_violations {report} {
   set channel [open $report r]
   set text [read $channel]
@@ -72,7 +75,35 @@ proc route_violations {report} {
       }
     }
   }
-  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets]]
+  set boxes {}
+  foreach {match x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1 $layer]
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets] $boxes]
+}
+
+# Nets whose global-route guides reach within margin um of a box
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach item $boxes {
+        lassign $item x0 y0 x1 y1
+        if {[$box xMin] <= ($x1 + $margin) * $units && [$box xMax] >= ($x0 - $margin) * $units
+            && [$box yMin] <= ($y1 + $margin) * $units && [$box yMax] >= ($y0 - $margin) * $units} {
+          dict set found [$net getName] 1
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} break
+    }
+  }
+  return [dict keys $found]
 }
 
 set drc_report $build_dir/reports/6_route_drc.rpt
@@ -82,24 +113,35 @@ detailed_route \
   -drc_report_iter_step 5 \
   -droute_end_iter 16 \
   -verbose 1
-lassign [route_violations $drc_report] violations offenders
+lassign [route_violations $drc_report] violations offenders boxes
 puts "Detailed route: $violations violations"
 
 set block [ord::get_db_block]
-for {set round 1} {$violations && $round <= 2} {incr round} {
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {$violations && $round <= 3} {incr round} {
   if {![llength $offenders]} break
-  foreach name $offenders {
+  if {$round > 1} {
+    foreach item $boxes {
+      lassign $item x0 y0 x1 y1 layer_name
+      set layer [[$block getTech] findLayer $layer_name]
+      odb::dbObstruction_create $block $layer \
+        [expr {round(($x0 - 0.05) * $units)}] [expr {round(($y0 - 0.05) * $units)}] \
+        [expr {round(($x1 + 0.05) * $units)}] [expr {round(($y1 + 0.05) * $units)}]
+    }
+  }
+  set rerouted [lsort -unique [concat $offenders [nets_near $boxes 2.0]]]
+  foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "Detailed route, round $round: routing [llength $offenders] nets again ([join $offenders {, }])"
+  puts "Detailed route, round $round: routing [llength $rerouted] nets again, around [join $offenders {, }]"
   detailed_route \
     -output_drc $drc_report \
     -droute_end_iter 16 \
     -verbose 1
-  lassign [route_violations $drc_report] violations offenders
+  lassign [route_violations $drc_report] violations offenders boxes
   puts "Detailed route, round $round: $violations violations"
 }
 if {$violations} {

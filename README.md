@@ -13,12 +13,15 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 ![Routed top, run T9: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF
-PASS and meets every target of its own (run L5). The top `gahnite_rrc` is
-routed to GDS on the signed-off lane (run T9) with clean detailed routing
-and LVS, and its full sign-off run fails on timing, electrical limits, a
-scan chain end, and gate-level simulation. Each miss is listed with its
-figure in `signoff/pending`, and the top's record (`runs/`, run T9) gives
-the diagnosis.
+PASS and meets every target of its own (run L5). The top `gahnite_rrc` was
+routed to GDS on the signed-off lane in run T9, with clean detailed routing
+and LVS, and its full sign-off run failed on timing, electrical limits, a
+scan chain end, and gate-level simulation. The gate-level miss came from
+the RTL (section "What is closed and what is open"), which changed after
+run T9, so the top is being rebuilt as run T10. Until T10 reaches GDS, the
+top figures below are run T9's, from the RTL before that change. Each miss
+is listed with its figure in `signoff/pending`, and the top's records in
+`runs/` give the diagnosis.
 
 ## Targets and results
 
@@ -34,8 +37,8 @@ layout. The commit is the one that landed the figure's flow or bench.
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
 | Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -112.8 ps (signoff, s_axis_tdata to s_axis_tready), 24 endpoints; missed | L5 d12ae6b, T9 fc6902a |
 | Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -24.9 ps FF func, -91.5 ps SS shift (signoff); missed | L5, T9 |
-| Clock insertion | 600 ps | 196 ps at the last flop from clk_lane | mean 560.0 ps, latest register 632.4 ps; missed | L5, T9 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff), 50.7 ps (own script) | clk_core 181.9 ps, clk_sym 51.7 ps (own script); missed | L5, T9 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | mean 560.0 ps, latest register 632.4 ps; missed | L5, T9 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 181.9 ps, clk_sym 51.7 ps (own script, early against late arrivals); missed | L5, T9 |
 | Skew schedule within 15 ps at SS | 15 ps | . | 6 of 8 groups off by 1.6 to 34.3 ps; missed | T9 |
 | Hold buffers | 8% lane, 10% top | 3.96% | 4.90% | L5, T9 |
 | SLVT cells | 35% | 0% | 0.42% | L5, T9 |
@@ -64,9 +67,13 @@ fail on a bad input and each run on the final layouts.
 
 Open, with figures in `signoff/pending`:
 
-- Gate-level simulation of the top fails on both netlists from every
-  start, while the RTL bench and the formal equivalence pass. Not yet
-  diagnosed; registers that reset does not clear are the first suspect.
+- Gate-level simulation of the top failed on run T9's netlists from the
+  all-ones and some random starts. `s_axis_tready` could read 1 at the
+  first `clk_sym` edge of the power-up reset, so the first header beat was
+  taken and lost. The RTL now masks the ready register with the `clk_sym`
+  reset synchronizer, which clears without a clock, and the RTL bench and
+  the synthesized netlist of run T10 pass every run from every start. The
+  item stays open until the final netlist of run T10 passes.
 - Top timing: setup at the symbol input into `s_axis_tready` and into
   bank 7, func hold at `lane_phase`, and shift-mode hold at the FIFO.
 - The skew schedule, insertion and skew miss at the top: the schedule was
@@ -78,9 +85,10 @@ Open, with figures in `signoff/pending`:
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 
-The RTL is not frozen: the gate-level simulation miss may call for an RTL
-change. With the present RTL the top floorplan script gives a die of
-433.296 x 218.970 um (94,879 um2) at the planned 52% utilization.
+The RTL is not frozen until the final netlist of run T10 passes the
+gate-level simulation. With the present RTL the top floorplan script gives
+a die of 433.080 x 218.970 um (94,831 um2, core 428.760 x 214.650 um) at the
+planned 52% utilization (run T10).
 
 ## Tools
 
