@@ -151,3 +151,28 @@ run stopped after 16 passes and routed that net again alone, twice: it came
 back to the same spot both times. The stage now routes each net in a
 violation again together with every net whose guides pass within 2 um of
 it, and from the second round on blocks the spot on its layer.
+
+In the third run that repair did not converge either. Each round ripped up
+more nets, and each ended with M3 shapes of the same nets 13 nm above the
+same edge of ``u_lane_1``, also at the spots blocked in the round before:
+
+.. code-block:: text
+
+   Detailed route: 1 violations
+   Detailed route, round 1: routing 167 nets again, around net9098
+   Detailed route, round 1: 2 violations
+   Detailed route, round 2: routing 231 nets again, around net9098
+   Detailed route, round 2: 3 violations
+   Detailed route, round 3: routing 338 nets again, around net9098, net8257
+
+   bbox = (253.4400, 121.9680) - (253.4580, 121.9810) on Layer M3   net9098
+   bbox = (258.0480, 121.9680) - (258.0660, 121.9810) on Layer M3   net9098
+   bbox = (246.4560, 121.9680) - (246.4740, 121.9810) on Layer M3   net8257
+
+A shape that comes back at a blocked spot is not one that the router
+chooses, so rerouting cannot remove it. Run T9 routed the same edge clean,
+and run T10 differs there by the 69 slew-repair buffers of global route,
+among them the driver of ``net9098``. The cause, and whether the lane's
+abstract (M3 blocked flush to its edge on the spine side, 43 nm short of
+the other edge) or the rows along the spine must change, is the next step.
+Run T10 has not reached GDS, and its later stages have not run.
