@@ -152,9 +152,10 @@ back to the same spot both times. The stage now routes each net in a
 violation again together with every net whose guides pass within 2 um of
 it, and from the second round on blocks the spot on its layer.
 
-In the third run that repair did not converge either. Each round ripped up
-more nets, and each ended with M3 shapes of the same nets 13 nm above the
-same edge of ``u_lane_1``, also at the spots blocked in the round before:
+In the third run that repair did not converge either. Each of the first
+two rounds ripped up more nets and ended with M3 shapes of the same nets
+13 nm above the same edge of ``u_lane_1``, also at the spot blocked before
+the second round:
 
 .. code-block:: text
 
@@ -175,4 +176,5 @@ and run T10 differs there by the 69 slew-repair buffers of global route,
 among them the driver of ``net9098``. The cause, and whether the lane's
 abstract (M3 blocked flush to its edge on the spine side, 43 nm short of
 the other edge) or the rows along the spine must change, is the next step.
-Run T10 has not reached GDS, and its later stages have not run.
+The third round ran with the three spots blocked. Run T10 has not
+reached GDS, and its later stages have not run.
