@@ -176,5 +176,6 @@ and run T10 differs there by the 69 slew-repair buffers of global route,
 among them the driver of ``net9098``. The cause, and whether the lane's
 abstract (M3 blocked flush to its edge on the spine side, 43 nm short of
 the other edge) or the rows along the spine must change, is the next step.
-The third round ran with the three spots blocked. Run T10 has not
-reached GDS, and its later stages have not run.
+The third round, with the three spots blocked, ended with the same three
+violations, and the stage stopped. Run T10 has not reached GDS, and its
+later stages have not run.
