@@ -170,12 +170,27 @@ the second round:
    bbox = (258.0480, 121.9680) - (258.0660, 121.9810) on Layer M3   net9098
    bbox = (246.4560, 121.9680) - (246.4740, 121.9810) on Layer M3   net8257
 
-A shape that comes back at a blocked spot is not one that the router
-chooses, so rerouting cannot remove it. Run T9 routed the same edge clean,
-and run T10 differs there by the 69 slew-repair buffers of global route,
-among them the driver of ``net9098``. The cause, and whether the lane's
-abstract (M3 blocked flush to its edge on the spine side, 43 nm short of
-the other edge) or the rows along the spine must change, is the next step.
 The third round, with the three spots blocked, ended with the same three
-violations, and the stage stopped. Run T10 has not reached GDS, and its
-later stages have not run.
+violations, and the stage stopped. The failed database holds none of the
+three shapes: ``net9098`` runs on M2 at y 122.085 and 122.229 um there, no
+net has a shape at the other two spots, and the five blockages stand over
+the markers. A second ``detailed_route`` in the same session therefore
+judged its own stale copy of the destroyed wires. In a new session, the 225
+nets of the last round, routed again in a window of the failed database
+(x 230 to 315 um, y 115 to 131 um), came out clean in six passes.
+
+The first pass's violation fits a VIA23 on the lowest M2 track above the
+lane, 27 nm from its edge, whose M3 enclosure ends 13 nm from the lane's M3
+blockage against an 18 nm minimum. The band between the lane and the first
+row of the spine (y 121.968 to 123.120 um) holds no rows and no cells, so
+the global router used its M2 as free capacity: ``net9098`` runs along it
+from x 242.8 to 259.4 um, driven by a slew-repair buffer beside the lane's
+corner. Run T9, without that buffer, had vias on that track only past the
+end of the lane's blockage.
+
+The route stage now blocks that M2 track along each lane's edge on the
+spine before detailed routing, and a new session (``route_repair.tcl``)
+routes the nets of any violation that is left again with their neighbours,
+before the database is saved and extracted. Run T10 has not reached GDS:
+the route stage with both changes has not run in full, and no later stage
+has run.

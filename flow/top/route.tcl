@@ -55,111 +55,27 @@ save_checkpoint 6_1_global_route
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# The first pass of run T10 reached one metal spacing violation by its
-# eighth iteration and kept it through the fiftieth, between a window net's
-# M3 wire and the M3 blockage of u_lane_1's abstract, which runs flush to
-# the lane's edge along the spine. Routing that net again alone brought it
-# back to the same spot twice. Iterations now stop at 16, and each net in a
-# violation is routed again together with every net whose guides pass
-# within 2 um of it. From the second round on, the spot itself is blocked
-# on its layer for the signal router.
-proc route_violations {report} {
-  set channel [open $report r]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source $names {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-        dict set nets $name 1
-      }
-    }
-  }
-  set boxes {}
-  foreach {match x0 y0 x1 y1 layer} [regexp -all -inline -line \
-      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
-    lappend boxes [list $x0 $y0 $x1 $y1 $layer]
-  }
-  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets] $boxes]
+# The band between a lane's edge and the first row of the spine holds no
+# cells, and the global router ran window nets along its lowest M2 track.
+# A via up from that track ends its M3 enclosure 13 nm from the M3
+# blockage of the lane's abstract, which runs flush to the lane's edge, and
+# run T10 kept such a violation from the eighth to the fiftieth pass. That
+# track is blocked along each lane's edge on the spine.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m2 [[$block getTech] findLayer M2]
+set track [expr {round(0.045 * $units)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_module} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMax] : [$box yMin] - $track}]
+  odb::dbObstruction_create $block $m2 [$box xMin] $edge [$box xMax] [expr {$edge + $track}]
 }
 
-# Nets whose global-route guides reach within margin um of a box
-proc nets_near {boxes margin} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      foreach item $boxes {
-        lassign $item x0 y0 x1 y1
-        if {[$box xMin] <= ($x1 + $margin) * $units && [$box xMax] >= ($x0 - $margin) * $units
-            && [$box yMin] <= ($y1 + $margin) * $units && [$box yMax] >= ($y0 - $margin) * $units} {
-          dict set found [$net getName] 1
-          break
-        }
-      }
-      if {[dict exists $found [$net getName]]} break
-    }
-  }
-  return [dict keys $found]
-}
-
-set drc_report $build_dir/reports/6_route_drc.rpt
 detailed_route \
-  -output_drc $drc_report \
+  -output_drc $build_dir/reports/6_route_drc.rpt \
   -output_maze $build_dir/logs/6_route_maze.log \
   -drc_report_iter_step 5 \
   -droute_end_iter 16 \
   -verbose 1
-lassign [route_violations $drc_report] violations offenders boxes
-puts "Detailed route: $violations violations"
-
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-for {set round 1} {$violations && $round <= 3} {incr round} {
-  if {![llength $offenders]} break
-  if {$round > 1} {
-    foreach item $boxes {
-      lassign $item x0 y0 x1 y1 layer_name
-      set layer [[$block getTech] findLayer $layer_name]
-      odb::dbObstruction_create $block $layer \
-        [expr {round(($x0 - 0.05) * $units)}] [expr {round(($y0 - 0.05) * $units)}] \
-        [expr {round(($x1 + 0.05) * $units)}] [expr {round(($y1 + 0.05) * $units)}]
-    }
-  }
-  set rerouted [lsort -unique [concat $offenders [nets_near $boxes 2.0]]]
-  foreach name $rerouted {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "Detailed route, round $round: routing [llength $rerouted] nets again, around [join $offenders {, }]"
-  detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter 16 \
-    -verbose 1
-  lassign [route_violations $drc_report] violations offenders boxes
-  puts "Detailed route, round $round: $violations violations"
-}
-if {$violations} {
-  write_db $build_dir/6_route_failed.odb
-  flow_error "detailed route left $violations violations (see reports/6_route_drc.rpt)"
-}
-
-# The kit gives no antenna rules, so this check finds nothing by design. It
-# runs to show that no rule was read.
-check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
-
-save_checkpoint 6_route
-
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-
-# Extracted after the database is saved, because extraction drops the
-# router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
+save_checkpoint 6_2_detail_route

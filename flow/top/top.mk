@@ -41,8 +41,11 @@ $(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/s
 $(TOP)/5_cts.odb: $(call stamps,$(TOP)/4_place.odb flow/top/cts.tcl scripts/skew_schedule.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/cts.tcl,5_cts)
 
-$(TOP)/6_route.odb $(TOP)/6_route.spef &: $(call stamps,$(TOP)/5_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+# Detailed-route repair needs a session of its own (route_repair.tcl)
+$(TOP)/6_route.odb $(TOP)/6_route.spef &: $(call stamps,$(TOP)/5_cts.odb flow/top/route.tcl flow/top/route_repair.tcl \
+                  $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/route.tcl,6_route)
+	$(call openroad_run,top,$(TOP),flow/top/route_repair.tcl,6_2_route_repair)
 
 # Setup is repaired at SS on the routed database, in a session of its own;
 # the finishing run routes the changed nets.

@@ -19,8 +19,8 @@ and LVS, and its full sign-off run failed on timing, electrical limits, a
 scan chain end, and gate-level simulation. The gate-level miss came from
 the RTL (section "What is closed and what is open"), which changed after
 run T9, so the top is being rebuilt as run T10. Run T10 is placed and
-globally routed, and its detailed route stops on M3 spacing at the edge of
-one lane (record "Run T10"). The top figures below are therefore run T9's,
+globally routed, and its detailed route stopped on M3 spacing at the edge
+of one lane (record "Run T10"). The top figures below are therefore run T9's,
 from the RTL before that change. Each miss
 is listed with its figure in `signoff/pending`, and the top's records in
 `runs/` give the diagnosis.
@@ -84,9 +84,11 @@ Open, with figures in `signoff/pending`:
 - Scan chain 16 ends on a synchronizer's first stage (crossings).
 - Slew on the `test_mode` net, which no repair buffers because case
   analysis holds it.
-- Detailed routing of run T10 keeps two or three M3 spacing violations
-  against the abstract of `u_lane_1` along the spine, which rerouting does
-  not remove. Every later stage of run T10 waits on it.
+- Detailed routing of run T10 stopped with one to three M3 spacing
+  violations against the abstract of `u_lane_1` along the spine. The
+  route stage now blocks the M2 track that caused them and repairs what is
+  left in a session of its own (record "Run T10"); it has not run in full
+  since, and every later stage of run T10 waits on it.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 
