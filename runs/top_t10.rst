@@ -191,6 +191,10 @@ end of the lane's blockage.
 The route stage now blocks that M2 track along each lane's edge on the
 spine before detailed routing, and a new session (``route_repair.tcl``)
 routes the nets of any violation that is left again with their neighbours,
-before the database is saved and extracted. Run T10 has not reached GDS:
-the route stage with both changes has not run in full, and no later stage
-has run.
+before the database is saved and extracted. A first trial of that session
+on the failed database (its five blockages removed) stopped in its first
+repair pass with DRT-1231 at pins of ``u_lane_4`` and ``u_lane_5`` whose
+nets it had not touched, as the finishing run of run T9 did, so the repair
+now routes every net on a lane pin again too. Run T10 has not reached GDS:
+the route stage with these changes has not run in full, and no later
+stage has run.

@@ -67,6 +67,20 @@ puts "Detailed route: $violations violations"
 if {$violations && [llength $offenders]} {
   set block [ord::get_db_block]
   set rerouted [lsort -unique [concat $offenders [nets_near $boxes 2.0]]]
+
+  # With the neighbours' wires kept, lane pins lose their access points
+  # (DRT-1231 on u_lane_4 and u_lane_5 in the first trial of this repair),
+  # so every net on a lane pin is routed again too, as in the finishing run.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_module} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
   foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
