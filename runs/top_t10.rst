@@ -195,6 +195,10 @@ before the database is saved and extracted. A first trial of that session
 on the failed database (its five blockages removed) stopped in its first
 repair pass with DRT-1231 at pins of ``u_lane_4`` and ``u_lane_5`` whose
 nets it had not touched, as the finishing run of run T9 did, so the repair
-now routes every net on a lane pin again too. Run T10 has not reached GDS:
+now routes every net on a lane pin again too. A second trial, with 1,906
+nets routed again, went through 5,156, 841, 547, 198, 116 and 77
+violations in its first six passes and had not ended when this record was
+last written, so whether the repair converges is not known. Run T10 has
+not reached GDS:
 the route stage with these changes has not run in full, and no later
 stage has run.
