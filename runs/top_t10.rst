@@ -197,8 +197,205 @@ repair pass with DRT-1231 at pins of ``u_lane_4`` and ``u_lane_5`` whose
 nets it had not touched, as the finishing run of run T9 did, so the repair
 now routes every net on a lane pin again too. A second trial, with 1,906
 nets routed again, went through 5,156, 841, 547, 198, 116 and 77
-violations in its first six passes and had not ended when this record was
-last written, so whether the repair converges is not known. Run T10 has
-not reached GDS:
-the route stage with these changes has not run in full, and no later
-stage has run.
+violations in its first six passes; it ended with the session before it
+finished.
+
+6. Route with the blocked track and the repair session
+======================================================
+
+``make top-route`` then ran both scripts on the database of section 4.
+The first detailed route followed the same course as before (13,292,
+2,623, 2,023, 220, 86, 22 and 15 violations in its first passes, 69
+minutes on 8 threads) and ended its sixteen passes with the same single
+violation:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_lane_1 net:net9098
+           bbox = (253.4400, 121.9680) - (253.4580, 121.9810) on Layer M3
+
+The routed database shows why the blocked track made no difference:
+``net9098`` runs on M2 at y 121.995 um from x 243.261 to 253.449 um, inside
+the new M2 blockage (y 121.968 to 122.013 um, x 244.032 to 288.960 um),
+with a VIA23 at x 253.449 um whose M3 enclosure is the violation. The
+route stage creates the blockages after ``pin_access``, which loads the
+design into the detailed router, and the router works from that copy, so
+the first detailed route never saw them. This is the same behaviour that
+made the in-session repair rounds of section 5 judge destroyed wires.
+
+The repair session read the saved database, blockages included, and routed
+1,808 nets again (``net9098``, its neighbours within 2 um and every net
+on a lane pin):
+
+.. code-block:: text
+
+   Detailed route: 1 violations
+   Detailed route repair: routing 1808 nets again, around net9098
+   [INFO DRT-0199]   Number of violations = 4967.
+   [INFO DRT-0199]   Number of violations = 794.
+   [INFO DRT-0199]   Number of violations = 481.
+   [INFO DRT-0199]   Number of violations = 212.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route repair: 0 violations
+
+It took 39 minutes on 8 threads. The route stage of run T10 therefore
+ends clean, with the M2 track along each lane's spine edge free of wires,
+but only through the repair session. The blockages belong before
+``pin_access``, so that the first detailed route honours them; that change
+reruns global routing and is left for the next route of the top, and the
+stage's comment that the track is blocked for detailed routing holds only
+from the repair session on.
+
+7. Finishing stages
+===================
+
+``make top-views`` then ran the schedule ECO, shift-mode hold, the
+finishing run and the views, on 8 threads.
+
+The schedule ECO read the routed extraction at SS (setup +5.3 ps) and took
+11 delay buffers out of late branches: one from each lane tap, one from the
+output registers and one each from coef banks 3 and 7. It judges each
+change on the extraction from before the change, and OpenSTA drops the
+parasitics of a net whose pins change, so a branch behind a changed net
+reads early until the net is routed and extracted again. The ECO's own
+figures show it: banks 3 and 7 read 32.5 ps early after their buffers came
+out, the FIFO read clocks 44.0 ps early without a change of their own, and
+setup read -32.2 ps. The final figures of section 8 are the ones that
+count.
+
+.. code-block:: text
+
+   Setup on extracted parasitics at SS: worst 5.3 ps
+   Schedule ECO: 11 delay buffers out, 0 in, 0 cells new or resized, 14 nets to route
+
+Shift-mode hold: with the clk_sym tree no longer levelled under
+``scan_clk``, its registers are clocked 171.0 ps before the clk_core
+registers at FF (310.8 against 481.8 ps). The hold repair added 207
+buffers and stopped with RSZ-0064, with 15 endpoints of the clk_core
+synchronizer of the FIFO's publish pointer still short:
+
+.. code-block:: text
+
+   Shift trees: clk_core mean 481.8 ps, clk_sym mean 310.8 ps at FF
+   Shift hold before repair: worst -189.2 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Shift hold after repair, estimated on the new nets: worst -139.7 ps
+
+The finishing run repaired func-mode hold at FF from -53.7 ps to +20.0 ps
+with 2,292 buffers, routed 3,834 nets again together with the 1,707 nets on
+lane pins, and detailed routing went from 6,879 violations to none in 14
+passes. Its closing figures:
+
+.. code-block:: text
+
+   Detailed route after the ECO: 0 violations
+   Cell area 3429.0 um2, macros and lanes 43451.7 um2, core 92033.3 um2, utilization 50.9%
+   Hold buffers 2730, 199.0 um2, 5.80% of cell area
+   SLVT cells 36 of 25181, 0.1%
+
+8. Sign-off and the project's scripts
+=====================================
+
+The full sign-off run (``signoff run -j 8 signoff/gahnite_rrc.toml
+--record``, both modes, every corner) on the final layout:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 107 s
+   PASS  crossings    7 of 7 items passed, 91 s
+   PASS  lvs          7 of 7 items passed, 414 s
+   FAIL  electrical   11 of 13 items passed, 718 s
+           fail slew/func/SS: 31 pins over; worst place7196/Y 0.3624 ns (at most 0.32), place7095/Y 0.3508 ns (at most 0.32)
+   FAIL  slack        36 of 42 items passed, 718 s
+           fail setup/func/SS: -0.001911 ns (at least 0), beat_data[100]$_SDFFE_PP0P_/QN to u_coef_bank_7.u_ram/wd_in[100]; 1 of 10790 endpoints miss, by 0.001911 ns in all
+           fail hold/func/FF: -0.00898 ns (at least 0), u_axis_fifo.read_pointer[5]$_SDFFE_PP0P_/QN to u_axis_fifo.u_ram_upper.u_ram/raddr_in[5]; 11 of 10785 endpoints miss, by 0.04869 ns in all
+           fail hold/shift/SS: -0.12552 ns (at least 0), u_axis_fifo.publish_gray[4]$_SDFFE_PP0P_/QN to u_axis_fifo.u_publish_gray_to_core.first_stage[4]$_SDFF_PP0_/D; 15 of 10790 endpoints miss, by 0.9529 ns in all
+           fail hold/shift/FF: -0.13659 ns (at least 0), u_axis_fifo.publish_gray[4]$_SDFFE_PP0P_/QN to u_axis_fifo.u_publish_gray_to_core.first_stage[4]$_SDFF_PP0_/D; 22 of 10790 endpoints miss, by 1.266 ns in all
+           fail output_hold/shift/FF: -0.012227 ns (at least 0), u_axis_fifo.tready_q$_DFF_P_/QN to s_axis_tready; 2 of 228 endpoints miss, by 0.02306 ns in all
+   FAIL  clocks       11 of 13 items passed, 1010 s
+           fail slew/func/TT: 95.93 ps (at most 60), smp_data[20]$_SDFFCE_PN0P_/CLK; 1 of 3203 pins over
+   PASS  ir           2 of 2 items passed, 1058 s
+   PASS  routing      6 of 6 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 1527 s
+   SIGNOFF FAIL gahnite_rrc (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's scripts on the same layout (``make -k top-checks
+top-skew-schedule flat-checks``): scan shift through all 20 chains (20,365
+flops, 2,178 cycles), the four-state run (no unknown value) and its bad
+case, hold buffers 5.80%, SLVT 0.14%, insertion 528.1 ps at the latest
+clk_core sink, skew outside the schedule 69.9 ps (clk_core) and 7.0 ps
+(clk_sym), utilization 51.2%, channels 10.824 um and the idle ratio (7.15 over
+110.31 mW of standard-cell power, 6.48%) pass, and each bad case fails as
+it should. Flat timing finds the sign-off's func misses (setup
+-1.9 ps at SS into bank 7, hold -9.0 ps at FF into the FIFO RAM) and the
+shift-mode hold misses at the synchronizer (-125.5 ps SS, -136.6 ps FF),
+and one more at SS in shift mode, -3.9 ps into ``u_lane_6`` ``coef_r[1]``
+SI. The skew schedule table:
+
+.. code-block:: text
+
+   SS: mean arrival at 2907 ordinary registers 498.2 ps
+   FF: mean arrival at 2907 ordinary registers 301.7 ps
+   Group       Pins Intended (ps) SS mean (ps) SS range (ps)  FF mean (ps) Verdict
+   coef_banks  8    -100          -86.5        -99.2 to -75.4 -78.4        FAIL by 9.6 ps
+   beam_table  1    -100          -89.2        -89.2 to -89.2 -67.2        pass
+   accumulator 44   -60           -42.9        -43.8 to -42.3 -36.1        FAIL by 2.7 ps
+   window      256  +0            -2.4         -19.6 to +16.0 -2.2         pass
+   sample_out  193  +0            -2.9         -12.2 to +21.4 -13.8        pass
+   fifo_read   2    +0            +40.2        +40.2 to +40.2 +11.2        FAIL by 25.2 ps
+   lanes       8    +0            -1.8         -5.7 to +3.7   -25.0        pass
+   ordinary    2651 +0            +0.2         -26.1 to +32.4 +0.2         pass
+   FAIL: 3 group(s) more than 15 ps from their offset at SS
+
+Before and after, both from the full sign-off run and the project's
+scripts on the final layout:
+
+.. table:: Run T9 against run T10
+
+   ================================ =================== ===================
+   Figure                           Run T9              Run T10
+   ================================ =================== ===================
+   Gate-level simulation            fails (idle, ones)  24 of 24 pass
+   Crossings                        chain 16 fails      pass
+   Setup at SS                      -112.8 ps, 24 ends  -1.9 ps, 1 end
+   Func hold at FF                  -24.9 ps            -9.0 ps, 11 ends
+   Shift hold                       -91.5 ps SS         -136.6 ps FF
+   Slew over 320 ps at SS           61 pins, 668 ps     31 pins, 362.4 ps
+   Clock-pin slew at TT             124.7 ps, 32 pins   95.9 ps, 1 pin
+   clk_core insertion, latest sink  632.4 ps            528.1 ps
+   clk_core skew outside schedule   181.9 ps            69.9 ps
+   Schedule groups outside 15 ps    6 of 8              3 of 8
+   Hold buffers                     4.90%               5.80%
+   Static IR drop, VSS              1.90%               1.90%
+   Standard-cell power (sign-off)   184.19 mW           184.22 mW
+   ================================ =================== ===================
+
+9. What the misses call for
+===========================
+
+None of the misses asks for an RTL change, and the RTL is frozen from
+this run on. Each asks for a change in the layout flow:
+
+- Shift-mode hold at the synchronizer: the first stages are SDFHx1 scan
+  flops, and the Liberty view gives their D pin a hold check without a
+  condition beside the ``!SE`` ones, so the timer checks a pin that shift
+  mode does not sample. The shift SDC can take those checks off only with
+  a proof or a testbench assertion that D is not sampled while
+  ``scan_en`` is 1. Until then the repair would need about 140 ps of delay
+  on each of 15 paths at FF.
+- Func hold at the FIFO's upper RAM: the finishing run's hold repair read
+  +20.0 ps on estimated wires for its new buffers, and the extraction of
+  the routed buffers gave -9.0 ps. An ECO on the routed database, judged
+  on its extraction, is the next stage.
+- The 31 window nets into the lanes are driven by BUFx2 cells from
+  placement; a size up of those drivers in the same ECO, and the setup
+  endpoint at bank 7 (1.9 ps).
+- The schedule ECO should extract or estimate each net it changes before
+  it judges the change.
+- The lane-edge blockage belongs before ``pin_access`` in the route stage.
