@@ -8,7 +8,7 @@ uncertainty. Before the clock tree they use ideal clocks and placement
 parasitics, and hold is left out. Hold is the worst at the fast corner (FF),
 estimated at the clock tree stage and extracted after routing. The top's
 hold of run T7 is from before its hold repair. The top's final figures of
-run T9 are from flat timing of the routed top with the routed lanes (setup
+runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
@@ -39,4 +39,6 @@ last column names the record of the run by its title.
    T10   gahnite_rrc  placement    +22.0     0           .       .          .     46,718     Run T10
    T10   gahnite_rrc  clock tree   +17.4     0           .       .          .     46,860     Run T10
    T10   gahnite_rrc  global route -0.2      -0.2        .       0          .     46,877     Run T10
+   T10   gahnite_rrc  route        +5.3      0           .       0          0     .          Run T10
+   T10   gahnite_rrc  final        -1.9      -1.9        -9.0    0          0     47,076     Run T10
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

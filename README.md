@@ -10,26 +10,26 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed lane partition, run L5](runs/rrc_lane_layout.png)
 
-![Routed top, run T9: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
+![Routed top, run T10: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF
 PASS and meets every target of its own (run L5). The top `gahnite_rrc` was
-routed to GDS on the signed-off lane in run T9, with clean detailed routing
-and LVS, and its full sign-off run failed on timing, electrical limits, a
-scan chain end, and gate-level simulation. The gate-level miss came from
-the RTL (section "What is closed and what is open"), which changed after
-run T9, so the top is being rebuilt as run T10. Run T10 is placed and
-globally routed, and its detailed route stopped on M3 spacing at the edge
-of one lane (record "Run T10"). The top figures below are therefore run T9's,
-from the RTL before that change. Each miss
-is listed with its figure in `signoff/pending`, and the top's records in
-`runs/` give the diagnosis.
+rebuilt from synthesis as run T10, after the RTL fix for the gate-level
+miss of run T9, and routed to GDS on the signed-off lane with clean
+detailed routing. Its full sign-off run passes gate-level simulation,
+crossings, LVS, IR drop and every check of the design and its bench, and
+fails on slack (setup -1.9 ps at one endpoint, func hold -9.0 ps at FF,
+shift-mode hold -136.6 ps at FF on pins that shift mode does not sample),
+slew on 31 window nets into the lanes, and one clock pin's slew. Each
+miss is listed with its figure in `signoff/pending`, and the record "Run
+T10" in `runs/` gives the diagnosis. The RTL is frozen (section "RTL
+freeze").
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T9 are from the sign-off run and the project's scripts on the final
+run T10 are from the sign-off run and the project's scripts on the final
 layout. The commit is the one that landed the figure's flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
@@ -37,23 +37,23 @@ layout. The commit is the one that landed the figure's flow or bench.
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -112.8 ps (signoff, s_axis_tdata to s_axis_tready), 24 endpoints; missed | L5 d12ae6b, T9 fc6902a |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -24.9 ps FF func, -91.5 ps SS shift (signoff); missed | L5, T9 |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | mean 560.0 ps, latest register 632.4 ps; missed | L5, T9 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 181.9 ps, clk_sym 51.7 ps (own script, early against late arrivals); missed | L5, T9 |
-| Skew schedule within 15 ps at SS | 15 ps | . | 6 of 8 groups off by 1.6 to 34.3 ps; missed | T9 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 4.90% | L5, T9 |
-| SLVT cells | 35% | 0% | 0.42% | L5, T9 |
-| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.14 over 110.15 mW) | T9 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.1% (own script; 50.9% in the flow's figure) | L5, T9 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T9 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.30 x 218.97 um (1.98:1) | L5, T9 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T9 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T9 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T9 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 24,712 standard cells | L1 ca54b58, T9 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches | e91ad2c |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 | e91ad2c |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -1.9 ps (signoff, beat_data[100] to coef bank 7 write data), 1 endpoint; missed | L5 d12ae6b, T10 fe558ce |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -9.0 ps FF func (FIFO RAM read address), -136.6 ps FF shift (synchronizer D pins, not sampled in shift) (signoff); missed | L5, T10 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 528.1 ps at the latest clk_core sink, the FIFO RAM read clock (own script) | L5, T10 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 69.9 ps, clk_sym 7.0 ps (own script) | L5, T10 |
+| Skew schedule within 15 ps at SS | 15 ps | . | 3 of 8 groups off by 2.7 to 25.2 ps (own script); missed | T10 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 5.80% | L5, T10 |
+| SLVT cells | 35% | 0% | 0.14% | L5, T10 |
+| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.15 over 110.31 mW) | T10 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script; 50.9% in the flow's figure) | L5, T10 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T10 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1) | L5, T10 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T10 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T10 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T10 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,181 standard cells | L1 ca54b58, T10 |
+| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff, run T10) | e91ad2c, T10 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff, run T10) | e91ad2c, T10 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -61,41 +61,53 @@ cannot reach the estimate at any accepted span, and no logic was added.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the reference
-model and both testbenches (every RTL run passes), the full RTL, the lane
-taken to GDS and signed off, the top taken to GDS with clean routing and
-LVS, and the project's own checks (scan shift, four-state, cell use, clock,
-floorplan figures, flat timing, idle ratio, skew schedule), each seen to
-fail on a bad input and each run on the final layouts.
+model and both testbenches (every RTL run passes), the full RTL (frozen),
+the lane taken to GDS and signed off, the top taken to GDS with clean
+routing, LVS and gate-level simulation (run T10), the top's clock
+insertion and skew outside the schedule, and the project's own checks
+(scan shift, four-state, cell use, clock, floorplan figures, flat timing,
+idle ratio, skew schedule), each seen to fail on a bad input and each run
+on the final layouts of run T10.
 
-Open, with figures in `signoff/pending`:
+Open, with figures in `signoff/pending` (run T10):
 
-- Gate-level simulation of the top failed on run T9's netlists from the
-  all-ones and some random starts. `s_axis_tready` could read 1 at the
-  first `clk_sym` edge of the power-up reset, so the first header beat was
-  taken and lost. The RTL now masks the ready register with the `clk_sym`
-  reset synchronizer, which clears without a clock, and the RTL bench and
-  the synthesized netlist of run T10 pass every run from every start. The
-  item stays open until the final netlist of run T10 passes.
-- Top timing: setup at the symbol input into `s_axis_tready` and into
-  bank 7, func hold at `lane_phase`, and shift-mode hold at the FIFO.
-- The skew schedule, insertion and skew miss at the top: the schedule was
-  trimmed on the route's extraction and the final extraction moved the
-  tree's mean by 36 ps.
-- Scan chain 16 ends on a synchronizer's first stage (crossings).
-- Slew on the `test_mode` net, which no repair buffers because case
-  analysis holds it.
-- Detailed routing of run T10 stopped with one to three M3 spacing
-  violations against the abstract of `u_lane_1` along the spine. The
-  route stage now blocks the M2 track that caused them and repairs what is
-  left in a session of its own (record "Run T10"); it has not run in full
-  since, and every later stage of run T10 waits on it.
+- Setup at SS misses by 1.9 ps at one endpoint, the write data of coef
+  bank 7 from the FIFO's beat register.
+- Func hold at FF misses by 9.0 ps at 11 endpoints, the read address of
+  the FIFO's upper RAM, after a hold repair that estimated +20.0 ps before
+  the new buffers were routed.
+- Shift-mode hold misses by up to 136.6 ps at FF at the D pins of the
+  clk_core synchronizer of the FIFO's publish pointer. In shift mode the
+  `clk_sym` registers are clocked 171 ps before the `clk_core` registers
+  under `scan_clk`, and these first stages are scan flops whose D is not
+  sampled while `scan_en` is 1, but the Liberty view of the scan flop
+  gives D an unconditional hold check beside its conditional ones, so the
+  timer checks it. No exception covers it yet, since one needs a proof in
+  the project's terms. `s_axis_tready` misses its shift-mode output hold by
+  12.2 ps at FF.
+- Slew on 31 window nets into the lanes, up to 362.4 ps at SS against
+  320 ps, each driven by a BUFx2 from placement.
+- Clock-pin slew of 95.9 ps at TT at one output register (limit 60 ps).
+- The skew schedule: coef banks 9.6 ps, the accumulator 2.7 ps and the
+  FIFO read clocks 25.2 ps beyond the 15 ps window at SS. The schedule ECO
+  judges each change on the extraction from before it, which loses the
+  parasitics of every net it changes.
+- The route stage blocks the lowest M2 track along each lane's spine edge
+  only after `pin_access` has loaded the detailed router's copy of the
+  design, so the first detailed route does not see the blockage and the
+  repair session clears the one violation it leaves (record "Run T10").
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
+- The lane and top stage scripts still repeat code of each other.
 
-The RTL is not frozen until the final netlist of run T10 passes the
-gate-level simulation. With the present RTL the top floorplan script gives
-a die of 433.080 x 218.970 um (94,831 um2, core 428.760 x 214.650 um) at the
-planned 52% utilization (run T10).
+## RTL freeze
+
+The RTL is frozen from run T10 on: its final netlist passes the sign-off
+gate-level simulation, all 24 runs, and the full sign-off run of that
+netlist asks for no RTL change. From here an RTL change needs a reason
+from a report, a review or a failing test. With the frozen RTL the top
+floorplan script gives, at the planned 52% utilization, a die of
+433.080 x 218.970 um, 94,831 um2 (core 428.760 x 214.650 um, run T10).
 
 ## Tools
 
