@@ -388,7 +388,15 @@ this run on. Each asks for a change in the layout flow:
   mode does not sample. The shift SDC can take those checks off only with
   a proof or a testbench assertion that D is not sampled while
   ``scan_en`` is 1. Until then the repair would need about 140 ps of delay
-  on each of 15 paths at FF.
+  on each of 15 paths at FF. A trial on run T10's layout, with
+  ``set_false_path -hold -to [get_pins {u_axis_fifo.*first_stage*/D}]``
+  added to a copy of the shift SDC outside the repository and ``signoff
+  run --only slack,exceptions,sdc,constrained``, passed the exceptions,
+  sdc and constrained groups, and shift-mode hold then missed by 6.4 ps at
+  SS (``scan_in[17]`` to the gearbox read pointer's SI, 5 endpoints),
+  4.3 ps at TT and 9.0 ps at FF (the FIFO RAM read address, as in func
+  mode). The committed shift SDC does not hold that exception, and the
+  flow's shift-mode hold repair still pads those paths.
 - Func hold at the FIFO's upper RAM: the finishing run's hold repair read
   +20.0 ps on estimated wires for its new buffers, and the extraction of
   the routed buffers gave -9.0 ps. An ECO on the routed database, judged
