@@ -81,3 +81,19 @@ set reset_inputs [get_ports {rst_core_n rst_sym_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # The synchronizers resolve a release in any cycle, so removal is not checked.
 set_false_path -hold -from $reset_inputs
+
+# ---------------------------------------------------------------------------
+# Synchronizer inputs
+# ---------------------------------------------------------------------------
+
+# Shift mode: scan_en holds every scan flop on SI, so the D pin of each
+# synchronizer's first stage, where every path between the clk_sym and
+# clk_core registers ends, is not sampled. The scan flop's Liberty view
+# gives D a hold check without a condition beside its !SE ones, so the
+# timer checks it anyway; under scan_clk the clk_sym registers are clocked
+# about 170 ps before the clk_core ones, and those checks missed by up to
+# 137 ps at FF (run T10). The scan shift simulation of the final netlist
+# shifts a random pattern through every chain, these first stages among
+# them, with their D pins driven by registers that shift too, and any
+# first stage that took D in place of SI would break its chain.
+set_false_path -hold -to [get_pins {u_axis_fifo.*first_stage*/D}]

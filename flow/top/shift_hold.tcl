@@ -48,9 +48,9 @@ proc shift_means {} {
 # budgets count from: hold from s_axis_* failed by 91.5 ps at SS, and the
 # hold buffers put on those inputs cost func mode 260 ps of setup into
 # s_axis_tready (the top's sign-off, run T9). The trees are now left
-# apart, and hold repair below pads the few clk_sym to clk_core paths of
-# shift mode, which end at the clk_core synchronizers and in func mode are
-# bounded crossings with a nanosecond of room.
+# apart. The paths between them end at the D pins of the synchronizers'
+# first stages, which shift mode does not sample (the shift SDC takes
+# their hold checks off), so hold repair below serves the scan paths.
 set means [shift_means]
 puts [format "Shift trees: clk_core mean %.1f ps, clk_sym mean %.1f ps at FF" \
   [dict get $means core] [dict get $means sym]]
