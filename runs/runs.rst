@@ -9,7 +9,8 @@ parasitics, and hold is left out. Hold is the worst at the fast corner (FF),
 estimated at the clock tree stage and extracted after routing. The top's
 hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
-at SS, hold at FF, func mode). Runs T5 and T6, clock tree
+at SS, hold at FF, func mode). Run T11's final
+figures are from its sign-off run, in func mode. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
@@ -41,4 +42,5 @@ last column names the record of the run by its title.
    T10   gahnite_rrc  global route -0.2      -0.2        .       0          .     46,877     Run T10
    T10   gahnite_rrc  route        +5.3      0           .       0          0     .          Run T10
    T10   gahnite_rrc  final        -1.9      -1.9        -9.0    0          0     47,076     Run T10
+   T11   gahnite_rrc  final        -1.4      -1.4        -6.2    0          0     47,071     Run T11
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

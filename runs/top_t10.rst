@@ -395,8 +395,8 @@ this run on. Each asks for a change in the layout flow:
   sdc and constrained groups, and shift-mode hold then missed by 6.4 ps at
   SS (``scan_in[17]`` to the gearbox read pointer's SI, 5 endpoints),
   4.3 ps at TT and 9.0 ps at FF (the FIFO RAM read address, as in func
-  mode). The committed shift SDC does not hold that exception, and the
-  flow's shift-mode hold repair still pads those paths.
+  mode). Run T10's shift SDC does not hold that exception; run T11 adds
+  it (record "Run T11").
 - Func hold at the FIFO's upper RAM: the finishing run's hold repair read
   +20.0 ps on estimated wires for its new buffers, and the extraction of
   the routed buffers gave -9.0 ps. An ECO on the routed database, judged

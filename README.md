@@ -10,50 +10,53 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed lane partition, run L5](runs/rrc_lane_layout.png)
 
-![Routed top, run T10: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
+![Routed top, run T11: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF
 PASS and meets every target of its own (run L5). The top `gahnite_rrc` was
 rebuilt from synthesis as run T10, after the RTL fix for the gate-level
 miss of run T9, and routed to GDS on the signed-off lane with clean
-detailed routing. Its full sign-off run passes gate-level simulation,
-crossings, LVS, IR drop and every check of the design and its bench, and
-fails on slack (setup -1.9 ps at one endpoint, func hold -9.0 ps at FF,
-shift-mode hold -136.6 ps at FF on pins that shift mode does not sample),
-slew on 31 window nets into the lanes, and one clock pin's slew. Each
-miss is listed with its figure in `signoff/pending`, and the record "Run
-T10" in `runs/` gives the diagnosis. The RTL is frozen (section "RTL
-freeze").
+detailed routing. Run T11 reran its finishing stages after the shift-mode
+SDC stopped checking hold at synchronizer D pins that shift mode does not
+sample. The full sign-off run of run T11 passes gate-level simulation,
+crossings, LVS, DRC, IR drop and every check of the design and its bench,
+and fails on slack (setup -1.4 ps at one endpoint, hold up to -6.2 ps at
+registers and -12.1 ps at one output in shift mode), on slew at 31 window
+nets into the lanes and on one clock pin's slew. Each miss is listed with
+its figure in `signoff/pending`, and the records "Run T10" and "Run T11"
+in `runs/` give the diagnosis. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T10 are from the sign-off run and the project's scripts on the final
-layout. The commit is the one that landed the figure's flow or bench.
+run T11 are from the sign-off run and the project's scripts on the final
+layout; run T11 reran the top's finishing stages of run T10 with one
+change to the shift-mode SDC, and the flat timing and idle ratio were not
+run again on it. The commit is the one that landed the figure's flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -1.9 ps (signoff, beat_data[100] to coef bank 7 write data), 1 endpoint; missed | L5 d12ae6b, T10 fe558ce |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -9.0 ps FF func (FIFO RAM read address), -136.6 ps FF shift (synchronizer D pins, not sampled in shift) (signoff); missed | L5, T10 |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 528.1 ps at the latest clk_core sink, the FIFO RAM read clock (own script) | L5, T10 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 69.9 ps, clk_sym 7.0 ps (own script) | L5, T10 |
-| Skew schedule within 15 ps at SS | 15 ps | . | 3 of 8 groups off by 2.7 to 25.2 ps (own script); missed | T10 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 5.80% | L5, T10 |
-| SLVT cells | 35% | 0% | 0.14% | L5, T10 |
-| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.15 over 110.31 mW) | T10 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script; 50.9% in the flow's figure) | L5, T10 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T10 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -1.4 ps (signoff, beat_data[100] to coef bank 7 write data), 1 endpoint; missed | L5 d12ae6b, T11 0e1a451 |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -6.2 ps FF (FIFO RAM read address, func and shift), -5.3 ps SS shift (scan_in[17]), -12.1 ps FF shift output hold at s_axis_tready (signoff); missed | L5, T11 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 523.4 ps at the latest clk_core sink, the FIFO RAM read clock (own script) | L5, T11 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 66.6 ps, clk_sym 6.9 ps (own script) | L5, T11 |
+| Skew schedule within 15 ps at SS | 15 ps | . | 3 of 8 groups off by 1.3 to 20.6 ps (own script); missed | T11 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 5.67% | L5, T11 |
+| SLVT cells | 35% | 0% | 0.14% | L5, T11 |
+| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.15 over 110.31 mW; not rerun on T11) | T10 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.1% (own script; 50.9% in the flow's figure) | L5, T11 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T11 |
 | Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1) | L5, T10 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T10 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T10 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T10 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,181 standard cells | L1 ca54b58, T10 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff, run T10) | e91ad2c, T10 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff, run T10) | e91ad2c, T10 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T11 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T11 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T11 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,115 standard cells | L1 ca54b58, T11 |
+| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff, run T11) | e91ad2c, T11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff, run T11) | e91ad2c, T11 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -63,39 +66,36 @@ cannot reach the estimate at any accepted span, and no logic was added.
 Closed: the specification and interface, the review table, the reference
 model and both testbenches (every RTL run passes), the full RTL (frozen),
 the lane taken to GDS and signed off, the top taken to GDS with clean
-routing, LVS and gate-level simulation (run T10), the top's clock
+routing, LVS and gate-level simulation (runs T10 and T11), the top's clock
 insertion and skew outside the schedule, and the project's own checks
 (scan shift, four-state, cell use, clock, floorplan figures, flat timing,
-idle ratio, skew schedule), each seen to fail on a bad input and each run
-on the final layouts of run T10.
+idle ratio, skew schedule), each seen to fail on a bad input, each run on
+the final layouts of run T10, and all but flat timing and the idle ratio
+run again on those of run T11.
 
-Open, with figures in `signoff/pending` (run T10):
+Open, with figures in `signoff/pending` (run T11):
 
-- Setup at SS misses by 1.9 ps at one endpoint, the write data of coef
+- Setup at SS misses by 1.4 ps at one endpoint, the write data of coef
   bank 7 from the FIFO's beat register.
-- Func hold at FF misses by 9.0 ps at 11 endpoints, the read address of
-  the FIFO's upper RAM, after a hold repair that estimated +20.0 ps before
-  the new buffers were routed.
-- Shift-mode hold misses by up to 136.6 ps at FF at the D pins of the
-  clk_core synchronizer of the FIFO's publish pointer. In shift mode the
-  `clk_sym` registers are clocked 171 ps before the `clk_core` registers
-  under `scan_clk`, and these first stages are scan flops whose D is not
-  sampled while `scan_en` is 1, but the Liberty view of the scan flop
-  gives D an unconditional hold check beside its conditional ones, so the
-  timer checks it. No exception covers it yet, since one needs a proof in
-  the project's terms. `s_axis_tready` misses its shift-mode output hold by
-  12.2 ps at FF.
-- Slew on 31 window nets into the lanes, up to 362.4 ps at SS against
+- Hold at FF misses by 6.2 ps at 8 endpoints in func mode and 9 in shift
+  mode, the read address of the FIFO's upper RAM, after a hold repair that
+  estimated +20.0 ps before the new buffers were routed.
+- Shift-mode hold misses by 5.3 ps at SS from `scan_in[17]` (the shift
+  repair works at FF only), and `s_axis_tready` misses its shift-mode
+  output hold by 12.1 ps at FF.
+- Slew on 31 window nets into the lanes, up to 360.8 ps at SS against
   320 ps, each driven by a BUFx2 from placement.
 - Clock-pin slew of 95.9 ps at TT at one output register (limit 60 ps).
-- The skew schedule: coef banks 9.6 ps, the accumulator 2.7 ps and the
-  FIFO read clocks 25.2 ps beyond the 15 ps window at SS. The schedule ECO
+- The skew schedule: coef banks 6.5 ps, the accumulator 1.3 ps and the
+  FIFO read clocks 20.6 ps beyond the 15 ps window at SS. The schedule ECO
   judges each change on the extraction from before it, which loses the
   parasitics of every net it changes.
 - The route stage blocks the lowest M2 track along each lane's spine edge
   only after `pin_access` has loaded the detailed router's copy of the
   design, so the first detailed route does not see the blockage and the
   repair session clears the one violation it leaves (record "Run T10").
+- Flat timing and the idle ratio were not run on run T11's layout; their
+  figures in `signoff/pending` and the table are run T10's.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - The lane and top stage scripts still repeat code of each other.
