@@ -100,3 +100,8 @@ max    = 0
 [[goal]]
 figure = "bench_max_dwell_start_cycles"
 max    = 16
+
+# Outline at the 52% top utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 95000

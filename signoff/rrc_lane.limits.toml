@@ -24,3 +24,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.048]
+
+# Outline at the 58% lane utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 3800
