@@ -34,6 +34,7 @@ set branch_tolerance  5.0
 # Sinks a leaf driver of a large branch. With 30, one leaf of the output
 # registers in the east strip took 101 ps at SS (run T7).
 set leaf_cluster_size 20
+set leaf_cluster_span_um 30.0
 
 # ---------------------------------------------------------------------------
 # Pins and arrivals
@@ -159,8 +160,13 @@ proc make_buffer {name master_name x y} {
 # of the output registers span 125 um, from the east strip to the lane 0
 # registers in the middle, and gave its far clock pins 124.7 ps of slew at
 # TT (the top's sign-off, run T9).
+#
+# A cluster is also split while its bounding box is wider or taller than
+# leaf_cluster_span_um. One output register placed 88 um west of the rest
+# of its cluster hung on a 125 um leaf wire and got 95.9 ps of clock slew
+# at TT, against 60 ps (the top's sign-off, run T11).
 proc sink_clusters {sinks cluster_size} {
-  if {[llength $sinks] <= $cluster_size} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set keyed {}
@@ -174,6 +180,10 @@ proc sink_clusters {sinks cluster_size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {$::leaf_cluster_span_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $sinks] <= $cluster_size && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
   set index [expr {$width > $height ? 1 : 2}]
   set ordered {}
   foreach item [lsort -integer -index $index $keyed] {

@@ -154,6 +154,17 @@ detailed_placement -max_displacement $legalise_displacement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# The branches are tuned on estimates that match the routed clock nets.
+# The tree is built with the clock wires estimated on M5 (above), but it
+# routes on M4 to M7, and on the clock stage's database of run T11 the mean
+# of the ordinary registers read 529.6 ps at SS with M5, 495.5 ps with M6
+# and 479.5 ps with M7, against 498.0 ps on the routed extraction. Tuned
+# with M5, every branch of clk_core came out 10 to 29 ps late after
+# routing, because the tree came out faster than the estimate and the
+# branches did not; with M6 the banks read within 12 ps of their routed
+# arrivals.
+set_wire_rc -clock -layer M6
+
 # Arrivals are tuned without the OCV derates, which would stretch every
 # offset by 5% of the latency.
 proc measure {} {

@@ -19,6 +19,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M6 over the lane rows and 30 on M4.
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# The band between a lane's edge and the first row of the spine holds no
+# cells, and the global router ran window nets along its lowest M2 track.
+# A via up from that track ends its M3 enclosure 13 nm from the M3
+# blockage of the lane's abstract, which runs flush to the lane's edge, and
+# run T10 kept such a violation from the eighth to the fiftieth pass. That
+# track is blocked along each lane's edge on the spine. The blockages go in
+# before pin_access, which loads the design into the detailed router: made
+# after it, they were never seen by the first detailed route of run T10,
+# and a repair session in a new process had to clear the violation.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m2 [[$block getTech] findLayer M2]
+set track [expr {round(0.045 * $units)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_module} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMax] : [$box yMin] - $track}]
+  odb::dbObstruction_create $block $m2 [$box xMin] $edge [$box xMax] [expr {$edge + $track}]
+}
+
 pin_access
 global_route \
   -congestion_iterations 50 \
@@ -39,6 +60,82 @@ apply_vt_policy timing
 # 320 ps slew limit (the top's sign-off, run T9), so the repair keeps 20%
 # in hand.
 repair_design -slew_margin 20
+
+# The window bus fans out from the spine to the lanes of a row, and one
+# net spans up to 150 um over them. Design repair drives such a net with a
+# BUFx2 when the estimate reads its wire light: in run T11, place7196 drove
+# 47.7 fF of extracted wire and six lane pins with 360.8 ps of slew at SS,
+# and 31 such drivers were over the 320 ps limit in sign-off. Every buffer
+# that drives pins of two lanes or more is therefore at least a BUFx6f,
+# whose slew on 55 fF is about a third of a BUFx2's.
+proc size_lane_drivers {} {
+  global lane_module
+  set block [ord::get_db_block]
+  set sized 0
+  set others 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set lanes {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] getName] eq $lane_module} {
+        dict set lanes [$inst getName] 1
+      }
+    }
+    if {[dict size $lanes] < 2 || $driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      if {$drive < 6} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+        incr sized
+      }
+    } else {
+      incr others
+    }
+  }
+  puts "Lane bus drivers: $sized buffers sized to BUFx6f, $others nets driven by other cells left as they are"
+}
+size_lane_drivers
+
+# The coefficient write bus runs from the FIFO's beat register across the
+# die to the eight banks, which the schedule clocks 100 ps early. In run
+# T11 the path to u_coef_bank_7 wd_in[100] missed setup by 1.4 ps at SS
+# through nine repeaters, four of them BUFx2 that took 54 to 124 ps each on
+# 10 to 19 fF. Every buffer on the way back from a bank's input pin to the
+# first other cell is therefore at least a BUFx6f.
+proc size_bank_bus_repeaters {} {
+  set block [ord::get_db_block]
+  set seen {}
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match u_coef_bank_*.u_ram [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "NULL" || [dict exists $seen [$driver getName]]} break
+        dict set seen [$driver getName] 1
+        if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> drive vt]} break
+        if {$drive < 6} {
+          $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+          incr sized
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  puts "Coefficient bus: $sized repeaters sized to BUFx6f"
+}
+size_bank_bus_repeaters
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 
 global_route -start_incremental
@@ -54,23 +151,6 @@ save_checkpoint 6_1_global_route
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-
-# The band between a lane's edge and the first row of the spine holds no
-# cells, and the global router ran window nets along its lowest M2 track.
-# A via up from that track ends its M3 enclosure 13 nm from the M3
-# blockage of the lane's abstract, which runs flush to the lane's edge, and
-# run T10 kept such a violation from the eighth to the fiftieth pass. That
-# track is blocked along each lane's edge on the spine.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set m2 [[$block getTech] findLayer M2]
-set track [expr {round(0.045 * $units)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_module} continue
-  set box [$inst getBBox]
-  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMax] : [$box yMin] - $track}]
-  odb::dbObstruction_create $block $m2 [$box xMin] $edge [$box xMax] [expr {$edge + $track}]
-}
 
 detailed_route \
   -output_drc $build_dir/reports/6_route_drc.rpt \

@@ -30,17 +30,43 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "Setup on extracted parasitics at SS: worst %.1f ps" $worst_setup]
 
 set branches [concat [schedule_branches $schedule_groups] [schedule_branches $symbol_branch]]
-proc routed_errors {} {
+proc current_errors {} {
   global branches lane_libs
   unset_timing_derate
   sta::worst_slack_cmd max
-  set errors [schedule_errors $branches [dict get $lane_libs SS]]
+  return [schedule_errors $branches [dict get $lane_libs SS]]
+}
+
+# OpenSTA drops the extracted parasitics of every net whose pins change,
+# so a change judged on the extraction reads the changed nets as bare
+# pins. In run T10 the ECO read the FIFO read clocks 44.0 ps early after
+# changes to other branches, and the sign-off of that layout (run T11)
+# found them 35.6 ps late.
+# Each change is therefore judged by its effect on an estimate of every
+# net, placement wires with the clock wires on M6 as in the clock stage,
+# added to the routed figure: error = routed + (estimate now - estimate
+# before any change).
+set routed_base [current_errors]
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set estimate_base [current_errors]
+
+proc routed_errors {} {
+  global routed_base estimate_base
+  estimate_parasitics -placement
+  set errors {}
+  dict for {name estimate} [current_errors] {
+    dict set errors $name [expr {[dict get $routed_base $name] + $estimate - [dict get $estimate_base $name]}]
+  }
   return $errors
 }
 proc report_routed {title} {
-  global branches lane_libs
-  unset_timing_derate
-  report_schedule $title $branches [dict get $lane_libs SS]
+  set means [domain_means]
+  puts [format "Schedule, %s: clk_core mean %.1f ps, clk_sym mean %.1f ps (estimated)" $title \
+    [dict get $means core] [dict get $means sym]]
+  dict for {name error} [routed_errors] {
+    puts [format "  %-40s %+7.1f ps to its target" $name $error]
+  }
 }
 report_routed "routed"
 
@@ -154,8 +180,9 @@ foreach branch $branches {
 }
 report_routed "after $removed delay buffers taken out and $added put in"
 read_constraints [design_entry {flow sdc}]
+estimate_parasitics -placement
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "Setup after the schedule ECO, with the changed nets as extracted before: worst %.1f ps" $worst_setup]
+puts [format "Setup after the schedule ECO on placement estimates (not the routed figure): worst %.1f ps" $worst_setup]
 
 # Only new and resized cells may move
 set changed {}

@@ -12,10 +12,27 @@ source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
 # asynchronous in func mode, are timed as paths of one clock. OpenSTA's
 # sessions hold one mode, and swapping the SDC in a session crashed it, so
 # shift mode has this session of its own, with the fast corner only, before
-# the finishing session repairs func mode and routes the new cells. It
-# follows the setup repair, whose database it opens.
+# the finishing session repairs func mode and routes the new cells.
+#
+# It runs twice, one corner a session: first at FF on the setup repair's
+# database, then at SS on the result. Repaired at FF only, the scan input
+# scan_in[17] still missed hold into the gearbox read pointer by 5.3 ps at
+# SS and 4.0 ps at TT (the top's sign-off, run T11): its budget counts
+# from the register nearest the mean arrival, and the capturing register's
+# leaf is later than that by more at SS than at FF. TT lies between the
+# two corners.
 set shift_sdc constraints/gahnite_rrc_shift.sdc
-open_top_checkpoint 7_0_setup_eco {FF}
+set corner $::env(SHIFT_CORNER)
+if {$corner eq "FF"} {
+  set input_stage 7_0_setup_eco
+  set output_stage 7_1_shift_hold_FF
+} elseif {$corner eq "SS"} {
+  set input_stage 7_1_shift_hold_FF
+  set output_stage 7_1_shift_hold
+} else {
+  flow_error "SHIFT_CORNER must be FF or SS, not $corner"
+}
+open_top_checkpoint $input_stage [list $corner]
 read_spef $build_dir/6_route.spef
 set ::clock_tree_built 1
 read_constraints [list $shift_sdc]
@@ -52,8 +69,8 @@ proc shift_means {} {
 # first stages, which shift mode does not sample (the shift SDC takes
 # their hold checks off), so hold repair below serves the scan paths.
 set means [shift_means]
-puts [format "Shift trees: clk_core mean %.1f ps, clk_sym mean %.1f ps at FF" \
-  [dict get $means core] [dict get $means sym]]
+puts [format "Shift trees: clk_core mean %.1f ps, clk_sym mean %.1f ps at %s" \
+  [dict get $means core] [dict get $means sym] $corner]
 
 # The port budgets count from the register nearest the mean arrival, which
 # the SDC finds when it is read, so it is read again on the routed trees.
@@ -65,7 +82,7 @@ read_constraints [list $shift_sdc]
 
 set hold_margin_ps 6
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Shift hold before repair: worst %.1f ps" $worst_hold]
+puts [format "Shift hold at %s before repair: worst %.1f ps" $corner $worst_hold]
 
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -87,7 +104,7 @@ check_placement
 # The nets of every new cell are listed for the finishing session, which
 # routes them with its own and with those of the setup repair.
 set touched {}
-set channel [open $build_dir/7_0_setup_eco.nets r]
+set channel [open $build_dir/$input_stage.nets r]
 foreach name [split [string trim [read $channel]] \n] {
   if {$name ne ""} {
     dict set touched $name 1
@@ -105,11 +122,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set channel [open $build_dir/7_1_shift_hold.nets w]
+set channel [open $build_dir/$output_stage.nets w]
 puts $channel [join [dict keys $touched] \n]
 close $channel
-puts "Shift ECO: $added cells added, [dict size $touched] nets to route"
+puts "Shift ECO at $corner: $added cells added, [dict size $touched] nets to route"
 
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Shift hold after repair, estimated on the new nets: worst %.1f ps" $worst_hold]
-save_checkpoint 7_1_shift_hold
+puts [format "Shift hold at %s after repair, estimated on the new nets: worst %.1f ps" $corner $worst_hold]
+save_checkpoint $output_stage

@@ -57,9 +57,14 @@ $(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets &: $(call stamps,$(TOP)/6_rou
 # is repaired in shift mode. The new cells are routed by the finishing run.
 TOP_SHIFT_SDC := constraints/gahnite_rrc_shift.sdc
 
-$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets $(TOP)/6_route.spef \
+# It runs at FF, then at SS on the result, one corner a session.
+$(TOP)/7_1_shift_hold_FF.odb $(TOP)/7_1_shift_hold_FF.nets &: $(call stamps,$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets $(TOP)/6_route.spef \
                   flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
-	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold)
+	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold_FF,SHIFT_CORNER=FF)
+
+$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_1_shift_hold_FF.odb $(TOP)/7_1_shift_hold_FF.nets $(TOP)/6_route.spef \
+                  flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold,SHIFT_CORNER=SS)
 
 # The finishing run repairs func-mode hold, routes the new cells of both
 # modes, then writes the database, DEF, netlist, SPEF, GDS with the lanes'

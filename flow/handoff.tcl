@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# handoff.tcl
+# Timing models and constraints for chip integration
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+# The top's own stages time the lane at SS and FF only
+if {$level eq "top"} {
+  source [file join $flow_dir top macros.tcl]
+  dict set lane_libs TT $lane_views/${lane_module}_TT.lib
+}
+
+# Session of one view, written to OUTPUT
+set view   $::env(VIEW)
+set sdc    $::env(MODE_SDC)
+set output $::env(OUTPUT)
+file mkdir [file dirname $output]
+
+proc read_views {corners with_lef} {
+  read_platform $corners
+  if {$::level eq "top"} {
+    read_macro_views $corners $with_lef
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Timing model
+# ---------------------------------------------------------------------------
+
+# One corner per session, because with several loaded every model takes
+# the slow corner's clock-to-output. The SDC is read without its driving
+# cell, which write_timing_model would count into every arc.
+if {$view eq "timing"} {
+  set corner $::env(CORNER)
+  read_views [list $corner] 0
+  read_db $build_dir/7_final.odb
+  set_layer_parasitics
+  read_spef $build_dir/7_final.spef
+  set ::timing_view 1
+  set ::clock_tree_built 1
+  read_constraints [list $sdc]
+  write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The source SDC measures its port budgets from the mean clock arrival
+# through the sign-off installation. Read on the final layout with every
+# corner loaded, each budget is written against the one register whose
+# clock pin stays nearest the mean at all three corners.
+if {$view eq "sdc"} {
+  read_views {SS TT FF} 0
+  read_db $build_dir/7_final.odb
+  set_layer_parasitics
+  read_spef $build_dir/7_final.spef
+  set ::clock_tree_built 1
+  read_constraints [list $sdc]
+  write_sdc -no_timestamp $output
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Read-back of the written constraints
+# ---------------------------------------------------------------------------
+
+# A fresh session on the final netlist, as an integrator has it
+if {$view eq "readback"} {
+  read_views {SS} 1
+  read_verilog $build_dir/7_final.v
+  link_design $design
+  tee -quiet -variable messages [list read_sdc $output]
+  set complaints [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
+  tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+  puts "Read-back of $output: [llength $complaints] warnings or errors"
+  puts $messages
+  puts $setup_report
+  if {[llength $complaints]} {
+    flow_error "$output does not read back cleanly"
+  }
+  exit
+}
+
+flow_error "unknown view $view"
