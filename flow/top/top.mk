@@ -15,6 +15,9 @@ TOP_CONFIG   := signoff/gahnite_rrc.toml
 # Every top stage reads the lane's placed abstract and timing views
 TOP_LANE     := $(call stamps,$(LANE_VIEWS))
 
+# Sign-off and the ECO checks read the lane's typical view too
+TOP_LANE_TT  := $(LANE)/views/rrc_lane_TT.lib
+
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
@@ -66,16 +69,29 @@ $(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_1
                   flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold,SHIFT_CORNER=SS)
 
-# The finishing run repairs func-mode hold, routes the new cells of both
-# modes, then writes the database, DEF, netlist, SPEF, GDS with the lanes'
-# layout merged, and the picture.
+# The finishing run repairs func-mode hold and routes the new cells of
+# both modes.
+$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef &: $(call stamps,$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets $(TOP)/6_route.spef \
+                  flow/top/finish.tcl flow/top/eco_route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/finish.tcl,7_2_finish)
+
+# The misses left after it are read in one session for each mode and
+# corner, and the ECO run fixes them, routes the changes, fills, and
+# writes the database, DEF, netlist, SPEF, GDS with the lanes' layout
+# merged, and the picture.
+TOP_ECO_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP)/eco/check_$(mode)_$(corner).tsv))
+
+$(TOP)/eco/check_%.tsv: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef flow/top/eco_check.tcl \
+                  $(TOP_SDC_ALL) $(TOP_COMMON) $(TOP_LANE_TT)) $(TOP_DESIGN) $(TOP_LANE)
+	$(call openroad_run,top,$(TOP),flow/top/eco_check.tcl,7_3_check_$*,ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)))
+
 TOP_FINAL    := $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef \
                 $(TOP)/7_final.gds $(TOP)/7_final.png
 
-$(TOP_FINAL) &: $(call stamps,$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets $(TOP)/6_route.spef \
-                  flow/top/finish.tcl scripts/skew_schedule.tcl \
+$(TOP_FINAL) &: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef $(TOP_ECO_CHECKS) \
+                  flow/top/eco.tcl flow/top/eco_route.tcl \
                   $(LANE)/7_final.gds $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
-	$(call openroad_run,top,$(TOP),flow/top/finish.tcl,7_final)
+	$(call openroad_run,top,$(TOP),flow/top/eco.tcl,7_final)
 
 # Views for chip integration. Each timing view also writes the clock
 # arrivals at its corner for the schedule table.
@@ -92,7 +108,7 @@ $(TOP)/views/gahnite_rrc_%.lib $(TOP)/reports/7_arrivals_%.tsv: $(TOP_VIEW_INPUT
 runs/gahnite_rrc_layout.png: $(TOP)/7_final.png
 	cp $< $@
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-setup-eco top-shift-hold top-finish top-views
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-setup-eco top-shift-hold top-finish top-eco-checks top-eco top-views
 top: $(TOP_FINAL) $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -102,15 +118,14 @@ top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
 top-setup-eco: $(TOP)/7_0_setup_eco.odb
 top-shift-hold: $(TOP)/7_1_shift_hold.odb
-top-finish: $(TOP_FINAL)
+top-finish: $(TOP)/7_2_finish.odb
+top-eco-checks: $(TOP_ECO_CHECKS)
+top-eco: $(TOP_FINAL)
 top-views: $(TOP_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-
-# Sign-off reads the lane's typical view too, for power
-TOP_LANE_TT  := $(LANE)/views/rrc_lane_TT.lib
 
 .PHONY: top-design top-early top-early-synth top-check-floorplan clean-top
 top-design:

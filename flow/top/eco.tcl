@@ -1,0 +1,452 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Top ECO on the finished route, fill and GDS
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
+
+open_top_checkpoint 7_2_finish {FF}
+read_spef $build_dir/7_2_finish.spef
+set ::clock_tree_built 1
+read_constraints [design_entry {flow sdc}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_vt_policy timing
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Misses of every mode and corner
+# ---------------------------------------------------------------------------
+
+set hold_buffers {}
+set setup_paths {}
+set room {}
+set electrical {}
+set clock_pins {}
+set buffer_ps {}
+foreach mode {func shift} {
+  foreach corner {SS TT FF} {
+    set channel [open $build_dir/eco/check_${mode}_$corner.tsv r]
+    foreach line [split [string trim [read $channel]] \n] {
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        buffer {
+          dict set buffer_ps $mode $corner [lindex $fields 2]
+        }
+        hold {
+          lassign $fields kind pin slack count
+          if {![dict exists $hold_buffers $pin] || [dict get $hold_buffers $pin] < $count} {
+            dict set hold_buffers $pin $count
+          }
+        }
+        setup {
+          dict set setup_paths [lindex $fields 1] [lindex $fields 3]
+        }
+        room {
+          if {$corner eq "SS"} {
+            lassign $fields kind pin slack
+            if {![dict exists $room $pin] || [dict get $room $pin] > $slack} {
+              dict set room $pin $slack
+            }
+          }
+        }
+        electrical {
+          dict set electrical [lindex $fields 1] 1
+        }
+        clock {
+          dict set clock_pins [lindex $fields 1] 1
+        }
+        default {
+          flow_error "unknown line in check_${mode}_$corner.tsv: $line"
+        }
+      }
+    }
+    close $channel
+  }
+}
+puts "ECO: [dict size $setup_paths] setup endpoints, [dict size $hold_buffers] hold endpoints, [dict size $electrical] electrical pins, [dict size $clock_pins] clock pins"
+
+set before [lock_placed_cells]
+start_eco_route
+
+# ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+
+# Every cell on a missing path goes to SLVT, which keeps its footprint and
+# pins, so that no wire changes.
+proc to_slvt {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+    return 0
+  }
+  set target [[ord::get_db] findMaster $faster]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+set swapped 0
+dict for {pin cells} $setup_paths {
+  foreach cell $cells {
+    incr swapped [to_slvt $cell]
+  }
+}
+puts "ECO: $swapped cells on missing setup paths swapped to SLVT"
+
+# ---------------------------------------------------------------------------
+# Electrical
+# ---------------------------------------------------------------------------
+
+# The driver of a pin over its slew or capacitance limit is sized up
+proc find_iterm {pin_name} {
+  set split [string last / $pin_name]
+  if {$split < 0} {
+    return NULL
+  }
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+}
+
+proc driver_of {pin_name} {
+  set iterm [find_iterm $pin_name]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return NULL
+}
+
+proc size_up {inst sizes} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+    return 0
+  }
+  foreach size $sizes {
+    regexp {x(\d+)} $size -> next
+    if {$next > $drive} {
+      set target [[ord::get_db] findMaster ${kind}${size}_ASAP7_75t_$vt]
+      if {$target ne "NULL"} {
+        $inst swapMaster $target
+        $inst setPlacementStatus PLACED
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set sized 0
+foreach pin [dict keys $electrical] {
+  set driver [driver_of $pin]
+  if {$driver eq "NULL"} {
+    puts "ECO: no driver found for $pin"
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    incr sized [size_up $driver {x6f x12f x16f x24}]
+  } elseif {[string match INV* $master]} {
+    incr sized [size_up $driver {x4 x6 x8 x11 x13}]
+  } else {
+    puts "ECO: $pin is driven by [$driver getName] ($master), left as it is"
+  }
+}
+
+# Leaf drivers of clock pins over the slew limit go one size up
+foreach pin [dict keys $clock_pins] {
+  set driver [driver_of $pin]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    incr sized [size_up $driver {x4 x8 x12 x16f x24}]
+  } else {
+    puts "ECO: clock pin $pin has no buffer to size"
+  }
+}
+puts "ECO: $sized drivers sized up"
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+
+# Delay buffers go in front of the missing pin, as many as its worst corner
+# asks for. An endpoint with a setup path at SS keeps 5 ps of it.
+set added 0
+set held_back {}
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+dict for {pin count} $hold_buffers {
+  set slow_ps [dict get $buffer_ps func SS]
+  if {[dict exists $room $pin]} {
+    set allowed [expr {int(floor(([dict get $room $pin] - 5.0) / $slow_ps))}]
+    if {$allowed < $count} {
+      lappend held_back [format "%s (%d of %d buffers, %.1f ps of setup at SS)" $pin [expr {max(0, $allowed)}] $count [dict get $room $pin]]
+      set count [expr {max(0, $allowed)}]
+    }
+  }
+  if {$count <= 0} continue
+
+  # An instance pin or an output port
+  set iterm [find_iterm $pin]
+  set bterm NULL
+  if {$iterm eq "NULL"} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      flow_error "hold endpoint $pin not found"
+    }
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name hold_eco_${added}
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    if {$iterm ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $output
+    } else {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+    incr added
+  }
+}
+puts "ECO: $added hold buffers on [dict size $hold_buffers] endpoints"
+foreach item $held_back {
+  puts "ECO: hold fix limited by setup at $item"
+}
+
+# ---------------------------------------------------------------------------
+# Route the changes
+# ---------------------------------------------------------------------------
+
+if {$added || $sized} {
+  finish_eco_route $before {} 7_3_eco
+} else {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+}
+check_placement
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells carry M1 shapes that can break
+# spacing to wires already routed.
+set fillers {}
+foreach vt $flow_vts {
+  set tag [dict get $vt_lef_tag $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+
+# ---------------------------------------------------------------------------
+# Final checks
+# ---------------------------------------------------------------------------
+
+check_placement -verbose
+
+# Every row must be filled from end to end, so that each n-well reaches a
+# tap. Rows are cut around the macros, so each row is measured by itself.
+set gaps 0
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [$row getName] [$box xMin] [$box xMax] [$box yMin]]
+}
+set by_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend by_y [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach span $row_spans {
+  lassign $span name x0 x1 y
+  set covered 0
+  if {[dict exists $by_y $y]} {
+    foreach cell [dict get $by_y $y] {
+      lassign $cell a b
+      set covered [expr {$covered + max(0, min($b, $x1) - max($a, $x0))}]
+    }
+  }
+  if {$covered != $x1 - $x0} {
+    incr gaps
+  }
+}
+if {$gaps} {
+  flow_error "$gaps rows are not filled end to end"
+}
+
+check_stage final 1
+
+# ---------------------------------------------------------------------------
+# Database, DEF and netlist
+# ---------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+save_checkpoint 7_final
+write_def $build_dir/7_final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/7_final.v
+
+# ---------------------------------------------------------------------------
+# Parasitics and final timing
+# ---------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_final.spef
+read_spef $build_dir/7_final.spef
+read_constraints [design_entry {flow sdc}]
+report_stage 7_final
+
+# ---------------------------------------------------------------------------
+# Clock, area and Vt figures
+# ---------------------------------------------------------------------------
+
+# The schedule table is written at each corner by the views, one corner a
+# session.
+unset_timing_derate
+set figures $build_dir/reports/7_final_figures.rpt
+file delete $figures
+tee -quiet -append -file $figures [list report_clock_skew -digits 1]
+
+# Standard cells are counted without fill and taps; utilization counts the
+# macros and lanes as well, as OpenROAD reports it.
+set cell_area 0.0
+set macro_area 0.0
+set hold_area 0.0
+set hold_count 0
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set channel [open $figures a]
+puts $channel [format "Cell area %.1f um2, macros and lanes %.1f um2, core %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $channel [format "Hold buffers %d, %.1f um2, %.2f%% of cell area" \
+  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+puts $channel [format "SLVT cells %d of %d, %.1f%%" \
+  $slvt_cells $cells [expr {100.0 * $slvt_cells / $cells}]]
+close $channel
+puts [exec cat $figures]
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The lane's layout is merged from its own GDS. The kit's SRAMs have no
+# layout, so they stay empty cells, as the sign-off decks expect.
+set lane_gds build/rrc_lane/7_final.gds
+if {![file exists $lane_gds]} {
+  flow_error "$lane_gds is missing, so the top GDS would have empty lanes"
+}
+
+# KLayout reads LEF paths from the DEF's folder, so a technology file with
+# full paths is written beside the DEF.
+set channel [open $platform_dir/KLayout/asap7.lyt r]
+set technology [read $channel]
+close $channel
+set lef_entries "<lef-files>$tech_lef</lef-files>"
+foreach vt $flow_vts {
+  append lef_entries "<lef-files>[kit_lef $vt]</lef-files>"
+}
+foreach macro $kit_macros {
+  append lef_entries "<lef-files>$platform_dir/lef/$macro.lef</lef-files>"
+}
+append lef_entries "<lef-files>[file normalize $lane_lef]</lef-files>"
+regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
+set channel [open $build_dir/klayout.lyt w]
+puts -nonewline $channel $technology
+close $channel
+
+set cell_gds {}
+foreach vt $flow_vts {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_220121a.gds
+}
+lappend cell_gds [file normalize $lane_gds]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz \
+  -rd design_name=$design \
+  -rd in_def=$build_dir/7_final.def \
+  -rd in_files=[join $cell_gds " "] \
+  -rd seal_file= \
+  -rd out_file=$build_dir/7_final.gds \
+  -rd tech_file=$build_dir/klayout.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py \
+  > $build_dir/logs/7_stream.log 2>@1
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# M2, M4, M6 and M7 in solid colours on white. The SRAMs have no layout and
+# show as gaps.
+set picture {
+import sys
+import klayout.lay as lay
+gds, png = sys.argv[1:]
+view = lay.LayoutView()
+view.load_layout(gds)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.clear_layers()
+for layer, color in ((20, 0xb0b0b0), (40, 0xe09030), (60, 0x3aa050), (70, 0x4a78d0)):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{layer}/0"
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+view.zoom_fit()
+view.save_image(png, 1000, 506)
+}
+exec $::env(PYTHON_EXE) -c $picture $build_dir/7_final.gds $build_dir/7_final.png 2>@1

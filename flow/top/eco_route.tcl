@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# eco_route.tcl
+# Incremental routing of changes on the routed top
+# ---------------------------------------------------------------------------
+
+# New and resized cells go in with every other cell locked, and only the
+# nets that they touch are routed again.
+proc lock_placed_cells {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $before
+}
+
+proc start_eco_route {} {
+  set_global_routing_layer_adjustment M2-M5 0.15
+  set_global_routing_layer_adjustment M6-M7 0.0
+  global_route -start_incremental
+}
+
+# The earlier sessions' new cells have no wires yet. The global router
+# routes in its incremental window only nets made or changed inside it, and
+# a net that is only reconnected there got no guides, which left 2,291 hold
+# buffer outputs open in the GDS (run T9, first finishing run). Each listed
+# net is therefore made anew inside the window, with its pins moved over.
+proc renew_nets {names} {
+  set block [ord::get_db_block]
+  set renewed {}
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_error "net $name of the earlier sessions is missing"
+    }
+    set fresh [odb::dbNet_create $block ${name}__eco]
+    $fresh setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $fresh setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set renewed $name $fresh
+  }
+  return $renewed
+}
+
+proc read_net_list {file} {
+  set channel [open $file r]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+# Legalises the new and resized cells, routes every net that they touch
+# and every net on a lane pin, and stops on a routing violation.
+proc finish_eco_route {before touched stage} {
+  global build_dir lane_module
+  set block [ord::get_db_block]
+  global_connect
+
+  # Hold buffers at the lane pins can land on a lane, further from a free row
+  # than repair buffers do, so they are legalised without a limit.
+  detailed_placement
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $changed cells new or resized, [dict size $touched] nets routed again"
+
+  # The first ECO route of run T9 stopped with DRT-1231 at a lane pin whose
+  # net had not been touched (u_lane_4/win_data[153]): with their neighbours'
+  # wires kept, the lane pins lost their access points. Every net on a lane
+  # pin is therefore routed again too, along its old guides.
+  set lane_nets 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_module} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr lane_nets
+      }
+    }
+  }
+  puts "ECO: $lane_nets nets on lane pins routed again"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
+
+  # Every net to be routed again must have guides, or detailed routing skips
+  # it without a word.
+  set unguided 0
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    flow_error "$unguided nets to be routed again have no global route"
+  }
+
+  detailed_route \
+    -output_drc $build_dir/reports/${stage}_drc.rpt \
+    -output_maze $build_dir/logs/${stage}_maze.log \
+    -verbose 1
+
+  set channel [open $build_dir/reports/${stage}_drc.rpt r]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "Detailed route after the ECO: $violations violations"
+  if {$violations} {
+    write_db $build_dir/${stage}_failed.odb
+    flow_error "detailed route after the ECO left $violations violations (see reports/${stage}_drc.rpt)"
+  }
+  check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
+}
