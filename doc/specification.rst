@@ -268,7 +268,10 @@ That hold fixing, at FF, is counted in the top's hold buffer limit (section
 The clock tree is built to the schedule below. Offsets are relative to the
 mean arrival of ``clk_core`` at the top's ordinary registers, which is planned
 at 350 ps at SS and must not exceed 600 ps, the insertion that matches the
-serializer. The macros and the accumulator group are on their own branches,
+serializer. An offset is a group's arrival minus that mean, so a negative
+offset is an early clock and a positive one a late clock. The schedule
+table written from the layout gives its measured offsets with the same
+sign. The macros and the accumulator group are on their own branches,
 and each root gate's delay is absorbed in its lane's branch to bring the lane
 registers to offset 0.
 

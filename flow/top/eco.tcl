@@ -67,6 +67,8 @@ foreach mode {func shift} {
 }
 puts "ECO: [dict size $setup_paths] setup endpoints, [dict size $hold_buffers] hold endpoints, [dict size $electrical] electrical pins, [dict size $clock_pins] clock pins"
 
+# A database that was filled already gets its fillers out first
+remove_fillers
 set before [lock_placed_cells]
 start_eco_route
 
