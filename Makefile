@@ -180,6 +180,91 @@ clean-lane:
 	rm -rf $(LANE) $(STAMPS)/$(LANE)
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Layout, netlist with scan, parasitics, abstract, timing models and
+# constraints of both levels for chip integration, from the final layouts.
+# An OpenROAD process of the top takes up to 2.6 GB, and make without -j
+# runs one at a time.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+# The file behind the first prerequisite's content stamp
+handoff_source = $(patsubst $(STAMPS)/%.md5,%,$<)
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(handoff_source) $@
+endef
+
+# ASAP7 has one extraction rule set, so the slow corner with maximum RC,
+# the typical one and the fast one with minimum RC share one extraction.
+# Each corner gets a file of its own name, which says so in its first line.
+define handoff_spef
+	@mkdir -p $(@D)
+	{ echo "// Corner $*: ASAP7 has one extraction rule set, so SS, TT and FF share these parasitics"; \
+	  cat $(handoff_source); } > $@
+endef
+
+# ---------------------------------------------------------------------------
+# Lane hand-off
+# ---------------------------------------------------------------------------
+
+LANE_HANDOFF := $(HANDOFF)/rrc_lane
+
+$(LANE_HANDOFF)/rrc_lane.gds: $(call stamps,$(LANE)/7_final.gds)
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/rrc_lane.v: $(call stamps,$(LANE)/7_final.v)
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/rrc_lane.lef: $(call stamps,$(LANE)/views/rrc_lane.lef)
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/rrc_lane_%.spef: $(call stamps,$(LANE)/7_final.spef)
+	$(handoff_spef)
+
+# The top is timed with the lane's functional views. In shift mode scan_clk
+# enters the lane at clk_lane too, and the shift-mode views, written only to
+# be compared, carry the same arcs, so one view per corner serves both
+# modes. The scan arc table fails where a shift-mode view adds anything.
+LANE_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/rrc_lane_$(corner).lib)
+
+$(LANE_HANDOFF_LIBS): $(LANE_HANDOFF)/rrc_lane_%.lib: $(call stamps,$(LANE)/views/rrc_lane_%.lib)
+	$(handoff_copy)
+
+LANE_SHIFT_SDC  := constraints/rrc_lane_shift.sdc
+LANE_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare/rrc_lane_shift_$(corner).lib)
+
+$(LANE_SHIFT_LIBS): $(HANDOFF)/compare/rrc_lane_shift_%.lib: $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/handoff.tcl \
+                  $(LANE_SHIFT_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/handoff.tcl,9_handoff_shift_$*,VIEW=timing CORNER=$* MODE_SDC=$(LANE_SHIFT_SDC) OUTPUT=$@)
+
+LANE_FUNCTIONAL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/rrc_lane_$(corner).lib)
+
+$(LANE_HANDOFF)/rrc_lane_scan_arcs.txt: $(call stamps,$(LANE_FUNCTIONAL_LIBS) $(LANE_SHIFT_LIBS) scripts/scan_arcs.py)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_arcs.py --corners $(HANDOFF_CORNERS) \
+	  --functional $(LANE_FUNCTIONAL_LIBS) --shift $(LANE_SHIFT_LIBS) > $@ || { cat $@; exit 1; }
+
+# Port budgets resolved on the final layout, then read back on the netlist
+LANE_HANDOFF_SDC := $(LANE_HANDOFF)/rrc_lane_func.sdc $(LANE_HANDOFF)/rrc_lane_shift.sdc
+
+$(LANE_HANDOFF_SDC): $(LANE_HANDOFF)/rrc_lane_%.sdc: $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef $(LANE)/7_final.v \
+                  flow/handoff.tcl constraints/rrc_lane_%.sdc $(LANE_COMMON)) $(LANE_DESIGN)
+	$(call openroad_run,lane,$(LANE),flow/handoff.tcl,9_handoff_$*_sdc,VIEW=sdc MODE_SDC=constraints/rrc_lane_$*.sdc OUTPUT=$@)
+	$(call openroad_run,lane,$(LANE),flow/handoff.tcl,9_handoff_$*_readback,VIEW=readback MODE_SDC=constraints/rrc_lane_$*.sdc OUTPUT=$@)
+
+LANE_HANDOFF_FILES := $(addprefix $(LANE_HANDOFF)/rrc_lane,.gds .v .lef _scan_arcs.txt \
+                        $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) \
+                      $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SDC)
+
+.PHONY: handoff lane-handoff
+lane-handoff: $(LANE_HANDOFF_FILES)
+handoff: lane-handoff top-handoff
+
+# ---------------------------------------------------------------------------
 # Top level and the project's own checks
 # ---------------------------------------------------------------------------
 

@@ -11,11 +11,17 @@ if {$level eq "top"} {
   dict set lane_libs TT $lane_views/${lane_module}_TT.lib
 }
 
-# Session of one view, written to OUTPUT
+# One view per OpenROAD process, written to OUTPUT
 set view   $::env(VIEW)
 set sdc    $::env(MODE_SDC)
 set output $::env(OUTPUT)
 file mkdir [file dirname $output]
+
+# The source constraints are audited where the SDC is written and the
+# written ones on read-back, and both must leave the same endpoints
+# unchecked.
+set audit {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops}
+set audit_report $build_dir/reports/[file rootname [file tail $output]]_audit.rpt
 
 proc read_views {corners with_lef} {
   read_platform $corners
@@ -28,7 +34,7 @@ proc read_views {corners with_lef} {
 # Timing model
 # ---------------------------------------------------------------------------
 
-# One corner per session, because with several loaded every model takes
+# One corner per process, because with several loaded every model takes
 # the slow corner's clock-to-output. The SDC is read without its driving
 # cell, which write_timing_model would count into every arc.
 if {$view eq "timing"} {
@@ -59,7 +65,19 @@ if {$view eq "sdc"} {
   read_spef $build_dir/7_final.spef
   set ::clock_tree_built 1
   read_constraints [list $sdc]
-  write_sdc -no_timestamp $output
+  tee -quiet -file $audit_report $audit
+  write_sdc -no_timestamp $output.body
+
+  set channel [open $output.body r]
+  set body [read $channel]
+  close $channel
+  set channel [open $output w]
+  puts $channel "# [file tail $output]: written by flow/handoff.tcl from $sdc on the final layout"
+  puts $channel "# Times in ps and capacitances in fF, as in the ASAP7 Liberty files."
+  puts $channel "# The reason for each exception is given in $sdc."
+  puts -nonewline $channel $body
+  close $channel
+  file delete $output.body
   exit
 }
 
@@ -67,19 +85,28 @@ if {$view eq "sdc"} {
 # Read-back of the written constraints
 # ---------------------------------------------------------------------------
 
-# A fresh session on the final netlist, as an integrator has it
+# A fresh process on the final netlist, as an integrator has it
 if {$view eq "readback"} {
   read_views {SS} 1
   read_verilog $build_dir/7_final.v
   link_design $design
   tee -quiet -variable messages [list read_sdc $output]
   set complaints [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
-  tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
   puts "Read-back of $output: [llength $complaints] warnings or errors"
   puts $messages
-  puts $setup_report
   if {[llength $complaints]} {
     flow_error "$output does not read back cleanly"
+  }
+
+  tee -quiet -variable report $audit
+  set channel [open $audit_report r]
+  set expected [read $channel]
+  close $channel
+  set found [string trim $report]
+  puts "Audit of the written constraints: [expr {$found eq {} ? {nothing unchecked} : "\n$found"}]"
+  if {[lsort [split $found \n]] ne [lsort [split [string trim $expected] \n]]} {
+    puts "Audit of $sdc on the final layout:\n$expected"
+    flow_error "$output leaves other endpoints unchecked than $sdc"
   }
   exit
 }
