@@ -3,64 +3,168 @@ Gahnite-RRC integration notes
 ==============================
 
 Gahnite-RRC (module ``gahnite_rrc``) is the root-raised-cosine pulse shaper
-of one polarization, a hard block in ASAP7 of about 210,000 placed cells and
-11 SRAM macros. The modulator places two instances, one per polarization. The
-ports and their behaviour are specified in Gahnite-RRC interface, and the
-design, its clocking and its floorplan in Gahnite-RRC specification.
+of one polarization, a hard block in ASAP7 with eight hardened lane
+partitions (``rrc_lane``) and 11 SRAM macros. The modulator places two
+instances, one per polarization. The ports and their behaviour are
+specified in Gahnite-RRC interface, and the design, its clocking and its
+floorplan in Gahnite-RRC specification. The lane is signed off. The top is
+not yet signed off, and its open items are kept with its sign-off
+configuration.
 
-1. Hand-off views
+Every measured figure below names its run: run T11 for the top's final
+layout, run T10 for the top's flat power, and run L5 for the lane. Figures
+marked estimate rest on the SRAMs' timing views, which exist for the
+typical corner only, or on the SRAM powers that the specification assumes.
+
+1. Size
+=======
+
+The table gives the size of each level on its final layout. Cells are the
+placed standard cells without fillers and tap cells, tie cells included.
+
+.. table:: Size of the block
+
+   ============================ ==================== ==================== ======================
+   Item                         Top, run T11         Lane, run L5         Block
+   ============================ ==================== ==================== ======================
+   outline (um)                 433.080 x 218.970    44.928 x 84.000      433.080 x 218.970
+   core inset from the edge     2.160 um             1.080 um west and    .
+                                                     east, 0.540 um south
+                                                     and 0.570 um north
+   placed standard cells        25,115               13,360 in each lane  131,995 (25,115 +
+                                                                          8 x 13,360)
+   SRAM macros                  11                   none                 11
+   ============================ ==================== ==================== ======================
+
+2. Hand-off views
 =================
 
-The Makefile writes the views of each level under ``build/rrc_lane/`` and
-``build/gahnite_rrc/``. ``make lane-finish`` writes the lane's final
-database, DEF, netlist, SPEF and GDS (``7_final.*``), and ``make lane-views``
-its LEF and Liberty views from the routed layout into ``views/``. The top's
-stages ``top-finish`` and ``top-views`` do the same at the top. The SDC files
-are kept under ``constraints/``, one for each level and mode
-(``rrc_lane_func.sdc``, ``rrc_lane_shift.sdc``, ``gahnite_rrc_func.sdc`` and
-``gahnite_rrc_shift.sdc``). The table lists the views and their state.
+``make handoff`` writes the views of each level from its final layout into
+``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
+below is ``rrc_lane`` or ``gahnite_rrc``. They have not yet been built from
+the final layouts of runs T11 and L5. The table gives each file, how it is
+made and what it serves.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 36 18 46
+   :widths: 26 44 30
 
-   * - View
-     - Levels
-     - State
-   * - GDS
-     - both
-     - lane written and signed off; top not yet routed
-   * - LEF abstract
-     - both
-     - lane from the routed layout; top not yet
-   * - Liberty timing model, SS and FF
-     - both
-     - lane from the routed layout with extracted parasitics; top not yet
-   * - gate-level netlist with scan
-     - both
-     - lane written; top not yet
-   * - SPEF
-     - both
-     - lane written; top not yet
-   * - SDC, ``func`` and ``shift``
-     - both
-     - written for both levels
-   * - skew schedule table, SS and FF
-     - top
-     - ``make top-skew-schedule`` once the top is routed
+   * - File
+     - Made from
+     - Use
+   * - ``NAME.gds``
+     - the GDS of the final layout, streamed by the finishing run with the
+       kit's cell layouts. The top's GDS holds the lane layout, and each SRAM as an
+       empty cell under its macro name.
+     - mask data. The chip merges the SRAM layouts by cell name.
+   * - ``NAME.lef``
+     - an abstract of the final layout: pins, supply straps, and
+       obstructions on every routing layer of the level
+     - chip floorplan and routing
+   * - ``NAME.v``
+     - the final netlist with the scan chains stitched. The top's netlist
+       holds the lanes and the SRAMs as instances.
+     - chip netlist, LVS, gate-level simulation and test patterns
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - parasitics of the final layout under the name of each corner. ASAP7
+       has one extraction rule set, so the three files hold the same
+       parasitics.
+     - block timing in full, with the netlist, and power
+   * - ``gahnite_rrc_func_SS.lib``, ``_func_TT.lib``, ``_func_FF.lib``,
+       ``_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - timing models written from the final layout and its parasitics, each
+       with one mode and one corner loaded, without input drivers
+     - block timing, with the block as one cell in the chip's timing
+   * - ``rrc_lane_SS.lib``, ``rrc_lane_TT.lib``, ``rrc_lane_FF.lib``
+     - the lane's timing models, one for each corner, written in the same
+       way. In shift mode ``scan_clk`` enters the lane at ``clk_lane`` too,
+       and models written with the shift SDC carry the same arcs, so one
+       model for each corner serves both modes. ``rrc_lane_scan_arcs.txt``
+       lists the scan arcs (``scan_in`` setup and hold, ``scan_out`` clock
+       to output, against ``clk_lane``) and fails where a shift-mode model
+       adds an arc or moves a value by more than 1%
+     - the top's timing of its lanes, and block timing
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the level's constraints, read on the final layout and written out
+       with each port delay resolved to a number and a reference pin
+     - top-level budgeting, and the block's exceptions in a flat timing run
+   * - ``gahnite_rrc_skew_schedule.txt`` (top only)
+     - the clock arrivals of the final layout at SS and FF against the
+       intended offsets of the skew schedule, with a verdict for each group
+     - balancing the serializer's clock and the chip's clock tree
 
-The top is globally routed but not yet detail-routed, so its views do not
-exist yet. The lane's views are final for the lane as signed off.
+For block timing the chip reads the timing model of each mode and corner.
+The models hold no driver delay, so the chip times its own drivers into the
+block. Where the chip times the block flat, it reads the netlists of both
+levels with their SPEF files of each corner and the top's SDC. For top-level budgeting each
+SDC gives, at every port, the delay that the chip's path may take, counted
+from the clock arrival at a named reference pin inside the block, with the
+driver and load that the block was closed with. The hand-off SDC reads
+without the sign-off installation, which the source constraints under
+``constraints/`` need to find their reference pins.
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without an input driver. The views therefore carry no driver delay, and the
-chip times its drivers itself. ASAP7 has one parasitic corner, and each level
-has one SPEF. The SDC files take their port references from the
-``at_mean_arrival`` procedure of the sign-off installation, so they can be
-read as they stand only where that installation is present.
+In shift mode ``scan_en`` is held at 1, and OpenSTA with the stock ASAP7
+Liberty then takes the clock arc of each lane's root gate (``ICGx1``) as
+disabled by that constant, so that the lanes' ``scan_in`` and ``scan_out``
+paths at the top read as unclocked. An integrator who times the top's shift
+mode with the stock Liberty must enable that arc, since the gate passes
+``scan_clk`` whenever its test enable is high.
 
-2. Clocks and resets
-====================
+The SRAM macros have a timing view at the typical corner only, which the
+SDC derates by 10%. Every timing figure of a path that starts or ends at
+an SRAM pin is therefore an estimate. In the top's timing models this is
+true of the checks of ``s_axis_tdata``, whose bits are written straight into
+the FIFO macros. The lane's views involve no SRAM, but the lane's
+``coef_data`` budget rests on the banks' typical access time (Gahnite-RRC
+specification, section 6.1).
+
+3. Pins
+=======
+
+Pins follow the data flow. Symbols enter on the west edge, samples leave on
+the east edge, and time, status, clocks, reset and test are on the south
+edge. The north edge has no signal pin. The top's 433 signal pins are
+placed as below, with positions measured along their edge from the lower
+left corner of the final layout (run T11).
+
+.. table:: Top pins
+
+   ====== ====== =============================================== ============================
+   Side   Layer  Ports                                           Position (um)
+   ====== ====== =============================================== ============================
+   west   M4     ``s_axis_tdata[127:0]``                         y 88.848 to 164.160
+   west   M4     ``clk_sym``, ``rst_sym_n``                      y 126.192 and 126.768
+   west   M4     ``s_axis_tvalid``, ``s_axis_tlast``,            y 164.736 to 165.888
+                 ``s_axis_tready``
+   east   M4     ``smp_data[191:0]``                             y 37.968 to 215.856
+   east   M4     ``smp_valid``                                   y 216.768
+   south  M5     ``sf_time[47:0]``                               x 9.792 to 72.048
+   south  M5     ``stat_*`` (14 bits)                            x 73.344 to 90.576
+   south  M5     ``scan_en``, ``test_mode``, ``rst_core_n``      x 148.032 to 163.824
+   south  M5     ``scan_clk``, ``clk_core``                      x 288.480 and 290.448
+   south  M5     ``scan_in[19:0]``, ``scan_out[19:0]``           x 7.152 to 415.056, spread
+   ====== ====== =============================================== ============================
+
+The lane's pins are placed as below (run L5). In the top the lower row of
+lanes is R0 and the upper row MX, so the north pins of every lane face the
+spine.
+
+.. table:: Lane pins
+
+   ====== ====== =============================================== ============================
+   Side   Layer  Ports                                           Position (um)
+   ====== ====== =============================================== ============================
+   west   M4     ``coef_data[119:0]``                            y 0.048 to 34.320
+   north  M5     ``scan_en``, ``scan_in[1:0]``, ``lane_rst_n``,  x 2.016 to 2.928
+                 ``in_valid``, ``win_offset[1:0]``
+   north  M5     ``win_data[239:0]``                             x 3.072 to 38.880
+   north  M5     ``clk_lane``                                    x 22.464
+   north  M5     ``smp_valid``, ``smp_data[23:0]``               x 39.024 to 42.624
+   north  M5     ``scan_out[1:0]``                               x 42.768 to 42.912
+   ====== ====== =============================================== ============================
+
+4. Clocks
+=========
 
 The block needs the clocks below. The lane clocks are made inside the block
 and are not seen at the ports.
@@ -76,134 +180,226 @@ and are not seen at the ports.
    * - ``clk_core``
      - 1.0 GHz
      - payload PLL, DAC rate over eight
-     - the chip's jitter fits in the uncertainty of 30 ps for setup and 8 ps
-       for hold
+     - the chip's jitter fits the clock uncertainty of Gahnite-RRC
+       specification, section 4.1
    * - ``clk_sym``
      - 625 MHz
      - framer, asynchronous to ``clk_core``
-     - the chip's jitter fits in the uncertainty of 48 ps for setup and 8 ps
-       for hold
+     - as for ``clk_core``
    * - ``scan_clk``
      - 100 MHz
      - tester
      - used only with ``test_mode`` at 1
 
-The insertion delay of ``clk_core`` to the block's registers is planned at
-350 ps at SS and must not exceed 600 ps, which matches the serializer. The
-measured figure at SS and FF is in the skew schedule table, and the chip
-balances the serializer's clock against it. Both clocks must run during and
-after every reset.
+``clk_core`` enters on the south edge under the middle of the lane array and
+reaches the test clock mux ``u_clk_mux_core`` in the spine above it.
+``clk_sym`` enters on the west edge beside the FIFO macros and passes
+``u_clk_mux_sym``. Behind the core mux, the eight root gates
+``u_root_gate_0`` to ``u_root_gate_7`` (``ICGx2_ASAP7_75t_R``) stand in the
+spine beside the ``clk_lane`` pin of their lane and drive the generated
+clocks ``clk_lane0`` to ``clk_lane7``. Their enable is a register of the
+dwell sequencer, which opens them for a dwell and closes them once the lane
+pipelines have emptied. They are held open while ``rst_core_n`` is asserted,
+and through their test enable (``scan_en``) in shift mode. Each root gate's
+delay lies inside its lane's branch of the skew schedule, so the lane
+registers are clocked at offset 0.
 
-``rst_core_n`` and ``rst_sym_n`` may be asserted at any time and in any
-phase. Their minimum lengths and their effect are given in Gahnite-RRC
-interface, section 2.2. ``test_mode`` is static and must be 0, with
-``scan_en`` 0, in functional operation.
+The insertion delay of ``clk_core`` must not exceed 600 ps at SS, the figure
+that matches the serializer. The table gives the arrivals on the final
+layout (run T11) from the arrival tables of the skew schedule, which take
+the latest rising arrival at each clock pin with the 5% late derate. A lane
+counts as the arrival at its ``clk_lane`` pin plus the lane's own mean
+delay.
 
-3. Power
+.. table:: Clock arrivals of ``clk_core``, run T11
+
+   ============================================================ ========= =========
+   Clock pins                                                   SS (ps)   FF (ps)
+   ============================================================ ========= =========
+   ordinary registers, mean (the reference of the schedule)     498.1     301.6
+   output registers of ``smp_data`` and ``smp_valid``, mean     495.4     288.0
+   lane registers, mean                                         496.3     276.7
+   latest clock pin                                             540.0     339.7
+   ============================================================ ========= =========
+
+The chip balances the serializer's clock against the output registers. The
+port budgets count from the registers at the ports, whose mean arrival in
+sign-off (run T11, midway between early and late) is 480.7 ps at SS and
+291.1 ps at FF for ``clk_core``, and 275.3 ps and 146.7 ps for ``clk_sym``.
+Inside the lane the clock reaches the port registers after 170.3 ps at SS
+and 90.3 ps at FF on average, counted from the driver that sign-off puts on
+``clk_lane`` (run L5). In run T11 the coefficient banks, the accumulator and
+the FIFO read clocks lie 6.5 ps, 1.3 ps and 20.6 ps beyond the 15 ps window
+of their scheduled offsets at SS, as the skew schedule table shows.
+
+5. Resets
+=========
+
+``rst_core_n`` and ``rst_sym_n`` are active low and may be asserted at any
+time and in any phase of either clock. Each is asserted asynchronously and
+released through its reset synchronizer (``rrc_reset_sync``) at the third
+edge of its own clock after the input rises. Each must stay low for at least its
+minimum length, which Gahnite-RRC interface, section 2.2, gives with its
+effect, and both clocks must run during and after every reset. After
+power-up both resets are asserted together, as in every test of the block.
+A reset of one domain alone also resets both sides of the input FIFO,
+through the handshake of Gahnite-RRC interface, section 2.3. The lanes'
+reset ``lane_rst_n`` is made inside the block from ``rst_core_n`` and is
+not a port.
+
+Inside the block each reset input reaches only its synchronizer, and the
+SDC bounds that path to 1.0 ns without a hold check. In shift mode both
+resets are held released.
+
+6. Power
 ========
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). The
-top's grid reaches M7, and the chip joins the block's M7 straps from above.
-The block routes no signal above M7. The static drop limit of 3% per rail is
-spent inside the block (1.0% in the lanes and 2.0% in the top's grid), so
-the chip's grid must hold the supply at the block's M7 straps, and any drop
-in the chip's grid adds to it. The drop is computed with 5 mW per
-coefficient bank, 4 mW for the beam table and 2 mW per FIFO macro, 48 mW of
-macro power in all.
+grid of each level is given below.
 
-With no dwell active, the block's standard-cell power must be at most 15% of
-its full-load figure. No power figure has been measured yet.
-
-4. Pins
-=======
-
-Pin sides follow the data flow, and the north edge has no pins. The
-outline is about 2:1 and is fixed at RTL freeze. On the south edge,
-``clk_core`` and ``scan_clk`` enter under the middle of the lane array,
-below the clock mux in the middle of the spine; the other south pins lie
-under the west strip and the array.
-
-.. list-table:: Pin sides
+.. list-table:: Power grid
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 52 36
 
-   * - Side
-     - Ports
-   * - west
-     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tready``, ``clk_sym``, ``rst_sym_n``
-   * - east
-     - ``smp_data``, ``smp_valid``
-   * - south
-     - ``sf_time``, ``stat_*``, ``clk_core``, ``rst_core_n``, ``scan_clk``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - north
+   * - Level
+     - Rails and straps
+     - Supply pins
+   * - lane
+     - M1 and M2 rails under every row, M5 straps 0.120 um wide at a pitch
+       of 5.4 um
+     - 8 ``VDD`` and 8 ``VSS`` straps on M5, from y 0.531 to 83.453 um
+       (run L5)
+   * - top
+     - M1 and M2 rails under every row, M5 straps 0.120 um wide and M6
+       straps 0.288 um wide, both at a pitch of 5.4 um, and M7 straps
+       0.544 um wide at a pitch of 10.8 um. The lanes join on M6 over their
+       M5 straps, and the SRAMs' M4 supply pins join the M5 straps.
+     - 40 ``VDD`` straps from x 4.592 um and 40 ``VSS`` straps from x
+       3.888 um, every 10.8 um on M7, each from y 2.151 to 216.819 um
+       (run T11)
+
+The chip joins the block's M7 straps from above. The static drop limit of 3%
+per rail is shared between the levels, because a lane's drop adds to the
+top's at its M6 connection. The whole 3% is spent inside the block, so the
+chip's grid must hold the nominal supply at the block's M7 straps, and any
+drop in the chip's grid adds to the block's. The table gives each level's
+share and the drop that sign-off measured.
+
+.. table:: Static IR drop
+
+   ======= ====== ======== ======== ================
+   Level   Share  VDD      VSS      Run
+   ======= ====== ======== ======== ================
+   lane    1.0%   0.44%    0.41%    L5
+   top     2.0%   1.77%    1.90%    T11, estimate
+   ======= ====== ======== ======== ================
+
+The top's figures are estimates, because they rest on the macro powers of
+Gahnite-RRC specification, section 10.1. With no dwell active the block's
+standard-cell power is 6.48% of its full-load figure, 7.15 of 110.31 mW,
+measured flat by the idle-ratio script on the final netlists of run T10 with
+the activity of the workload and idle testbench runs. It has not been
+measured again on run T11.
+
+7. Port budgets
+===============
+
+The chip's share of each port path is the budget of Gahnite-RRC
+specification, section 7.1, counted from the clock arrival at the block's
+port registers. The hand-off SDC files carry these budgets with their
+reference pins resolved. Inputs are timed with a ``BUFx4_ASAP7_75t_R``
+driver and outputs with a 10 fF load, so a weaker driver or a larger load
+must be timed by the chip with the block's timing model. ``sf_time``
+advances by one in every ``clk_core`` cycle, except where the payload
+reloads it (Gahnite-RRC interface, section 5.1).
+
+8. Paths the chip must not time
+===============================
+
+The paths below are not timed as ordinary paths. Inside the block they
+carry the exceptions of its SDC, and a flat timing run of the chip takes
+them over from the hand-off SDC as they stand.
+
+.. list-table:: Crossings and static signals
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Between
+     - In the chip
+     - Inside the block
+   * - ``clk_sym`` and ``clk_core``
+     - asynchronous clocks, with no path timed between them
+     - the FIFO's Gray pointers, the FIFO reset flags, the reset bridge and
+       the packet-drop toggle, each bounded to 1.0 ns without a hold check
+       (Gahnite-RRC specification, section 4.3)
+   * - ``rst_core_n``, ``rst_sym_n`` and any clock
+     - asynchronous inputs, not timed against a clock
+     - bounded to 1.0 ns into their synchronizers, without a removal check
+   * - ``scan_clk`` and the functional clocks
+     - never active together, because ``test_mode`` is static
+     - each mode's SDC defines only its own clocks
+   * - ``test_mode``
+     - static, 0 in functional operation and 1 in test
+     - held by case analysis in both SDC files
+   * - the D pins of the synchronizers' first stages, in shift mode
+     - no hold check
+     - no hold check, because ``scan_en`` holds every scan flop on its scan
+       input
+
+The chip times ``s_axis_*`` against ``clk_sym``, and ``sf_time``,
+``smp_*`` and ``stat_*`` against ``clk_core``. In shift mode every port is
+timed against ``scan_clk``.
+
+9. Keep-outs and halos
+======================
+
+The top's LEF obstructs M1 to M7 over the block, so the chip's routing may
+cross the block only on M8 and M9. The block keeps its standard cells
+2.160 um inside its edge, and its pins lie on the edge itself, on M4 on the
+west and east and on M5 on the south. The chip therefore keeps room outside
+those three edges to reach the pins. Inside the block the keep-outs below
+hold cells and wires out of the channels of the lane array (run T11).
+
+.. list-table:: Keep-outs inside the top
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Keep-out
+     - Where
+   * - rows cut short
+     - rows stop 1.5 um from the sides and 1.0 um from the top and bottom
+       of every SRAM and lane
+   * - hard placement blockages
+     - each channel between a bank and its lane (2.880 um) and between a
+       lane and the next bank (1.040 um), and the two FIFO macros with the
+       1.088 um gap between them
+   * - routing blockage on M2
+     - the lowest M2 track (0.045 um) along each lane's edge on the spine,
+       where a via would come too close to the lane's M3 obstruction
+       (record "Run T10", section 5)
+   * - power grid
+     - the top's grid is defined with a halo of 0.5 um around every lane
+       and SRAM, which it joins through their own supply pins
+   * - macro halos
      - none
 
-5. Constraints from the chip
+10. Configuration before use
 ============================
-
-The block is timed against the port budgets below. Each counts from the
-clock edge at the block's registers, taken at their mean arrival. For an
-input, the maximum is the latest that the chip may deliver the signal at the
-pin, and the signal must not change before the edge. For an output, the
-maximum is what the chip's path and its capture setup may take from the pin,
-and the chip's capture may need no hold beyond the edge.
-
-.. list-table:: Port budgets
-   :header-rows: 1
-   :widths: 40 16 22 22
-
-   * - Ports
-     - Clock
-     - Input maximum (ps)
-     - Output maximum (ps)
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - clk_sym
-     - 720
-     - .
-   * - ``s_axis_tready``
-     - clk_sym
-     - .
-     - 720
-   * - ``sf_time``
-     - clk_core
-     - 500
-     - .
-   * - ``smp_data``, ``smp_valid``
-     - clk_core
-     - .
-     - 400
-   * - other ports, ``func``
-     - clk_core
-     - 500
-     - 500
-   * - all ports, ``shift``
-     - scan_clk
-     - 4,000
-     - 4,000
-
-Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a
-10 fF load. A weaker driver or a larger load must be timed by the chip
-with the block's Liberty view. ``sf_time`` must advance by one in every
-``clk_core`` cycle (Gahnite-RRC interface, section 1).
-
-6. Configuration before use
-===========================
 
 The coefficient banks and the beam table have no reset. Before the first
 dwell, the chip's start-up sequence must load each bank row and beam entry
-that a dwell can use, as Gahnite-RRC interface, section 9 states. A
+that a dwell can use, as Gahnite-RRC interface, section 9, states. A
 coefficient packet is applied only while no dwell is active (Gahnite-RRC
 interface, section 4), so coefficients are changed between dwells, while
 beam entries and descriptors can be sent at any time.
 
-7. Test access
-==============
+11. Test access
+===============
 
 The block has 20 scan chains of SDFH flops. The registers of both clock
-domains are on the chains, and the clock gates are open while ``scan_en`` is
-1.
+domains are on the chains, and every clock gate is open while ``scan_en``
+is 1. The six flops of the two reset synchronizers are not scan flops,
+because they clear asynchronously.
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -213,16 +409,29 @@ domains are on the chains, and the clock gates are open while ``scan_en`` is
      - Use
    * - ``test_mode``
      - static, 1 for test. Selects ``scan_clk`` at the ``clk_core`` and
-       ``clk_sym`` roots and holds the lane root gates open.
+       ``clk_sym`` roots.
    * - ``scan_en``
-     - 1 to shift. It is also the test enable of the clock gates.
+     - 1 to shift. It is also the test enable of every clock gate, the lane
+       root gates included.
    * - ``scan_clk``
      - shift clock, 100 MHz
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15
-       run through the lanes (lane k holds chains 2k and 2k + 1), and chains
-       16 to 19 through the top's own registers.
+     - chain n runs from ``scan_in[n]`` to ``scan_out[n]``
 
-Only the shift mode is timed. Capture cycles, with ``test_mode`` at 1 and
-``scan_en`` at 0, are not a signed-off mode. The chains are stitched by
-location at placement, so their lengths are read from the final netlist.
+The chains are stitched by location at placement. The table gives their
+lengths, counted on the final netlists of runs T11 and L5. An inverting
+chain gives the complement of its input at its output.
+
+.. table:: Scan chains
+
+   ========== ====================================== =========== ===========
+   Chains     Registers                              Flops each  Inverting
+   ========== ====================================== =========== ===========
+   0 to 15    lane k holds chains 2k and 2k + 1      1,073       yes
+   16         the top's ``clk_sym`` domain           56          no
+   17 to 19   the top's ``clk_core`` domain          1,047       yes
+   ========== ====================================== =========== ===========
+
+The chains hold 20,365 flops in all, and the longest takes 1,073 shift
+cycles, 10.73 us at 100 MHz. Only the shift mode is timed. Capture cycles,
+with ``test_mode`` at 1 and ``scan_en`` at 0, are not a signed-off mode.

@@ -13,7 +13,9 @@ seen at the ports, exactly enough to verify the design from it. The parameter
 1. Ports
 ========
 
-The block has the ports below. Every output is driven by a register.
+The block has the ports below. Every output is driven by a register, and
+``s_axis_tready`` is also masked by the ``clk_sym`` reset synchronizer
+(section 2.2).
 
 .. table:: Top-level ports of ``gahnite_rrc``
 
@@ -65,9 +67,12 @@ block. The table gives what each reset clears and its minimum length.
    ============== ======================= ===================================================================
    Reset          Minimum low time        Effect
    ============== ======================= ===================================================================
-   ``rst_core_n`` 8 clk_core cycles       Clears the parser, descriptor queue, active dwell, gearbox, window,
-                                          accumulator, lanes and outputs, and both sides of the input FIFO.
-                                          The coefficient banks and the beam table keep their contents.
+   ``rst_core_n`` 8 clk_core cycles       Ends the active dwell and clears the parser, descriptor queue,
+                                          gearbox, lane pipelines and outputs, and both sides of the input
+                                          FIFO. A dwell that had not reached its save leaves its beam's entry
+                                          unchanged. The window and accumulator are not cleared, because the
+                                          next dwell start loads them whole. The coefficient banks and the
+                                          beam table keep their contents.
    ``rst_sym_n``  8 clk_sym cycles        Clears both sides of the input FIFO and the packet state at the
                                           symbol interface. A dwell in progress goes on with the symbols
                                           already in the gearbox, and reports an underrun when they run out.
@@ -82,22 +87,39 @@ asserted, so that it never moves inside the framer's setup window. It falls
 at the third ``clk_sym`` edge after ``rst_core_n`` falls (the fourth if the
 synchronizer resolves late), and stays 0 until the FIFO reset handshake of
 section 2.3 has completed on both sides. No beat is therefore taken while
-the ``clk_sym`` side of the FIFO is in reset. A beat taken in the two edges
-before the ``clk_sym`` side has seen a core reset, or at the edge at which
-``tready`` falls for it, is lost with the rest of the FIFO's contents, and a
-drop report near a reset may be lost with it.
-``s_axis_tready`` rises within 16 ``clk_sym`` cycles after the later of the
-two resets is released, when the FIFO has room.
+the ``clk_sym`` side of the FIFO is in reset. ``s_axis_tready`` rises within
+16 ``clk_sym`` cycles after the later of the two resets is released, when
+the FIFO has room.
 
 From the first ``clk_core`` edge at which ``rst_core_n`` is low until two
 ``clk_core`` cycles after its release, ``smp_valid``, ``smp_data`` and every
-``stat_*`` output are 0. Every beat and
-packet that was in the FIFO, accepted or published, is lost in a reset of
-either domain. A packet that the parser had begun is discarded, so rows of a
-coefficient packet that were written before the reset stay written and the
-rest are not. After any reset the symbol interface takes no packet until a
-first beat (section 3.1) arrives. A continuation beat of a packet cut by the
-reset is dropped and reported on ``stat_pkt_drop``.
+``stat_*`` output are 0. The table gives what becomes of beats and packets
+in flight at a reset of either domain.
+
+.. table:: Traffic at a reset
+
+   ============================================ ===================================================
+   Beat or packet                               Outcome
+   ============================================ ===================================================
+   a beat offered while ``s_axis_tready`` is 0  not taken. The framer holds it, and it is taken at
+                                                the first ``clk_sym`` edge at which
+                                                ``s_axis_tready`` is 1 again.
+   a beat taken at one of the two ``clk_sym``   lost with the rest of the FIFO's contents. A drop
+   edges before the ``clk_sym`` side has seen   report near a reset may be lost with it.
+   ``rst_core_n``, or at the edge at which
+   ``s_axis_tready`` falls for it
+   every beat and packet in the FIFO, accepted  lost
+   or published
+   a coefficient packet that the parser had     discarded. Rows written before the reset stay
+   begun                                        written, and the rest are not.
+   a beam entry packet that the parser had      discarded. No entry is written, because the entry
+   begun                                        is written only at the packet's last beat.
+   the rest of a packet cut by the reset, sent  each beat has header 0 where a first beat is
+   after the release                            expected, so it is dropped with one
+                                                ``stat_pkt_drop`` pulse (section 3.2). The symbol
+                                                interface takes no packet until a first beat
+                                                arrives.
+   ============================================ ===================================================
 
 2.3 FIFO reset handshake
 ------------------------
@@ -130,8 +152,8 @@ A beat is transferred at a rising edge of ``clk_sym`` at which
    Bits        Field  Meaning
    =========== ====== =============================================================
    127:126     kind   0 symbol, 1 coefficient, 2 beam entry, 3 dwell descriptor
-   125:120     length number of beats in the packet (1 to 63) on a first beat;
-                      0 on every other beat of the packet
+   125:120     length number of beats in the packet (1 to 63) on a first beat,
+                      and 0 on every other beat of the packet
    =========== ====== =============================================================
 
 A beat with a nonzero length field is a first beat. A packet is a first
@@ -170,8 +192,8 @@ where a packet ends. Reserved bits must be 0 and are ignored.
    ============ ========= ==============================================================
    0, 119:112   mask      bit k selects the coefficient bank of lane k
    0, 111:104   phase     phase of the first row, 0 to 255
-   r, 119:0     row       row for phase (first + r - 1) mod 256, r = 1 to length - 1;
-                          tap j at bits 10j+9:10j, j = 0 to TAPS - 1, signed
+   r, 119:0     row       row for phase (first + r - 1) mod 256, r = 1 to length - 1.
+                          Tap j is at bits 10j+9:10j, j = 0 to TAPS - 1, signed.
    ============ ========= ==============================================================
 
 .. table:: Beam entry packet
@@ -198,7 +220,7 @@ bits of the 24-bit timing fraction.
    113:110  dwell       dwell number, carried again by the dwell's symbol beats
    109:62   start       value of ``sf_time`` at which the dwell starts
    61:38    length      dwell length L in clk_core cycles, 32 to 2^24 - 1
-   37:14    step        symbol rate over 8 GS/s, in units of 2^-24; 2,097,152 to 6,710,886
+   37:14    step        symbol rate over 8 GS/s, in units of 2^-24, from 2,097,152 to 6,710,886
                         (0.125 to 0.4, that is 1.0 to 3.2 GBd)
    13:0     reserved
    ======== =========== ===========================================================
@@ -220,7 +242,7 @@ gives one pulse on ``stat_pkt_drop``, within 8 ``clk_core`` cycles.
    ==================================================== ==============================================
    Case                                                 Outcome
    ==================================================== ==============================================
-   ``s_axis_tlast`` before the beat that length names   the packet so far is dropped; the next beat is
+   ``s_axis_tlast`` before the beat that length names   the packet so far is dropped, and the next beat is
                                                         expected to be a first beat
    no ``s_axis_tlast`` on the beat that length names    the packet is dropped with that beat
    a beat with header 0 where a first beat is expected  the beat is dropped
@@ -230,6 +252,20 @@ A dropped packet leaves no trace in the FIFO. A packet of 63 beats fits the
 FIFO whole, so ``s_axis_tready`` never waits on a packet's own tlast. Packets
 are published to the core side at one beat per ``clk_sym`` cycle, so the core
 side never sees more than one beat per ``clk_sym`` cycle.
+
+3.3 Full FIFO
+-------------
+
+The FIFO holds 64 beats. A beat counts from the edge that takes it, also
+while its packet is incomplete, until the core side has read it and the
+read pointer has crossed back through its synchronizer. ``s_axis_tready``
+falls at the ``clk_sym`` edge that takes the 64th beat, so a 65th beat is
+never taken. It rises at the third ``clk_sym`` edge after the core side
+reads a beat (the fourth if the synchronizer resolves late). A full FIFO
+drops no beat and changes no order. The core side reads a beat in every
+cycle in which the parser can take one, so the FIFO stays full only while
+the parser holds a beat at its head (section 4), and every beat behind
+that one waits with it.
 
 4. Parser
 =========
@@ -250,8 +286,9 @@ no room for, and a beam entry write in the cycle of a save (one cycle).
    symbol beat      to the gearbox, held, or discarded, as section 6.4 states
    coefficient      applied only if no dwell is active or ending (section 6.6) and the queue head, if
                     any, starts at least 2 x length + 16 cycles after the cycle in which the parser reads
-                    the first beat. Otherwise the whole packet is discarded and reported on
-                    ``stat_coef_drop``. Rows are written to every bank in the mask as they arrive.
+                    the first beat. Otherwise the whole packet is discarded, none of its rows is
+                    written, and it is reported on ``stat_coef_drop``. The check is made only at
+                    the first beat. Rows are written to every bank in the mask as they arrive.
    beam entry       written to the beam table (section 7.1), or rejected when the beam is the active
                     dwell's beam (``stat_entry_reject``)
    dwell descriptor entered into the descriptor queue, or dropped (section 5.1)
@@ -272,22 +309,27 @@ in each case below, and has no other effect.
    ========================================================= ====================================
    Case                                                      Checked
    ========================================================= ====================================
-   the queue is full                                         on arrival
+   the queue holds 8 descriptors, also when the head leaves  on arrival
+   in the same cycle
    step outside 2,097,152 to 6,710,886, or length under 32   on arrival
    start less than 16 cycles after sf_time                   on arrival
-   start already passed (signed sf_time - start > 0)         at the head, every cycle
+   start already passed (signed sf_time - start > 1)         at the head, every cycle
    start before the active dwell's end (signed difference)   at the head, every cycle
    beam entry not yet prefetched at the start                at the head, at its start
    ========================================================= ====================================
 
 All comparisons with ``sf_time`` use the signed 48-bit difference, so time
-wraps cleanly at 2^48. ``sf_time`` normally advances by one every cycle. When
+wraps cleanly at 2^48. The head is compared with ``sf_time`` as registered at
+the input, one cycle late. A head therefore matches its start when
+``sf_time`` - start is 1 (cycle c + 1 of section 5.2), and has passed from a
+difference of 2 on. ``sf_time`` normally advances by one every cycle. When
 the payload reloads it, a dwell in progress still runs its full length, and a
 queued descriptor whose start has passed, or that reaches its start before
-its entry is prefetched, is dropped at the head. The end of a dwell is start + L; a dwell may start in
-the cycle in which the previous one ends. A descriptor must reach the queue at
-least 16 cycles before its start. Because beats leave the FIFO in order, the
-framer sends a descriptor ahead of the symbol beats of the dwell before it.
+its entry is prefetched, is dropped at the head. The end of a dwell is
+start + L. A dwell may start in the cycle in which the previous one ends. A
+descriptor must reach the queue at least 16 cycles before its start. Because
+beats leave the FIFO in order, the framer sends a descriptor ahead of the
+symbol beats of the dwell before it.
 
 5.2 Dwell timeline
 ------------------
@@ -404,8 +446,9 @@ the earliest sample in time and lane 7 the latest.
 
 Each lane reads its own bank of 256 rows. Bank k is read in every sample
 cycle of a dwell. A coefficient packet is applied only when no dwell is
-active and none has ended in the last 8 cycles, so that a write never meets a
-read.
+active, none has ended in the last 8 cycles and the queue head starts late
+enough (section 4), so that a write never meets a read while ``sf_time``
+advances by one per cycle. Section 7.2 gives the outcome after a reload.
 
 7. Shared resources
 ===================
@@ -415,37 +458,57 @@ read.
 
 The beam table has one port. When requests meet in one cycle the order is:
 save, then configuration write, then prefetch. A configuration write waits
-one cycle behind a save. The outcome of a configuration write depends on the
-beam, as below.
+one cycle behind a save and is judged in the cycle in which it is made. A
+prefetch waits one cycle behind a configuration write. The outcome of a
+configuration write depends on its beam, as below, and the first row that
+applies decides.
 
 .. table:: Beam entry writes
 
    ====================================== ================================================================
    Beam of the write                      Outcome
    ====================================== ================================================================
-   the active dwell's beam (from cycle    rejected, ``stat_entry_reject``; the table is unchanged
-   c + 2 to its last sample cycle)
-   the beam of a prefetched queue head    the table and the prefetched copy are both updated, so the
+   the active dwell's beam, from cycle    rejected, ``stat_entry_reject``. The table is unchanged, also
+   c + 2 of its start to its last sample  when the same beam is the prefetched queue head.
+   cycle
+   the queue head's beam, once its        the table and the prefetched copy are both updated, also in the
+   prefetch has been issued               cycle in which the prefetch returns the older entry, so the
                                           dwell starts with the written entry
+   the queue head's beam, before its      the table is written, and the prefetch reads the written entry
+   prefetch
    any other beam                         the table is written
    ====================================== ================================================================
 
-A save and a prefetch of the same beam (a beam that follows itself) are
-ordered, so the next dwell restores the state just saved.
+A beam's entry may therefore be written before or after its descriptor
+arrives, with the same result, up to cycle c + 1 of the dwell's start. A save and
+a prefetch of the same beam (a beam that follows itself) are ordered, so the
+next dwell restores the state just saved.
 
 7.2 Other meeting points
 ------------------------
+
+The table gives the outcome wherever other requests meet on one resource.
 
 .. table:: Requests that meet
 
    ==================================== ==================================================================
    Requests                             Outcome
    ==================================== ==================================================================
-   coefficient write and lane read      cannot meet; a coefficient packet is applied only with no dwell
-   descriptor arrival and queue head    the arrival joins the tail; drops at the head act in the same
-   drop in one cycle                    cycle, and the two never change the same entry
-   beat write and read of one FIFO      cannot meet; the core side reads only published beats
+   coefficient write and lane read      cannot meet while ``sf_time`` advances by one per cycle, because
+                                        the check of section 4 leaves room for the whole packet. If a
+                                        reload of ``sf_time`` lets a dwell start while rows of an applied
+                                        packet are still written, a row write and a read of one bank can
+                                        meet. The row is written and the read is not made, so that lane's
+                                        sample in that cycle uses the bank's previous output word.
+   descriptor arrival and queue head    the arrival joins the tail. Drops at the head act in the same
+   leaving in one cycle                 cycle, and the two never change the same entry. An arrival at a
+                                        full queue is dropped even though the head leaves (section 5.1).
+   beat write and read of one FIFO      cannot meet, because the core side reads only published beats
    entry
+   symbol beat of the queue head's      the beat waits at the FIFO head while the active dwell takes
+   dwell and the active dwell's intake  symbols, and every beat behind it waits too. If the framer has
+                                        sent it ahead of the active dwell's last beats, the active dwell
+                                        takes zeros (``stat_underrun``) until its intake ends.
    ==================================== ==================================================================
 
 8. Status outputs

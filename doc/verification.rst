@@ -67,7 +67,7 @@ about 0.4 s of simulation together.
        start, back to back
    * - ``reset_core +seed=1``
      - ``rst_core_n`` for 8 cycles in mid-dwell and in mid-packet, with the
-       rest of the cut packet sent right after the release
+       rest of the cut packet offered from two cycles before the release
    * - ``reset_sym +seed=2``
      - ``rst_sym_n`` in mid-dwell and in mid-packet, with the dwell running
        on to its end on the symbols already in the gearbox
@@ -86,40 +86,43 @@ each dwell of the entry chain restores the last write to its beam.
 ``rrc_lane_tb`` drives the lane's input registers directly and compares each
 sample with its own complex 12-tap sum, rounded and saturated. Its runs are
 ``random`` (seeds 1 and 2), ``saturate``, ``targets`` (sums at the rounding
-and saturation edges), ``offsets`` and ``reset``.
+and saturation edges), ``offsets`` and ``reset``. An input is expected back
+as a sample eight cycles later unless ``lane_rst_n`` is low in one of those
+cycles. The ``reset`` run lowers ``lane_rst_n`` for one to three cycles at
+random, about once in 40 cycles, while ``in_valid`` is high in five of six
+cycles at random. The ``random`` runs add a one-cycle reset every 997 cycles.
 
-3. Mutant results
-=================
+3. Mutants and coverage
+=======================
 
-The table gives the result of the last runs of the ``mutants`` check, with
-the folder that holds each run.
+The table gives the mutant results of the sign-off runs.
 
 .. list-table:: Mutants caught
    :header-rows: 1
-   :widths: 16 22 22 26 14
+   :widths: 16 18 24 28 14
 
    * - Level
-     - Run folder
+     - Run
      - Drawn over all modules
      - Control logic
      - Survivors
    * - ``gahnite_rrc``
-     - ``build/so_top_mut2``
+     - T11
      - 28 of 30 (1 set aside)
      - 20 of 20 (1 proved equivalent)
      - 2
    * - ``rrc_lane``
-     - ``build/so_lane_mut2``
+     - L5
      - 30 of 30
      - 13 of 13
      - 0
 
-Line and branch coverage of the top are 99.2% and 98.1%, and of the lane
-100%. The four faults that survived the previous draw at the top are now
-caught. A Booth digit of a lane 0 tap that no 32APSK point selects is caught
-by ``rate_2g0``, two faults on the sixth entry of the descriptor queue by
-``descriptors``, and a beam entry assembled wrongly when its write waits
-behind a save by ``hops``.
+Line and branch coverage of the top are 99.2% (378 of 381 lines) and 98.1%
+(155 of 158 branches), and of the lane 100%. The four faults that survived
+an earlier draw at the top are now caught. A Booth digit of a lane 0 tap
+that no 32APSK point selects is caught by ``rate_2g0``, two faults on the
+sixth entry of the descriptor queue by ``descriptors``, and a beam entry
+assembled wrongly when its write waits behind a save by ``hops``.
 
 4. Survivors
 ============
@@ -141,9 +144,9 @@ below.
        the round trip of the two flags (about 8 ns), so both sides are in
        FIFO reset together as before. No pointer moves early and no beat is
        lost or replayed. The only effect is that ``s_axis_tready`` rises 2 to
-       4 ``clk_sym`` cycles later. With the reset runs repeated at all nine
-       ``clk_sym`` phases of the testbench it rose after at most 10 cycles,
-       inside the 16 that Gahnite-RRC interface, section 2.2, allows.
+       4 ``clk_sym`` cycles later. Every run of the testbench passes with
+       the mutant, so at the ``clk_sym`` phases of the runs it still rises
+       inside the 16 cycles that Gahnite-RRC interface, section 2.2, allows.
    * - ``rtl/rrc_clock_gate.sv:13``, the test enable of lane 1's root gate
        inverted
      - With ``scan_en`` at 0 the root gate of lane 1 stays open. Whenever the
@@ -153,3 +156,145 @@ below.
        gate would follow the dwell enable, which shows only on lane 1's scan
        chains, and these exist only in the netlist after scan insertion. The
        cost is idle power, which the idle-ratio measurement sees.
+
+5. Verification requirements
+============================
+
+The table takes the verification requirements item by item and names the
+test, run or check that covers each. Results were read from the full
+sign-off report of run T11 for the top, from the sign-off report of run L5
+for the lane, and from the run records named in the last column. In the
+sign-off, ``bench`` runs each testbench on the RTL and ``gatesim`` runs it on
+the synthesized and the final netlist.
+
+.. list-table:: Verification requirements and their coverage
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Requirement
+     - Covered by
+     - Result and record
+   * - outcome of a reset of one domain alone, and no transfer taken while
+       the logic behind a port is in reset
+     - Gahnite-RRC interface, sections 2.2 and 2.3. In every run the top
+       testbench fails ``s_axis_tready`` at 1 while ``rst_sym_n`` is low or
+       from the third ``clk_sym`` edge of ``rst_core_n`` on, a change of
+       ``s_axis_tready`` between ``clk_sym`` edges, and any output that is
+       not 0 in ``rst_core_n`` and the two cycles after it. The lane
+       testbench expects no sample from an input whose pipeline meets a
+       reset.
+     - every run passes in ``bench`` and ``gatesim`` at both levels
+   * - each reset alone, in mid-traffic
+     - ``reset_core`` and ``reset_sym``, each reset alone in mid-dwell and
+       in mid-packet. At the lane, ``reset`` and ``random``.
+     - pass, ``bench`` and ``gatesim``
+   * - an access in the first cycle after each reset ends
+     - ``reset_core`` and ``reset_sym`` offer the rest of the cut packet
+       before the release and hold it, so its first beat is taken at the
+       first ``clk_sym`` edge at which ``s_axis_tready`` is 1 again and is
+       then read by the core side. Every run starts with both resets while
+       the first configuration beat is offered, so that beat is taken at the
+       first edge after the release. At the lane, ``in_valid`` is random in
+       the first cycle after a release.
+     - pass, ``bench`` and ``gatesim``
+   * - each reset's minimum length
+     - Gahnite-RRC interface, section 2.2. Every reset of ``reset_min``,
+       the mid-run resets of ``reset_core`` and ``reset_sym``, and both
+       resets of the four-state run last exactly that length.
+     - pass
+   * - minimum length, alone and together, in each cycle of a transfer
+       between clocks
+     - ``reset_min +seed=1`` to ``+seed=3``. A symbol beat of no dwell is
+       offered in cycle base, crosses the FIFO and is discarded by the
+       parser with one ``stat_beat_drop`` pulse, and a reset of minimum
+       length starts k cycles later: ``rst_core_n`` alone for k = 0 to 9,
+       ``rst_sym_n`` alone for k = 0 to 6 and both for k = 0 to 4, at
+       ``clk_sym`` phases of 0.368, 0.499 and 0.630 ns. For ``rst_core_n``
+       alone the offsets span the beat's whole transfer, which ends with the
+       drop report eight cycles after the beat is taken. ``rst_sym_n`` moves
+       on ``clk_sym`` edges only, so its seven offsets fall in fewer
+       distinct cycles.
+     - pass, ``bench`` and ``gatesim``. Gaps in section 6.
+   * - from a random start state
+     - ``gatesim`` runs every run of each testbench on both netlists from
+       three random starts and from all ones. Each run begins with both
+       resets.
+     - 24 of 24 items at the top, 12 of 12 at the lane. The RTL top
+       testbench also passes from zeros, ones and five random starts
+       (record "Run T10", section 1).
+   * - scan shift simulation through every chain
+     - ``scripts/scan_shift_sim.py`` on the final netlist. It traces each
+       chain from ``scan_in`` to ``scan_out`` through the lanes, checks its
+       length and inversion and that no scan flop is left off, and shifts a
+       random pattern through all chains at once for 2,178 cycles. The bad
+       case ``scan_bad_enable`` ties one flop's scan enable low and must
+       fail.
+     - The top passes with 20 chains and 20,365 flops (record "Run T11",
+       section 4). The lane passes with 2 chains and 2,146 flops, and its bad
+       case fails (lane checks of run L5, record "Run L5").
+   * - four-state simulation, no control output unknown after reset
+     - ``scripts/four_state_sim.py`` (Icarus) on the RTL of each level.
+       Every input and register starts unknown, both resets are held for
+       their minimum length, and a configuration, one dwell and bad packets
+       follow. ``smp_valid``, every ``stat_*`` output and ``s_axis_tready``
+       must be known from the first edge in reset on. The bad case
+       ``four_state_bad_reset.patch`` leaves ``active_q`` out of the reset
+       and must fail.
+     - The top passes, and its bad case fails (record "Run T11", section
+       4). The lane passes (lane checks of run L5).
+   * - mutants
+     - ``signoff`` ``mutants`` at each level (section 3)
+     - pass at both levels. Two survivors at the top (section 4).
+   * - line and branch coverage of at least 90%
+     - ``signoff`` ``coverage`` over the runs of each testbench
+     - top 99.2% of lines and 98.1% of branches, lane 100%
+   * - a sustained workload for throughput and power activity
+     - ``workload``. Its activity drives the sign-off power check and the
+       idle ratio.
+     - 8.000 GS/s, no underrun, dwell start in 14 cycles (sign-off goals
+       of run T11)
+   * - timing across the hierarchy
+     - ``scripts/flat_timing.tcl``, both modes at SS and FF
+     - run T10 only (record "Run T10", section 8). Not run on run T11.
+   * - SBY or EQY proof of a 64-bit sum
+     - none. The project has no formal proof of its own, and equivalence
+       is checked by ``signoff``.
+     - not applicable
+
+6. Gaps
+=======
+
+The items below are not covered, or only in part.
+
+- Both resets together are applied at offsets 0 to 4 only, against 0 to 9
+  for ``rst_core_n`` alone, so a combined reset in the later cycles of a
+  beat's transfer (the FIFO read, the head register and the parser) is not
+  tested.
+- Only the path of a beat from the interface to the parser is swept cycle
+  by cycle. No run places a reset in each cycle of the read pointer's return
+  while the FIFO is full, or of the crossing of the drop toggle.
+- Every run asserts both resets at cycle 0, so no run starts from a random
+  state with one reset alone.
+- ``lane_rst_n`` has no minimum length in the specification. The lane
+  testbench uses resets of one to three cycles, and its first access after
+  a release is random, not forced.
+- No run reloads ``sf_time``, so the outcomes of a reload (Gahnite-RRC
+  interface, sections 5.1 and 7.2) are not tested.
+- The testbench does not check ``s_axis_tready`` against the FIFO's fill
+  (Gahnite-RRC interface, section 3.3). It checks only that every beat is
+  taken once and in order, through the samples and event counts.
+- No run is built to reach these outcomes of the interface: a descriptor
+  that arrives at a full queue in the cycle in which the head leaves, a
+  configuration write and a prefetch in one cycle, an entry write to the
+  head's beam in cycle c + 2 of its start, and a head that reaches its start
+  without a prefetched entry.
+- Coverage shows the rest. The discard of the gearbox when the queue head
+  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 112 to 114,
+  Gahnite-RRC interface, section 6.4) is never reached. In the FIFO reset
+  handshake, the branch that holds a side's record of the other side's
+  flag while that flag is low (``rtl/rrc_axis_fifo.sv`` lines 99 and 302)
+  is never taken.
+- Flat timing and the idle ratio were run on run T10's layout and not again
+  on run T11's.
+- The scan simulation shifts only. Capture cycles are not simulated,
+  because capture is not a signed-off mode.
