@@ -24,6 +24,7 @@ set setup_paths {}
 set room {}
 set electrical {}
 set clock_pins {}
+set branch_sizes {}
 set buffer_ps {}
 foreach mode {func shift} {
   foreach corner {SS TT FF} {
@@ -56,6 +57,9 @@ foreach mode {func shift} {
         }
         clock {
           dict set clock_pins [lindex $fields 1] 1
+        }
+        resize {
+          dict set branch_sizes [lindex $fields 1] [lindex $fields 2]
         }
         default {
           flow_error "unknown line in check_${mode}_$corner.tsv: $line"
@@ -180,7 +184,20 @@ foreach pin [dict keys $clock_pins] {
     puts "ECO: clock pin $pin has no buffer to size"
   }
 }
-puts "ECO: $sized drivers sized up"
+
+# Branch drivers at the size that the SS check found nearest the schedule
+foreach {names master} $branch_sizes {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_error "branch driver $name not found"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setPlacementStatus PLACED
+    incr sized
+  }
+}
+puts "ECO: $sized drivers sized"
 
 # ---------------------------------------------------------------------------
 # Hold

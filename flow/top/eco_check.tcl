@@ -43,21 +43,25 @@ set channel [open $report.partial w]
 
 # Hold is fixed to 8 ps, which covers the change that routing the fixes
 # brings to their neighbours. The delay of one hold buffer at this corner is
-# read from the buffers already placed.
+# read from the hold buffers already placed, or from design repair's
+# BUFx2 cells where there are none yet.
 set hold_target_ps 8.0
 set delays {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
-    set in [get_property [get_pins [$inst getName]/A] arrival_min_rise]
-    set out [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-    if {$in ne "" && $out ne "" && $out > $in} {
-      lappend delays [expr {$out - $in}]
+foreach prefix {hold place} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+      set in [get_property [get_pins [$inst getName]/A] arrival_min_rise]
+      set out [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
+      if {$in ne "" && $out ne "" && $out > $in} {
+        lappend delays [expr {$out - $in}]
+      }
     }
+    if {[llength $delays] >= 200} break
   }
-  if {[llength $delays] >= 200} break
+  if {[llength $delays]} break
 }
 if {![llength $delays]} {
-  flow_error "no hold buffer to measure at $corner"
+  flow_error "no BUFx2 to measure at $corner"
 }
 set buffer_ps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 puts $channel [format "buffer\tBUFx2_ASAP7_75t_L\t%.2f" $buffer_ps]
@@ -132,7 +136,102 @@ if {$corner eq "TT"} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Skew schedule
+# ---------------------------------------------------------------------------
+
+# The schedule is held at SS on the extracted wires. A branch more than
+# 6 ps off its target has its last driver tried at every size (the root
+# gate for a lane), which keeps the extracted parasitics, and the size that
+# brings it nearest is listed. In run T12 the far lanes, coefficient bank
+# 7, the beam table and the output registers came out 22 to 45 ps late
+# after routing, on branches whose last nets run 80 um or more.
+set schedule_count 0
+if {$mode eq "func" && $corner eq "SS"} {
+  source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
+  set branches [concat [schedule_branches $schedule_groups] [schedule_branches $symbol_branch]]
+  proc branch_errors {} {
+    global branches lane_libs
+    unset_timing_derate
+    sta::worst_slack_cmd max
+    return [schedule_errors $branches [dict get $lane_libs SS]]
+  }
+  proc branch_drivers {name} {
+    set block [ord::get_db_block]
+    if {[regexp {^lanes_u_lane_(\d+)$} $name -> lane]} {
+      return [list [$block findInst u_root_gate_$lane.u_icg]]
+    }
+    set drivers {}
+    set last {}
+    foreach inst [$block getInsts] {
+      if {[string match ${name}_leaf* [$inst getName]]} {
+        lappend drivers $inst
+      } elseif {[regexp "^${name}_stage(\\d+)\$" [$inst getName] -> index]} {
+        if {$last eq "" || $index > [lindex $last 0]} {
+          set last [list $index $inst]
+        }
+      }
+    }
+    if {![llength $drivers] && $last ne ""} {
+      lappend drivers [lindex $last 1]
+    }
+    return $drivers
+  }
+  set errors [branch_errors]
+  dict for {name error} $errors {
+    if {abs($error) <= 6.0} continue
+    set drivers [branch_drivers $name]
+    if {![llength $drivers]} continue
+    set original {}
+    foreach driver $drivers {
+      lappend original [[$driver getMaster] getName]
+    }
+    set first [lindex $original 0]
+    # A late branch gets larger drivers, an early one smaller ones down to
+    # BUFx4 or ICGx2, so that no leaf loses the drive that its clock pins'
+    # slew limit needs.
+    if {[string match ICG* $first]} {
+      set sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+    } else {
+      set sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    }
+    regexp {^[A-Z]+x(\d+)} $first -> current
+    set allowed {}
+    foreach size $sizes {
+      regexp {x(\d+)} $size -> drive
+      if {($error < 0 && $drive > $current) || ($error > 0 && $drive < $current)} {
+        lappend allowed $size
+      }
+    }
+    set sizes $allowed
+    regexp {_ASAP7_75t_\w+$} $first suffix
+    set best [list $first $error]
+    foreach size $sizes {
+      set master [[ord::get_db] findMaster $size$suffix]
+      if {$master eq "NULL"} continue
+      foreach driver $drivers {
+        $driver swapMaster $master
+      }
+      set trial [dict get [branch_errors] $name]
+      if {abs($trial) < abs([lindex $best 1]) - 2.0} {
+        set best [list $size$suffix $trial]
+      }
+    }
+    foreach driver $drivers master $original {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[lindex $best 0] ne $first} {
+      set names {}
+      foreach driver $drivers {
+        lappend names [$driver getName]
+      }
+      puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" [join $names " "] [lindex $best 0] $error [lindex $best 1]]
+      incr schedule_count
+    }
+  }
+}
+
 close $channel
 file rename -force $report.partial $report
-puts [format "ECO check %s %s: %d hold, %d setup, %d electrical, %d clock pins; hold buffer %.1f ps" \
-  $mode $corner $hold_count $setup_count $electrical_count $clock_count $buffer_ps]
+puts [format "ECO check %s %s: %d hold, %d setup, %d electrical, %d clock pins, %d branch drivers; hold buffer %.1f ps" \
+  $mode $corner $hold_count $setup_count $electrical_count $clock_count $schedule_count $buffer_ps]

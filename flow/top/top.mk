@@ -81,7 +81,7 @@ $(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef &: $(call stamps,$(TOP)/7_1_shift_h
 # merged, and the picture.
 TOP_ECO_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TOP)/eco/check_$(mode)_$(corner).tsv))
 
-$(TOP)/eco/check_%.tsv: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef flow/top/eco_check.tcl \
+$(TOP_ECO_CHECKS): $(TOP)/eco/check_%.tsv: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef flow/top/eco_check.tcl \
                   $(TOP_SDC_ALL) $(TOP_COMMON) $(TOP_LANE_TT)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/eco_check.tcl,7_3_check_$*,ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)))
 
