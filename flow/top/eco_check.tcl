@@ -127,7 +127,7 @@ foreach {line name limit value} [regexp -all -inline -line {^(\S+)\s+([-\d.]+)\s
 set clock_count 0
 if {$corner eq "TT"} {
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > 55.0} {
       puts $channel [format "clock\t%s\t%.2f" [db_pin_name $pin] $slew]
