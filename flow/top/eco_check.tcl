@@ -19,6 +19,16 @@ read_spef $build_dir/7_2_finish.spef
 set ::clock_tree_built 1
 read_constraints [list constraints/gahnite_rrc_$mode.sdc]
 
+# In shift mode the SDC holds scan_en at 1, and with the kit's Liberty
+# OpenSTA then disables the clock arc of each lane's root gate (ICGx2, whose
+# arc carries a condition on its enables), so that the lanes' scan inputs
+# read as unclocked here while sign-off times them. In run T12 sign-off
+# found two of them 4.3 ps short of hold at SS. The check releases scan_en,
+# which times both of each scan flop's inputs, as sign-off does for hold.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Pins are written by their database names, which keep the escapes of
 # bus brackets in register names.
 proc db_pin_name {pin} {
@@ -70,6 +80,10 @@ set hold_count 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target_ps] {
   set pin [db_pin_name [get_property $path_end endpoint]]
   set slack [get_property $path_end slack]
+
+  # scan_en is released above only to clock the lanes, and is held at 1
+  # in shift mode, so its own paths to the scan enables are not checked
+  if {$mode eq "shift" && [string match */SE $pin]} continue
   set buffers [expr {int(ceil(($hold_target_ps - $slack) / $buffer_ps))}]
   puts $channel [format "hold\t%s\t%.2f\t%d" $pin $slack $buffers]
   incr hold_count
@@ -156,6 +170,24 @@ if {$mode eq "func" && $corner eq "SS"} {
     sta::worst_slack_cmd max
     return [schedule_errors $branches [dict get $lane_libs SS]]
   }
+  # A leaf of a clustered branch is tuned by itself, so that no cluster of
+  # the output registers strays from the mean: in run T12 the latest of
+  # them came 54.5 ps after it, against the 50 ps that sign-off allows the
+  # registers on port paths.
+  proc leaf_errors {name target} {
+    set errors {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match ${name}_leaf* [$inst getName]]} continue
+      set sinks {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      dict set errors [$inst getName] [expr {$target - [mean_arrival $sinks]}]
+    }
+    return $errors
+  }
   proc branch_drivers {name} {
     set block [ord::get_db_block]
     if {[regexp {^lanes_u_lane_(\d+)$} $name -> lane]} {
@@ -181,7 +213,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   dict for {name error} $errors {
     if {abs($error) <= 6.0} continue
     set drivers [branch_drivers $name]
-    if {![llength $drivers]} continue
+    if {![llength $drivers] || [string match *_leaf* [[lindex $drivers 0] getName]]} continue
     set original {}
     foreach driver $drivers {
       lappend original [[$driver getMaster] getName]
@@ -227,6 +259,37 @@ if {$mode eq "func" && $corner eq "SS"} {
       }
       puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" [join $names " "] [lindex $best 0] $error [lindex $best 1]]
       incr schedule_count
+    }
+  }
+
+  # Leaves of the clustered branches, one at a time
+  set means [domain_means]
+  foreach branch $branches {
+    lassign $branch name measured driven offset
+    set target [expr {[dict get $means [domain_of $name]] + $offset}]
+    dict for {leaf error} [leaf_errors $name $target] {
+      if {abs($error) <= 6.0} continue
+      set inst [[ord::get_db_block] findInst $leaf]
+      set first [[$inst getMaster] getName]
+      regexp {^[A-Z]+x(\d+)} $first -> current
+      regexp {_ASAP7_75t_\w+$} $first suffix
+      set best [list $first $error]
+      foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24} {
+        regexp {x(\d+)} $size -> drive
+        if {!(($error < 0 && $drive > $current) || ($error > 0 && $drive < $current))} continue
+        $inst swapMaster [[ord::get_db] findMaster $size$suffix]
+        unset_timing_derate
+        sta::worst_slack_cmd max
+        set trial [dict get [leaf_errors $name $target] $leaf]
+        if {abs($trial) < abs([lindex $best 1]) - 2.0} {
+          set best [list $size$suffix $trial]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $first]
+      if {[lindex $best 0] ne $first} {
+        puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" $leaf [lindex $best 0] $error [lindex $best 1]]
+        incr schedule_count
+      }
     }
   }
 }
