@@ -10,7 +10,9 @@ estimated at the clock tree stage and extracted after routing. The top's
 hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
-figures are from its sign-off run, in func mode. Runs T5 and T6, clock tree
+figures are from its sign-off run, in func mode, and those of runs T12 and
+T13 from their sign-off runs, with the worst hold of both modes at every
+corner. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
@@ -43,4 +45,9 @@ last column names the record of the run by its title.
    T10   gahnite_rrc  route        +5.3      0           .       0          0     .          Run T10
    T10   gahnite_rrc  final        -1.9      -1.9        -9.0    0          0     47,076     Run T10
    T11   gahnite_rrc  final        -1.4      -1.4        -6.2    0          0     47,071     Run T11
+   T12   gahnite_rrc  clock tree   +18.6     0           .       .          .     46,860     Run T12
+   T12   gahnite_rrc  global route +4.6      0           .       0          .     46,943     Run T12
+   T12   gahnite_rrc  route        +7.2      0           .       0          0     .          Run T12
+   T12   gahnite_rrc  final        +0.8      0           -4.3    0          0     47,148     Run T12
+   T13   gahnite_rrc  final        -0.1      -0.1        +10.3   0          0     47,148     Run T13
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

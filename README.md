@@ -10,53 +10,56 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed lane partition, run L5](runs/rrc_lane_layout.png)
 
-![Routed top, run T11: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
+![Routed top, run T13: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
-**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF
-PASS and meets every target of its own (run L5). The top `gahnite_rrc` was
-rebuilt from synthesis as run T10, after the RTL fix for the gate-level
-miss of run T9, and routed to GDS on the signed-off lane with clean
-detailed routing. Run T11 reran its finishing stages after the shift-mode
-SDC stopped checking hold at synchronizer D pins that shift mode does not
-sample. The full sign-off run of run T11 passes gate-level simulation,
-crossings, LVS, DRC, IR drop and every check of the design and its bench,
-and fails on slack (setup -1.4 ps at one endpoint, hold up to -6.2 ps at
-registers and -12.1 ps at one output in shift mode), on slew at 31 window
-nets into the lanes and on one clock pin's slew. Each miss is listed with
-its figure in `signoff/pending`, and the records "Run T10" and "Run T11"
-in `runs/` give the diagnosis. The RTL is frozen (section "RTL freeze").
+**Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS
+and meets every target of its own (run L5). The top `gahnite_rrc` was
+rebuilt from its clock stage as run T12, with the skew schedule tuned on
+estimates that match the routed clock wires, the bus drivers sized at
+global route, shift-mode hold repaired at SS and FF, and a scripted ECO
+stage on the finished route. Run T13 reran that ECO stage on run T12's
+finished route with two more fixes. Its full sign-off run passes 27
+groups, among them gate-level simulation, crossings, LVS, DRC, IR drop,
+electrical limits, and hold in both modes at every corner, and every group
+of the skew schedule lies within 15 ps of its offset at SS. It fails on
+two figures: setup at SS by 0.1 ps at one endpoint, and the port skew of
+the output registers, 53.6 ps against 50 ps. Both are listed in
+`signoff/pending` with their cause, and the records "Run T12" and "Run
+T13" in `runs/` give the diagnosis. The RTL is frozen (section "RTL
+freeze").
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T11 are from the sign-off run and the project's scripts on the final
-layout; run T11 reran the top's finishing stages of run T10 with one
-change to the shift-mode SDC, and the flat timing and idle ratio were not
-run again on it. The commit is the one that landed the figure's flow or bench.
+run T13 are from its sign-off run and the project's scripts on its final
+layout, except the idle ratio, which is run T12's (run T13 changed only the
+ECO on the same route). The commit is the one that landed the figure's
+flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -1.4 ps (signoff, beat_data[100] to coef bank 7 write data), 1 endpoint; missed | L5 d12ae6b, T11 0e1a451 |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | -6.2 ps FF (FIFO RAM read address, func and shift), -5.3 ps SS shift (scan_in[17]), -12.1 ps FF shift output hold at s_axis_tready (signoff); missed | L5, T11 |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 523.4 ps at the latest clk_core sink, the FIFO RAM read clock (own script) | L5, T11 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 66.6 ps, clk_sym 6.9 ps (own script) | L5, T11 |
-| Skew schedule within 15 ps at SS | 15 ps | . | 3 of 8 groups off by 1.3 to 20.6 ps (own script); missed | T11 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 5.67% | L5, T11 |
-| SLVT cells | 35% | 0% | 0.14% | L5, T11 |
-| Idle over full-load standard-cell power | 15% | . | 6.48% (own script, flat final netlists; 7.15 over 110.31 mW; not rerun on T11) | T10 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.1% (own script; 50.9% in the flow's figure) | L5, T11 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T11 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1) | L5, T10 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T11 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T11 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T11 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,115 standard cells | L1 ca54b58, T11 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff, run T11) | e91ad2c, T11 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff, run T11) | e91ad2c, T11 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -0.1 ps (signoff, u_parser.remaining_q[1] to coef bank 7 address), 1 endpoint; missed | L5 d12ae6b, T13 433666a |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +10.3 ps, worst of both modes at every corner (signoff) | L5, T13 433666a |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 525.6 ps at the latest clk_core sink (own script) | L5, T13 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 82.1 ps, clk_sym 6.7 ps (own script) | L5, T13 |
+| Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps (own script) | T13 |
+| Port skew at the output registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 53.6 ps at smp_data[7], 22 of 260 port registers over; missed | L5, T13 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 5.86% | L5, T13 |
+| SLVT cells | 35% | 0% | 0.30% | L5, T13 |
+| Idle over full-load standard-cell power | 15% | . | 6.49% (own script, flat final netlists; 7.18 over 110.62 mW) | T12 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script; 51.0% in the flow's figure) | L5, T13 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T13 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T13 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 | L5, T13 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T13 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T13 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,277 placed standard cells | L1 ca54b58, T13 |
+| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff) | e91ad2c, T13 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff) | e91ad2c, T13 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -66,39 +69,33 @@ cannot reach the estimate at any accepted span, and no logic was added.
 Closed: the specification and interface, the review table, the reference
 model and both testbenches (every RTL run passes), the full RTL (frozen),
 the lane taken to GDS and signed off, the top taken to GDS with clean
-routing, LVS and gate-level simulation (runs T10 and T11), the top's clock
-insertion and skew outside the schedule, and the project's own checks
-(scan shift, four-state, cell use, clock, floorplan figures, flat timing,
-idle ratio, skew schedule), each seen to fail on a bad input, each run on
-the final layouts of run T10, and all but flat timing and the idle ratio
-run again on those of run T11.
+routing, LVS, DRC, IR drop and gate-level simulation, hold in both modes
+at every corner, the electrical limits, the clock-pin slew, the skew
+schedule within 15 ps of every offset at SS (run T13), and the project's
+own checks (scan shift, four-state, cell use, clock, floorplan figures,
+flat timing, idle ratio, skew schedule), each seen to fail on a bad input
+and each run on the final layouts of runs T12 and T13 (the idle ratio on
+run T12's). The first detailed route of the top now ends clean without a
+repair session, since the lane-edge blockages go in before pin access.
+The repeated lane and top stage code is in shared procs, and a rebuild
+of the lane with them gave the same layout and views as run L5.
 
-Open, with figures in `signoff/pending` (run T11):
+Open, with figures in `signoff/pending` (run T13):
 
-- Setup at SS misses by 1.4 ps at one endpoint, the write data of coef
-  bank 7 from the FIFO's beat register.
-- Hold at FF misses by 6.2 ps at 8 endpoints in func mode and 9 in shift
-  mode, the read address of the FIFO's upper RAM, after a hold repair that
-  estimated +20.0 ps before the new buffers were routed.
-- Shift-mode hold misses by 5.3 ps at SS from `scan_in[17]` (the shift
-  repair works at FF only), and `s_axis_tready` misses its shift-mode
-  output hold by 12.1 ps at FF.
-- Slew on 31 window nets into the lanes, up to 360.8 ps at SS against
-  320 ps, each driven by a BUFx2 from placement.
-- Clock-pin slew of 95.9 ps at TT at one output register (limit 60 ps).
-- The skew schedule: coef banks 6.5 ps, the accumulator 1.3 ps and the
-  FIFO read clocks 20.6 ps beyond the 15 ps window at SS. The schedule ECO
-  judges each change on the extraction from before it, which loses the
-  parasitics of every net it changes.
-- The route stage blocks the lowest M2 track along each lane's spine edge
-  only after `pin_access` has loaded the detailed router's copy of the
-  design, so the first detailed route does not see the blockage and the
-  repair session clears the one violation it leaves (record "Run T10").
-- Flat timing and the idle ratio were not run on run T11's layout; their
-  figures in `signoff/pending` and the table are run T10's.
+- Setup at SS misses by 0.1 ps at one endpoint, bank 7's address from
+  the parser, through a BUFx2 repeater behind logic that the route stage's
+  bus rule does not reach. The ECO checks the design once, before its own
+  changes move such a path.
+- The port skew of the output registers is 53.6 ps at SS against 50 ps:
+  the output registers' leaves that lie far from their branch's last stage
+  come late, and sizing those leaves in the ECO gained 1.7 ps.
+- Flat timing fails func setup at SS by the same 0.1 ps.
+- The spine trunk with one buffer a lane column (committed after run T13,
+  and tried at the clock stage only) and the shared procs have not yet
+  been through a routed top run. The next run rebuilds the top with both.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
-- The lane and top stage scripts still repeat code of each other.
+- Release 1.0 has not been cut (section "Release").
 
 ## RTL freeze
 
@@ -132,9 +129,24 @@ constraint and supply checks, the early sign-off of both levels and the
 floorplan check with its bad cases. `make` alone builds every stage that
 exists from the committed files. The top's stages after routing are
 `top-setup-eco` (the skew schedule trimmed on the extracted wires),
-`top-shift-hold` (shift-mode hold) and `top-finish`; `make signoff` runs both levels' sign-off and the
-project's scripts. `build/` holds every result and may be a
-link to a cache folder; a stage reruns when the content of an input changes.
+`top-shift-hold` (shift-mode hold at FF and then at SS), `top-finish`
+(func-mode hold and the routing of the earlier stages' cells),
+`top-eco-checks` (what is left, one session for each mode and corner) and
+`top-eco` (the ECO on the finished route, fill and GDS). `make signoff`
+runs both levels' sign-off and the project's scripts, and `make handoff`
+writes the hand-off views of both levels into `build/handoff/` (see
+Gahnite-RRC integration notes, section 2). `build/` holds every result and
+may be a link to a cache folder; a stage reruns when the content of an
+input changes.
+
+## Release
+
+Release 1.0 has not been cut. It is to be cut from one `make signoff` and
+`make handoff` on a clean checkout, with `signoff run --release` at each
+level. The top does not sign off yet (section "What is closed and what is
+open"), and no clean-checkout run of the whole flow with the shared procs
+has been made. The hand-off views were built by `make handoff` from the
+final layouts of runs T13 and L5, and are not a release.
 
 ## Repository
 
