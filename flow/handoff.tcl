@@ -35,18 +35,12 @@ proc read_views {corners with_lef} {
 # ---------------------------------------------------------------------------
 
 # One corner per process, because with several loaded every model takes
-# the slow corner's clock-to-output. The SDC is read without its driving
-# cell, which write_timing_model would count into every arc.
+# the slow corner's clock-to-output.
 if {$view eq "timing"} {
   set corner $::env(CORNER)
   read_views [list $corner] 0
-  read_db $build_dir/7_final.odb
-  set_layer_parasitics
-  read_spef $build_dir/7_final.spef
-  set ::timing_view 1
-  set ::clock_tree_built 1
-  read_constraints [list $sdc]
-  write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
+  open_final_layout
+  write_timing_view [list $sdc] [file rootname [file tail $output]] $output
   exit
 }
 
@@ -60,9 +54,7 @@ if {$view eq "timing"} {
 # clock pin stays nearest the mean at all three corners.
 if {$view eq "sdc"} {
   read_views {SS TT FF} 0
-  read_db $build_dir/7_final.odb
-  set_layer_parasitics
-  read_spef $build_dir/7_final.spef
+  open_final_layout
   set ::clock_tree_built 1
   read_constraints [list $sdc]
   tee -quiet -file $audit_report $audit

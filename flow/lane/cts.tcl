@@ -66,11 +66,7 @@ read_constraints [design_entry {flow sdc}]
 
 # Tree report by corner
 set tree_report $build_dir/reports/5_cts_tree.rpt
-file delete $tree_report
-foreach corner {SS FF} {
-  tee -quiet -append -file $tree_report [list report_clock_latency -scenes $corner -digits 1]
-  tee -quiet -append -file $tree_report [list report_clock_skew -scenes $corner -digits 1]
-}
+report_clock_tree $tree_report {SS FF}
 puts [exec cat $tree_report]
 
 # ---------------------------------------------------------------------------
@@ -97,7 +93,4 @@ check_placement
 # Reports
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
-check_stage cts 1
-report_stage 5_cts
-save_checkpoint 5_cts
+close_stage cts 5_cts

@@ -18,10 +18,6 @@ set db    [ord::get_db]
 # Outline
 # ---------------------------------------------------------------------------
 
-proc master_area {master} {
-  return [expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])**2}]
-}
-
 # Each DFFHQNx<n> grows to its SDFHx<n> twin
 set cell_area 0.0
 set scan_area 0.0
@@ -61,61 +57,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Pins
 # ---------------------------------------------------------------------------
 
-# Ports that match a pattern, in bus order
-proc ports_in_order {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set matched {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getSigType] in {POWER GROUND}} continue
-      if {![string match $pattern $name] || $name in $names} continue
-      set index 0
-      regexp {\[([0-9]+)\]$} $name -> index
-      lappend matched [list $index $name]
-    }
-    if {![llength $matched]} {
-      flow_error "pin pattern $pattern matches no port"
-    }
-    foreach item [lsort -integer -index 0 $matched] {
-      lappend names [lindex $item 1]
-    }
-  }
-  return $names
-}
-
-# Track positions across an edge, from the layer's first track
-proc edge_tracks {layer low high} {
-  set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set dbu [$block getDbUnitsPerMicron]
-  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
-    set tracks [$grid getGridY]
-  } else {
-    set tracks [$grid getGridX]
-  }
-  set inside {}
-  foreach track $tracks {
-    set position [expr {$track / double($dbu)}]
-    if {$position >= $low && $position <= $high} {
-      lappend inside $position
-    }
-  }
-  return $inside
-}
-
-proc place_edge_pin {name side layer position} {
-  global die_width die_height pin_depth
-  switch $side {
-    north { set location [list $position $die_height]; set size [list 0.024 $pin_depth] }
-    south { set location [list $position 0];           set size [list 0.024 $pin_depth] }
-    west  { set location [list 0 $position];           set size [list $pin_depth 0.024] }
-    east  { set location [list $die_width $position];  set size [list $pin_depth 0.024] }
-  }
-  place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
-    -force_to_die_boundary -placed_status
-}
-
 dict for {side plan} $pin_plan {
   set layer [dict get $plan layer]
   set names [ports_in_order [dict get $plan ports]]
@@ -140,19 +81,9 @@ dict for {side plan} $pin_plan {
   if {[dict exists $plan center]} {
     set center [ports_in_order [dict get $plan center]]
   }
-  set tracks [edge_tracks $layer $pin_corner_keepout [expr {$edge_length - $pin_corner_keepout}]]
-  set count [expr {[llength $names] + [llength $center]}]
-  if {$count > [llength $tracks]} {
-    flow_error "$count pins on the $side edge but only [llength $tracks] tracks"
-  }
-  set step [expr {double([llength $tracks] - 1) / max($count - 1, 1)}]
   set middle [expr {([llength $names] + 1) / 2}]
   set ordered [concat [lrange $names 0 [expr {$middle - 1}]] $center [lrange $names $middle end]]
-  set slot 0
-  foreach name $ordered {
-    place_edge_pin $name $side $layer [lindex $tracks [expr {int(round($slot * $step))}]]
-    incr slot
-  }
+  spread_pins $side $pin_corner_keepout [expr {$edge_length - $pin_corner_keepout}] $ordered
 }
 
 # Every signal port must have been placed by the plan
@@ -168,13 +99,7 @@ foreach bterm [$block getBTerms] {
 # ---------------------------------------------------------------------------
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
-
-foreach tie [list $tie_low_cell $tie_high_cell] {
-  lassign $tie cell port
-  set lib_cell [lindex [get_lib_cells $cell] 0]
-  set library [get_name [get_property $lib_cell library]]
-  repair_tie_fanout -separation $tie_separation $library/$cell/$port
-}
+repair_ties
 
 # ---------------------------------------------------------------------------
 # Scan flops

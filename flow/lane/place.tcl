@@ -49,7 +49,4 @@ check_placement
 # Reports
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
-check_stage place 1
-report_stage 4_place
-save_checkpoint 4_place
+close_stage place 4_place

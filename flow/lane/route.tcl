@@ -17,11 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints [design_entry {flow sdc}]
 
 set_global_routing_layer_adjustment M2-M5 0.25
-pin_access
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $build_dir/reports/6_congestion.rpt \
-  -verbose
+route_globally
 
 # ---------------------------------------------------------------------------
 # Timing repair on global route parasitics
@@ -54,24 +50,8 @@ save_checkpoint 6_1_global_route
 # Detailed route
 # ---------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $build_dir/reports/6_route_drc.rpt \
-  -output_maze $build_dir/logs/6_route_maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-# Router's own violation count
-set channel [open $build_dir/reports/6_route_drc.rpt r]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "Detailed route: $violations violations"
-if {$violations} {
-  write_db $build_dir/6_route_failed.odb
-  flow_error "detailed route left $violations violations (see reports/6_route_drc.rpt)"
-}
-
-# ASAP7 gives no antenna rules, so this finds nothing until the kit has some
-check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
+route_in_detail 6_route -drc_report_iter_step 5
+check_detailed_route 6_route
 
 save_checkpoint 6_route
 

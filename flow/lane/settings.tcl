@@ -15,12 +15,7 @@ set flow_vts     {RVT LVT SLVT}
 set synth_logic_vt               LVT
 set synth_flop_vt                RVT
 set synth_clock_gate_min_flops   0
-set clock_gate_cell              ICGx1_ASAP7_75t_R
 set abc_period_ps                1000
-set abc_driver_cell              BUFx2_ASAP7_75t_L
-set abc_load_ff                  3.898
-set tie_high_cell                {TIEHIx1_ASAP7_75t_L H}
-set tie_low_cell                 {TIELOx1_ASAP7_75t_L L}
 
 # ---------------------------------------------------------------------------
 # Floorplan

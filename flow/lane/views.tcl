@@ -18,14 +18,6 @@ if {$view eq "lef"} {
   exit
 }
 
-# The models carry the routed tree's latency and the extracted wires, and
-# the SDC is read without its driving cell, which write_timing_model would
-# count into every arc.
 read_platform [list $view]
-read_db $build_dir/7_final.odb
-set_layer_parasitics
-read_spef $build_dir/7_final.spef
-set ::timing_view 1
-set ::clock_tree_built 1
-read_constraints [design_entry {flow sdc}]
-write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+open_final_layout
+write_timing_view [design_entry {flow sdc}] ${design}_$view $views_dir/${design}_$view.lib

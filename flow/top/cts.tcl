@@ -48,25 +48,29 @@ $mux setPlacementStatus FIRM
 lassign [$mux getLocation] mux_x mux_y
 puts [format "Clock mux at (%.3f %.3f)" [expr {$mux_x / double($units)}] [expr {$mux_y / double($units)}]]
 
+# Fixed buffer between a clock net and its loads
+proc buffer_clock_loads {net buffer buffered_name} {
+  set buffered_net [odb::dbNet_create [ord::get_db_block] $buffered_name]
+  $buffered_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  global_connect
+  detailed_placement -max_displacement $::legalise_displacement
+  $buffer setPlacementStatus FIRM
+}
+
 # The clk_core port drives its wire to the mux through a buffer at the pin.
 # Driven by the port alone, the 140 um wire took 70 ps and gave the mux a
 # 91 ps slew, and the mux then took 86 ps.
 set pin_box [[$block findBTerm clk_core] getBBox]
-set port_net [[$block findBTerm clk_core] getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] clk_core_pin_buffer]
-$port_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
-$port_buffer setPlacementStatus PLACED
-set buffered_net [odb::dbNet_create $block clk_core_buffered]
-$buffered_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $buffered_net
-}
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $buffered_net
-global_connect
-detailed_placement -max_displacement $legalise_displacement
-$port_buffer setPlacementStatus FIRM
+set port_buffer [make_buffer clk_core_pin_buffer BUFx16f_ASAP7_75t_R [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 1000}]]
+buffer_clock_loads [[$block findBTerm clk_core] getNet] $port_buffer clk_core_buffered
 
 # ---------------------------------------------------------------------------
 # Port buffers and scan enable
@@ -112,19 +116,7 @@ puts "Schedule: [llength $branches] branches taken off the tree"
 # west strip, the trunk's 30 fF wire back to the spine took the mux to
 # 207 ps with a 317 ps slew at SS.
 set tree_hub [make_buffer core_tree_hub BUFx24_ASAP7_75t_R [expr {$mux_x - 1500}] $mux_y]
-set hub_net [odb::dbNet_create $block core_tree_hub_net]
-$hub_net setSigType CLOCK
-foreach iterm [$core_root getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $hub_net
-  }
-}
-[$tree_hub findITerm A] connect $core_root
-[$tree_hub findITerm Y] connect $hub_net
-global_connect
-detailed_placement -max_displacement $legalise_displacement
-$tree_hub setPlacementStatus FIRM
+buffer_clock_loads $core_root $tree_hub core_tree_hub_net
 
 # The platform's clock wire estimate (51 ohm/um) is that of the lower
 # layers, while the tree routes on M4 and above (19 ohm/um on M5).
@@ -382,12 +374,7 @@ report_branches "after $pad_count delay buffers"
 estimate_parasitics -placement
 read_constraints [design_entry {flow sdc}]
 
-set tree_report $build_dir/reports/5_cts_tree.rpt
-file delete $tree_report
-foreach corner {SS FF} {
-  tee -quiet -append -file $tree_report [list report_clock_latency -scenes $corner -digits 1]
-  tee -quiet -append -file $tree_report [list report_clock_skew -scenes $corner -digits 1]
-}
+report_clock_tree $build_dir/reports/5_cts_tree.rpt {SS FF}
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -408,7 +395,4 @@ check_placement
 # Reports
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
-check_stage cts 1
-report_stage 5_cts
-save_checkpoint 5_cts
+close_stage cts 5_cts

@@ -266,76 +266,23 @@ foreach item $held_back {
 if {$added || $sized} {
   finish_eco_route $before {} 7_3_eco
 } else {
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  unlock_cells
   global_route -end_incremental
 }
 check_placement
 
 # ---------------------------------------------------------------------------
-# Fill
+# Fill and final checks
 # ---------------------------------------------------------------------------
 
-# Plain fillers only, since decap cells carry M1 shapes that can break
-# spacing to wires already routed.
-set fillers {}
-foreach vt $flow_vts {
-  set tag [dict get $vt_lef_tag $vt]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-
-# ---------------------------------------------------------------------------
-# Final checks
-# ---------------------------------------------------------------------------
-
-check_placement -verbose
-
-# Every row must be filled from end to end, so that each n-well reaches a
-# tap. Rows are cut around the macros, so each row is measured by itself.
-set gaps 0
-set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend row_spans [list [$row getName] [$box xMin] [$box xMax] [$box yMin]]
-}
-set by_y {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend by_y [$box yMin] [list [$box xMin] [$box xMax]]
-}
-foreach span $row_spans {
-  lassign $span name x0 x1 y
-  set covered 0
-  if {[dict exists $by_y $y]} {
-    foreach cell [dict get $by_y $y] {
-      lassign $cell a b
-      set covered [expr {$covered + max(0, min($b, $x1) - max($a, $x0))}]
-    }
-  }
-  if {$covered != $x1 - $x0} {
-    incr gaps
-  }
-}
-if {$gaps} {
-  flow_error "$gaps rows are not filled end to end"
-}
-
+fill_rows
 check_stage final 1
 
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
 
-# Written before extraction, which drops the router's patches
-save_checkpoint 7_final
-write_def $build_dir/7_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/7_final.v
+write_final_layout
 
 # ---------------------------------------------------------------------------
 # Parasitics and final timing
@@ -357,47 +304,11 @@ unset_timing_derate
 set figures $build_dir/reports/7_final_figures.rpt
 file delete $figures
 tee -quiet -append -file $figures [list report_clock_skew -digits 1]
-
-# Standard cells are counted without fill and taps; utilization counts the
-# macros and lanes as well, as OpenROAD reports it.
-set cell_area 0.0
-set macro_area 0.0
-set hold_area 0.0
-set hold_count 0
-set cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt_cells
-  }
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set channel [open $figures a]
-puts $channel [format "Cell area %.1f um2, macros and lanes %.1f um2, core %.1f um2, utilization %.1f%%" \
-  $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-puts $channel [format "Hold buffers %d, %.1f um2, %.2f%% of cell area" \
-  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
-puts $channel [format "SLVT cells %d of %d, %.1f%%" \
-  $slvt_cells $cells [expr {100.0 * $slvt_cells / $cells}]]
-close $channel
+write_cell_figures $figures
 puts [exec cat $figures]
 
 # ---------------------------------------------------------------------------
-# GDS
+# GDS and picture
 # ---------------------------------------------------------------------------
 
 # The lane's layout is merged from its own GDS. The kit's SRAMs have no
@@ -406,66 +317,12 @@ set lane_gds build/rrc_lane/7_final.gds
 if {![file exists $lane_gds]} {
   flow_error "$lane_gds is missing, so the top GDS would have empty lanes"
 }
-
-# KLayout reads LEF paths from the DEF's folder, so a technology file with
-# full paths is written beside the DEF.
-set channel [open $platform_dir/KLayout/asap7.lyt r]
-set technology [read $channel]
-close $channel
-set lef_entries "<lef-files>$tech_lef</lef-files>"
-foreach vt $flow_vts {
-  append lef_entries "<lef-files>[kit_lef $vt]</lef-files>"
-}
+set macro_lefs {}
 foreach macro $kit_macros {
-  append lef_entries "<lef-files>$platform_dir/lef/$macro.lef</lef-files>"
+  lappend macro_lefs $platform_dir/lef/$macro.lef
 }
-append lef_entries "<lef-files>[file normalize $lane_lef]</lef-files>"
-regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
-set channel [open $build_dir/klayout.lyt w]
-puts -nonewline $channel $technology
-close $channel
-
-set cell_gds {}
-foreach vt $flow_vts {
-  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_lef_tag $vt]_220121a.gds
-}
-lappend cell_gds [file normalize $lane_gds]
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz \
-  -rd design_name=$design \
-  -rd in_def=$build_dir/7_final.def \
-  -rd in_files=[join $cell_gds " "] \
-  -rd seal_file= \
-  -rd out_file=$build_dir/7_final.gds \
-  -rd tech_file=$build_dir/klayout.lyt \
-  -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py \
-  > $build_dir/logs/7_stream.log 2>@1
+write_final_gds [concat $macro_lefs [file normalize $lane_lef]] [list [file normalize $lane_gds]]
 
-# ---------------------------------------------------------------------------
-# Picture
-# ---------------------------------------------------------------------------
-
-# M2, M4, M6 and M7 in solid colours on white. The SRAMs have no layout and
-# show as gaps.
-set picture {
-import sys
-import klayout.lay as lay
-gds, png = sys.argv[1:]
-view = lay.LayoutView()
-view.load_layout(gds)
-view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.clear_layers()
-for layer, color in ((20, 0xb0b0b0), (40, 0xe09030), (60, 0x3aa050), (70, 0x4a78d0)):
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layer}/0"
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-view.zoom_fit()
-view.save_image(png, 1000, 506)
-}
-exec $::env(PYTHON_EXE) -c $picture $build_dir/7_final.gds $build_dir/7_final.png 2>@1
+# M2, M4, M6 and M7. The SRAMs have no layout and show as gaps.
+write_picture {20 0xb0b0b0 40 0xe09030 60 0x3aa050 70 0x4a78d0} 1000 506

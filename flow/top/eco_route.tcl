@@ -3,19 +3,6 @@
 # Incremental routing of changes on the routed top
 # ---------------------------------------------------------------------------
 
-# New and resized cells go in with every other cell locked, and only the
-# nets that they touch are routed again.
-proc lock_placed_cells {} {
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $before
-}
-
 proc start_eco_route {} {
   set_global_routing_layer_adjustment M2-M5 0.15
   set_global_routing_layer_adjustment M6-M7 0.0
@@ -56,6 +43,13 @@ proc renew_nets {names} {
   return $renewed
 }
 
+# Nets of one session's changes, one name a line, for the next to route
+proc write_net_list {file names} {
+  set channel [open $file w]
+  puts $channel [join $names \n]
+  close $channel
+}
+
 proc read_net_list {file} {
   set channel [open $file r]
   set names [split [string trim [read $channel]] \n]
@@ -74,33 +68,11 @@ proc finish_eco_route {before touched stage} {
   # than repair buffers do, so they are legalised without a limit.
   detailed_placement
 
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: $changed cells new or resized, [dict size $touched] nets routed again"
+  set changed [changed_cells $before]
+  unlock_cells
+  set touched [signal_nets $changed $touched]
+  remove_wires $touched
+  puts "ECO: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
   # The first ECO route of run T9 stopped with DRT-1231 at a lane pin whose
   # net had not been touched (u_lane_4/win_data[153]): with their neighbours'
@@ -134,18 +106,6 @@ proc finish_eco_route {before touched stage} {
     flow_error "$unguided nets to be routed again have no global route"
   }
 
-  detailed_route \
-    -output_drc $build_dir/reports/${stage}_drc.rpt \
-    -output_maze $build_dir/logs/${stage}_maze.log \
-    -verbose 1
-
-  set channel [open $build_dir/reports/${stage}_drc.rpt r]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  puts "Detailed route after the ECO: $violations violations"
-  if {$violations} {
-    write_db $build_dir/${stage}_failed.odb
-    flow_error "detailed route after the ECO left $violations violations (see reports/${stage}_drc.rpt)"
-  }
-  check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
+  route_in_detail $stage
+  check_detailed_route $stage " after the ECO"
 }

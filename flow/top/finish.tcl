@@ -18,8 +18,6 @@ read_constraints [design_entry {flow sdc}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_vt_policy timing
 
-set block [ord::get_db_block]
-
 # ---------------------------------------------------------------------------
 # Hold on extracted parasitics
 # ---------------------------------------------------------------------------

@@ -29,10 +29,6 @@ proc snap_down {value pitch {offset 0.0}} {
   return [expr {$offset + floor(($value - $offset) / $pitch + 1e-9) * $pitch}]
 }
 
-proc master_area {master} {
-  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu)**2}]
-}
-
 proc master_size {name} {
   set master [$::db findMaster $name]
   return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
@@ -225,72 +221,15 @@ if {[llength $fifos] > 1} {
 # Pins
 # ---------------------------------------------------------------------------
 
-# Ports that match the patterns, each pattern in bus order
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set matched {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getSigType] in {POWER GROUND}} continue
-      if {![string match $pattern $name] || $name in $names} continue
-      set index 0
-      regexp {\[([0-9]+)\]$} $name -> index
-      lappend matched [list $index $name]
-    }
-    if {![llength $matched]} {
-      flow_error "pin pattern $pattern matches no port"
-    }
-    foreach item [lsort -integer -index 0 $matched] {
-      lappend names [lindex $item 1]
-    }
-  }
-  return $names
-}
-
-proc side_layer {side} {
-  return [dict get $::pin_plan $side layer]
-}
-
-# Spreads the ports evenly over the layer's tracks between low and high
-proc spread_pins {side low high names} {
-  set layer [[ord::get_db_tech] findLayer [side_layer $side]]
-  set grid  [[ord::get_db_block] findTrackGrid $layer]
-  set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
-  set inside {}
-  foreach track $tracks {
-    set position [expr {$track / double($::dbu)}]
-    if {$position >= $low && $position <= $high} {
-      lappend inside $position
-    }
-  }
-  if {[llength $names] > [llength $inside]} {
-    flow_error "[llength $names] pins on the $side edge from $low to $high, but [llength $inside] tracks"
-  }
-  set step [expr {double([llength $inside] - 1) / max([llength $names] - 1, 1)}]
-  set slot 0
-  foreach name $names {
-    set position [lindex $inside [expr {int(round($slot * $step))}]]
-    switch $side {
-      west  { set location [list 0 $position];               set size {0.192 0.024} }
-      east  { set location [list $::die_width $position];    set size {0.192 0.024} }
-      south { set location [list $position 0];               set size {0.024 0.192} }
-    }
-    place_pin -pin_name $name -layer [side_layer $side] -location $location -pin_size $size \
-      -force_to_die_boundary -placed_status
-    incr slot
-  }
-}
-
 # Symbol interface beside the FIFO macros, with its clock and reset in the
 # middle of the group
-set data_pins [ports_matching {s_axis_tdata*}]
-set symbol_pins [concat [lrange $data_pins 0 63] [ports_matching {clk_sym rst_sym_n}] \
-  [lrange $data_pins 64 end] [ports_matching {s_axis_tvalid s_axis_tlast s_axis_tready}]]
+set data_pins [ports_in_order {s_axis_tdata*}]
+set symbol_pins [concat [lrange $data_pins 0 63] [ports_in_order {clk_sym rst_sym_n}] \
+  [lrange $data_pins 64 end] [ports_in_order {s_axis_tvalid s_axis_tlast s_axis_tready}]]
 spread_pins west [expr {$fifo_bottom - 10.0}] [expr {$fifo_top + 10.0}] $symbol_pins
 
 # Samples along the east strip, over the height of the array
-spread_pins east $lower_y [expr {$upper_y + $lane_height}] [ports_matching {smp_data* smp_valid}]
+spread_pins east $lower_y [expr {$upper_y + $lane_height}] [ports_in_order {smp_data* smp_valid}]
 
 # The top's own chains: the clk_sym chain by the symbol interface at the
 # west end of the south edge, the clk_core chains by the clock pins
@@ -308,11 +247,11 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
 
 # Superframe time and status under the west strip, by the dwell sequencer
 spread_pins south [expr {$core_left + $pin_corner_keepout}] [expr {$table_x - $pin_corner_keepout}] \
-  [concat $sym_chain_pins [ports_matching {sf_time* stat_*}]]
+  [concat $sym_chain_pins [ports_in_order {sf_time* stat_*}]]
 
 # Core reset and test controls at the west end of the array
 spread_pins south [expr {$table_x + $pin_corner_keepout}] [expr {$array_left + $pin_corner_keepout}] \
-  [concat $core_chain_pins [ports_matching {scan_en test_mode rst_core_n}]]
+  [concat $core_chain_pins [ports_in_order {scan_en test_mode rst_core_n}]]
 
 # The clocks of the clk_core tree enter under the middle of the array, below
 # the clock mux in the spine, so that no branch to a lane, a bank or the east
@@ -320,7 +259,7 @@ spread_pins south [expr {$table_x + $pin_corner_keepout}] [expr {$array_left + $
 # lanes were 80 ps late (the top back-end record, run T7).
 set array_centre [expr {($array_left + $array_right) / 2}]
 spread_pins south [expr {$array_centre - $clock_pin_window / 2}] [expr {$array_centre + $clock_pin_window / 2}] \
-  [ports_matching {scan_clk clk_core}]
+  [ports_in_order {scan_clk clk_core}]
 
 # Lane chains under the array, column by column: lane k holds chains 2k and
 # 2k + 1, and its scan pins face the spine.

@@ -25,12 +25,7 @@ global_connect
 
 stitch_top_chains $scan_in_port $scan_out_port $scan_first_chain $scan_domains $scan_band_rows
 
-foreach tie [list $tie_low_cell $tie_high_cell] {
-  lassign $tie cell port
-  set lib_cell [lindex [get_lib_cells $cell] 0]
-  set library [get_name [get_property $lib_cell library]]
-  repair_tie_fanout -separation $tie_separation $library/$cell/$port
-}
+repair_ties
 global_connect
 
 estimate_parasitics -placement
@@ -61,7 +56,4 @@ optimize_mirroring
 # Reports
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
-check_stage place 1
-report_stage 4_place
-save_checkpoint 4_place
+close_stage place 4_place

@@ -26,9 +26,10 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # blockage of the lane's abstract, which runs flush to the lane's edge, and
 # run T10 kept such a violation from the eighth to the fiftieth pass. That
 # track is blocked along each lane's edge on the spine. The blockages go in
-# before pin_access, which loads the design into the detailed router: made
-# after it, they were never seen by the first detailed route of run T10,
-# and a repair session in a new process had to clear the violation.
+# before global routing, whose pin access loads the design into the
+# detailed router: made after it, they were never seen by the first
+# detailed route of run T10, and a repair session in a new process had to
+# clear the violation.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set m2 [[$block getTech] findLayer M2]
@@ -40,11 +41,7 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m2 [$box xMin] $edge [$box xMax] [expr {$edge + $track}]
 }
 
-pin_access
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $build_dir/reports/6_congestion.rpt \
-  -verbose
+route_globally
 
 # ---------------------------------------------------------------------------
 # Timing repair on global route parasitics
@@ -152,10 +149,5 @@ save_checkpoint 6_1_global_route
 # Detailed route
 # ---------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $build_dir/reports/6_route_drc.rpt \
-  -output_maze $build_dir/logs/6_route_maze.log \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 16 \
-  -verbose 1
+route_in_detail 6_route -drc_report_iter_step 5 -droute_end_iter 16
 save_checkpoint 6_2_detail_route

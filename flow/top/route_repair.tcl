@@ -95,14 +95,7 @@ if {$violations && [llength $offenders]} {
   lassign [route_violations $drc_report] violations offenders boxes
   puts "Detailed route repair: $violations violations"
 }
-if {$violations} {
-  write_db $build_dir/6_route_failed.odb
-  flow_error "detailed route left $violations violations (see reports/6_route_drc.rpt)"
-}
-
-# The kit gives no antenna rules, so this check finds nothing by design. It
-# runs to show that no rule was read.
-check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
+stop_on_route_violations $violations 6_route
 
 save_checkpoint 6_route
 

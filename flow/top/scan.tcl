@@ -3,22 +3,6 @@
 # Stitching of the top's own scan chains
 # ---------------------------------------------------------------------------
 
-# Orders flops in a serpentine over bands of rows, the bands rising or falling
-proc serpentine {flops band_height rising} {
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$rising ? $band : -$band}] $key $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
 # The instance at the root of a flop's clock, through clock gates and
 # clock buffers
 proc clock_root {inst} {
@@ -146,46 +130,4 @@ proc end_near_output {members out_name} {
     return [lreverse $members]
   }
   return $members
-}
-
-proc connect_chain {scan_in_port scan_out_port port members} {
-  set block [ord::get_db_block]
-  set in_term  [$block findBTerm "${scan_in_port}\[$port\]"]
-  set out_term [$block findBTerm "${scan_out_port}\[$port\]"]
-  if {$in_term eq "NULL" || $out_term eq "NULL"} {
-    flow_error "scan ports for chain $port are missing"
-  }
-  set source_net [$in_term getNet]
-  if {$source_net eq "NULL"} {
-    set source_net [odb::dbNet_create $block "${scan_in_port}\[$port\]"]
-    $in_term connect $source_net
-  }
-  foreach inst $members {
-    set scan_pin [$inst findITerm SI]
-    if {[$scan_pin getNet] ne "NULL"} {
-      $scan_pin disconnect
-    }
-    $scan_pin connect $source_net
-    set source_net [[$inst findITerm QN] getNet]
-    if {$source_net eq "NULL"} {
-      set source_net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-      [$inst findITerm QN] connect $source_net
-    }
-  }
-
-  # The scan output took a tie cell in synthesis
-  set out_net [$out_term getNet]
-  if {$out_net ne "NULL"} {
-    foreach iterm [$out_net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    $out_term disconnect
-    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
-      odb::dbNet_destroy $out_net
-    }
-  }
-  $out_term connect $source_net
 }

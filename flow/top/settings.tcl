@@ -28,12 +28,7 @@ set synth_logic_vt               LVT
 set synth_flop_vt                RVT
 set synth_clock_gate_min_flops   0
 set synth_blackboxes             [list $lane_module]
-set clock_gate_cell              ICGx1_ASAP7_75t_R
 set abc_period_ps                1000
-set abc_driver_cell              BUFx2_ASAP7_75t_L
-set abc_load_ff                  3.898
-set tie_high_cell                {TIEHIx1_ASAP7_75t_L H}
-set tie_low_cell                 {TIELOx1_ASAP7_75t_L L}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -91,6 +86,7 @@ set pin_plan {
   east  {layer M4 ports {smp_data* smp_valid}}
   south {layer M5 ports {sf_time* stat_* clk_core rst_core_n test_mode scan_clk scan_en scan_in* scan_out*}}
 }
+set pin_depth              0.192
 set pin_corner_keepout     5.000
 set clock_pin_window       2.000
 set top_signal_layer       M7

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
 
 # The branches were tuned at the clock stage with placement parasitics and
@@ -198,21 +199,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells
 check_placement
 
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
+set touched [signal_nets $changed $touched]
 # A net listed when a delay buffer came out is gone if the buffer before it
 # came out later.
 set listed {}
@@ -221,8 +211,6 @@ foreach name [dict keys $touched] {
     lappend listed $name
   }
 }
-set channel [open $build_dir/7_0_setup_eco.nets w]
-puts $channel [join $listed \n]
-close $channel
+write_net_list $build_dir/7_0_setup_eco.nets $listed
 puts "Schedule ECO: $removed delay buffers out, $added in, [llength $changed] cells new or resized, [llength $listed] nets to route"
 save_checkpoint 7_0_setup_eco

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
 
 # In shift mode scan_clk drives both clock trees through the two clock
@@ -38,12 +39,6 @@ set ::clock_tree_built 1
 read_constraints [list $shift_sdc]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_vt_policy timing
-
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 
 # Mean clock arrivals of the two trees' ordinary registers, with the SDC's
 # derates, which scale both alike
@@ -84,48 +79,27 @@ set hold_margin_ps 6
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Shift hold at %s before repair: worst %.1f ps" $corner $worst_hold]
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set before [lock_placed_cells]
 if {$worst_hold < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 }
 global_connect
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells
 check_placement
 
 # The nets of every new cell are listed for the finishing session, which
 # routes them with its own and with those of the setup repair.
 set touched {}
-set channel [open $build_dir/$input_stage.nets r]
-foreach name [split [string trim [read $channel]] \n] {
+foreach name [read_net_list $build_dir/$input_stage.nets] {
   if {$name ne ""} {
     dict set touched $name 1
   }
 }
-close $channel
-set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  incr added
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set channel [open $build_dir/$output_stage.nets w]
-puts $channel [join [dict keys $touched] \n]
-close $channel
-puts "Shift ECO at $corner: $added cells added, [dict size $touched] nets to route"
+set added [changed_cells $before]
+set touched [signal_nets $added $touched]
+write_net_list $build_dir/$output_stage.nets [dict keys $touched]
+puts "Shift ECO at $corner: [llength $added] cells added, [dict size $touched] nets to route"
 
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Shift hold at %s after repair, estimated on the new nets: worst %.1f ps" $corner $worst_hold]

@@ -53,7 +53,7 @@ $(TOP)/6_route.odb $(TOP)/6_route.spef &: $(call stamps,$(TOP)/5_cts.odb flow/to
 # Setup is repaired at SS on the routed database, in a session of its own;
 # the finishing run routes the changed nets.
 $(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets &: $(call stamps,$(TOP)/6_route.odb $(TOP)/6_route.spef \
-                  flow/top/setup_eco.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+                  flow/top/setup_eco.tcl flow/top/eco_route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/setup_eco.tcl,7_0_setup_eco)
 
 # Shift mode gets its own session on the routed database, in which hold
@@ -62,11 +62,11 @@ TOP_SHIFT_SDC := constraints/gahnite_rrc_shift.sdc
 
 # It runs at FF, then at SS on the result, one corner a session.
 $(TOP)/7_1_shift_hold_FF.odb $(TOP)/7_1_shift_hold_FF.nets &: $(call stamps,$(TOP)/7_0_setup_eco.odb $(TOP)/7_0_setup_eco.nets $(TOP)/6_route.spef \
-                  flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+                  flow/top/shift_hold.tcl flow/top/eco_route.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold_FF,SHIFT_CORNER=FF)
 
 $(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_1_shift_hold_FF.odb $(TOP)/7_1_shift_hold_FF.nets $(TOP)/6_route.spef \
-                  flow/top/shift_hold.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+                  flow/top/shift_hold.tcl flow/top/eco_route.tcl scripts/skew_schedule.tcl $(TOP_SHIFT_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold,SHIFT_CORNER=SS)
 
 # The finishing run repairs func-mode hold and routes the new cells of
