@@ -412,12 +412,15 @@ proc schedule_branches {groups} {
   return $branches
 }
 
-# Spine trunk: two BUFx24 in the middle of the spine, one for the root
-# gates west of it and one for those east of it. A chain of one buffer a
-# column, fed from the west end, reached the far column three stages (about
-# 150 ps at SS) after the near one.
+# Spine trunk: a BUFx24 on each side of the middle of the spine, then one
+# BUFx24 a lane column, nearest the middle first, each feeding the next and
+# the root gates of its column. With one BUFx24 a side driving its four root
+# gates along 100 um, the far lanes came out 36 ps later after routing than
+# on the estimate (run T12). A chain fed from the west end reached the far
+# column three stages (about 150 ps at SS) after the near one.
 proc build_trunk {source_net gates corridor_y centre_x} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set sides {}
   foreach iterm $gates {
     lassign [$iterm getAvgXY] ok x y
@@ -431,8 +434,27 @@ proc build_trunk {source_net gates corridor_y centre_x} {
     set net [odb::dbNet_create $block spine_trunk_net_$side]
     $net setSigType CLOCK
     [$node findITerm Y] connect $net
+
+    # Lane columns, nearest the middle first
+    set columns {}
     foreach iterm [dict get $sides $side] {
-      $iterm connect $net
+      lassign [$iterm getAvgXY] ok gate_x gate_y
+      dict lappend columns [expr {round($gate_x / (5.0 * $units))}] $iterm
+    }
+    set ordered [lsort -integer -index 0 [lmap key [dict keys $columns] {list [expr {abs($key * 5 * $units - $centre_x)}] $key}]]
+    set index 0
+    foreach item $ordered {
+      set column [dict get $columns [lindex $item 1]]
+      lassign [centroid $column] column_x column_y
+      set tap [make_buffer spine_trunk_${side}_$index BUFx24_ASAP7_75t_R $column_x $corridor_y]
+      [$tap findITerm A] connect $net
+      set net [odb::dbNet_create $block spine_trunk_net_${side}_$index]
+      $net setSigType CLOCK
+      [$tap findITerm Y] connect $net
+      foreach iterm $column {
+        $iterm connect $net
+      }
+      incr index
     }
   }
 }
