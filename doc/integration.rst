@@ -301,10 +301,9 @@ share and the drop that sign-off measured.
 
 The top's figures are estimates, because they rest on the macro powers of
 Gahnite-RRC specification, section 10.1. With no dwell active the block's
-standard-cell power is 6.48% of its full-load figure, 7.15 of 110.31 mW,
-measured flat by the idle-ratio script on the final netlists of run T10 with
-the activity of the workload and idle testbench runs. It has not been
-measured again on run T11.
+standard-cell power is 6.49% of its full-load figure, 7.18 of 110.61 mW,
+measured flat by the idle-ratio script on the final netlists of run T13 with
+the activity of the workload and idle testbench runs.
 
 7. Port budgets
 ===============

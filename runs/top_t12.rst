@@ -182,7 +182,8 @@ time:
 The project's scripts on the final layout all pass: scan shift (20 chains,
 20,365 flops), four-state, hold buffers 5.85%, SLVT 0.30%, insertion
 529.3 ps, clk_core skew outside the schedule 85.3 ps, clk_sym 6.7 ps,
-utilization 51.2%, channels 10.824 um, and flat timing of the routed top
+utilization 51.2%, channels 10.824 um, the idle ratio (6.49%, 7.184 mW
+idle over 110.615 mW under the workload), and flat timing of the routed top
 with the routed lanes (setup +0.8 ps at SS; hold +6.9 ps at FF in func
 mode, +2.1 ps at SS and +1.3 ps at FF in shift mode).
 

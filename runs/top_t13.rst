@@ -74,7 +74,8 @@ Hold now passes in both modes at every corner. The project's scripts on
 the final layout: scan shift (20 chains, 20,365 flops), four-state, hold
 buffers 5.86%, SLVT 0.30%, insertion 525.6 ps, clk_core skew outside the
 schedule 82.1 ps, clk_sym 6.7 ps, utilization 51.2%, channels 10.824 um,
-and the skew schedule table with every group within 15 ps at SS, all
+the skew schedule table with every group within 15 ps at SS, and the
+idle ratio (6.49%, 7.179 mW idle over 110.606 mW under the workload), all
 pass. Flat timing of the routed top with the routed lanes fails func-mode
 setup at SS by 0.1 ps on the same path as sign-off, and passes func hold at
 FF (+3.5 ps) and shift mode (hold +3.5 ps at SS, +0.5 ps at FF).

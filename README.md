@@ -33,9 +33,7 @@ freeze").
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
 run T13 are from its sign-off run and the project's scripts on its final
-layout, except the idle ratio, which is run T12's (run T13 changed only the
-ECO on the same route). The commit is the one that landed the figure's
-flow or bench.
+layout. The commit is the one that landed the figure's flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
@@ -50,7 +48,7 @@ flow or bench.
 | Port skew at the output registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 53.6 ps at smp_data[7], 22 of 260 port registers over; missed | L5, T13 |
 | Hold buffers | 8% lane, 10% top | 3.96% | 5.86% | L5, T13 |
 | SLVT cells | 35% | 0% | 0.30% | L5, T13 |
-| Idle over full-load standard-cell power | 15% | . | 6.49% (own script, flat final netlists; 7.18 over 110.62 mW) | T12 |
+| Idle over full-load standard-cell power | 15% | . | 6.49% (own script, flat final netlists; 7.18 over 110.61 mW) | T13 |
 | Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script; 51.0% in the flow's figure) | L5, T13 |
 | Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T13 |
 | Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T13 |
@@ -74,8 +72,7 @@ at every corner, the electrical limits, the clock-pin slew, the skew
 schedule within 15 ps of every offset at SS (run T13), and the project's
 own checks (scan shift, four-state, cell use, clock, floorplan figures,
 flat timing, idle ratio, skew schedule), each seen to fail on a bad input
-and each run on the final layouts of runs T12 and T13 (the idle ratio on
-run T12's). The first detailed route of the top now ends clean without a
+and each run on the final layouts of runs T12 and T13. The first detailed route of the top now ends clean without a
 repair session, since the lane-edge blockages go in before pin access.
 The repeated lane and top stage code is in shared procs, and a rebuild
 of the lane with them gave the same layout and views as run L5.
