@@ -229,8 +229,8 @@ the synthesized and the final netlist.
        random pattern through all chains at once for 2,178 cycles. The bad
        case ``scan_bad_enable`` ties one flop's scan enable low and must
        fail.
-     - The top passes with 20 chains and 20,365 flops (record "Run T11",
-       section 4). The lane passes with 2 chains and 2,146 flops, and its bad
+     - The top passes with 20 chains and 20,365 flops (records "Run T11",
+       section 4, and "Run T13", section 3). The lane passes with 2 chains and 2,146 flops, and its bad
        case fails (lane checks of run L5, record "Run L5").
    * - four-state simulation, no control output unknown after reset
      - ``scripts/four_state_sim.py`` (Icarus) on the RTL of each level.
@@ -255,7 +255,9 @@ the synthesized and the final netlist.
        of run T11)
    * - timing across the hierarchy
      - ``scripts/flat_timing.tcl``, both modes at SS and FF
-     - run T10 only (record "Run T10", section 8). Not run on run T11.
+     - runs T12 and T13 (records "Run T12", section 6, and "Run T13",
+       section 3). Run T13 fails func setup at SS by 0.1 ps on the path
+       that sign-off also misses, and passes hold in both modes.
    * - SBY or EQY proof of a 64-bit sum
      - none. The project has no formal proof of its own, and equivalence
        is checked by ``signoff``.
@@ -294,7 +296,5 @@ The items below are not covered, or only in part.
   handshake, the branch that holds a side's record of the other side's
   flag while that flag is low (``rtl/rrc_axis_fifo.sv`` lines 99 and 302)
   is never taken.
-- Flat timing and the idle ratio were run on run T10's layout and not again
-  on run T11's.
 - The scan simulation shifts only. Capture cycles are not simulated,
   because capture is not a signed-off mode.
