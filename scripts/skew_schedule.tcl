@@ -36,6 +36,10 @@ set branch_tolerance  5.0
 set leaf_cluster_size 20
 set leaf_cluster_span_um 30.0
 
+# Leaf drivers on one net of a clustered branch, above which mid drivers
+# are added
+set leaf_fanout 4
+
 # ---------------------------------------------------------------------------
 # Pins and arrivals
 # ---------------------------------------------------------------------------
@@ -282,19 +286,125 @@ proc build_branch {name source_net source_xy sinks corridor} {
     }
     return
   }
-  set cluster_index 0
-  foreach cluster [sink_clusters $sinks $::leaf_cluster_size] {
-    lassign [centroid $cluster] x y
-    set leaf [make_buffer ${name}_leaf$cluster_index BUFx12_ASAP7_75t_R $x $y]
-    [$leaf findITerm A] connect $input_net
-    set leaf_net [odb::dbNet_create $block ${name}_leafnet$cluster_index]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm Y] connect $leaf_net
-    foreach iterm $cluster {
-      $iterm connect $leaf_net
+  set ::leaf_index 0
+  set ::mid_index 0
+  build_leaf_level $name $input_net [sink_clusters $sinks $::leaf_cluster_size]
+}
+
+# Leaf drivers of a clustered branch hang below a binary tree of mid
+# drivers, each at the centre of its half of the sinks, so that every leaf
+# lies about as far from the last stage as the others. Fed from one net, the
+# leaves of the output registers spread over the 230 um east strip came 47
+# to 53 ps after the group's target at the far ends, against -7 ps near the
+# last stage, and the port skew missed (the top's sign-off, run T13).
+proc build_leaf_level {name input_net clusters} {
+  set block [ord::get_db_block]
+  if {[llength $clusters] <= $::leaf_fanout} {
+    foreach cluster $clusters {
+      lassign [centroid $cluster] x y
+      set leaf [make_buffer ${name}_leaf$::leaf_index BUFx12_ASAP7_75t_R $x $y]
+      [$leaf findITerm A] connect $input_net
+      set leaf_net [odb::dbNet_create $block ${name}_leafnet$::leaf_index]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm Y] connect $leaf_net
+      foreach iterm $cluster {
+        $iterm connect $leaf_net
+      }
+      incr ::leaf_index
     }
-    incr cluster_index
+    return
   }
+
+  # Halves at the middle of the longer side of the clusters' centres. The
+  # output registers lie in the east strip and along the spine, 90 um
+  # apart; halves by count put part of each into one half and ran its mid
+  # drivers' nets back and forth between them.
+  set keyed {}
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    lappend keyed [list $cluster $x $y]
+  }
+  set xs [lmap item $keyed {lindex $item 1}]
+  set ys [lmap item $keyed {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width > $height ? 1 : 2}]
+  set values [expr {$index == 1 ? $xs : $ys}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  set low {}
+  set high {}
+  foreach item $keyed {
+    if {[lindex $item $index] < $middle} {
+      lappend low [lindex $item 0]
+    } else {
+      lappend high [lindex $item 0]
+    }
+  }
+  if {![llength $low] || ![llength $high]} {
+    set ordered [lmap item [lsort -integer -index $index $keyed] {lindex $item 0}]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+  }
+  foreach part [list $low $high] {
+    lassign [centroid [concat {*}$part]] x y
+    set mid [make_buffer ${name}_mid$::mid_index BUFx12_ASAP7_75t_R $x $y]
+    [$mid findITerm A] connect $input_net
+    set mid_net [odb::dbNet_create $block ${name}_midnet$::mid_index]
+    $mid_net setSigType CLOCK
+    [$mid findITerm Y] connect $mid_net
+    incr ::mid_index
+    build_leaf_level $name $mid_net $part
+  }
+}
+
+# Sinks of the schedule below an instance of a branch
+proc subtree_sinks {name inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set child [$iterm getInst]
+    if {[regexp "^${name}_(mid|leaf|pad)\\d+\$" [$child getName]]} {
+      lappend sinks {*}[subtree_sinks $name $child]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Subtrees of a clustered branch that come earlier than their latest
+# sibling are slowed by a delay buffer in front of them, about 18 ps
+# (BUFx2) or 25 ps (BUFx4) at SS, until all siblings are within 10 ps.
+# Returns the number of buffers added; pads are numbered from 100 up,
+# apart from the head's.
+proc balance_subtrees {name} {
+  set block [ord::get_db_block]
+  if {![info exists ::subtree_pads($name)]} {
+    set ::subtree_pads($name) 100
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^${name}_(stage|mid)\\d+\$" [$inst getName]]} continue
+    set children {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp "^${name}_(mid|leaf|pad)\\d+\$" [[$iterm getInst] getName]]} {
+        lappend children [list $iterm [mean_arrival [subtree_sinks $name [$iterm getInst]]]]
+      }
+    }
+    if {[llength $children] < 2} continue
+    set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 1}]]
+    foreach child $children {
+      lassign $child iterm arrival
+      set gap [expr {$latest - $arrival}]
+      if {$gap <= 10.0} continue
+      set master [expr {$gap > 30.0 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+      insert_delay [[$iterm getInst] findITerm A] ${name}_pad$::subtree_pads($name) $master
+      incr ::subtree_pads($name)
+      incr added
+    }
+  }
+  return $added
 }
 
 # Nets of a clock tree below a root net, through buffers, each with its
@@ -352,12 +462,12 @@ proc remove_branch {name sinks} {
     $iterm disconnect
   }
   foreach inst [$block getInsts] {
-    if {[regexp "^${name}_(stage|leaf|pad)\\d+\$" [$inst getName]]} {
+    if {[regexp "^${name}_(stage|leaf|mid|pad)\\d+\$" [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach net [$block getNets] {
-    if {[regexp "^${name}_(net|leafnet|pad\\d+_net)\\d*\$" [$net getName]]} {
+    if {[regexp "^${name}_(net|leafnet|midnet|pad\\d+_net)\\d*\$" [$net getName]]} {
       odb::dbNet_destroy $net
     }
   }

@@ -258,6 +258,25 @@ for {set round 0} {$round < 2} {incr round} {
   report_branches "late branches built again, round $round"
 }
 
+# The subtrees of the clustered branches (the output registers and the
+# accumulator) are brought level with each other before the branches are
+# tuned as a whole. In the clock stage trials of run T14, the output
+# registers' leaves spread over 41 ps on the estimate without it (480 to
+# 521 ps), and over 15.5 ps with it.
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach branch $branches {
+    if {[llength [lindex $branch 2]] > 30} {
+      incr added [balance_subtrees [lindex $branch 0]]
+    }
+  }
+  puts "Schedule: $added delay buffers level the subtrees, round $round"
+  if {!$added} break
+  global_connect
+  detailed_placement -max_displacement $legalise_displacement
+  measure
+}
+
 # A branch can only be slowed down, so a tree whose branches cannot reach
 # their targets is delayed at its root, up to a mean of 580 ps. That keeps
 # 20 ps below the 600 ps insertion limit for what routing adds.
@@ -297,25 +316,76 @@ foreach domain {core sym} {
 }
 
 # Each early branch is then slowed by delay buffers at its head, about
-# 25 ps each at SS, and its leaf driver is sized for the last few ps.
+# 25 ps each at SS, and its leaf drivers are sized for the last few ps. A
+# delay buffer that leaves its branch further from its target than
+# before comes out again, and the branch gets no more; so does one that
+# leaves a clustered branch late by more than the tolerance. In front of a
+# BUFx24 head a BUFx2 gave 32 ps and left the output registers 15.1 ps
+# late (run T14, clock stage trial), while the port skew of run T13 was
+# set by the latest of them; the leaf sizes then take them later. Applied
+# to every branch, the rule took the coefficient banks up to 11.7 ps late
+# and the mean 5.8 ps later in the same trial.
+proc remove_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
 set pad_count 0
+set settled {}
+set clustered {}
+foreach branch $branches {
+  dict set clustered [lindex $branch 0] [expr {[llength [lindex $branch 2]] > 30}]
+}
 for {set round 0} {$round < 12} {incr round} {
-  set changed 0
+  set padded {}
   dict for {name error} [branch_errors] {
-    if {$error <= 15} continue
+    if {$error <= 15 || [dict exists $settled $name]} continue
     set master [expr {$error > 50 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    set pads {}
     foreach branch $branches {
       if {[lindex $branch 0] eq $name} {
         slow_branch $name [lindex $branch 2] $pad_count $master
+        foreach inst [[ord::get_db_block] getInsts] {
+          if {[regexp "^${name}_pad$pad_count\$" [$inst getName]]} {
+            lappend pads [$inst getName]
+          }
+        }
       }
     }
+    dict set padded $name [list $error $pads]
     incr pad_count
-    set changed 1
   }
-  if {!$changed} break
+  if {![dict size $padded]} break
   global_connect
   detailed_placement -max_displacement $legalise_displacement
   measure
+  set errors [branch_errors]
+  set removed 0
+  dict for {name entry} $padded {
+    lassign $entry before pads
+    set after [dict get $errors $name]
+    if {abs($after) > abs($before) || ([dict get $clustered $name] && $after < -$branch_tolerance)} {
+      foreach pad $pads {
+        remove_delay $pad
+      }
+      dict set settled $name 1
+      incr removed
+    }
+  }
+  if {$removed} {
+    global_connect
+    detailed_placement -max_displacement $legalise_displacement
+    measure
+  }
 }
 
 # Leaf sizes are tried for all branches at once, because each changes
@@ -334,31 +404,56 @@ proc branch_leaf {name} {
 }
 
 set leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# A clustered branch has all its leaf drivers tried at one size, from
+# BUFx6f up, the smallest that keeps 20 clock pins within the slew limit
+proc branch_leaves {name sinks} {
+  if {[llength $sinks] <= 30} {
+    set leaf [branch_leaf $name]
+    return [expr {$leaf eq "" ? {} : [list $leaf]}]
+  }
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${name}_leaf\\d+\$" [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+proc leaf_size_allowed {sinks size} {
+  return [expr {[llength $sinks] <= 30 || [lsearch -exact {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R} $size] < 0}]
+}
 set trials {}
 foreach size $leaf_sizes {
   foreach branch $branches {
-    set leaf [branch_leaf [lindex $branch 0]]
-    if {$leaf ne "" && [llength [lindex $branch 2]] <= 30} {
+    set driven [lindex $branch 2]
+    if {![leaf_size_allowed $driven $size]} continue
+    foreach leaf [branch_leaves [lindex $branch 0] $driven] {
       $leaf swapMaster [[ord::get_db] findMaster $size]
     }
   }
   measure
-  dict for {name error} [branch_errors] {
-    dict set trials $name $size $error
+  set errors [branch_errors]
+  foreach branch $branches {
+    set name [lindex $branch 0]
+    if {[leaf_size_allowed [lindex $branch 2] $size]} {
+      dict set trials $name $size [dict get $errors $name]
+    }
   }
 }
 foreach branch $branches {
   set name [lindex $branch 0]
-  if {[branch_leaf $name] eq "" || [llength [lindex $branch 2]] > 30} {
-    continue
-  }
+  set leaves [branch_leaves $name [lindex $branch 2]]
+  if {![llength $leaves]} continue
   set best {}
   dict for {size error} [dict get $trials $name] {
     if {$best eq "" || abs($error) < abs([lindex $best 1])} {
       set best [list $size $error]
     }
   }
-  [branch_leaf $name] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  foreach leaf $leaves {
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
 }
 global_connect
 detailed_placement -max_displacement $legalise_displacement

@@ -25,6 +25,7 @@ set room {}
 set electrical {}
 set clock_pins {}
 set branch_sizes {}
+set weak_drivers {}
 set buffer_ps {}
 foreach mode {func shift} {
   foreach corner {SS TT FF} {
@@ -54,6 +55,9 @@ foreach mode {func shift} {
         }
         electrical {
           dict set electrical [lindex $fields 1] 1
+        }
+        upsize {
+          dict set weak_drivers [lindex $fields 1] 1
         }
         clock {
           dict set clock_pins [lindex $fields 1] 1
@@ -172,6 +176,20 @@ foreach pin [dict keys $electrical] {
     incr sized [size_up $driver {x4 x6 x8 x11 x13}]
   } else {
     puts "ECO: $pin is driven by [$driver getName] ($master), left as it is"
+  }
+}
+
+# Weak buffers and inverters with a slow output on a path near a setup
+# miss go to drive 6 or 4
+foreach name [dict keys $weak_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "weak driver $name not found"
+  }
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    incr sized [size_up $inst {x6f}]
+  } else {
+    incr sized [size_up $inst {x4}]
   }
 }
 

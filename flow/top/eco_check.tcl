@@ -93,11 +93,17 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endp
 # Setup
 # ---------------------------------------------------------------------------
 
-# Endpoints within 3 ps of a miss, with the cells of the path. Every
-# endpoint within 100 ps is listed as well, so that a hold fix elsewhere
-# can be kept off a path with no room.
+# Endpoints within 10 ps of a miss, with the cells of the path. With 3 ps,
+# an endpoint at +0.8 ps went unlisted and the ECO's changes around it took
+# it to -0.1 ps (run T13). Every endpoint within 100 ps is listed as well,
+# so that a hold fix elsewhere can be kept off a path with no room.
+#
+# A buffer or inverter of drive 3 or less on such a path whose output slew
+# is over 100 ps is listed to be sized up: in run T13 the miss ran through a
+# BUFx2 that drove 26.5 fF with 176 ps of slew.
 set setup_count 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 3.0] {
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 10.0] {
   set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -105,6 +111,15 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
     set cell [db_cell_name $pin]
     if {[lsearch -exact $cells $cell] < 0} {
       lappend cells $cell
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$mode eq "func" && [$iterm isOutputSignal]
+        && [regexp {^(BUF|INV)x([1-3])_} [[[$iterm getInst] getMaster] getName] -> kind drive]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 100.0 && ![dict exists $weak $cell]} {
+        dict set weak $cell 1
+        puts $channel [format "upsize\t%s\t%.1f" $cell $slew]
+      }
     }
   }
   puts $channel [format "setup\t%s\t%.2f\t%s" [db_pin_name [get_property $path_end endpoint]] \

@@ -75,7 +75,8 @@ report_routed "routed"
 proc branch_pads {name} {
   set pads {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^${name}_pad(\\d+)\$" [$inst getName] -> index]} {
+    # Pads from 100 up level a clustered branch's subtrees and stay
+    if {[regexp "^${name}_pad(\\d+)\$" [$inst getName] -> index] && $index < 100} {
       lappend pads [list $index $inst]
     }
   }
@@ -98,7 +99,7 @@ proc pad_delay {inst} {
 # first net, rerouted around the spine, came back 85 um longer and made
 # every ordinary register 37 ps later than the schedule had assumed.
 proc own_net {name net} {
-  return [regexp "^${name}_(net|leafnet|pad\\d+_net|padeco\\d+_net)\\d*\$" [$net getName]]
+  return [regexp "^${name}_(net|leafnet|midnet|pad\\d+_net|padeco\\d+_net)\\d*\$" [$net getName]]
 }
 
 # Takes a buffer out, moving its loads to its input net, whose wire is
