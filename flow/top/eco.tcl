@@ -7,6 +7,42 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
+# The ECO's detailed route can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch: in run T14 the first ECO
+# route stopped at u_parser.bank_mask_q[1]/SE after 7 minutes. The wires of
+# every net on the instances that it names are taken out, and the route
+# runs again along the kept guides, up to three times.
+rename route_in_detail route_in_detail_once
+proc route_in_detail {stage args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable output [list route_in_detail_once $stage {*}$args]} message]} {
+      return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+      error $message
+    }
+    set removed 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        flow_error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr removed
+        }
+      }
+    }
+    puts "ECO: detailed route stopped at [expr {[llength $pins] / 2}] pin(s) without access, $removed nets unrouted, attempt [expr {$attempt + 1}]"
+  }
+}
+
 open_top_checkpoint 7_2_finish {FF}
 read_spef $build_dir/7_2_finish.spef
 set ::clock_tree_built 1
