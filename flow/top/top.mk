@@ -91,6 +91,16 @@ TOP_FINAL    := $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_
 $(TOP_FINAL) &: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef $(TOP_ECO_CHECKS) \
                   flow/top/eco.tcl flow/top/eco_route.tcl \
                   $(LANE)/7_final.gds $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	@rm -f $(TOP)/eco/access_pins.txt
+	@for attempt in 1 2 3; do \
+	  $(MAKE) --no-print-directory top-eco-run && exit 0; \
+	  grep -q 'DRT-1231' $(TOP)/logs/7_final.log || exit 1; \
+	  cp $(TOP)/logs/7_final.log $(TOP)/logs/7_final_attempt$$attempt.log; \
+	done; exit 1
+
+# One run of the ECO stage; DRT-1231 lists its pins for the next run
+.PHONY: top-eco-run
+top-eco-run:
 	$(call openroad_run,top,$(TOP),flow/top/eco.tcl,7_final)
 
 # Views for chip integration. Each timing view also writes the clock
