@@ -10,8 +10,8 @@ estimated at the clock tree stage and extracted after routing. The top's
 hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
-figures are from its sign-off run, in func mode, and those of runs T12 and
-T13 from their sign-off runs, with the worst hold of both modes at every
+figures are from its sign-off run, in func mode, and those of runs T12 to
+T14 from their sign-off runs, with the worst hold of both modes at every
 corner. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
@@ -50,4 +50,7 @@ last column names the record of the run by its title.
    T12   gahnite_rrc  route        +7.2      0           .       0          0     .          Run T12
    T12   gahnite_rrc  final        +0.8      0           -4.3    0          0     47,148     Run T12
    T13   gahnite_rrc  final        -0.1      -0.1        +10.3   0          0     47,148     Run T13
+   T14   gahnite_rrc  clock tree   +19.7     0           .       .          .     46,871     Run T14
+   T14   gahnite_rrc  global route +5.0      0           .       0          .     46,953     Run T14
+   T14   gahnite_rrc  route        +5.9      0           .       0          0     .          Run T14
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -11,19 +11,18 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 ![Routed top, run T13: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS
-and meets every target of its own (run L5). The top `gahnite_rrc` was
-rebuilt from its clock stage as run T12, with the skew schedule tuned on
-estimates that match the routed clock wires, the bus drivers sized at
-global route, shift-mode hold repaired at SS and FF, and a scripted ECO
-stage on the finished route. Run T13 reran that ECO stage on run T12's
-finished route with two more fixes. Its full sign-off run passes 27
-groups, among them gate-level simulation, crossings, LVS, DRC, IR drop,
-electrical limits, and hold in both modes at every corner, and every group
-of the skew schedule lies within 15 ps of its offset at SS. It fails on
-two figures: setup at SS by 0.1 ps at one endpoint, and the port skew of
-the output registers, 53.6 ps against 50 ps. Both are listed in
-`signoff/pending` with their cause, and the records "Run T12" and "Run
-T13" in `runs/` give the diagnosis. The RTL is frozen (section "RTL
+and meets every target of its own (run L5); rebuilt from a clean checkout
+in run T14 it came out byte-identical and passed sign-off with the
+release bars. The top `gahnite_rrc` was last signed off in full as run
+T13: 27 groups pass, among them gate-level simulation, crossings, LVS,
+DRC, IR drop, electrical limits, and hold in both modes at every corner,
+and it fails on two figures, setup at SS by 0.1 ps at one endpoint and
+the port skew of the output registers, 53.6 ps against 50 ps. Run T14
+rebuilt both levels from a clean checkout with a new clock tree for the
+output registers and wider ECO checks; its ECO stage stopped twice on a
+router error (DRT-1231) and was fixed in the stage's script, and its
+sign-off has not been run (record "Run T14"). The misses are listed in
+`signoff/pending` with their cause. The RTL is frozen (section "RTL
 freeze").
 
 ## Targets and results
@@ -72,22 +71,30 @@ own checks (scan shift, four-state, cell use, clock, floorplan figures,
 flat timing, idle ratio, skew schedule), each seen to fail on a bad input
 and each run on the final layouts of runs T12 and T13. The first detailed route of the top now ends clean without a
 repair session, since the lane-edge blockages go in before pin access.
-The repeated lane and top stage code is in shared procs, and a rebuild
-of the lane with them gave the same layout and views as run L5.
+The repeated lane and top stage code is in shared procs. From a clean
+checkout (run T14) the lane came out byte-identical to run L5 and passed
+sign-off with the release bars, the top's synthesis, placement and clock
+stage came out byte-identical to the project's working build, and the
+top's first detailed route with the spine trunk ended clean in 42 minutes.
 
 Open, with figures in `signoff/pending` (run T13):
 
 - Setup at SS misses by 0.1 ps at one endpoint, bank 7's address from
   the parser, through a BUFx2 repeater behind logic that the route stage's
-  bus rule does not reach. The ECO checks the design once, before its own
-  changes move such a path.
-- The port skew of the output registers is 53.6 ps at SS against 50 ps:
-  the output registers' leaves that lie far from their branch's last stage
-  come late, and sizing those leaves in the ECO gained 1.7 ps.
-- Flat timing fails func setup at SS by the same 0.1 ps.
-- The spine trunk with one buffer a lane column (committed after run T13,
-  and tried at the clock stage only) and the shared procs have not yet
-  been through a routed top run. The next run rebuilds the top with both.
+  bus rule does not reach. Run T14's ECO checks list every endpoint within
+  10 ps and size such repeaters; its sign-off has not been run.
+- The port skew of the output registers is 53.6 ps at SS against 50 ps.
+  Run T14 hangs their leaves below a levelled tree of mid drivers (15.5 ps
+  of spread on the clock stage's estimate, against 41 ps); its sign-off
+  has not been run.
+- Flat timing fails func setup at SS by the same 0.1 ps (run T13).
+- In run T14 the FIFO read clocks came 33.4 ps late after routing, through
+  a BUFx3 last stage that the clock stage's size trial chose on the
+  estimate; the ECO check sized it to BUFx5 (6.0 ps early on the trial).
+  The skew schedule table of run T14 has not been written.
+- The ECO's detailed route can stop on DRT-1231 at a pin that the ECO did
+  not touch; the stage now lists such pins and make runs it again (run
+  T14). The rule has run once, by its `top-eco-run` target.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - Release 1.0 has not been cut (section "Release").
@@ -136,12 +143,16 @@ input changes.
 
 ## Release
 
-Release 1.0 has not been cut. It is to be cut from one `make signoff` and
-`make handoff` on a clean checkout, with `signoff run --release` at each
-level. The top does not sign off yet (section "What is closed and what is
-open"), and no clean-checkout run of the whole flow with the shared procs
-has been made. The hand-off views were built by `make handoff` from the
-final layouts of runs T13 and L5, and are not a release.
+Release 1.0 has not been cut. Its run (record "Release 1.0: the run")
+started from a clean checkout with `build/` empty: `make -j2 THREADS=8
+signoff` rebuilt the lane byte-identical to run L5, and
+`signoff run signoff/rrc_lane.toml --release` gave SIGNOFF PASS. The top
+went through its finishing stage (run T14), and its ECO stage stopped on
+DRT-1231; with the stage's fix (commit 0e263bd) the ECO stage ran again,
+but the top's sign-off, `make handoff` and the top's release run did not
+fit in the session. Open in the release: the top's sign-off verdict and
+the misses in `signoff/pending` (run T13 figures). The hand-off views
+built earlier by `make handoff` from runs T13 and L5 are not a release.
 
 ## Repository
 
