@@ -163,3 +163,11 @@ run of the stage does.
 
    ECO: 5 nets on 1 pin(s) without access in an earlier run are routed again
    ECO: 50 cells new or resized, 100 nets routed again
+   Detailed route after the ECO: 0 violations
+   Hold buffers 2778, 202.5 um2, 5.78% of cell area
+   SLVT cells 53 of 25267, 0.2%
+   Stage 7_final: worst slack max 204.0;worst slack min 13.2;tns max 0.0;Design area 47151 um^2 51% utilization.
+
+The stage's third run passed pin access and its detailed route ended clean
+after 24 minutes. The ``7_final`` line is the flow's own report, with the
+lanes' views at FF and SS loaded in one session, not a sign-off figure.

@@ -273,15 +273,28 @@ dict for {pin count} $hold_buffers {
   # An instance pin or an output port
   set iterm [find_iterm $pin]
   set bterm NULL
+  #
+  # At an output port the buffers go in front of the port's own net, which
+  # keeps the port: the instance pins on it move to a new source net. Moving
+  # the port to a new net instead left the old net with the port's name
+  # inside the block, and the written netlist then assigned the port from
+  # the end of the chain while its driver drove a wire of the same name,
+  # a loop that Verilator, the equivalence check and the structure check
+  # rejected (run T14, s_axis_tready and scan_out[16]).
   if {$iterm eq "NULL"} {
     set bterm [$block findBTerm $pin]
     if {$bterm eq "NULL"} {
       flow_error "hold endpoint $pin not found"
     }
-    set net [$bterm getNet]
+    set port_net [$bterm getNet]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [odb::dbNet_create $block hold_eco_${added}_source]
+    foreach other [$port_net getITerms] {
+      $other disconnect
+      $other connect $net
+    }
   } else {
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] ok x y
@@ -291,13 +304,14 @@ dict for {pin count} $hold_buffers {
     set buffer [odb::dbInst_create $block $hold_master $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
+    if {$iterm eq "NULL" && $index == $count - 1} {
+      set output $port_net
+    } else {
+      set output [odb::dbNet_create $block ${name}_net]
+    }
     if {$iterm ne "NULL"} {
       $iterm disconnect
       $iterm connect $output
-    } else {
-      $bterm disconnect
-      $bterm connect $output
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

@@ -8,7 +8,7 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed top, run T13: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
+![Routed top, run T14: M2 grey, M4 orange, M6 green, M7 blue](runs/gahnite_rrc_layout.png)
 
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS
 and meets every target of its own (run L5); rebuilt from a clean checkout
