@@ -46,14 +46,30 @@ The lock group is not applicable in the release checkout, since the
 sign-off installation finds no locked copy beside it to compare; the
 project's limits files are those of the repository.
 
-2. What did not run
+2. The top's sign-off
+=====================
+
+``make -j2 THREADS=8 top-signoff top-checks top-skew-schedule
+flat-checks``, the top's part of ``make signoff``, ran at 20:34 on the
+final layout of the third ECO run, at commit 0e263bd:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gahnite_rrc (not signed off): 23 passed; failed: equiv, rtl, structure, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Slack passes in both modes at every corner (setup +23.1 ps, hold
++10.1 ps). The causes of the failed groups are in record "Run T14",
+section 4. Of the project's scripts, four-state passed and the scan shift
+simulation failed on the port loop; make then stopped, so the skew
+schedule table and flat timing did not run.
+
+3. What did not run
 ===================
 
-The top's sign-off (``make signoff``'s ``top-signoff``), the project's
-scripts on the top's final layout (``top-checks``, ``top-skew-schedule``,
-``flat-checks``), ``make handoff`` and the top's release run did not run
-in this session, because the ECO stage's two failures and its third run
-took the time. Release 1.0 is therefore not cut, and no commit is release
-1.0. The checkout's build folder keeps every stage up to the ECO, and a
-stage reruns only when its inputs' content changes, so the run can go on
-from there at the same commit.
+``make handoff`` was started at 20:59 on these final layouts; the top's
+release run (``signoff run signoff/gahnite_rrc.toml --release``) did not
+run, since the top fails sign-off and the session's time was up. Release
+1.0 is therefore not cut, and no commit is release 1.0. The checkout's
+build folder keeps every stage, and a stage reruns only when its inputs'
+content changes, so the next run at a later commit starts from the ECO
+stage (commit 94c22d2 changes only that stage's script).

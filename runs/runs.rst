@@ -53,4 +53,5 @@ last column names the record of the run by its title.
    T14   gahnite_rrc  clock tree   +19.7     0           .       .          .     46,871     Run T14
    T14   gahnite_rrc  global route +5.0      0           .       0          .     46,953     Run T14
    T14   gahnite_rrc  route        +5.9      0           .       0          0     .          Run T14
+   T14   gahnite_rrc  final        +23.1     0           +10.1   0          0     47,151     Run T14
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

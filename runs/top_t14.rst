@@ -169,5 +169,63 @@ run of the stage does.
    Stage 7_final: worst slack max 204.0;worst slack min 13.2;tns max 0.0;Design area 47151 um^2 51% utilization.
 
 The stage's third run passed pin access and its detailed route ended clean
-after 24 minutes. The ``7_final`` line is the flow's own report, with the
+after 44 minutes. The ``7_final`` line is the flow's own report, with the
 lanes' views at FF and SS loaded in one session, not a sign-off figure.
+
+4. Sign-off
+===========
+
+``make -j2 THREADS=8 top-signoff top-checks top-skew-schedule
+flat-checks`` in the release checkout ran the top's full sign-off
+(``signoff run -j 8 signoff/gahnite_rrc.toml``) on the final layout:
+``SIGNOFF FAIL gahnite_rrc (not signed off): 23 passed; failed: equiv,
+rtl, structure, clocks, electrical, record``. Its lines for the groups
+that failed, and for slack:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 33 s
+           fail loop: 2 combinational loops not listed under [[allow]] what = "loop": (hold9176, hold_eco_13, hold_eco_14), (hold9215, hold_eco_16)
+           fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": s_axis_tready, scan_out[16]
+   FAIL  equiv        5 of 7 items passed, 42 s
+           fail outputs: 1 of 224 outputs differ from the synthesised netlist: s_axis_tready
+   FAIL  rtl          5 of 7 items passed, 197 s
+           fail outputs: 1 of 224 outputs differ from the RTL: s_axis_tready
+   FAIL  electrical   11 of 13 items passed, 547 s
+           fail slew/func/SS: 1 pins over; worst place7788/A 0.3201 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst place7788/A 0.3201 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 548 s
+   FAIL  clocks       11 of 13 items passed, 839 s
+           fail port_skew/func/SS/clk_core: 0.062973 ns (at most 0.05), u_phase_acc.frac_q[10]$_DFFE_PP_/CLK at 0.442, mean 0.505; 1 of 260 port registers over
+           fail port_skew/func/TT/clk_core: 0.051486 ns (at most 0.05), u_phase_acc.frac_q[10]$_DFFE_PP_/CLK at 0.3235, mean 0.375; 1 of 260 port registers over
+
+What the run shows:
+
+- Slack passes: setup and hold in both modes at every corner, the first
+  time at the top (setup +23.1 ps at SS, from ``u_phase_acc.frac_q[9]`` to
+  ``u_window.window_q[104]``; hold +10.1 ps, shift mode at SS, at
+  ``u_lane_4/scan_in[0]``). The setup miss of run T13 is gone.
+- The output registers no longer set the port skew; the one register over
+  is ``u_phase_acc.frac_q[10]``, 63.0 ps before the mean at SS. The
+  accumulator's offset in the skew schedule is -60 ps, so a register of
+  it on a port path cannot lie within 50 ps of the port registers' mean.
+  It is on a port path because it ends a scan chain: sign-off's worst
+  output hold in func mode runs from it to ``scan_out[19]``. The chain
+  must end on a register at offset 0, as the stitching already keeps
+  chains off a synchroniser's first stage, or the register be listed
+  under ``[[timing.offset]]`` with the schedule as its reason.
+- DRC, LVS, IR drop, routing, gate-level simulation and crossings pass
+  (23 groups in all). The record group fails because setup moved from the
+  recorded -0.1 ps (run T13) to +23.1 ps.
+- The structure, equivalence and RTL groups, and the project's scan shift
+  simulation (Verilator: "Wire inputs its own output", at
+  ``assign s_axis_tready = hold_eco_15_net``), fail on one cause: the
+  ECO put its hold buffers on the output ports ``s_axis_tready`` and
+  ``scan_out[16]`` by moving each port to a new net, so the old net kept
+  the port's name inside the block and the written netlist joined the two.
+  The ECO stage now keeps each port on its net (commit 94c22d2); that fix
+  has not been through a run.
+- One pin is 0.1 ps over the 320 ps slew limit at SS (``place7788/A``).
+
+Because ``top-scan`` failed, make stopped before the skew schedule table
+and flat timing, so neither ran on this layout.

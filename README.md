@@ -13,38 +13,39 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 **Status: not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS
 and meets every target of its own (run L5); rebuilt from a clean checkout
 in run T14 it came out byte-identical and passed sign-off with the
-release bars. The top `gahnite_rrc` was last signed off in full as run
-T13: 27 groups pass, among them gate-level simulation, crossings, LVS,
-DRC, IR drop, electrical limits, and hold in both modes at every corner,
-and it fails on two figures, setup at SS by 0.1 ps at one endpoint and
-the port skew of the output registers, 53.6 ps against 50 ps. Run T14
-rebuilt both levels from a clean checkout with a new clock tree for the
-output registers and wider ECO checks; its ECO stage stopped twice on a
-router error (DRT-1231) and was fixed in the stage's script, and its
-sign-off has not been run (record "Run T14"). The misses are listed in
-`signoff/pending` with their cause. The RTL is frozen (section "RTL
+release bars. The top `gahnite_rrc` was rebuilt from a clean checkout as
+run T14, with a levelled clock tree for the output registers and wider
+ECO checks. Its sign-off passes slack for the first time (setup +23.1 ps,
+hold +10.1 ps, both modes at every corner) and 23 groups with it, DRC and
+LVS among them, and fails on three causes: the ECO's hold buffers at two output ports left a loop in
+the netlist (structure, equivalence, RTL and the project's scan shift
+simulation; the stage is fixed, not yet rerun), one accumulator register
+on a port path 63.0 ps before the port registers' mean (port skew, against
+50 ps), and one pin 0.1 ps over the slew limit. The misses are listed in
+`signoff/pending` with their cause, and the records "Run T13" and "Run
+T14" in `runs/` give the diagnosis. The RTL is frozen (section "RTL
 freeze").
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T13 are from its sign-off run and the project's scripts on its final
-layout. The commit is the one that landed the figure's flow or bench.
+runs T13 and T14 are from their sign-off runs and the project's scripts on
+their final layouts; each row names its run. The commit is the one that landed the figure's flow or bench.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | -0.1 ps (signoff, u_parser.remaining_q[1] to coef bank 7 address), 1 endpoint; missed | L5 d12ae6b, T13 433666a |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +10.3 ps, worst of both modes at every corner (signoff) | L5, T13 433666a |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +23.1 ps (signoff; run T13: -0.1 ps at one endpoint) | L5 d12ae6b, T14 0e263bd |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +10.1 ps, worst of both modes at every corner (signoff; run T13: +10.3 ps) | L5, T14 0e263bd |
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 525.6 ps at the latest clk_core sink (own script) | L5, T13 |
 | Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 82.1 ps, clk_sym 6.7 ps (own script) | L5, T13 |
 | Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps (own script) | T13 |
-| Port skew at the output registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 53.6 ps at smp_data[7], 22 of 260 port registers over; missed | L5, T13 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 5.86% | L5, T13 |
-| SLVT cells | 35% | 0% | 0.30% | L5, T13 |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.0 ps at u_phase_acc.frac_q[10], 1 of 260 over; the output registers now within the limit (run T13: 53.6 ps at smp_data[7], 22 over); missed | L5, T14 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 5.78% | L5, T14 |
+| SLVT cells | 35% | 0% | 0.2% (53 of 25,267) | L5, T14 |
 | Idle over full-load standard-cell power | 15% | . | 6.49% (own script, flat final netlists; 7.18 over 110.61 mW) | T13 |
 | Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script; 51.0% in the flow's figure) | L5, T13 |
 | Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T13 |
@@ -77,24 +78,31 @@ sign-off with the release bars, the top's synthesis, placement and clock
 stage came out byte-identical to the project's working build, and the
 top's first detailed route with the spine trunk ended clean in 42 minutes.
 
-Open, with figures in `signoff/pending` (run T13):
+Open, with figures in `signoff/pending` (run T14):
 
-- Setup at SS misses by 0.1 ps at one endpoint, bank 7's address from
-  the parser, through a BUFx2 repeater behind logic that the route stage's
-  bus rule does not reach. Run T14's ECO checks list every endpoint within
-  10 ps and size such repeaters; its sign-off has not been run.
-- The port skew of the output registers is 53.6 ps at SS against 50 ps.
-  Run T14 hangs their leaves below a levelled tree of mid drivers (15.5 ps
-  of spread on the clock stage's estimate, against 41 ps); its sign-off
-  has not been run.
-- Flat timing fails func setup at SS by the same 0.1 ps (run T13).
+- The ECO put hold buffers on the output ports `s_axis_tready` and
+  `scan_out[16]` by moving each port to a new net, which left a loop in the
+  final netlist. Sign-off's structure, equivalence and RTL groups and the
+  project's scan shift simulation fail on it. The ECO stage keeps each
+  port on its net since commit 94c22d2; a session on run T14's finished
+  route showed the new code writing a clean netlist, but no ECO run has
+  used it.
+- The port skew: `u_phase_acc.frac_q[10]` lies 63.0 ps before the mean of
+  the port registers at SS, against 50 ps. It ends a scan chain at
+  `scan_out[19]`, which makes it a port register, and the accumulator's
+  schedule offset is -60 ps: the chain must end on a register at offset 0
+  (as it already avoids a synchroniser's first stage), or the register be
+  listed under `[[timing.offset]]`. The output registers, which set the
+  miss of run T13 (53.6 ps), now lie within the limit.
+- Sign-off's record group fails because setup moved from -0.1 ps (run
+  T13, recorded) to +23.1 ps; the figures are to be recorded once the
+  other rows close.
+- One pin, `place7788/A`, has 320.1 ps of slew at SS against 320 ps.
+- The skew schedule table and flat timing did not run on run T14 (make
+  stopped at the scan shift failure); their last figures are run T13's.
 - In run T14 the FIFO read clocks came 33.4 ps late after routing, through
   a BUFx3 last stage that the clock stage's size trial chose on the
   estimate; the ECO check sized it to BUFx5 (6.0 ps early on the trial).
-  The skew schedule table of run T14 has not been written.
-- The ECO's detailed route can stop on DRT-1231 at a pin that the ECO did
-  not touch; the stage now lists such pins and make runs it again (run
-  T14). The rule has run once, by its `top-eco-run` target.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - Release 1.0 has not been cut (section "Release").
@@ -147,11 +155,10 @@ Release 1.0 has not been cut. Its run (record "Release 1.0: the run")
 started from a clean checkout with `build/` empty: `make -j2 THREADS=8
 signoff` rebuilt the lane byte-identical to run L5, and
 `signoff run signoff/rrc_lane.toml --release` gave SIGNOFF PASS. The top
-went through its finishing stage (run T14), and its ECO stage stopped on
-DRT-1231; with the stage's fix (commit 0e263bd) the ECO stage ran again,
-but the top's sign-off, `make handoff` and the top's release run did not
-fit in the session. Open in the release: the top's sign-off verdict and
-the misses in `signoff/pending` (run T13 figures). The hand-off views
+(run T14) stopped twice in its ECO stage on DRT-1231; with the stage
+fixed (commit 0e263bd) it reached its final layout, and its sign-off gave
+SIGNOFF FAIL with slack passing and the misses listed in
+`signoff/pending`. The top's release run was not made. The hand-off views
 built earlier by `make handoff` from runs T13 and L5 are not a release.
 
 ## Repository
