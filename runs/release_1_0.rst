@@ -66,8 +66,14 @@ schedule table and flat timing did not run.
 3. What did not run
 ===================
 
-``make handoff`` was started at 20:59 on these final layouts; the top's
-release run (``signoff run signoff/gahnite_rrc.toml --release``) did not
+``make handoff`` was run at 20:59 on these final layouts. It wrote the
+lane's views and the top's GDS, LEF, netlist, SPEF and Liberty views and
+the schedule table, and then failed at the top's written SDC: its own
+audit found that the written func-mode SDC leaves other endpoints
+unchecked than the source SDC on this layout, with OpenSTA reporting the
+two combinational loops of the ECO's port buffers (record "Run T14",
+section 4). It stops there by design.
+The top's release run (``signoff run signoff/gahnite_rrc.toml --release``) did not
 run, since the top fails sign-off and the session's time was up. Release
 1.0 is therefore not cut, and no commit is release 1.0. The checkout's
 build folder keeps every stage, and a stage reruns only when its inputs'

@@ -227,5 +227,11 @@ What the run shows:
   has not been through a run.
 - One pin is 0.1 ps over the 320 ps slew limit at SS (``place7788/A``).
 
-Because ``top-scan`` failed, make stopped before the skew schedule table
-and flat timing, so neither ran on this layout.
+Because ``top-scan`` failed, make stopped before the skew schedule target
+and flat timing. ``make handoff``, run afterwards on the same layout,
+wrote the schedule table with the same script (committed as
+``runs/top_t14_skew_schedule.txt``): every group lies within 15 ps of its
+offset at SS except the lanes, whose latest lane is at +15.8 ps, 0.8 ps
+over. The output registers' routed range is -13.6 to +41.0 ps, much wider
+than the 15.5 ps of the clock stage's estimate, yet within the port skew
+limit. Flat timing did not run on this layout.

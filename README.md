@@ -98,8 +98,10 @@ Open, with figures in `signoff/pending` (run T14):
   T13, recorded) to +23.1 ps; the figures are to be recorded once the
   other rows close.
 - One pin, `place7788/A`, has 320.1 ps of slew at SS against 320 ps.
-- The skew schedule table and flat timing did not run on run T14 (make
-  stopped at the scan shift failure); their last figures are run T13's.
+- The skew schedule (table of run T14, written by `make handoff`): the
+  lanes' group reaches +15.8 ps at SS, 0.8 ps over 15 ps. Flat timing did
+  not run on run T14 (make stopped at the scan shift failure); its last
+  figures are run T13's.
 - In run T14 the FIFO read clocks came 33.4 ps late after routing, through
   a BUFx3 last stage that the clock stage's size trial chose on the
   estimate; the ECO check sized it to BUFx5 (6.0 ps early on the trial).
@@ -158,7 +160,9 @@ signoff` rebuilt the lane byte-identical to run L5, and
 (run T14) stopped twice in its ECO stage on DRT-1231; with the stage
 fixed (commit 0e263bd) it reached its final layout, and its sign-off gave
 SIGNOFF FAIL with slack passing and the misses listed in
-`signoff/pending`. The top's release run was not made. The hand-off views
+`signoff/pending`. `make handoff` on those layouts stopped at the top's
+written SDC on the same netlist loop, and the top's release run was not
+made. The hand-off views
 built earlier by `make handoff` from runs T13 and L5 are not a release.
 
 ## Repository
