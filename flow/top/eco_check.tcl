@@ -135,7 +135,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 # ---------------------------------------------------------------------------
 
 # Pins over Liberty's or the SDC's slew and capacitance limits, as
-# report_check_types lists them
+# report_check_types lists them. Slew is listed from 310 ps, 10 ps under
+# Liberty's 320 ps: sign-off's own extraction read place7788/A at 320.1 ps
+# at SS in run T14, where this session's read under the limit.
+set_max_transition 310 [current_design]
 tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
 set electrical_count 0
 foreach {line name limit value} [regexp -all -inline -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $text] {
@@ -264,6 +267,50 @@ if {$mode eq "func" && $corner eq "SS"} {
         set best [list $size$suffix $trial]
       }
     }
+    # A lane that its root gate's best size still leaves late has its delay
+    # buffers tried at a faster threshold voltage too, with that size in
+    # place. In run T14 the lanes of the trunk's two outer columns (0, 3, 4
+    # and 7) came 12 to 16 ps late after routing, 14 to 20 ps later than the
+    # clock stage's estimate, and the root gate's size moved them 2 ps.
+    set pad_masters {}
+    if {[regexp {^lanes_u_lane_\d+$} $name] && [lindex $best 1] < -6.0} {
+      set pads {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${name}_pad\\d+\$" [$inst getName]]} {
+          lappend pads $inst
+        }
+      }
+      foreach driver $drivers {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      }
+      set pad_original {}
+      foreach pad $pads {
+        lappend pad_original [[$pad getMaster] getName]
+      }
+      foreach vt {L SL} {
+        set trial_masters {}
+        foreach pad $pads master $pad_original {
+          regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$vt faster
+          set found [[ord::get_db] findMaster $faster]
+          if {$found eq "NULL"} {
+            flow_error "no master $faster for the delay buffer [$pad getName]"
+          }
+          $pad swapMaster $found
+          lappend trial_masters $faster
+        }
+        set trial [dict get [branch_errors] $name]
+        if {abs($trial) < abs([lindex $best 1]) - 2.0} {
+          set best [list [lindex $best 0] $trial]
+          set pad_masters {}
+          foreach pad $pads master $trial_masters {
+            lappend pad_masters [$pad getName] $master
+          }
+        }
+      }
+      foreach pad $pads master $pad_original {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
     foreach driver $drivers master $original {
       $driver swapMaster [[ord::get_db] findMaster $master]
     }
@@ -273,6 +320,10 @@ if {$mode eq "func" && $corner eq "SS"} {
         lappend names [$driver getName]
       }
       puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" [join $names " "] [lindex $best 0] $error [lindex $best 1]]
+      incr schedule_count
+    }
+    foreach {pad master} $pad_masters {
+      puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" $pad $master $error [lindex $best 1]]
       incr schedule_count
     }
   }
