@@ -5,7 +5,7 @@
 
 # The instance at the root of a flop's clock, through clock gates and
 # clock buffers
-proc clock_root {inst} {
+proc flop_clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     if {$net eq "NULL"} break
@@ -59,7 +59,7 @@ proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows
   set by_domain {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set root [clock_root $inst]
+    set root [flop_clock_root $inst]
     set domain ""
     foreach {pattern chains} $domains {
       if {[string match $pattern $root]} {
