@@ -196,17 +196,32 @@ proc size_up {inst sizes} {
 }
 
 set sized 0
+set electrical_drivers {}
 foreach pin [dict keys $electrical] {
   set driver [driver_of $pin]
   if {$driver eq "NULL"} {
     puts "ECO: no driver found for $pin"
     continue
   }
+  # A driver with several listed loads is changed once
+  if {[dict exists $electrical_drivers [$driver getName]]} continue
+  dict set electrical_drivers [$driver getName] 1
   set master [[$driver getMaster] getName]
   if {[string match BUF* $master]} {
     incr sized [size_up $driver {x6f x12f x16f x24}]
   } elseif {[string match INV* $master]} {
     incr sized [size_up $driver {x4 x6 x8 x11 x13}]
+  } elseif {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    # Any other cell keeps its size and footprint and goes one threshold
+    # voltage faster. In run T14 place7788/A, at 320.1 ps at SS, hung on
+    # the scan flop phase_valid (SDFHx4, the largest, at RVT) with 33 loads.
+    set faster [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
+    if {$faster eq "NULL"} {
+      flow_error "no faster master for [$driver getName] ($master)"
+    }
+    $driver swapMaster $faster
+    $driver setPlacementStatus PLACED
+    incr sized
   } else {
     puts "ECO: $pin is driven by [$driver getName] ($master), left as it is"
   }

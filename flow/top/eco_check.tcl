@@ -135,23 +135,38 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 # ---------------------------------------------------------------------------
 
 # Pins over Liberty's or the SDC's slew and capacitance limits, as
-# report_check_types lists them. Slew is listed from 310 ps, 10 ps under
-# Liberty's 320 ps: sign-off's own extraction read place7788/A at 320.1 ps
-# at SS in run T14, where this session's read under the limit.
-set_max_transition 310 [current_design]
-tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+# report_check_types lists them, each once
 set electrical_count 0
-foreach {line name limit value} [regexp -all -inline -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $text] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+set electrical_listed {}
+proc list_violators {text standard_cells_only} {
+  global channel electrical_count electrical_listed
+  foreach {line name limit value} [regexp -all -inline -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      flow_error "pin $name of the electrical report not found"
+    }
+    if {$standard_cells_only && ([get_property $pin is_port]
+        || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock])} continue
+    set db_name [db_pin_name $pin]
+    if {[dict exists $electrical_listed $db_name]} continue
+    dict set electrical_listed $db_name 1
+    puts $channel [format "electrical\t%s\t%s\t%s" $db_name $limit $value]
+    incr electrical_count
   }
-  if {$pin eq ""} {
-    flow_error "pin $name of the electrical report not found"
-  }
-  puts $channel [format "electrical\t%s\t%s\t%s" [db_pin_name $pin] $limit $value]
-  incr electrical_count
 }
+tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+list_violators $text 0
+
+# Standard-cell pins are listed from 310 ps of slew, 10 ps under Liberty's
+# 320 ps: sign-off's own extraction read place7788/A at 320.1 ps at SS in
+# run T14, where this session read 317.8 ps. The lanes' and SRAMs' pins
+# keep their own views' limits.
+set_max_transition 310 [current_design]
+tee -quiet -variable text {report_check_types -max_slew -violators}
+list_violators $text 1
 
 # Clock pins of standard cells over 55 ps at TT, against the 60 ps limit.
 # The SRAM clock pins are left to the schedule, since a larger leaf would
