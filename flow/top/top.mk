@@ -36,7 +36,7 @@ $(TOP)/2_floorplan.odb: $(call stamps,$(TOP)/1_synth.v flow/top/floorplan.tcl $(
 $(TOP)/3_pdn.odb: $(call stamps,$(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/pdn.tcl,3_pdn)
 
-$(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl scripts/skew_schedule.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+$(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/place.tcl,4_place)
 
 # The clock stage builds the scheduled branches, so it also follows the
