@@ -9,11 +9,11 @@ gahnite_rrc,core_area_um2,92033.3
 gahnite_rrc,die_area_um2,94831.5
 gahnite_rrc,excepted_endpoints,81
 gahnite_rrc,exceptions,23
-gahnite_rrc,hold_slack_ns,0.010284
+gahnite_rrc,hold_slack_ns,0.007739
 gahnite_rrc,max_delays_ns,1
 gahnite_rrc,period_ns,1
 gahnite_rrc,power_mw,184.453
-gahnite_rrc,setup_slack_ns,-9.6e-05
+gahnite_rrc,setup_slack_ns,0.023137
 gahnite_rrc,synth_cells,21240
 gahnite_rrc,timed_endpoints,22048
 gahnite_rrc,wire_length_um,398514
