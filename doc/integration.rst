@@ -11,10 +11,10 @@ floorplan in Gahnite-RRC specification. The lane is signed off. The top is
 not yet signed off, and its open items are kept with its sign-off
 configuration.
 
-Every measured figure below names its run: run T13 for the top's final
+Every measured figure below names its run: run T14b for the top's final
 layout and its timing, clocks, drop and flat power, and run L5 for the
 lane. Pins, straps and keep-outs were read from the layout of run T11,
-which has the same floorplan, grid and pins as run T13. Figures
+which has the same floorplan, grid and pins as run T14b. Figures
 marked estimate rest on the SRAMs' timing views, which exist for the
 typical corner only, or on the SRAM powers that the specification assumes.
 
@@ -27,13 +27,13 @@ placed standard cells without fillers and tap cells, tie cells included.
 .. table:: Size of the block
 
    ============================ ==================== ==================== ======================
-   Item                         Top, run T13         Lane, run L5         Block
+   Item                         Top, run T14b        Lane, run L5         Block
    ============================ ==================== ==================== ======================
    outline (um)                 433.080 x 218.970    44.928 x 84.000      433.080 x 218.970
    core inset from the edge     2.160 um             1.080 um west and    .
                                                      east, 0.540 um south
                                                      and 0.570 um north
-   placed standard cells        25,277               13,360 in each lane  132,157 (25,277 +
+   placed standard cells        25,267               13,360 in each lane  132,147 (25,267 +
                                                                           8 x 13,360)
    SRAM macros                  11                   none                 11
    ============================ ==================== ==================== ======================
@@ -44,7 +44,7 @@ placed standard cells without fillers and tap cells, tie cells included.
 ``make handoff`` writes the views of each level from its final layout into
 ``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
 below is ``rrc_lane`` or ``gahnite_rrc``. They were built from the final
-layouts of runs T13 and L5, and the schedule table of run T13 is kept in
+layouts of runs T14b and L5, and the schedule table of run T14b is kept in
 ``runs/``. The table gives each file, how it is
 made and what it serves.
 
@@ -209,33 +209,37 @@ registers are clocked at offset 0.
 
 The insertion delay of ``clk_core`` must not exceed 600 ps at SS, the figure
 that matches the serializer. The table gives the arrivals on the final
-layout (run T13) from the arrival tables of the skew schedule, which take
+layout (run T14b) from the arrival tables of the skew schedule, which take
 the latest rising arrival at each clock pin with the 5% late derate. A lane
 counts as the arrival at its ``clk_lane`` pin plus the lane's own mean
 delay.
 
-.. table:: Clock arrivals of ``clk_core``, run T13
+.. table:: Clock arrivals of ``clk_core``, run T14b
 
    ============================================================ ========= =========
    Clock pins                                                   SS (ps)   FF (ps)
    ============================================================ ========= =========
-   ordinary registers, mean (the reference of the schedule)     488.6     291.5
-   output registers of ``smp_data`` and ``smp_valid``, mean     496.9     290.1
-   lane registers, mean                                         494.8     277.9
-   latest clock pin                                             542.3     340.7
+   ordinary registers, mean (the reference of the schedule)     522.2     310.5
+   output registers of ``smp_data`` and ``smp_valid``, mean     528.2     298.9
+   lane registers, mean                                         517.1     285.6
+   latest clock pin (``lane_offset[7]``)                        568.9     354.3
    ============================================================ ========= =========
 
 The chip balances the serializer's clock against the output registers. The
 port budgets count from the registers at the ports, whose mean arrival in
-sign-off (run T13, midway between early and late) is 472.0 ps at SS and
-281.9 ps at FF for ``clk_core``, and 274.3 ps and 145.9 ps for ``clk_sym``.
+sign-off (run T14b, midway between early and late) is 505.1 ps at SS and
+300.1 ps at FF for ``clk_core``, and 274.4 ps and 145.9 ps for ``clk_sym``.
 Inside the lane the clock reaches the port registers after 170.3 ps at SS
 and 90.3 ps at FF on average, counted from the driver that sign-off puts on
-``clk_lane`` (run L5). In run T13 every group lies within 15 ps of its
-scheduled offset at SS, as the skew schedule table shows. The output
-registers on ``smp_data`` paths spread further than sign-off allows for the
-registers of a port, up to 53.6 ps after the mean of the port registers
-against 50 ps, which the open items list.
+``clk_lane`` (run L5). In run T14b every group lies within 15 ps of its
+scheduled offset at SS, as the skew schedule table shows. One register on
+a port path lies further from the port registers' mean than sign-off
+allows: ``u_phase_acc.frac_q[10]``, which ends the scan chain of
+``scan_out[19]`` and which the schedule clocks 60 ps early, lies 63.1 ps
+before the mean at SS against 50 ps. The open items list it. Its only
+port path is the one to ``scan_out[19]``, and the chip's budget for that
+output counts from the port registers' mean, 63.1 ps after this register's
+clock.
 
 5. Resets
 =========
@@ -296,13 +300,13 @@ share and the drop that sign-off measured.
    Level   Share  VDD      VSS      Run
    ======= ====== ======== ======== ================
    lane    1.0%   0.44%    0.41%    L5
-   top     2.0%   1.77%    1.90%    T13, estimate
+   top     2.0%   1.77%    1.90%    T14b, estimate
    ======= ====== ======== ======== ================
 
 The top's figures are estimates, because they rest on the macro powers of
 Gahnite-RRC specification, section 10.1. With no dwell active the block's
-standard-cell power is 6.49% of its full-load figure, 7.18 of 110.61 mW,
-measured flat by the idle-ratio script on the final netlists of run T13 with
+standard-cell power is 6.63% of its full-load figure, 7.34 of 110.70 mW,
+measured flat by the idle-ratio script on the final netlists of run T14b with
 the activity of the workload and idle testbench runs.
 
 7. Port budgets

@@ -107,7 +107,7 @@ The table gives the mutant results of the sign-off runs.
      - Control logic
      - Survivors
    * - ``gahnite_rrc``
-     - T11
+     - T14b
      - 28 of 30 (1 set aside)
      - 20 of 20 (1 proved equivalent)
      - 2
@@ -162,7 +162,7 @@ below.
 
 The table takes the verification requirements item by item and names the
 test, run or check that covers each. Results were read from the full
-sign-off report of run T11 for the top, from the sign-off report of run L5
+sign-off report of run T14b for the top, from the sign-off report of run L5
 for the lane, and from the run records named in the last column. In the
 sign-off, ``bench`` runs each testbench on the RTL and ``gatesim`` runs it on
 the synthesized and the final netlist.
@@ -230,7 +230,8 @@ the synthesized and the final netlist.
        case ``scan_bad_enable`` ties one flop's scan enable low and must
        fail.
      - The top passes with 20 chains and 20,365 flops (records "Run T11",
-       section 4, and "Run T13", section 3). The lane passes with 2 chains and 2,146 flops, and its bad
+       section 4, "Run T13", section 3, and "Run T14b", section 3; run T14
+       failed on the ECO's port loop, record "Run T14", section 4). The lane passes with 2 chains and 2,146 flops, and its bad
        case fails (lane checks of run L5, record "Run L5").
    * - four-state simulation, no control output unknown after reset
      - ``scripts/four_state_sim.py`` (Icarus) on the RTL of each level.
@@ -241,7 +242,8 @@ the synthesized and the final netlist.
        ``four_state_bad_reset.patch`` leaves ``active_q`` out of the reset
        and must fail.
      - The top passes, and its bad case fails (record "Run T11", section
-       4). The lane passes (lane checks of run L5).
+       4, and the make runs of release 1.0, record "Release 1.0: the
+       run"). The lane passes (lane checks of run L5).
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
      - pass at both levels. Two survivors at the top (section 4).
@@ -252,12 +254,13 @@ the synthesized and the final netlist.
      - ``workload``. Its activity drives the sign-off power check and the
        idle ratio.
      - 8.000 GS/s, no underrun, dwell start in 14 cycles (sign-off goals
-       of run T11)
+       of run T14b)
    * - timing across the hierarchy
      - ``scripts/flat_timing.tcl``, both modes at SS and FF
-     - runs T12 and T13 (records "Run T12", section 6, and "Run T13",
-       section 3). Run T13 fails func setup at SS by 0.1 ps on the path
-       that sign-off also misses, and passes hold in both modes.
+     - run T14b (record "Run T14b", section 3): all four sessions pass,
+       func setup +23.1 ps at SS and hold +2.2 ps at FF, shift hold
+       +3.5 ps at SS and +0.3 ps at FF. Runs T12 and T13 are in their
+       records; run T13 failed func setup at SS by 0.1 ps.
    * - SBY or EQY proof of a 64-bit sum
      - none. The project has no formal proof of its own, and equivalence
        is checked by ``signoff``.
