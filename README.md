@@ -46,7 +46,7 @@ of commit 8f29f7b.
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 554.4 ps at the latest clk_core sink (own script) | L5, T14b |
 | Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 74.4 ps, clk_sym 6.7 ps (own script) | L5, T14b |
 | Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -11.0 to -1.6 ps (own script, `runs/top_t14b_skew_schedule.txt`) | T14b |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed, listed after four attempts | L5, T14b |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed; four attempts, one at this register's cause (run T15) | L5, T14b |
 | Hold buffers | 8% lane, 10% top | 3.96% | 5.78% | L5, T14b |
 | SLVT cells | 35% | 0% | 0.21% (53 of 25,267) | L5, T14b |
 | Idle over full-load standard-cell power | 15% | . | 6.63% (own script, flat final netlists; 7.34 over 110.70 mW) | T14b |
@@ -79,13 +79,15 @@ byte-identical to run L5, and the top's synthesis, placement and clock
 stage byte-identical to the project's working build. The repeated lane
 and top stage code is in shared procs.
 
-Open, with figures in `signoff/pending`:
+Open (the first item is the one row of `signoff/pending`):
 
 - The port skew (sign-off's clock group): `u_phase_acc.frac_q[10]` lies
   63.1 ps before the mean of the port registers at SS, against 50 ps
   (51.6 ps at TT). It ends the scan chain of `scan_out[19]`, which puts it
   on a port path, and the skew schedule clocks the accumulator 60 ps
-  early. Four attempts are recorded (runs T12, T13, T14 and T15). Run T15
+  early. Four attempts at the port skew are recorded (runs T12, T13, T14
+  and T15); the first three brought the output registers within the
+  limit, and only run T15 aimed at this register. Run T15
   ended the chains on registers at offset 0, as intended, but its rebuilt
   route lost 38 ps of setup on the coefficient address bus and its
   finishing stage stopped on DRT-1231, so that rule was taken out again
