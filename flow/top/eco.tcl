@@ -10,35 +10,13 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # The ECO's detailed route can stop with DRT-1231, a pin without an access
 # point, on a net that the ECO did not touch: in run T14 the first ECO
 # route stopped at u_parser.bank_mask_q[1]/SE after 7 minutes. The stage
-# then writes the pins that the error names to eco/access_pins.txt and
-# stops, and make runs it again (up to three times in all): each later run
-# routes every signal net on those pins' instances again, from new global
-# routes. Run in the same session, the second detailed route left 4,709
-# violations that did not fall in 64 iterations (run T14).
+# then lists the pins and stops, and make runs it again (up to three times
+# in all); see record_access_pins in eco_route.tcl. Run in the same
+# session, the second detailed route left 4,709 violations that did not
+# fall in 64 iterations (run T14).
 set access_file $build_dir/eco/access_pins.txt
-set access_pins {}
-if {[file exists $access_file]} {
-  set channel [open $access_file r]
-  set access_pins [split [string trim [read $channel]] \n]
-  close $channel
-}
-rename route_in_detail route_in_detail_once
-proc route_in_detail {stage args} {
-  global access_file
-  if {![catch {tee -variable output [list route_in_detail_once $stage {*}$args]} message]} {
-    return
-  }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-  if {[string match *DRT-1231* $message] && [llength $pins]} {
-    set channel [open $access_file a]
-    foreach {match pin} $pins {
-      puts $channel $pin
-    }
-    close $channel
-    flow_error "DRT-1231 at [expr {[llength $pins] / 2}] pin(s), listed in $access_file for the next run"
-  }
-  error $message
-}
+set access_pins [read_access_pins $access_file]
+record_access_pins $access_file
 
 open_top_checkpoint 7_2_finish {FF}
 read_spef $build_dir/7_2_finish.spef
@@ -345,15 +323,7 @@ foreach item $held_back {
 
 # Nets on the instances of pins that an earlier run of this stage found
 # without an access point
-set access_insts {}
-foreach pin $access_pins {
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    flow_error "$access_file names $pin, whose instance is not in the database"
-  }
-  lappend access_insts $inst
-}
-set access_nets [signal_nets $access_insts]
+set access_nets [access_pin_nets $access_pins $access_file]
 if {[llength $access_pins]} {
   puts "ECO: [dict size $access_nets] nets on [llength $access_pins] pin(s) without access in an earlier run are routed again"
 }

@@ -43,6 +43,61 @@ proc renew_nets {names} {
   return $renewed
 }
 
+# A detailed route on the routed top can stop with DRT-1231, a pin without
+# an access point, on a net that the session did not touch (the first ECO
+# route of run T14, the finishing stage of run T15, both at
+# u_parser.bank_mask_q[1]/SE). The stage then appends the pins that the
+# error names to its access file and stops, and make runs it again, up to
+# three times in all: each later run routes every signal net on those pins'
+# instances again, from new global routes.
+proc read_access_pins {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file r]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  return $pins
+}
+
+proc record_access_pins {file} {
+  if {[llength [info commands route_in_detail_once]]} return
+  rename route_in_detail route_in_detail_once
+  set ::access_record_file $file
+  proc route_in_detail {stage args} {
+    set file $::access_record_file
+    if {![catch {tee -variable output [list route_in_detail_once $stage {*}$args]} message]} {
+      return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {[string match *DRT-1231* $message] && [llength $pins]} {
+      file mkdir [file dirname $file]
+      set channel [open $file a]
+      foreach {match pin} $pins {
+        puts $channel $pin
+      }
+      close $channel
+      flow_error "DRT-1231 at [expr {[llength $pins] / 2}] pin(s), listed in $file for the next run"
+    }
+    error $message
+  }
+}
+
+# Signal nets on the instances of the listed pins, by name
+proc access_pin_nets {pins file {nets {}}} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach pin $pins {
+    if {$pin eq ""} continue
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      flow_error "$file names $pin, whose instance is not in the database"
+    }
+    lappend insts $inst
+  }
+  return [signal_nets $insts $nets]
+}
+
 # Nets of one session's changes, one name a line, for the next to route
 proc write_net_list {file names} {
   set channel [open $file w]

@@ -11,6 +11,12 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # clocks, which are generated at the root gates, the fast corner's latency
 # at the slow corner too, and hold repair then chased 3,345 false misses of
 # up to 240 ps at the lane pins.
+# A detailed route stopped on DRT-1231 lists its pins, and make runs the
+# stage again (record_access_pins in eco_route.tcl).
+set access_file $build_dir/eco/finish_access_pins.txt
+set access_pins [read_access_pins $access_file]
+record_access_pins $access_file
+
 open_top_checkpoint 7_1_shift_hold {FF}
 read_spef $build_dir/6_route.spef
 set ::clock_tree_built 1
@@ -33,6 +39,10 @@ puts [format "Hold on extracted parasitics: worst %.1f ps" $worst_hold]
 set before [lock_placed_cells]
 start_eco_route
 set touched [renew_nets [read_net_list $build_dir/7_1_shift_hold.nets]]
+set touched [access_pin_nets $access_pins $access_file $touched]
+if {[llength $access_pins]} {
+  puts "Finish: nets on [llength $access_pins] pin(s) without access in an earlier run are routed again"
+}
 if {$worst_hold < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 }

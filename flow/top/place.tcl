@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
 
 open_top_checkpoint 3_pdn
 read_constraints [design_entry {flow sdc}]

@@ -52,10 +52,32 @@ set ::clock_tree_built 1
 read_constraints [design_entry {flow sdc}]
 apply_vt_policy timing
 
+# Each cell's master, by name, to lock the unchanged ones later
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Locks every placed cell that has the master it had in cell_masters, so
+# that legalisation moves only new and resized cells
+proc lock_unchanged_cells {masters} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # Global-route estimates read the window nets to the lanes up to 20% faster
 # than sign-off's extraction at SS, where 57 pins stood 1 to 61 ps over the
 # 320 ps slew limit (the top's sign-off, run T9), so the repair keeps 20%
 # in hand.
+set before [cell_masters]
 repair_design -slew_margin 20
 
 # The window bus fans out from the spine to the lanes of a row, and one
@@ -133,15 +155,62 @@ proc size_bank_bus_repeaters {} {
   puts "Coefficient bus: $sized repeaters sized to BUFx6f"
 }
 size_bank_bus_repeaters
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 
-global_route -start_incremental
-global_connect
-detailed_placement -max_displacement $legalise_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_congestion_repair.rpt
-check_placement
+# Placement's repair leaves buffers of drive 1 to 3 on long nets that the
+# placement estimate reads light. In run T15 the worst routed path, from
+# u_parser.remaining_q[1] to the address of coefficient bank 2, ran
+# through three such BUFx2 in a row (place6022, place6021, place6020, 133
+# to 163 ps of slew at SS on the extraction), which the repair below left
+# alone because the global route read them within its margin. Every
+# buffer of drive 1 to 3 with over 100 ps of output slew on a path within
+# 30 ps of setup is therefore a BUFx6f before the repair: on run T15's
+# clock-tree database this took 19 buffers and cut the repair's violating
+# endpoints from 146 to 11.
+proc size_weak_buffers {slack_ps slew_ps} {
+  set sized {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack_ps] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $sized [$inst getName]]} continue
+      if {![regexp {^BUFx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_ps} continue
+      dict set sized [$inst getName] [format %.1f $slew]
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+    }
+  }
+  puts "Weak buffers on near-critical paths: [dict size $sized] sized to BUFx6f ($sized)"
+}
 
-estimate_parasitics -global_routing
+# The repairs, the legalisation and a global route from scratch go round
+# until the global route's own estimate meets setup, at most three times.
+# In run T15 the repair ended at -1.8 ps, but legalisation moved cells by
+# up to 36 um and the incremental global route after it read -59.3 ps;
+# with the weak buffers sized as well, the incremental route stopped on
+# congestion (GRT-0116). Cells that the repair did not change are
+# therefore locked while the changed ones are legalised, and the design is
+# routed globally again in full, with the congestion iterations of the
+# first route.
+for {set round 1} {1} {incr round} {
+  size_weak_buffers 30.0 100.0
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+  lock_unchanged_cells $before
+  global_connect
+  detailed_placement -max_displacement $legalise_displacement
+  unlock_cells
+  check_placement
+  route_globally
+  estimate_parasitics -global_routing
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Global route round %d: worst setup %.1f ps" $round $worst]
+  if {$worst >= 0.0 || $round == 3} break
+  set before [cell_masters]
+}
+
 report_stage 6_1_global_route
 save_checkpoint 6_1_global_route
 

@@ -5,7 +5,7 @@
 
 # The instance at the root of a flop's clock, through clock gates and
 # clock buffers
-proc clock_root {inst} {
+proc flop_clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     if {$net eq "NULL"} break
@@ -43,7 +43,13 @@ proc clock_root {inst} {
 #
 # A chain must not end on the first stage of a synchronizer, because its
 # scan output would then carry a signal that has not yet settled. Such a
-# flop is swapped with the one before it.
+# flop is moved off the end.
+#
+# Neither end may be a register that the skew schedule clocks apart from
+# the tree (the accumulator at -60 ps), because the register at each end is
+# on a port path, and sign-off holds the registers on port paths within
+# 50 ps of their mean arrival. In run T14 the chain of scan_out[19] ended on
+# u_phase_acc.frac_q[10], 63.0 ps before the mean at SS.
 proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows} {
   global row_height
   set block [ord::get_db_block]
@@ -53,7 +59,7 @@ proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows
   set by_domain {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set root [clock_root $inst]
+    set root [flop_clock_root $inst]
     set domain ""
     foreach {pattern chains} $domains {
       if {[string match $pattern $root]} {
@@ -82,7 +88,9 @@ proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows
         [serpentine [lrange $strip 0 $half-1] $band_height 1] \
         [serpentine [lrange $strip $half end] $band_height 0]]
       set members [end_near_output $members "${scan_out_port}\[$port\]"]
-      set members [end_off_first_stage $members $port]
+      set offset_registers [offset_register_patterns]
+      set members [move_off_end $members $port [concat *first_stage* $offset_registers]]
+      set members [lreverse [move_off_end [lreverse $members] $port $offset_registers]]
       connect_chain $scan_in_port $scan_out_port $port $members
       puts "Scan: chain $port has [llength $members] flops clocked from $domain"
       incr port
@@ -90,24 +98,44 @@ proc stitch_top_chains {scan_in_port scan_out_port first_chain domains band_rows
   }
 }
 
-# A chain that would end on a synchronizer's first stage ends instead on
-# the nearest flop before it that is none, moved to the end. Synchronizer
-# stages sit side by side, so swapping the last two flops is not enough.
-proc end_off_first_stage {members port} {
+# A chain whose last flop matches one of patterns ends instead on the
+# nearest flop before it that matches none, moved to the end. Synchronizer
+# stages sit side by side, and so do the accumulator's registers, so
+# swapping the last two flops is not enough.
+proc move_off_end {members port patterns} {
   set last [expr {[llength $members] - 1}]
   for {set k $last} {$k >= 0} {incr k -1} {
-    if {![string match *first_stage* [[lindex $members $k] getName]]} {
+    if {![matches_any $patterns [[lindex $members $k] getName]]} {
       break
     }
   }
   if {$k < 0} {
-    flow_error "chain $port holds only synchronizer first stages"
+    flow_error "chain $port holds only flops that may not end it ($patterns)"
   }
   if {$k == $last} {
     return $members
   }
   set end [lindex $members $k]
   return [concat [lreplace $members $k $k] [list $end]]
+}
+
+# Instance patterns of the registers that the skew schedule clocks at an
+# offset other than 0, from its groups' clock pins
+proc offset_register_patterns {} {
+  global schedule_groups
+  set patterns {}
+  dict for {group spec} $schedule_groups {
+    if {[dict get $spec offset] == 0} continue
+    foreach pin [dict get $spec pins] {
+      if {[string match */CLK $pin]} {
+        lappend patterns [string range $pin 0 end-4]
+      }
+    }
+  }
+  if {![llength $patterns]} {
+    flow_error "the skew schedule names no register at an offset"
+  }
+  return $patterns
 }
 
 # The chain, turned if need be so that it ends at its end nearer the scan

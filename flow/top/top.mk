@@ -36,7 +36,7 @@ $(TOP)/2_floorplan.odb: $(call stamps,$(TOP)/1_synth.v flow/top/floorplan.tcl $(
 $(TOP)/3_pdn.odb: $(call stamps,$(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/pdn.tcl,3_pdn)
 
-$(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+$(TOP)/4_place.odb: $(call stamps,$(TOP)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl scripts/skew_schedule.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	$(call openroad_run,top,$(TOP),flow/top/place.tcl,4_place)
 
 # The clock stage builds the scheduled branches, so it also follows the
@@ -70,9 +70,20 @@ $(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets &: $(call stamps,$(TOP)/7_1
 	$(call openroad_run,top,$(TOP),flow/top/shift_hold.tcl,7_1_shift_hold,SHIFT_CORNER=SS)
 
 # The finishing run repairs func-mode hold and routes the new cells of
-# both modes.
+# both modes. Like the ECO run below, it runs again when its detailed
+# route stops on a pin without an access point.
 $(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef &: $(call stamps,$(TOP)/7_1_shift_hold.odb $(TOP)/7_1_shift_hold.nets $(TOP)/6_route.spef \
                   flow/top/finish.tcl flow/top/eco_route.tcl $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
+	@rm -f $(TOP)/eco/finish_access_pins.txt
+	@for attempt in 1 2 3; do \
+	  $(MAKE) --no-print-directory top-finish-run && exit 0; \
+	  grep -q 'DRT-1231' $(TOP)/logs/7_2_finish.log || exit 1; \
+	  cp $(TOP)/logs/7_2_finish.log $(TOP)/logs/7_2_finish_attempt$$attempt.log; \
+	done; exit 1
+
+# One run of the finishing stage; DRT-1231 lists its pins for the next run
+.PHONY: top-finish-run
+top-finish-run:
 	$(call openroad_run,top,$(TOP),flow/top/finish.tcl,7_2_finish)
 
 # The misses left after it are read in one session for each mode and
