@@ -76,15 +76,27 @@ if {![llength $delays]} {
 set buffer_ps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 puts $channel [format "buffer\tBUFx2_ASAP7_75t_L\t%.2f" $buffer_ps]
 
+# In shift mode the lanes' scan inputs are held to 16 ps more. Flat timing
+# of run T16's final layout, with the routed lanes' own netlist and
+# parasitics, read u_lane_4/coef_r[1]/SI 6.6 ps short of hold at SS and
+# 3.7 ps at FF, behind a hold buffer (hold_eco_6) that this check had
+# placed to bring the lane's scan input to 8 ps by the lane's timing view.
+set lane_scan_extra_ps 16.0
+
 set hold_count 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target_ps] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_target_ps + $lane_scan_extra_ps}]] {
   set pin [db_pin_name [get_property $path_end endpoint]]
   set slack [get_property $path_end slack]
 
   # scan_en is released above only to clock the lanes, and is held at 1
   # in shift mode, so its own paths to the scan enables are not checked
   if {$mode eq "shift" && [string match */SE $pin]} continue
-  set buffers [expr {int(ceil(($hold_target_ps - $slack) / $buffer_ps))}]
+  set target $hold_target_ps
+  if {$mode eq "shift" && [string match {u_lane_*/scan_in*} $pin]} {
+    set target [expr {$hold_target_ps + $lane_scan_extra_ps}]
+  }
+  if {$slack >= $target} continue
+  set buffers [expr {int(ceil(($target - $slack) / $buffer_ps))}]
   puts $channel [format "hold\t%s\t%.2f\t%d" $pin $slack $buffers]
   incr hold_count
 }
@@ -344,6 +356,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
 
   # Leaves of the clustered branches, one at a time
+  set leaf_masters {}
   set means [domain_means]
   foreach branch $branches {
     lassign $branch name measured driven offset
@@ -369,8 +382,65 @@ if {$mode eq "func" && $corner eq "SS"} {
       $inst swapMaster [[ord::get_db] findMaster $first]
       if {[lindex $best 0] ne $first} {
         puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" $leaf [lindex $best 0] $error [lindex $best 1]]
+        dict set leaf_masters $leaf [lindex $best 0]
         incr schedule_count
       }
+    }
+  }
+
+  # Sign-off holds the registers on port paths within 50 ps of their mean
+  # arrival. In run T16 it read smp_data[11] 50.1 ps after the mean at SS,
+  # on sample_out_leaf2, a BUFx24 that the sizing above cannot make
+  # larger. A register of clk_core on an output port's path that lies more
+  # than 38 ps after the mean of those registers has its leaf driver
+  # listed one threshold voltage faster, on the size chosen above. The
+  # check reads output ports only: tracing the input ports' fanout this way
+  # did not end within 15 minutes. On run T16's final layout it read the
+  # latest of them 44.2 ps after its mean, where sign-off, whose mean also
+  # counts the input ports' registers, read 50.1 ps; hence 38 ps.
+  set port_registers {}
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    set start [get_property $path_end startpoint]
+    set clock [get_property $path_end startpoint_clock]
+    if {[get_property $start is_port] || $clock eq "" || [get_name $clock] ne "clk_core"} continue
+    # The path starts at the register's output; its clock pin is measured
+    set clock_pin [[[sta::sta_to_db_pin $start] getInst] findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      dict set port_registers $clock_pin 1
+    }
+  }
+  if {![dict size $port_registers]} {
+    flow_error "no register of clk_core found on an output port's path"
+  }
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set port_mean [mean_arrival [dict keys $port_registers]]
+  set late_leaves {}
+  foreach iterm [dict keys $port_registers] {
+    set excess [expr {[clock_arrival $iterm] - $port_mean}]
+    if {$excess <= 38.0} continue
+    set leaf NULL
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf [$candidate getInst]
+      }
+    }
+    if {$leaf eq "NULL"} {
+      flow_error "no clock driver for [iterm_name $iterm]"
+    }
+    set name [$leaf getName]
+    if {![dict exists $late_leaves $name] || [dict get $late_leaves $name] < $excess} {
+      dict set late_leaves $name $excess
+    }
+  }
+  puts [format "Port registers of clk_core on output paths: %d, mean %.1f ps, %d leaves over 38 ps" \
+    [dict size $port_registers] $port_mean [dict size $late_leaves]]
+  dict for {name excess} $late_leaves {
+    set master [expr {[dict exists $leaf_masters $name] ? [dict get $leaf_masters $name]
+                      : [[[[ord::get_db_block] findInst $name] getMaster] getName]}]
+    if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L faster] || [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]} {
+      puts $channel [format "resize\t%s\t%s\t%.2f\t%.2f" $name $faster [expr {-$excess}] [expr {-$excess}]]
+      incr schedule_count
     }
   }
 }
