@@ -22,9 +22,14 @@ layout. Sign-off's clock group fails
 on one register: `u_phase_acc.frac_q[10]` ends a scan chain, which puts
 it on a port path, and lies 63.1 ps before the port registers' mean at SS
 against 50 ps, because the skew schedule clocks the accumulator 60 ps
-early. That miss is listed in `signoff/pending` after four attempts, so
-the top's verdict is SIGNOFF OPEN, and SIGNOFF FAIL with the release
-bars. The records "Run T14", "Run T15" and "Run T14b" in `runs/` give the
+early. Run T16, the top rebuilt from its routing stage with that register
+taken off the chain ends (not released), also passes 28 groups (setup
++22.9 ps, hold +5.5 ps) and misses the port skew by 0.14 ps on the late
+side, at the output register `smp_data[11]`; two project scripts fail on
+its layout (flat timing in shift mode and the skew schedule). The port
+skew miss is listed in `signoff/pending` with every attempt, so the top's
+verdict is SIGNOFF OPEN, and SIGNOFF FAIL with the release bars. The
+records "Run T14", "Run T15", "Run T14b" and "Run T16" in `runs/` give the
 diagnosis. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
@@ -46,7 +51,7 @@ of commit 8f29f7b.
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 554.4 ps at the latest clk_core sink (own script) | L5, T14b |
 | Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 74.4 ps, clk_sym 6.7 ps (own script) | L5, T14b |
 | Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -11.0 to -1.6 ps (own script, `runs/top_t14b_skew_schedule.txt`) | T14b |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed; four attempts, one at this register's cause (run T15) | L5, T14b |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed. Run T16: 50.1 ps at smp_data[11], 1 of 260 over; missed by 0.14 ps (signoff) | L5, T14b, T16 1a7bcec |
 | Hold buffers | 8% lane, 10% top | 3.96% | 5.78% | L5, T14b |
 | SLVT cells | 35% | 0% | 0.21% (53 of 25,267) | L5, T14b |
 | Idle over full-load standard-cell power | 15% | . | 6.63% (own script, flat final netlists; 7.34 over 110.70 mW) | T14b |
@@ -77,28 +82,34 @@ layouts of runs T14b and L5, and `make handoff` writes every view of both
 levels from them. From a clean checkout (run T14) the lane came out
 byte-identical to run L5, and the top's synthesis, placement and clock
 stage byte-identical to the project's working build. The repeated lane
-and top stage code is in shared procs.
+and top stage code is in shared procs. Since commit 1a7bcec the top's
+routing stage sizes the weak buffers of near-critical paths and routes
+globally again after its repair, and the finishing stage runs again on a
+pin without an access point (DRT-1231), as the ECO stage does: run T16's
+route read +21.0 ps of setup on its extraction, against -32.7 ps in run
+T15, and its stages ran without a manual step.
 
 Open (the first item is the one row of `signoff/pending`):
 
-- The port skew (sign-off's clock group): `u_phase_acc.frac_q[10]` lies
-  63.1 ps before the mean of the port registers at SS, against 50 ps
-  (51.6 ps at TT). It ends the scan chain of `scan_out[19]`, which puts it
-  on a port path, and the skew schedule clocks the accumulator 60 ps
-  early. Four attempts at the port skew are recorded (runs T12, T13, T14
-  and T15); the first three brought the output registers within the
-  limit, and only run T15 aimed at this register. Run T15
-  ended the chains on registers at offset 0, as intended, but its rebuilt
-  route lost 38 ps of setup on the coefficient address bus and its
-  finishing stage stopped on DRT-1231, so that rule was taken out again
-  for the release (record "Run T15").
-- DRT-1231 at `u_parser.bank_mask_q[1]/SE`, in the spine among the lane
-  bus repeaters, stopped the first ECO route of runs T14 and T14b and the
-  finishing stage of run T15. The ECO stage runs again with the pin
-  listed and then routes clean; the finishing stage has no such rerun.
-- The routing stage sizes the lane and coefficient data repeaters but not
-  those of the coefficient address bus, whose BUFx2 chain (`place6020` to
-  `place6022`) set the worst setup path of runs T13 and T15.
+- The port skew (sign-off's clock group). In release 1.0 (run T14b)
+  `u_phase_acc.frac_q[10]` lies 63.1 ps before the mean of the port
+  registers at SS, against 50 ps (51.6 ps at TT): it ends the scan chain
+  of `scan_out[19]`, and the skew schedule clocks the accumulator 60 ps
+  early. Since commit 1a7bcec the chains end off registers at a schedule
+  offset, and run T16 built with it puts the accumulator within the
+  limit; its one register over is the output register `smp_data[11]`,
+  50.1 ps after the mean, on a BUFx24 leaf that the schedule's leaf
+  sizing cannot make larger. Five attempts are recorded (runs T12 to T16,
+  records "Run T14", "Run T15" and "Run T16"). Commit f50ceaf takes such
+  a leaf one threshold voltage faster in the ECO; its run is not recorded
+  here.
+- Run T16's layout fails two project scripts that pass on release 1.0's:
+  flat timing in shift mode (hold at the lanes' scan inputs, -6.6 ps at
+  SS and -3.7 ps at FF, where the lane's timing view read +5.5 ps or more;
+  commit f50ceaf holds those inputs to 24 ps in the ECO) and the skew
+  schedule (the inner lanes 13.0 to 19.9 ps early, the accumulator's
+  latest pin 15.4 ps off; the ECO check read the inner lanes within 6 ps,
+  and why it disagrees with the table was not traced).
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - The top is not signed off, so release 1.0 gives its figures with the
