@@ -167,10 +167,15 @@ Run by the same make on the final layout:
   The lanes spread from -19.9 to +7.5 ps: the ECO check, which read the
   outer lanes (0, 3, 4, 7) 6 to 7 ps late, sized their root gates to
   ICGx3, and the table reads them 4.3 to 7.5 ps late and the inner lanes
-  (1, 2, 5, 6) 13.0 to 19.9 ps early, where the check had read them within
-  6 ps of their target. The accumulator is at -46.5 ps against -60 (its
-  latest pin 15.4 ps off). Why the check and the table disagree on the
-  inner lanes was not traced in this run.
+  (1, 2, 5, 6) 13.0 to 19.9 ps early. The inner lanes' root gates are
+  ICGx2, the smallest size that the check tries, and the check had no
+  other move for an early lane, so it listed nothing for them. A probe on
+  the final layout (not a recorded run) read the same four lanes 13.1 to
+  20.0 ps early in the check's own terms, and trying their delay buffers
+  one and two drives smaller (BUFx4 to BUFx3 and BUFx2) moved none of them
+  by 2 ps: an early lane needs another delay buffer, which the ECO does
+  not yet insert. The accumulator is at -46.5 ps against -60 (its latest
+  pin 15.4 ps off).
 - idle ratio: not run to its end; make stopped at the failing flat timing.
 
 6. Outcome

@@ -107,9 +107,9 @@ Open (the first item is the one row of `signoff/pending`):
   flat timing in shift mode (hold at the lanes' scan inputs, -6.6 ps at
   SS and -3.7 ps at FF, where the lane's timing view read +5.5 ps or more;
   commit f50ceaf holds those inputs to 24 ps in the ECO) and the skew
-  schedule (the inner lanes 13.0 to 19.9 ps early, the accumulator's
-  latest pin 15.4 ps off; the ECO check read the inner lanes within 6 ps,
-  and why it disagrees with the table was not traced).
+  schedule (the inner lanes 13.0 to 19.9 ps early with their root gates
+  already at the smallest size that the ECO check tries, and the
+  accumulator's latest pin 15.4 ps off).
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - The top is not signed off, so release 1.0 gives its figures with the
