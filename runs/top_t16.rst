@@ -189,9 +189,15 @@ register, and two of the project's checks fail (flat timing in shift mode,
 the skew schedule's lanes and accumulator). Run T14b remains the release's
 run. Commit f50ceaf adds two ECO check rules for the next run from this
 finishing stage: the leaf of an output register more than 38 ps after its
-mean goes one threshold voltage faster (it lists ``sample_out_leaf2`` on
-this layout), and the lanes' scan inputs are held to 24 ps in shift mode
+mean goes one threshold voltage faster (on this layout it lists
+``sample_out_leaf0`` to ``sample_out_leaf3``, BUFx24, RVT to LVT), and the lanes' scan inputs are held to 24 ps in shift mode
 (eight of them, one buffer each, on this layout).
 
 The final layout's picture is ``runs/top_t16_layout.png`` (M2, M4, M6
 and M7, as for the release's picture).
+
+A run of the ECO stage again from this finishing stage with commit
+f50ceaf was started in the same session. Its checks listed the same four
+leaves on the finishing stage's layout and twelve hold endpoints at the
+lanes' scan inputs in shift mode at SS, but its detailed route had not
+ended when the session's work was landed, so it has no result here.
