@@ -144,8 +144,46 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} break
 }
 
-# A branch left early by more than the tolerance gets one small delay
-# buffer at its head, if that brings it nearer its target.
+# A branch left early by more than the tolerance gets one delay buffer at
+# its head, of the master that brings it nearest its target, if that is
+# nearer than without it. One BUFx2 at RVT alone took the accumulator from
+# 16.7 ps early to 15.0 ps late, and coefficient banks 2 and 6 from 13 ps
+# early to 10 ps late (run T16, routed figure plus estimate).
+set pad_masters {
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+}
+
+# The pin in front of which a branch's delay buffer goes, on a net of the
+# branch's own: the one load of its head, or for a lane the clock pin of
+# its root gate behind the lane's last delay buffer. Run T16's lanes 1, 2,
+# 5 and 6, in the trunk's inner columns, came 12.9 to 20.0 ps early on the
+# extracted wires with their root gates at ICGx2, the smallest, and a
+# smaller delay buffer moved none of them by 2 ps (probe on T16's final
+# layout), so an early lane gets one more delay buffer.
+proc early_pad_pin {name} {
+  set block [ord::get_db_block]
+  if {[regexp {^lanes_u_lane_(\d+)$} $name -> lane]} {
+    set gate [$block findInst u_root_gate_$lane.u_icg]
+    if {$gate eq "NULL"} {
+      return ""
+    }
+    set pin [$gate findITerm CLK]
+    return [expr {[own_net $name [$pin getNet]] ? $pin : ""}]
+  }
+  set head [$block findInst ${name}_stage0]
+  if {$head eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
 set added 0
 set errors [routed_errors]
 foreach branch $branches {
@@ -153,25 +191,29 @@ foreach branch $branches {
   set error [dict get $errors $name]
   if {$error <= $branch_tolerance} continue
   set before_pad $error
-
-  # The delay buffer goes behind the head, on a net of the branch's own
-  set head [[ord::get_db_block] findInst ${name}_stage0]
-  if {$head eq "NULL"} continue
-  set loads {}
-  foreach iterm [[[$head findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set pin [early_pad_pin $name]
+  if {$pin eq ""} {
+    puts [format "Schedule ECO: %s is %+.1f ps early and has no pin for a delay buffer" $name $error]
+    continue
+  }
+  insert_delay $pin ${name}_padeco$added [lindex $pad_masters 0]
+  set pad [[ord::get_db_block] findInst ${name}_padeco$added]
+  set best [list "" $before_pad]
+  foreach master $pad_masters {
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    set trial [dict get [routed_errors] $name]
+    puts [format "  %s with %s at its head: %+.1f ps" $name $master $trial]
+    if {abs($trial) < abs([lindex $best 1])} {
+      set best [list $master $trial]
     }
   }
-  if {[llength $loads] != 1} continue
-  insert_delay [lindex $loads 0] ${name}_padeco$added BUFx2_ASAP7_75t_R
-  set pad [[ord::get_db_block] findInst ${name}_padeco$added]
-  set error [dict get [routed_errors] $name]
-  if {abs($error) >= abs($before_pad)} {
+  if {[lindex $best 0] eq ""} {
     remove_pad $pad
     incr removed -1
     continue
   }
+  $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts [format "Schedule ECO: %s from %+.1f to %+.1f ps with %s" $name $before_pad [lindex $best 1] [lindex $best 0]]
   foreach iterm [$pad getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
