@@ -76,29 +76,50 @@ if {![llength $delays]} {
 set buffer_ps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 puts $channel [format "buffer\tBUFx2_ASAP7_75t_L\t%.2f" $buffer_ps]
 
-# In shift mode the lanes' scan inputs are held to 16 ps more. Flat timing
-# of run T16's final layout, with the routed lanes' own netlist and
-# parasitics, read u_lane_4/coef_r[1]/SI 6.6 ps short of hold at SS and
-# 3.7 ps at FF, behind a hold buffer (hold_eco_6) that this check had
-# placed to bring the lane's scan input to 8 ps by the lane's timing view.
-set lane_scan_extra_ps 16.0
+# In shift mode the lanes' scan inputs are held to 32 ps more, and are
+# judged without the wire into the lane's pin. Flat timing, with the routed
+# lanes' own netlist and parasitics, read u_lane_4/coef_r[1]/SI 6.6 ps
+# short of hold at SS on run T16's final layout, where the lane's timing
+# view read +5.5 ps; on run T16b's, u_lane_7/coef_r[1]/SI 17.7 ps short
+# where the view read -0.3 ps. In run T16b this check read
+# u_lane_7/scan_in[0] at +10.2 ps at SS with 55.0 ps of it on the wire from
+# the input buffer to the lane's pin (184 ps of slew); the ECO's hold
+# buffer, placed at the pin, took that wire's delay off, and sign-off read
+# -0.3 ps behind it.
+set lane_scan_extra_ps 32.0
 
 set hold_count 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_target_ps + $lane_scan_extra_ps}]] {
+proc list_hold {pin slack target} {
+  global channel buffer_ps hold_count
+  if {$slack >= $target} return
+  set buffers [expr {int(ceil(($target - $slack) / $buffer_ps))}]
+  puts $channel [format "hold\t%s\t%.2f\t%d" $pin $slack $buffers]
+  incr hold_count
+}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target_ps] {
   set pin [db_pin_name [get_property $path_end endpoint]]
-  set slack [get_property $path_end slack]
 
   # scan_en is released above only to clock the lanes, and is held at 1
   # in shift mode, so its own paths to the scan enables are not checked
   if {$mode eq "shift" && [string match */SE $pin]} continue
-  set target $hold_target_ps
-  if {$mode eq "shift" && [string match {u_lane_*/scan_in*} $pin]} {
-    set target [expr {$hold_target_ps + $lane_scan_extra_ps}]
+  if {$mode eq "shift" && [string match {u_lane_*/scan_in*} $pin]} continue
+  list_hold $pin [get_property $path_end slack] $hold_target_ps
+}
+if {$mode eq "shift"} {
+  set lane_scan_pins [get_pins -quiet u_lane_*/scan_in*]
+  if {![llength $lane_scan_pins]} {
+    flow_error "no lane scan input found"
   }
-  if {$slack >= $target} continue
-  set buffers [expr {int(ceil(($target - $slack) / $buffer_ps))}]
-  puts $channel [format "hold\t%s\t%.2f\t%d" $pin $slack $buffers]
-  incr hold_count
+  set lane_scan_paths [find_timing_paths -path_delay min -to $lane_scan_pins -group_path_count 100 -endpoint_path_count 1]
+  if {[llength $lane_scan_paths] != [llength $lane_scan_pins]} {
+    flow_error "[llength $lane_scan_paths] hold paths to [llength $lane_scan_pins] lane scan inputs"
+  }
+  foreach path_end $lane_scan_paths {
+    set points [get_property $path_end points]
+    set wire [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points end-1] arrival]}]
+    set slack [expr {[get_property $path_end slack] - $wire}]
+    list_hold [db_pin_name [get_property $path_end endpoint]] $slack [expr {$hold_target_ps + $lane_scan_extra_ps}]
+  }
 }
 
 # ---------------------------------------------------------------------------
