@@ -25,12 +25,15 @@ against 50 ps, because the skew schedule clocks the accumulator 60 ps
 early. Run T16, the top rebuilt from its routing stage with that register
 taken off the chain ends (not released), also passes 28 groups (setup
 +22.9 ps, hold +5.5 ps) and misses the port skew by 0.14 ps on the late
-side, at the output register `smp_data[11]`; two project scripts fail on
-its layout (flat timing in shift mode and the skew schedule). The port
-skew miss is listed in `signoff/pending` with every attempt, so the top's
-verdict is SIGNOFF OPEN, and SIGNOFF FAIL with the release bars. The
-records "Run T14", "Run T15", "Run T14b" and "Run T16" in `runs/` give the
-diagnosis. The RTL is frozen (section "RTL freeze").
+side, at the output register `smp_data[11]`. Run T16b, its ECO stage run
+again with the late output registers' leaves one threshold voltage
+faster, meets the port skew (41.7 ps at SS) and misses shift-mode hold by
+0.3 ps at SS at one lane scan input, `u_lane_7/scan_in[0]`; two project
+scripts fail on its layout (flat timing in shift mode and the skew
+schedule). With the port skew met, its row is gone from the pending
+list, so sign-off's verdict on the top is SIGNOFF FAIL until a run
+passes. The records "Run T14", "Run T15", "Run T14b", "Run
+T16" and "Run T16b" in `runs/` give the diagnosis. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
@@ -51,7 +54,7 @@ of commit 8f29f7b.
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 554.4 ps at the latest clk_core sink (own script) | L5, T14b |
 | Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 74.4 ps, clk_sym 6.7 ps (own script) | L5, T14b |
 | Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -11.0 to -1.6 ps (own script, `runs/top_t14b_skew_schedule.txt`) | T14b |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed. Run T16: 50.1 ps at smp_data[11], 1 of 260 over; missed by 0.14 ps (signoff) | L5, T14b, T16 1a7bcec |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 63.1 ps at u_phase_acc.frac_q[10], 1 of 260 over (the output registers within the limit); missed. Run T16: 50.1 ps at smp_data[11], 1 of 260 over; missed by 0.14 ps. Run T16b: 41.7 ps at smp_data[11], met (signoff) | L5, T14b, T16 1a7bcec, T16b f50ceaf |
 | Hold buffers | 8% lane, 10% top | 3.96% | 5.78% | L5, T14b |
 | SLVT cells | 35% | 0% | 0.21% (53 of 25,267) | L5, T14b |
 | Idle over full-load standard-cell power | 15% | . | 6.63% (own script, flat final netlists; 7.34 over 110.70 mW) | T14b |
@@ -89,27 +92,32 @@ pin without an access point (DRT-1231), as the ECO stage does: run T16's
 route read +21.0 ps of setup on its extraction, against -32.7 ps in run
 T15, and its stages ran without a manual step.
 
-Open (the first item is the one row of `signoff/pending`):
+Open (no item is listed as pending, so `signoff/pending` is gone):
 
-- The port skew (sign-off's clock group). In release 1.0 (run T14b)
-  `u_phase_acc.frac_q[10]` lies 63.1 ps before the mean of the port
-  registers at SS, against 50 ps (51.6 ps at TT): it ends the scan chain
-  of `scan_out[19]`, and the skew schedule clocks the accumulator 60 ps
-  early. Since commit 1a7bcec the chains end off registers at a schedule
-  offset, and run T16 built with it puts the accumulator within the
-  limit; its one register over is the output register `smp_data[11]`,
-  50.1 ps after the mean, on a BUFx24 leaf that the schedule's leaf
-  sizing cannot make larger. Five attempts are recorded (runs T12 to T16,
-  records "Run T14", "Run T15" and "Run T16"). Commit f50ceaf takes such
-  a leaf one threshold voltage faster in the ECO; its run is not recorded
-  here.
-- Run T16's layout fails two project scripts that pass on release 1.0's:
-  flat timing in shift mode (hold at the lanes' scan inputs, -6.6 ps at
-  SS and -3.7 ps at FF, where the lane's timing view read +5.5 ps or more;
-  commit f50ceaf holds those inputs to 24 ps in the ECO) and the skew
-  schedule (the inner lanes 13.0 to 19.9 ps early with their root gates
-  already at the smallest size that the ECO check tries, and the
-  accumulator's latest pin 15.4 ps off).
+- The top's sign-off. The port skew, open in release 1.0 (run T14b,
+  `u_phase_acc.frac_q[10]` 63.1 ps before the port registers' mean at SS
+  against 50 ps), is met in run T16b (41.7 ps at SS), after the chains
+  ended off registers at a schedule offset (commit 1a7bcec, run T16) and
+  the late output registers' leaves went one threshold voltage faster
+  (commit f50ceaf). Run T16b misses shift-mode hold by 0.3 ps at SS at
+  `u_lane_7/scan_in[0]`: the ECO check counted one hold buffer against
+  the slack of a path whose last 55 ps lay on the wire into the lane's
+  pin, which the buffer at the pin took off (record "Run T16b"). Commit
+  39a5e2d times the lanes' scan inputs without that wire; its run is not
+  recorded here.
+- Flat timing in shift mode fails on the layouts of runs T16 and T16b at
+  the lanes' scan inputs (run T16b: -17.7 ps at SS at
+  `u_lane_7/coef_r[1]/SI`, where the lane's timing view read -0.3 ps, and
+  -5.7 ps at FF at `u_lane_3/coef_r[118]/SI`); commit 39a5e2d holds those
+  inputs to 40 ps by the view in the ECO.
+- The skew schedule fails on the layouts of runs T16 and T16b: the inner
+  lanes 1, 2, 5 and 6 up to 19.9 ps early with their root gates already
+  at the smallest size, and the accumulator's latest pin 15.1 to 15.4 ps
+  off. Commit 47346b8 gives an early lane a delay buffer in front of its
+  root gate in the schedule ECO after routing, and picks each early
+  branch's delay buffer to bring it nearest its target; on run T16's
+  routed database it brings every lane and the accumulator within 2 ps
+  (routed figure plus estimate). Its run is not recorded here.
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - The top is not signed off, so release 1.0 gives its figures with the
