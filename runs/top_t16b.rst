@@ -103,9 +103,10 @@ buffer's 40.6 ps replaced it. The check's count did not allow for that.
   shift mode fails, -17.7 ps at SS at ``u_lane_7/coef_r[1]/SI`` behind
   ``u_lane_7/scan_in[0]`` (the lane's view read -0.3 ps) and -5.7 ps at
   FF at ``u_lane_3/coef_r[118]/SI``.
-- skew schedule (``runs/top_t16b_skew_schedule.txt``): fails as in run T16 (lanes group: lanes 1, 2, 5 and 6
-  up to 19.8 ps early; accumulator's latest pin 15.1 ps off), since the
-  ECO does not move the lanes or the accumulator.
+- skew schedule (``runs/top_t16b_skew_schedule.txt``): fails as in run T16
+  (lanes group: lanes 1, 2, 5 and 6 up to 19.8 ps early; accumulator's
+  latest pin 15.1 ps off), since the ECO does not move the lanes or the
+  accumulator.
 - idle ratio: not run to its end; its simulation was stopped when the
   next run was started.
 
