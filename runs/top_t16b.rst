@@ -107,8 +107,9 @@ buffer's 40.6 ps replaced it. The check's count did not allow for that.
   (lanes group: lanes 1, 2, 5 and 6 up to 19.8 ps early; accumulator's
   latest pin 15.1 ps off), since the ECO does not move the lanes or the
   accumulator.
-- idle ratio: not run to its end; its simulation was stopped when the
-  next run was started.
+- idle ratio: pass, 6.60% (idle 7.311 mW over 110.695 mW of standard-cell
+  power in the workload, flat final netlists). Its simulation was stopped
+  once when the next run was started and was run again to its end.
 
 5. Outcome
 ==========
