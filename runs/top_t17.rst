@@ -120,6 +120,9 @@ Figures from its report:
 - static IR drop 1.90% on VSS and 1.77% on VDD (limit 2%);
 - no routing opens or shorts, DRC clean on the windows the deck ran.
 
+``signoff run --release`` on the same layout, in a folder of its own
+(``build/signoff_release_top``), also gives SIGNOFF PASS with 29 groups.
+
 The worst path of each mode and corner is in ``runs/top_t17_paths.txt``
 (written by ``scripts/path_excerpts.py``).
 
