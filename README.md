@@ -15,8 +15,9 @@ is not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS and
 meets every target of its own (run L5); rebuilt from a clean checkout it
 came out byte-identical (run T14). The top `gahnite_rrc` gives SIGNOFF PASS in
 run T17, all 29 applicable groups (setup +23.1 ps, hold +17.2 ps, both
-modes at every corner; port skew 40.2 ps against 50 ps), with no pending
-row, and every project script passes on its final layout. Run T17 was
+modes at every corner; port skew 40.2 ps against 50 ps), also with the
+release bars, with no pending row, and every project script passes on its
+final layout. Run T17 was
 built in a kept build folder over the stages of runs T15 and T16, which
 make found unchanged in content, so it is not the one `make signoff`
 from an empty folder that a release needs; release 1.0 (run T14b, SIGNOFF
