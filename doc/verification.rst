@@ -242,8 +242,9 @@ the synthesized and the final netlist.
        ``four_state_bad_reset.patch`` leaves ``active_q`` out of the reset
        and must fail.
      - The top passes, and its bad case fails (record "Run T11", section
-       4, and the make runs of release 1.0, record "Release 1.0: the
-       run"). The lane passes (lane checks of run L5).
+       4, and the make runs of releases 1.0 and 1.1, records "Release
+       1.0: the run" and "Release 1.1: the run"). The lane passes (lane
+       checks of run L5).
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
      - pass at both levels. Two survivors at the top (section 4).

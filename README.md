@@ -10,24 +10,19 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed top, run T17: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t17_layout.png)
 
-**Status: both levels give SIGNOFF PASS; the release is still 1.0, which
-is not signed off.** The lane partition `rrc_lane` gives SIGNOFF PASS and
-meets every target of its own (run L5); rebuilt from a clean checkout it
-came out byte-identical (run T14). The top `gahnite_rrc` gives SIGNOFF PASS in
-run T17, all 29 applicable groups (setup +23.1 ps, hold +17.2 ps, both
-modes at every corner; port skew 40.2 ps against 50 ps), also with the
-release bars, with no pending row, and every project script passes on its
-final layout. Run T17 was
-built in a kept build folder over the stages of runs T15 and T16, which
-make found unchanged in content, so it is not the one `make signoff`
-from an empty folder that a release needs; release 1.0 (run T14b, SIGNOFF
-OPEN on the port skew) stays the release until such a run is recorded.
-The records "Run T14" to "Run T17" in `runs/` give the closure: the
-accumulator register taken off the scan chain ends (run T16), the late
-output registers' leaves one threshold voltage faster (run T16b), the
-early lanes slowed by a delay buffer after routing and the lanes' scan
-inputs held without the wire into their pins (run T17). The RTL is frozen
-(section "RTL freeze").
+**Status: signed off, release 1.1.** Both levels give SIGNOFF PASS, with
+the release bars too, from a clean checkout with an empty build folder
+built by `make signoff` at one commit (section "Release"), and every
+project script passes on their final layouts, with no pending row. The
+lane partition `rrc_lane` meets every target of its own (run L5). The top
+`gahnite_rrc` is run T17's layout (setup +23.1 ps, hold +17.2 ps, both
+modes at every corner; port skew 40.2 ps against 50 ps), whose database
+and netlist the release run rebuilt byte-identical. The records "Run T14"
+to "Run T17" in `runs/` give the closure: the accumulator register taken
+off the scan chain ends (run T16), the late output registers' leaves one
+threshold voltage faster (run T16b), the early lanes slowed by a delay
+buffer after routing and the lanes' scan inputs held without the wire into
+their pins (run T17). The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
@@ -102,10 +97,6 @@ How the top closed, by class (records "Run T14" to "Run T17"):
 
 Open:
 
-- A release. Run T17 was built in a kept build folder over runs T15 and
-  T16's stages, not by one `make signoff` from an empty folder, so it is
-  not released; release 1.0 (run T14b) stays the release, with the top's
-  verdict SIGNOFF OPEN (section "Release").
 - Mutants 3 and 14 of the top survive; no legal port sequence reaches them
   (reasons in Gahnite-RRC verification, section 4).
 - The lane's timing view reads the lanes' scan inputs' hold below flat
@@ -157,28 +148,27 @@ input changes.
 
 ## Release
 
-Release 1.0 is commit e202342. It is not signed off: the top's sign-off
-gives SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one item.
-Its run is recorded in "Release 1.0: the run" (`runs/release_1_0.rst`):
-a clean checkout with `build/` empty, `make -j2 THREADS=8 signoff`, the
-top's ECO stage run again at a later commit (run T14b), then `make
-handoff` and `signoff run signoff/NAME.toml --release` at each level.
+Release 1.1 carries the design and flow files of commit 0a6e1cb; the
+commits after it change only records and this README. Its run is
+recorded in "Release 1.1: the run" (`runs/release_1_1.rst`): a clean
+checkout of 0a6e1cb with `build/` empty, `make -k -j1 THREADS=8 signoff`,
+stopped once at the top's first ECO check and resumed as `make -k -j2
+THREADS=8 signoff` in the same folder, then `signoff run signoff/NAME.toml
+--release` at each level and `make handoff`, in one session.
 
 | Level | Run | `signoff run` | `signoff run --release` |
 |---|---|---|---|
-| `rrc_lane` | L5 (rebuilt byte-identical in run T14) | SIGNOFF PASS | SIGNOFF PASS |
-| `gahnite_rrc` | T14b | SIGNOFF OPEN, 28 groups pass, clocks open | SIGNOFF FAIL, 28 groups pass, clocks failed |
+| `rrc_lane` | L5 (netlist rebuilt byte-identical) | SIGNOFF PASS | SIGNOFF PASS |
+| `gahnite_rrc` | T17 (database and netlist rebuilt byte-identical) | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 29 groups |
 
 Every project script passes on the final layouts of both levels, and
 `make handoff` writes every view of both into `build/handoff/`
-(Gahnite-RRC integration notes, section 2). Open in release 1.0:
+(Gahnite-RRC integration notes, section 2).
 
-- the port skew of `clk_core` at `u_phase_acc.frac_q[10]`, 63.1 ps at SS
-  and 51.6 ps at TT against 50 ps (section "What is closed and what is
-  open");
-- the run is not one unbroken `make` from an empty folder: the top's ECO
-  stage ran in a second session at commit 8f29f7b over the first
-  session's build, whose earlier stages make found unchanged in content.
+Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
+was not signed off: the top gave SIGNOFF OPEN on the port skew of
+`clk_core` at `u_phase_acc.frac_q[10]` (63.1 ps at SS against 50 ps), and
+its run was not one `make` from an empty folder.
 
 ## Repository
 
