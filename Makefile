@@ -107,7 +107,8 @@ LANE_FINAL   := $(LANE)/7_final.odb $(LANE)/7_final.def $(LANE)/7_final.v $(LANE
 $(LANE_FINAL) &: $(call stamps,$(LANE)/6_route.odb $(LANE)/6_route.spef flow/lane/finish.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
 	$(call openroad_run,lane,$(LANE),flow/lane/finish.tcl,7_final)
 
-LANE_VIEW_INPUTS = $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/lane/views.tcl $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
+LANE_VIEW_INPUTS = $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/lane/views.tcl flow/timing_view.tcl \
+                     $(LANE_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
 
 $(LANE)/views/rrc_lane.lef: $(LANE_VIEW_INPUTS)
 	$(call openroad_run,lane,$(LANE),flow/lane/views.tcl,8_views_lef,VIEW=lef)
@@ -237,7 +238,7 @@ $(LANE_HANDOFF_LIBS): $(LANE_HANDOFF)/rrc_lane_%.lib: $(call stamps,$(LANE)/view
 LANE_SHIFT_SDC  := constraints/rrc_lane_shift.sdc
 LANE_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare/rrc_lane_shift_$(corner).lib)
 
-$(LANE_SHIFT_LIBS): $(HANDOFF)/compare/rrc_lane_shift_%.lib: $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/handoff.tcl \
+$(LANE_SHIFT_LIBS): $(HANDOFF)/compare/rrc_lane_shift_%.lib: $(call stamps,$(LANE)/7_final.odb $(LANE)/7_final.spef flow/handoff.tcl flow/timing_view.tcl \
                   $(LANE_SHIFT_SDC) $(LANE_COMMON)) $(LANE_DESIGN)
 	$(call openroad_run,lane,$(LANE),flow/handoff.tcl,9_handoff_shift_$*,VIEW=timing CORNER=$* MODE_SDC=$(LANE_SHIFT_SDC) OUTPUT=$@)
 

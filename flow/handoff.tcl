@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # The top's own stages time the lane at SS and FF only
 if {$level eq "top"} {
@@ -40,7 +41,7 @@ if {$view eq "timing"} {
   set corner $::env(CORNER)
   read_views [list $corner] 0
   open_final_layout
-  write_timing_view [list $sdc] [file rootname [file tail $output]] $output
+  write_block_view [list $sdc] [file rootname [file tail $output]] $output
   exit
 }
 

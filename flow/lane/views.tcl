@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. timing_view.tcl]
 
 # One view per session, because with several corners loaded every model
 # takes the slow corner's clock-to-output.
@@ -20,4 +21,4 @@ if {$view eq "lef"} {
 
 read_platform [list $view]
 open_final_layout
-write_timing_view [design_entry {flow sdc}] ${design}_$view $views_dir/${design}_$view.lib
+write_block_view [design_entry {flow sdc}] ${design}_$view $views_dir/${design}_$view.lib

@@ -85,7 +85,10 @@ puts $channel [format "buffer\tBUFx2_ASAP7_75t_L\t%.2f" $buffer_ps]
 # u_lane_7/scan_in[0] at +10.2 ps at SS with 55.0 ps of it on the wire from
 # the input buffer to the lane's pin (184 ps of slew); the ECO's hold
 # buffer, placed at the pin, took that wire's delay off, and sign-off read
-# -0.3 ps behind it.
+# -0.3 ps behind it. The lane's timing views now carry the lane's derates
+# in their check arcs, which made 10.3 to 11.4 ps of that gap at the scan
+# inputs at SS; the 32 ps stay until flat timing on a layout built with
+# those views shows what is left.
 set lane_scan_extra_ps 32.0
 
 set hold_count 0

@@ -117,7 +117,7 @@ top-eco-run:
 # Views for chip integration. Each timing view also writes the clock
 # arrivals at its corner for the schedule table.
 TOP_VIEWS    := $(TOP)/views/gahnite_rrc.lef $(TOP)/views/gahnite_rrc_SS.lib $(TOP)/views/gahnite_rrc_FF.lib
-TOP_VIEW_INPUTS = $(call stamps,$(TOP)/7_final.odb $(TOP)/7_final.spef flow/top/views.tcl scripts/skew_schedule.tcl \
+TOP_VIEW_INPUTS = $(call stamps,$(TOP)/7_final.odb $(TOP)/7_final.spef flow/top/views.tcl flow/timing_view.tcl scripts/skew_schedule.tcl \
                     $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 
 $(TOP)/views/gahnite_rrc.lef: $(TOP_VIEW_INPUTS)
@@ -226,7 +226,7 @@ $(TOP_HANDOFF)/gahnite_rrc_%.spef: $(call stamps,$(TOP)/7_final.spef)
 # Timing models of each mode at each corner, one OpenROAD process each.
 # Shift mode clocks the top from scan_clk, so its models differ from the
 # functional ones and are handed over beside them.
-TOP_HANDOFF_INPUTS = $(call stamps,$(TOP)/7_final.odb $(TOP)/7_final.spef flow/handoff.tcl $(TOP_LANE_TT) \
+TOP_HANDOFF_INPUTS = $(call stamps,$(TOP)/7_final.odb $(TOP)/7_final.spef flow/handoff.tcl flow/timing_view.tcl $(TOP_LANE_TT) \
                        $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 
 $(TOP_HANDOFF)/gahnite_rrc_func_%.lib: $(TOP_HANDOFF_INPUTS) $(call stamps,$(TOP_SDC))

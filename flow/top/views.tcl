@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. timing_view.tcl]
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] .. .. scripts skew_schedule.tcl]
 
@@ -24,7 +25,7 @@ if {$view eq "lef"} {
 read_platform [list $view]
 read_macro_views [list $view] 0
 open_final_layout
-write_timing_view [design_entry {flow sdc}] ${design}_$view $views_dir/${design}_$view.lib
+write_block_view [design_entry {flow sdc}] ${design}_$view $views_dir/${design}_$view.lib
 
 # ---------------------------------------------------------------------------
 # Clock arrivals for the schedule table
