@@ -213,16 +213,6 @@ proc open_final_layout {} {
   read_spef $build_dir/7_final.spef
 }
 
-# The models carry the routed tree's latency and the extracted wires, and
-# the SDC is read without its driving cell, which write_timing_model would
-# count into every arc.
-proc write_timing_view {sdc_files library output} {
-  set ::timing_view 1
-  set ::clock_tree_built 1
-  read_constraints $sdc_files
-  write_timing_model -library_name $library -cell_name $::design $output
-}
-
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
 }

@@ -89,6 +89,9 @@ proc replace_check_arcs {text derated underated} {
   return [list [join $out \n] $replaced]
 }
 
+# The model carries the routed tree's latency and the extracted wires, and
+# the SDC is read without its driving cell, which write_timing_model would
+# count into every arc.
 proc write_block_view {sdc_files library output} {
   set ::timing_view 1
   set ::clock_tree_built 1
