@@ -127,6 +127,15 @@ lane-route: $(LANE)/6_route.odb
 lane-finish: $(LANE_FINAL)
 lane-views: $(LANE_VIEWS)
 
+# The view writer must stop where its recheck of the model's paths, without
+# derates, does not give the model's own values
+.PHONY: lane-views-case
+lane-views-case: $(LANE_FINAL) tests/cases/timing_view_bad_model.tcl flow/timing_view.tcl
+	$(call expect_failure,timing_view_bad_model,LEVEL=lane BUILD_DIR=$(LANE) CASE_OUTPUT=$(CHECK_CASES)/timing_view_bad_model.lib \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit tests/cases/timing_view_bad_model.tcl,FLOW ERROR: timing view: .* in the model and)
+
+lane-checks: lane-views-case
+
 # ---------------------------------------------------------------------------
 # Lane checks
 # ---------------------------------------------------------------------------

@@ -74,11 +74,11 @@ proc replace_check_arcs {text derated underated} {
               && [regexp {^(\s*values\s*\(\s*")([^"]+)("\s*\)\s*;\s*)$} $line -> head value tail]} {
       set key [list $pin $edge $type $clock_edge]
       if {![dict exists $derated $key] || ![dict exists $underated $key]} {
-        flow_error "timing view: no path for the $type arc of $pin ($edge input, clock $clock_edge)"
+        flow_error "timing view: no path for the $check arc of $pin ($edge input, clock $clock_edge)"
       }
       set model [sta::time_sta_ui [dict get $underated $key]]
       if {abs($model - $value) > 0.01 + 1e-4 * abs($value)} {
-        flow_error "timing view: $pin $type arc ($edge input) reads $value in the model and $model here"
+        flow_error "timing view: $pin $check arc ($edge input) reads $value in the model and $model here"
       }
       set line "$head[format %.3f [sta::time_sta_ui [dict get $derated $key]]]$tail"
       set edge ""
