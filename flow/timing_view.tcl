@@ -15,24 +15,20 @@
 # the definition of write_timing_model: for setup the data delay less the
 # clock latency plus the check, for hold the reverse. The data delay counts
 # from the input's own arrival, so the port budgets drop out.
-proc check_arc_margins {} {
-  set clock_sources {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_sources [get_full_name $source]
-    }
-  }
+proc check_arc_margins {names} {
+  # Timed in full first: at the top, a search from one input with the
+  # arrivals out of date had not ended after 30 minutes.
+  sta::worst_slack_cmd max
 
   set margins {}
-  foreach port [get_ports * -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name in $clock_sources} continue
+  foreach name $names {
+    set port [get_ports $name]
     foreach edge {rise fall} {
       foreach delay {max min} {
         set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
                     -group_path_count 1000000 -endpoint_path_count 1]
         foreach end $ends {
-          if {[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]} continue
+          if {[$end is_unconstrained] || [$end is_output_delay]} continue
           set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
           set latency [$end target_clk_delay]
           set check [$end margin]
@@ -50,6 +46,22 @@ proc check_arc_margins {} {
     }
   }
   return $margins
+}
+
+# Inputs with a setup or hold arc in the model. Only these are timed again:
+# at the top, enumerating every path from every input had not ended after
+# 30 minutes.
+proc checked_inputs {text} {
+  set names {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin [string map {\\ ""} $name]
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(setup|hold)_(rising|falling)"?} $line]} {
+      dict set names $pin 1
+    }
+  }
+  return [dict keys $names]
 }
 
 # Liberty text with every scalar setup and hold value replaced from the
@@ -98,13 +110,14 @@ proc write_block_view {sdc_files library output} {
   read_constraints $sdc_files
   write_timing_model -library_name $library -cell_name $::design $output.model
 
-  set derated [check_arc_margins]
-  unset_timing_derate
-  set underated [check_arc_margins]
-
   set channel [open $output.model r]
   set text [read $channel]
   close $channel
+
+  set inputs [checked_inputs $text]
+  set derated [check_arc_margins $inputs]
+  unset_timing_derate
+  set underated [check_arc_margins $inputs]
   lassign [replace_check_arcs $text $derated $underated] text replaced
   if {$replaced == 0} {
     flow_error "timing view: $output.model has no setup or hold arc"
