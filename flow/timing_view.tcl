@@ -16,8 +16,8 @@
 # clock latency plus the check, for hold the reverse. The data delay counts
 # from the input's own arrival, so the port budgets drop out.
 proc check_arc_margins {names} {
-  # Timed in full first: at the top, a search from one input with the
-  # arrivals out of date had not ended after 30 minutes.
+  # Timed in full first: at the top, the first search from an input with
+  # the arrivals out of date had not ended after 25 minutes.
   sta::worst_slack_cmd max
 
   set margins {}
