@@ -102,6 +102,56 @@ flat-timing-cases: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_DESIGN) tests/c
 	  $(FLAT_TOP_SPEF)),FAIL flat_timing func_SS: .* warnings while reading the SPEF)
 
 # ---------------------------------------------------------------------------
+# Lane timing views against flat timing
+# ---------------------------------------------------------------------------
+
+# Each mode and corner of flat-timing is read twice, with the lanes as
+# macros of their timing views and flat. LANE_VIEW_LAYOUT names the layout
+# on the table's first line.
+LANE_VIEW_DIR     ?= $(FLAT_LANE_DIR)/views
+LANE_VIEW_LAYOUT  ?= the top's $(FLAT_TOP_STAGE) and the lane's $(FLAT_LANE_STAGE) in $(dir $(FLAT_TOP_DIR))
+LANE_VIEW_COMPARE := $(FLAT_RUN)/lane_views
+LANE_VIEW_TABLE   ?= $(LANE_VIEW_COMPARE)/lane_views.txt
+LANE_VIEW_RUNS    := $(foreach run,$(FLAT_TIMING_RUNS),view_$(run) flat_$(run))
+LANE_VIEW_PY      := $(PYTHON) scripts/lane_view_compare.py
+
+# $(1) model, $(2) mode, $(3) corner, $(4) work folder, $(5) lane view
+define lane_view_session
+COMPARE_MODEL=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_WORK=$(strip $(4)) COMPARE_LANE_VIEW=$(strip $(5)) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+  $(STA) -no_init -no_splash -exit scripts/lane_view_compare.tcl
+endef
+
+$(LANE_VIEW_COMPARE)/%.tsv: $(FLAT_INPUTS) $(LANE_VIEW_DIR)/rrc_lane_SS.lib $(LANE_VIEW_DIR)/rrc_lane_FF.lib \
+    $(FLAT_SDC_FILES) scripts/lane_view_compare.tcl $(FLAT_DESIGN)
+	@mkdir -p $(@D)
+	@echo "sta scripts/lane_view_compare.tcl, $* -> $(@D)/$*.log"
+	@$(call lane_view_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(@D),\
+	  $(LANE_VIEW_DIR)/rrc_lane_$(word 3,$(subst _, ,$*)).lib) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	@tail -1 $(@D)/$*.log
+
+$(LANE_VIEW_TABLE): $(patsubst %,$(LANE_VIEW_COMPARE)/%.tsv,$(LANE_VIEW_RUNS)) scripts/lane_view_compare.py
+	$(LANE_VIEW_PY) --layout "$(LANE_VIEW_LAYOUT)" --output $@ $(filter %.tsv,$^)
+
+.PHONY: lane-view-compare lane-view-compare-case
+lane-view-compare: $(LANE_VIEW_TABLE)
+
+# A lane view without its scan_out arcs, read against the flat session
+LANE_VIEW_CASE    := $(FLAT)/cases/lane_view_no_scan_out_arcs
+LANE_VIEW_CASE_PY := $(LANE_VIEW_PY) --layout case --modes func --corners SS --output $(LANE_VIEW_CASE).txt
+
+lane-view-compare-case: CHECK_CASES := $(FLAT)/cases
+lane-view-compare-case: $(LANE_VIEW_COMPARE)/flat_func_SS.tsv $(LANE_VIEW_DIR)/rrc_lane_SS.lib \
+    tests/cases/lane_view_no_scan_out_arcs.tcl
+	$(call make_case,lane_view_no_scan_out_arcs,tests/cases/lane_view_no_scan_out_arcs.tcl,$(LANE_VIEW_DIR)/rrc_lane_SS.lib,$(LANE_VIEW_CASE).lib)
+	@$(call lane_view_session,view,func,SS,$(LANE_VIEW_CASE),$(LANE_VIEW_CASE).lib) > $(LANE_VIEW_CASE).session.log 2>&1 \
+	  || { tail -20 $(LANE_VIEW_CASE).session.log; exit 1; }
+	$(call expect_failure,lane_view_no_scan_out_arcs,$(LANE_VIEW_CASE_PY) $(LANE_VIEW_COMPARE)/flat_func_SS.tsv \
+	  $(LANE_VIEW_CASE)/view_func_SS.tsv,FAIL lane_view_compare: .* class scan_out is timed in both)
+
+# ---------------------------------------------------------------------------
 # Idle power ratio
 # ---------------------------------------------------------------------------
 
