@@ -87,9 +87,8 @@ asserted, so that it never moves inside the framer's setup window. It falls
 at the third ``clk_sym`` edge after ``rst_core_n`` falls (the fourth if the
 synchronizer resolves late), and stays 0 until the FIFO reset handshake of
 section 2.3 has completed on both sides. No beat is therefore taken while
-the ``clk_sym`` side of the FIFO is in reset. ``s_axis_tready`` rises within
-16 ``clk_sym`` cycles after the later of the two resets is released, when
-the FIFO has room.
+the ``clk_sym`` side of the FIFO is in reset. After the release
+``s_axis_tready`` rises at the ``clk_sym`` edge that section 2.3 gives.
 
 From the first ``clk_core`` edge at which ``rst_core_n`` is low until two
 ``clk_core`` cycles after its release, ``smp_valid``, ``smp_data`` and every
@@ -134,6 +133,64 @@ copy of the other side's pointer is held at 0. ``s_axis_tready`` stays 0 until
 both sides have left their FIFO reset. The handshake completes whatever the
 length of the reset, so the minimum lengths above serve only the reset
 synchronizers and the lane pipelines.
+
+The edge at which ``s_axis_tready`` rises follows from the synchronizer
+depths and the steps of the handshake. Edges are counted on ``clk_sym`` from
+the release of the reset released last, the first rising edge after it
+being edge 1, and ``s_axis_tready`` is 1 after the edge given. Tc and Ts are
+the ``clk_core`` and ``clk_sym`` periods, and θ (0 < θ <= Tc) is the time
+from the release of ``rst_core_n`` to the next ``clk_core`` edge. Each
+synchronizer below is taken to resolve at the first edge after its input
+changes.
+
+With ``rst_sym_n`` released last, the ``clk_sym`` reset synchronizer
+releases that side at edge 3. It has seen the ``clk_core`` side in FIFO
+reset throughout, so it records that side at edge 4 and leaves its own FIFO
+reset at edge 5. The ``clk_core`` side takes the release through its
+two-stage synchronizer and leaves at its third edge after edge 3, between
+2 Tc and 3 Tc later, which lies between edges 4 and 5. The ``clk_sym`` side
+takes that exit through two stages at edges 5 and 6, and ``s_axis_tready``
+rises at edge 7 at any phase of the two clocks.
+
+With ``rst_core_n`` released last, the ``clk_core`` reset synchronizer
+releases that side at its third edge, θ + 2 Tc after the release. The
+``clk_sym`` side has been in FIFO reset since the reset reached it, so the
+``clk_core`` side records it at the next edge and leaves at the one after,
+θ + 4 Tc after the release, 2.5 Ts to 3.125 Ts at the nominal periods. The
+``clk_sym`` side takes that exit through two stages at the first two
+``clk_sym`` edges after it, and ``s_axis_tready`` rises at the edge after
+those. The first of them is edge 3, 4 or 5, so ``s_axis_tready`` rises at
+edge 5, 6 or 7. The ``clk_sym`` side's own exit, two of its edges after the
+``clk_core`` release reaches it, always comes earlier. A release of
+``rst_core_n`` at a falling edge of ``clk_core`` (θ = Tc / 2) puts the exit
+4.5 Tc after it, which gives edge 5 or 6.
+
+With both resets asserted, the side whose reset ends first stays in FIFO
+reset until the other side's release reaches it, so each path runs as it
+does with that reset alone and the reset released last decides the edge.
+
+A synchronizer that resolves one edge late delays the steps behind it by
+one edge of its own clock. The latest edge with every synchronizer on the
+path late is 10 with ``rst_sym_n`` released last (the reset synchronizer and
+the ``clk_sym`` stages add one edge each, and the ``clk_core`` stages at
+most one ``clk_sym`` edge), and 8 with ``rst_core_n`` released last. The
+table gives the window, which holds at every phase for 1.5 < Ts / Tc < 5/3,
+with ``clk_sym`` between 600 and 667 MHz at a 1.0 GHz ``clk_core``.
+
+.. table:: Rise of ``s_axis_tready`` after a reset
+
+   ======================================== ======== ======== ================
+   Reset released last                      Earliest Latest   Latest with late
+                                            edge     edge     synchronizers
+   ======================================== ======== ======== ================
+   ``rst_sym_n``, alone or with both        7        7        10
+   ``rst_core_n``, alone or with both       5        7        8
+   ``rst_core_n`` at a falling clk_core     5        6        8
+   edge, alone or with both
+   ======================================== ======== ======== ================
+
+The FIFO is empty after every reset, so it has room when ``s_axis_tready``
+rises.
 
 3. Stream format
 ================

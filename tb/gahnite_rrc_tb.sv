@@ -20,6 +20,14 @@ module gahnite_rrc_tb;
   localparam int MAX_REPORTS  = 20;
   localparam int START_LIMIT  = 40;
 
+  // The clk_sym edge after the last release at which s_axis_tready rises.
+  // rst_core_n is released at a falling clk_core edge, and in simulation
+  // every synchronizer resolves at its first edge.
+  localparam int READY_SYM_FIRST  = 7;
+  localparam int READY_SYM_LAST   = 7;
+  localparam int READY_CORE_FIRST = 5;
+  localparam int READY_CORE_LAST  = 6;
+
   // beats   {not_before[31:0], gap[7:0], last[7:0], tdata[127:0]}
   // resets  {cycle[31:0], domain[7:0], length[15:0]}, domain 1 core, 2 sym
   // dwells  {c[31:0], samples[23:0], active[23:0], beam[7:0], base[31:0]}
@@ -295,7 +303,9 @@ module gahnite_rrc_tb;
   bit   sym_started;
   bit   reset_at_edge;
   int   core_reset_edges;
-  int   ready_wait;
+  int   ready_edges;
+  int   ready_first;
+  int   ready_last;
   bit   ready_waiting;
   int   total_beats;
 
@@ -312,7 +322,7 @@ module gahnite_rrc_tb;
     took          = 1'b0;
     sym_started   = 1'b0;
     ready_waiting = 1'b0;
-    ready_wait    = 0;
+    ready_edges   = 0;
     wait (loaded);
     total_beats = n_config + n_beats;
     gap_left    = total_beats > 0 ? beat_gap(0) : 0;
@@ -323,6 +333,8 @@ module gahnite_rrc_tb;
     took          = s_axis_tvalid && s_axis_tready;
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
     reset_at_edge    = !rst_sym_n || core_reset_edges >= 3;
+    if (ready_waiting)
+      ready_edges++;
     if (sym_started && !sym_changed && s_axis_tready !== ready_at_negedge)
       fail("s_axis_tready changed between clk_sym edges");
   end
@@ -334,10 +346,13 @@ module gahnite_rrc_tb;
     if (reset_at_edge && s_axis_tready)
       fail("s_axis_tready is 1 while rst_sym_n is low or from the third clk_sym edge of rst_core_n");
     if (rst_sym_n && rst_core_n && ready_waiting) begin
-      if (s_axis_tready)
+      if (s_axis_tready) begin
+        if (ready_edges < ready_first)
+          fail($sformatf("s_axis_tready rose at clk_sym edge %0d after the release, expected edge %0d to %0d",
+                         ready_edges, ready_first, ready_last));
         ready_waiting = 1'b0;
-      else if (++ready_wait > 16) begin
-        fail("s_axis_tready did not rise within 16 clk_sym cycles of the release");
+      end else if (ready_edges >= ready_last) begin
+        fail($sformatf("s_axis_tready did not rise by clk_sym edge %0d after the release", ready_last));
         ready_waiting = 1'b0;
       end
     end
@@ -369,7 +384,7 @@ module gahnite_rrc_tb;
       if (--sym_count == 0) begin
         rst_sym_n   = 1'b1;
         sym_changed = 1'b1;
-        note_release();
+        note_release(2);
       end
     end else if (sym_request > 0) begin
       rst_sym_n   = 1'b0;
@@ -381,10 +396,13 @@ module gahnite_rrc_tb;
     sym_started      = 1'b1;
   end
 
-  function automatic void note_release();
+  // domain is the reset released last, 1 core or 2 sym
+  function automatic void note_release(int domain);
     if (rst_sym_n && rst_core_n) begin
       ready_waiting = 1'b1;
-      ready_wait    = 0;
+      ready_edges   = 0;
+      ready_first   = domain == 2 ? READY_SYM_FIRST : READY_CORE_FIRST;
+      ready_last    = domain == 2 ? READY_SYM_LAST : READY_CORE_LAST;
     end
   endfunction
 
@@ -475,7 +493,7 @@ module gahnite_rrc_tb;
     if (core_release == cycle) begin
       rst_core_n   = 1'b1;
       core_release = -1;
-      note_release();
+      note_release(1);
     end
     while (reset_index < n_resets && reset_cycle(reset_index) == cycle) begin
       if (reset_domain(reset_index) == 1) begin
