@@ -551,6 +551,18 @@ clock gates stop the window, accumulator, gearbox, shadow, descriptor queue
 and output registers. The dwell sequencer and the ``sf_time`` register keep
 running, because they must see the next start.
 
+The enable of the root gates is a register of the dwell sequencer. For a
+dwell of L sample cycles it rises at edge 3 and falls at edge L + 13,
+counted as in the dwell start pipeline of section 3, so that it stays high
+for ten cycles after the last sample cycle while the lane output registers
+clear. Each gate's latch takes the enable in the low phase of the cycle, so
+every lane clock gives edges 4 to L + 13. The last of them, 11 edges after
+the last sample cycle, sends the last sample to the port, and a lane clock
+gives no edge while no dwell is active. While ``rst_core_n`` is asserted the
+root gates are open, from the second ``clk_core`` edge after it falls to the
+fourth after its release, which covers the three edges of the reset
+synchronizer. With ``scan_en`` at 1 every lane clock follows ``scan_clk``.
+
 The top-level power check counts each hardened lane at its full-load figure,
 and an idle run at the top would read about 90%. The ratio is therefore
 measured flat by the idle-ratio script, from the top and the eight lane
@@ -637,6 +649,9 @@ checks are the project's own scripts in ``scripts/``, run by make.
    * - idle standard-cell power
      - at most 15% of full load
      - ``scripts/idle_ratio.py``
+   * - lane clocks in dwells, idle, reset and scan shift
+     - section 10.2
+     - ``scripts/root_gate_sim.py``, on the RTL and the final netlists
    * - throughput
      - 8 GS/s
      - ``signoff``: goals, from the workload testbench run

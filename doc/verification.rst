@@ -25,7 +25,12 @@ dwells. The testbench offers each beat on ``clk_sym`` and holds it until
 - The pulses of each event flag, counted over each segment of the run, lie
   within the model's bounds.
 - ``s_axis_tready`` obeys the reset rules of Gahnite-RRC interface, section
-  2.2, including its rise within 16 ``clk_sym`` cycles of the release.
+  2.2, and rises inside the window of section 2.3 for the reset released
+  last. The testbench releases ``rst_core_n`` at a falling ``clk_core`` edge,
+  so that row of the window applies, and it takes every synchronizer to
+  resolve at its first edge. That is exact in a zero-delay simulation, in
+  which ``clk_sym`` edges never meet ``clk_core`` edges, so the window needs
+  no margin.
 - Every output is 0 in ``rst_core_n`` and for two cycles after it.
 
 The generator runs the model under six timings that the interface leaves

@@ -32,6 +32,7 @@ FOUR_STATE_SIM    := $(PYTHON) scripts/four_state_sim.py
 CELL_USE          := $(OPENROAD_PYTHON) scripts/cell_use.py
 CLOCK_REPORT      := $(OPENROAD_PYTHON) scripts/clock_report.py
 FLOORPLAN_FIGURES := $(OPENROAD_PYTHON) scripts/floorplan_figures.py
+ROOT_GATE_SIM     := $(PYTHON) scripts/root_gate_sim.py
 
 LANE_CLOCK_FIGURES := $(CHECKS)/rrc_lane/clock_figures.txt
 
@@ -57,7 +58,7 @@ endef
 lane-checks: lane-scan lane-scan-case lane-four-state lane-cell-use lane-cell-use-case \
              lane-clock lane-clock-case lane-floorplan-figures
 top-checks: top-scan top-four-state top-four-state-case top-cell-use top-clock \
-            top-floorplan-figures top-floorplan-figures-case
+            top-floorplan-figures top-floorplan-figures-case top-root-gates-netlist
 
 # The four-state runs need only the RTL, so they can run before any layout
 four-state-checks: lane-four-state top-four-state top-four-state-case
@@ -97,6 +98,18 @@ top-four-state-case:
 	  || { echo "four_state_bad_reset: the patch no longer applies"; exit 1; }
 	$(call expect_failure,four_state_bad_reset,$(FOUR_STATE_SIM) top --source-root $(CHECK_CASES)/four_state_bad_reset \
 	  --work $(CHECK_CASES)/four_state,UNKNOWN .* stat_dwell_active)
+
+# ---------------------------------------------------------------------------
+# Lane root gates
+# ---------------------------------------------------------------------------
+
+# Its bad input is the sign-off fault that inverts the gates' test enable
+.PHONY: top-root-gates top-root-gates-netlist
+top-root-gates:
+	$(ROOT_GATE_SIM) rtl --work $(CHECKS)/gahnite_rrc/root_gates_rtl
+
+top-root-gates-netlist: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	$(ROOT_GATE_SIM) netlist --work $(CHECKS)/gahnite_rrc/root_gates $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Hold buffers and SLVT

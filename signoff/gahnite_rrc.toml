@@ -102,3 +102,15 @@ ports  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]",
           "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
 stage  = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and stitched by location into chains 16 to 19 after global placement"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The lane clocks are seen by no port, so the root gate simulation stands in
+# for the testbench
+[[fault]]
+name    = "root_gate_test_enable"
+patch   = "tests/faults/clock_gate_test_enable.patch"
+command = "make top-root-gates"
+says    = "u_lane_1 clock ran at"
