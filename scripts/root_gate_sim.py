@@ -147,7 +147,7 @@ def check(level, binary, work):
         total["shift_bad"] = int(bad)
         if int(bad):
             total["first_shift"] = f"shift cycle {first_bad}"
-    print(f"shift: {SHIFT_CYCLES} scan_clk cycles with scan_en and test_mode at 1")
+    print(f"shift: {SHIFT_CYCLES} scan_clk cycles with scan_en and test_mode at 1, after both resets")
 
     # Verdict
     failures = []

@@ -14,6 +14,7 @@ module gahnite_rrc_gate_tb;
   localparam int OPEN_AFTER   = 2;
   localparam int CLOSE_AFTER  = 4;
   localparam int SHIFT_CYCLES = 2200;
+  localparam int RESET_CYCLES = 8;
   localparam real SCAN_PERIOD = 10.0;
 
   // -------------------------------------------------------------------------
@@ -131,25 +132,44 @@ module gahnite_rrc_gate_tb;
   // -------------------------------------------------------------------------
 
   // The testbench's clocks are held low, so none of its drivers or checks
-  // runs, and its watchdog is pushed out of reach
-  logic        scan_clock = 1'b0;
-  logic [19:0] scan_data  = '0;
+  // runs, and its watchdog is pushed out of reach. Both resets are applied
+  // on scan_clk first, so that the dwell enable is low and only the test
+  // enable can hold the gates open.
+  logic        scan_clock  = 1'b0;
+  logic        scan_enable = 1'b0;
+  logic        reset_n     = 1'b0;
+  logic [19:0] scan_data   = '0;
+
+  task automatic scan_cycle();
+    #(SCAN_PERIOD / 2) scan_clock = 1'b1;
+    #(SCAN_PERIOD / 2) scan_clock = 1'b0;
+  endtask
 
   initial begin
     if (shift) begin
       force bench.clk_core   = 1'b0;
       force bench.clk_sym    = 1'b0;
-      force bench.rst_core_n = 1'b1;
-      force bench.rst_sym_n  = 1'b1;
+      force bench.rst_core_n = reset_n;
+      force bench.rst_sym_n  = reset_n;
       force bench.test_mode  = 1'b1;
-      force bench.scan_en    = 1'b1;
+      force bench.scan_en    = scan_enable;
       force bench.scan_clk   = scan_clock;
       force bench.scan_in    = scan_data;
       force bench.end_cycle  = 1 << 30;
-      #(SCAN_PERIOD);
+
+      // Reset on scan_clk
+      repeat (RESET_CYCLES)
+        scan_cycle();
+      reset_n = 1'b1;
+      repeat (RESET_CYCLES)
+        scan_cycle();
+
+      // Shift
+      scan_enable = 1'b1;
+      foreach (edges[k])
+        edges[k] = 0;
       repeat (SHIFT_CYCLES) begin
-        #(SCAN_PERIOD / 2) scan_clock = 1'b1;
-        #(SCAN_PERIOD / 2) scan_clock = 1'b0;
+        scan_cycle();
         shift_cycle++;
         for (int k = 0; k < LANES; k++) begin
           if (edges[k] == 1)
