@@ -179,15 +179,14 @@ with ``clk_sym`` between 600 and 667 MHz at a 1.0 GHz ``clk_core``.
 
 .. table:: Rise of ``s_axis_tready`` after a reset
 
-   ======================================== ======== ======== ================
-   Reset released last                      Earliest Latest   Latest with late
-                                            edge     edge     synchronizers
-   ======================================== ======== ======== ================
-   ``rst_sym_n``, alone or with both        7        7        10
-   ``rst_core_n``, alone or with both       5        7        8
-   ``rst_core_n`` at a falling clk_core     5        6        8
-   edge, alone or with both
-   ======================================== ======== ======== ================
+   ================================================== ======== ======== ===============
+   Reset released last, alone or after the other      Earliest Latest   Latest, late
+                                                      edge     edge     synchronizers
+   ================================================== ======== ======== ===============
+   ``rst_sym_n``                                      7        7        10
+   ``rst_core_n``                                     5        7        8
+   ``rst_core_n``, at a falling edge of ``clk_core``  5        6        8
+   ================================================== ======== ======== ===============
 
 The FIFO is empty after every reset, so it has room when ``s_axis_tready``
 rises.

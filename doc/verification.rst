@@ -112,10 +112,10 @@ The table gives the mutant results of the sign-off runs.
      - Control logic
      - Survivors
    * - ``gahnite_rrc``
-     - T14b
-     - 28 of 30 (1 set aside)
+     - ``make top-function``, commit 311ab83
+     - 29 of 30 (1 set aside)
      - 20 of 20 (1 proved equivalent)
-     - 2
+     - 1
    * - ``rrc_lane``
      - L5
      - 30 of 30
@@ -129,38 +129,55 @@ that no 32APSK point selects is caught by ``rate_2g0``, two faults on the
 sixth entry of the descriptor queue by ``descriptors``, and a beam entry
 assembled wrongly when its write waits behind a save by ``hops``.
 
-4. Survivors
-============
+4. Mutants beyond the ports
+===========================
 
-No legal sequence at the ports shows either survivor, for the reasons
-below.
+Mutants 3 and 14 of the top survived the testbench of release 1.1 (run T14b,
+and ``make top-function`` at commit e90500a). Mutant 3 is caught by the testbench since it holds the rise of
+``s_axis_tready`` to the window of Gahnite-RRC interface, section 2.3.
+Mutant 14 changes no port in any run, so it still survives the ``mutants``
+check. The root gate simulation ``scripts/root_gate_sim.py`` catches it, and
+sign-off runs that simulation against it as the fault
+``root_gate_test_enable``. The table gives each mutant with the test that
+catches it.
 
-.. list-table:: Survivors that no port sequence reaches
+.. list-table:: Mutants 3 and 14 and the tests that catch them
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 42 36
 
    * - Mutant
-     - Reason
-   * - ``rtl/rrc_sync.sv:17``, the core side's copy of the symbol side's
+     - Effect
+     - Caught by
+   * - 3, ``rtl/rrc_sync.sv:17``, the core side's copy of the symbol side's
        FIFO reset flag inverted
      - The core side then waits for the symbol side to leave its FIFO reset
        before it leaves its own, instead of leaving once it has seen the
        symbol side in reset. A reset of at least its minimum length outlasts
        the round trip of the two flags (about 8 ns), so both sides are in
        FIFO reset together as before. No pointer moves early and no beat is
-       lost or replayed. The only effect is that ``s_axis_tready`` rises 2 to
-       4 ``clk_sym`` cycles later. Every run of the testbench passes with
-       the mutant, so at the ``clk_sym`` phases of the runs it still rises
-       inside the 16 cycles that Gahnite-RRC interface, section 2.2, allows.
-   * - ``rtl/rrc_clock_gate.sv:13``, the test enable of lane 1's root gate
-       inverted
+       lost or replayed. In the testbench's runs ``s_axis_tready`` rises at
+       ``clk_sym`` edge 8 to 10 after the last release, against 5 to 7 without
+       the mutant (both from a run of each with the rise printed).
+     - the testbench's window check, in every run, because each run starts
+       with both resets. ``make top-function`` at commit 311ab83: caught by
+       ``rate_2g0`` (``s_axis_tready did not rise by clk_sym edge 6 after
+       the release``).
+   * - 14, ``rtl/rrc_clock_gate.sv:13``, the test enable of lane 1's root
+       gate inverted
      - With ``scan_en`` at 0 the root gate of lane 1 stays open. Whenever the
        gate would be closed the lane's valid pipeline is empty and its sample
        register holds 0, and a lane that keeps running with ``in_valid`` at 0
        keeps both so. Its other registers reach no port. In scan shift the
-       gate would follow the dwell enable, which shows only on lane 1's scan
-       chains, and these exist only in the netlist after scan insertion. The
-       cost is idle power, which the idle-ratio measurement sees.
+       gate follows the dwell enable, which shows only on lane 1's scan
+       chains. The cost is idle power.
+     - ``make top-root-gates`` (RTL) and ``make top-root-gates-netlist``
+       (final netlists), which fail on the lane 1 clock running while idle.
+       The fault ``root_gate_test_enable`` inverts the test enable in the
+       clock gate wrapper, and so at every gate, and ``signoff run
+       signoff/gahnite_rrc.toml --only faults`` gives PASS, 1 of 1 caught.
+       With the mutant alone planted in a copy of the RTL, the RTL run fails
+       on lane 1 only, whose clock ran at 6,857 of 6,857 idle edges and
+       missed 2,200 of 2,200 shift edges.
 
 5. Verification requirements
 ============================
@@ -250,9 +267,21 @@ the synthesized and the final netlist.
        4, and the make runs of releases 1.0 and 1.1, records "Release
        1.0: the run" and "Release 1.1: the run"). The lane passes (lane
        checks of run L5).
+   * - idle standard-cell power, lane clocks stopped while idle
+     - ``scripts/root_gate_sim.py`` on the RTL (``make top-root-gates``) and
+       on the final netlists (``make top-root-gates-netlist``). A wrapper of
+       the top testbench counts every lane's clock edges in the runs
+       ``workload``, ``idle``, ``hops``, ``descriptors`` and ``reset_core``
+       against Gahnite-RRC specification, section 10.2, and then applies
+       both resets on ``scan_clk`` and shifts for 2,200 cycles with random
+       scan inputs. The fault ``root_gate_test_enable`` must fail it.
+     - RTL: pass, each lane running at 3,025 judged edges and stopped at
+       6,857 (commit e023523). The fault is caught (section 4). Final
+       netlists: not run yet.
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
-     - pass at both levels. Two survivors at the top (section 4).
+     - pass at both levels. One survivor at the top, mutant 14, which the
+       root gate simulation catches (section 4).
    * - line and branch coverage of at least 90%
      - ``signoff`` ``coverage`` over the runs of each testbench
      - top 99.2% of lines and 98.1% of branches, lane 100%

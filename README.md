@@ -55,7 +55,7 @@ of commit 39a5e2d.
 | DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T17 |
 | Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,397 placed standard cells | L1 ca54b58, T17 |
 | Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff) | e91ad2c, T17 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 20 of 20 (signoff) | e91ad2c, T17 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation | e91ad2c, 311ab83 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -97,8 +97,13 @@ How the top closed, by class (records "Run T14" to "Run T17"):
 
 Open:
 
-- Mutants 3 and 14 of the top survive; no legal port sequence reaches them
-  (reasons in Gahnite-RRC verification, section 4).
+- Mutant 14 of the top, lane 1's root gate test enable inverted, survives
+  sign-off's `mutants` check, because no port shows it. The root gate
+  simulation (`make top-root-gates` on the RTL, `make top-root-gates-netlist`
+  in `top-checks`) catches it, and sign-off runs it against the same
+  inversion as the fault `root_gate_test_enable`. Mutant 3 is now caught by
+  the testbench's window for `s_axis_tready` (Gahnite-RRC verification,
+  section 4).
 - The lane's timing view reads the lanes' scan inputs' hold below flat
   timing with the routed lane (17.4 ps at `u_lane_7/scan_in[0]` at SS in
   run T16b); the ECO's 32 ps of margin there covers it on run T17's
