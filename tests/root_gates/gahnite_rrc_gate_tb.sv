@@ -10,9 +10,14 @@ module gahnite_rrc_gate_tb;
   gahnite_rrc_tb bench ();
 
   localparam int LANES        = 8;
+
+  // Gate timing in clk_core edges: last edge after the last active cycle,
+  // first edge after rst_core_n falls, last edge after it rises
   localparam int STOP_EDGES   = 11;
   localparam int OPEN_AFTER   = 2;
   localparam int CLOSE_AFTER  = 4;
+
+  // Scan shift, longer than twice the longest chain
   localparam int SHIFT_CYCLES = 2200;
   localparam int RESET_CYCLES = 8;
   localparam real SCAN_PERIOD = 10.0;
