@@ -177,7 +177,10 @@ catches it.
        signoff/gahnite_rrc.toml --only faults`` gives PASS, 1 of 1 caught.
        With the mutant alone planted in a copy of the RTL, the RTL run fails
        on lane 1 only, whose clock ran at 6,857 of 6,857 idle edges and
-       missed 2,200 of 2,200 shift edges.
+       missed 2,200 of 2,200 shift edges. Planted in the final top netlist
+       of a rebuild of release 1.1, it fails the netlist run on lane 1 only,
+       at 6,857 of 6,857 idle edges and 1,081 of 2,200 shift edges, since
+       the dwell enable register then shifts chain data.
 
 5. Verification requirements
 ============================
@@ -277,7 +280,9 @@ the synthesized and the final netlist.
        scan inputs. The fault ``root_gate_test_enable`` must fail it.
      - RTL: pass, each lane running at 3,025 judged edges and stopped at
        6,857 (commit e023523). The fault is caught (section 4). Final
-       netlists: not run yet.
+       netlists of a rebuild of release 1.1 (commit e90500a): pass with the
+       same counts in 7 min 46 s, and fail with lane 1's test enable
+       inverted in the netlist.
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
      - pass at both levels. One survivor at the top, mutant 14, which the
