@@ -172,13 +172,13 @@ catches it.
        chains. The cost is idle power.
      - ``make top-root-gates`` (RTL) and ``make top-root-gates-netlist``
        (final netlists), which fail on the lane 1 clock running while idle.
-       The fault ``root_gate_test_enable`` inverts the test enable in the
-       clock gate wrapper, and so at every gate, and ``signoff run
+       The fault ``root_gate_test_enable`` plants this mutant (lane 1's root
+       gate takes the inverted ``scan_en``), and ``signoff run
        signoff/gahnite_rrc.toml --only faults`` gives PASS, 1 of 1 caught.
        With the mutant alone planted in a copy of the RTL, the RTL run fails
        on lane 1 only, whose clock ran at 6,857 of 6,857 idle edges and
        missed 2,200 of 2,200 shift edges. Planted in the final top netlist
-       of a rebuild of release 1.1, it fails the netlist run on lane 1 only,
+       of run T18, it fails the netlist run on lane 1 only,
        at 6,857 of 6,857 idle edges and 1,081 of 2,200 shift edges, since
        the dwell enable register then shifts chain data.
 
@@ -280,7 +280,7 @@ the synthesized and the final netlist.
        scan inputs. The fault ``root_gate_test_enable`` must fail it.
      - RTL: pass, each lane running at 3,025 judged edges and stopped at
        6,857 (commit e023523). The fault is caught (section 4). Final
-       netlists of a rebuild of release 1.1 (commit e90500a): pass with the
+       netlists of run T18: pass with the
        same counts in 7 min 46 s, and fail with lane 1's test enable
        inverted in the netlist.
    * - mutants

@@ -111,6 +111,6 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 # for the testbench
 [[fault]]
 name    = "root_gate_test_enable"
-patch   = "tests/faults/clock_gate_test_enable.patch"
+patch   = "tests/faults/root_gate_1_test_enable.patch"
 command = "make top-root-gates"
 says    = "u_lane_1 clock ran at"
