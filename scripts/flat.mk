@@ -116,7 +116,9 @@ FLAT_SIM_INPUTS := tests/power/gahnite_rrc_power_tb.sv tb/gahnite_rrc_tb.sv test
 $(FLAT_VCDS) &: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_SIM_INPUTS) scripts/idle_ratio.py
 	$(IDLE_RATIO) simulate --work $(FLAT_POWER) $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)
 
-.PHONY: idle-ratio idle-ratio-case
+.PHONY: idle-ratio idle-ratio-simulate idle-ratio-case
+idle-ratio-simulate: $(FLAT_VCDS)
+
 idle-ratio: $(FLAT_VCDS) $(FLAT_INPUTS) scripts/idle_ratio.tcl $(FLAT_DESIGN)
 	$(IDLE_RATIO) power --work $(FLAT_POWER) --workload-vcd $(FLAT_POWER)/workload.vcd \
 	  --idle-vcd $(FLAT_POWER)/idle.vcd $(FLAT_INPUTS)

@@ -14,6 +14,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -67,8 +68,31 @@ def cell_models(work):
                  work / "cell_models.log", 10)
     if result.returncode:
         fail(f"yosys could not model the kit's cells, see {work / 'cell_models.log'}")
-    partial.rename(target)
+    target.write_text(pins_traced_only(partial.read_text()))
+    partial.unlink()
     return target
+
+
+# Only the ports of a cell model are traced. The power session reads the
+# dump by pin, so the models' internal nets were never read, and tracing
+# them made the trace code three times as large.
+def pins_traced_only(text):
+    lines = []
+    ports = set()
+    tracing = True
+    for line in text.splitlines(keepends=True):
+        header = re.match(r"module\s+\S+\((.*)\);", line)
+        if header:
+            ports = {name.strip() for name in header.group(1).split(",")}
+        declaration = re.match(r"\s*(?:input|output|inout|wire|reg)\b.*?(\S+);\s*$", line)
+        if declaration and (declaration.group(1) in ports) != tracing:
+            tracing = not tracing
+            lines.append(f"  // verilator tracing_{'on' if tracing else 'off'}\n")
+        lines.append(line)
+        if line.startswith("endmodule") and not tracing:
+            tracing = True
+            lines.append("// verilator tracing_on\n")
+    return "".join(lines)
 
 
 def figures(text):
@@ -108,16 +132,22 @@ def simulate(args):
     models = cell_models(work)
     sources = [str(WRAPPER), str(BENCH), str(models), str(ICG_MODEL)] + \
               [str(path) for path in MACRO_MODELS] + [str(path) for path in netlists]
+    # The model's C++ is compiled at -O0. Both runs are a few thousand cycles
+    # long, so compiling at -Os cost far more time than it saved in the runs.
+    started = time.monotonic()
     build = run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "gahnite_rrc_power_tb",
-                 "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "--trace", "--trace-underscore", "-MAKEFLAGS", "OPT_FAST=-O0",
+                 "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--Mdir", str(work / "obj")] + sources,
                 work / "verilator.log", BUILD_MINUTES)
     if build.returncode:
         fail(f"verilator failed, see {work / 'verilator.log'}")
+    print(f"verilator: model built in {(time.monotonic() - started) / 60:.1f} minutes")
 
     for test in TESTS:
         raw = work / f"{test}.raw.vcd"
         log = work / f"{test}.log"
+        started = time.monotonic()
         result = run([str(work / "obj/Vgahnite_rrc_power_tb"), f"+test={test}", f"+vcd={raw}"],
                      log, RUN_MINUTES)
         text = log.read_text()
@@ -130,7 +160,8 @@ def simulate(args):
         to_ps = round(window["window_to_ns"] * 1000)
         cut_window(raw, work / f"{test}.vcd", from_ps, to_ps)
         raw.unlink()
-        print(f"{test}: BENCH PASS on the netlist, window {from_ps / 1000:.1f} to {to_ps / 1000:.1f} ns")
+        print(f"{test}: BENCH PASS on the netlist, window {from_ps / 1000:.1f} to {to_ps / 1000:.1f} ns, "
+              f"{time.monotonic() - started:.0f} s")
 
 
 # ---------------------------------------------------------------------------
