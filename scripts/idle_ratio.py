@@ -10,8 +10,10 @@
 #                 TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF
 
 import argparse
+import contextlib
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -31,6 +33,7 @@ PERIOD_NS = 1.0
 LIMIT_PCT = 15.0
 BUILD_MINUTES = 60
 RUN_MINUTES = 60
+POWER_MINUTES = 60
 
 
 def fail(message):
@@ -38,13 +41,23 @@ def fail(message):
     sys.exit(1)
 
 
+# Each command runs in a process group of its own, so that a time-out
+# stops the make and the compilers that Verilator starts, and not only
+# Verilator itself
 def run(command, log, minutes, cwd=ROOT):
+    process = subprocess.Popen(command, cwd=cwd, text=True, stdout=subprocess.PIPE,
+                               stderr=subprocess.PIPE, start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=cwd, text=True, capture_output=True, timeout=minutes * 60)
-    except subprocess.TimeoutExpired:
-        fail(f"{Path(command[0]).name} ran past {minutes} minutes")
-    Path(log).write_text(result.stdout + result.stderr)
-    return result
+        stdout, stderr = process.communicate(timeout=minutes * 60)
+    except BaseException as error:
+        with contextlib.suppress(ProcessLookupError):
+            os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        if isinstance(error, subprocess.TimeoutExpired):
+            fail(f"{Path(command[0]).name} ran past {minutes} minutes")
+        raise
+    Path(log).write_text(stdout + stderr)
+    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr)
 
 
 # ---------------------------------------------------------------------------
@@ -214,30 +227,43 @@ def power(args):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     vcds = {"workload": args.workload_vcd, "idle": args.idle_vcd}
-    results = {}
-    estimate = False
     for test in TESTS:
         span_ns, changes = check_activity(vcds[test])
         print(f"{test}: {vcds[test]}, {span_ns:.1f} ns, {changes} value changes")
+
+    # Both sessions run side by side, each on one core. The Liberty copies
+    # that they share are renamed into place whole.
+    sessions = {}
+    for test in TESTS:
         environment = {**os.environ, "POWER_TEST": test, "POWER_VCD": str(Path(vcds[test]).resolve()),
                        "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_TOP_SPEF": args.top_spef,
                        "FLAT_LANE_NETLIST": args.lane_netlist, "FLAT_LANE_SPEF": args.lane_spef,
                        "FLAT_WORK": str(work)}
-        log = work / f"power_{test}.log"
+        sessions[test] = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(POWER_SESSION)],
+                                          cwd=ROOT, env=environment, text=True,
+                                          stdout=subprocess.PIPE, stderr=subprocess.PIPE)
+    deadline = time.monotonic() + POWER_MINUTES * 60
+    outputs = {}
+    for test, session in sessions.items():
         try:
-            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(POWER_SESSION)],
-                                    cwd=ROOT, env=environment, text=True, capture_output=True,
-                                    timeout=RUN_MINUTES * 60)
+            outputs[test] = session.communicate(timeout=max(0.0, deadline - time.monotonic()))
         except subprocess.TimeoutExpired:
-            fail(f"the {test} power session ran past {RUN_MINUTES} minutes")
-        log.write_text(result.stdout + result.stderr)
-        lines = [line for line in result.stdout.splitlines() if line.startswith(("FIGURE", "note:", "FAIL"))]
+            for other in sessions.values():
+                other.kill()
+            fail(f"the {test} power session ran past {POWER_MINUTES} minutes")
+
+    results = {}
+    estimate = False
+    for test, (stdout, stderr) in outputs.items():
+        log = work / f"power_{test}.log"
+        log.write_text(stdout + stderr)
+        lines = [line for line in stdout.splitlines() if line.startswith(("FIGURE", "note:", "FAIL"))]
         print("\n".join(lines))
         estimate |= any(line.startswith("note:") and ("estimated" in line or "understated" in line)
                         for line in lines)
-        if result.returncode or any(line.startswith("FAIL") for line in lines):
+        if sessions[test].returncode or any(line.startswith("FAIL") for line in lines):
             fail(f"the {test} power session failed, see {log}")
-        found = figures(result.stdout)
+        found = figures(stdout)
         if f"{test}_standard_cell_mw" not in found:
             fail(f"the {test} power session gave no standard-cell power, see {log}")
         results[test] = found[f"{test}_standard_cell_mw"]
