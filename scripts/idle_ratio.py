@@ -16,8 +16,8 @@ import re
 import signal
 import subprocess
 import sys
-import time
 from pathlib import Path
+from time import monotonic
 
 ROOT = Path(__file__).resolve().parent.parent
 WRAPPER = ROOT / "tests/power/gahnite_rrc_power_tb.sv"
@@ -147,7 +147,7 @@ def simulate(args):
               [str(path) for path in MACRO_MODELS] + [str(path) for path in netlists]
     # The model's C++ is compiled at -O0. Both runs are a few thousand cycles
     # long, so compiling at -Os cost far more time than it saved in the runs.
-    started = time.monotonic()
+    started = monotonic()
     build = run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "gahnite_rrc_power_tb",
                  "--trace", "--trace-underscore", "-MAKEFLAGS", "OPT_FAST=-O0",
                  "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -155,12 +155,12 @@ def simulate(args):
                 work / "verilator.log", BUILD_MINUTES)
     if build.returncode:
         fail(f"verilator failed, see {work / 'verilator.log'}")
-    print(f"verilator: model built in {(time.monotonic() - started) / 60:.1f} minutes")
+    print(f"verilator: model built in {(monotonic() - started) / 60:.1f} minutes")
 
     for test in TESTS:
         raw = work / f"{test}.raw.vcd"
         log = work / f"{test}.log"
-        started = time.monotonic()
+        started = monotonic()
         result = run([str(work / "obj/Vgahnite_rrc_power_tb"), f"+test={test}", f"+vcd={raw}"],
                      log, RUN_MINUTES)
         text = log.read_text()
@@ -174,7 +174,7 @@ def simulate(args):
         cut_window(raw, work / f"{test}.vcd", from_ps, to_ps)
         raw.unlink()
         print(f"{test}: BENCH PASS on the netlist, window {from_ps / 1000:.1f} to {to_ps / 1000:.1f} ns, "
-              f"{time.monotonic() - started:.0f} s")
+              f"{monotonic() - started:.0f} s")
 
 
 # ---------------------------------------------------------------------------
@@ -242,11 +242,11 @@ def power(args):
         sessions[test] = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(POWER_SESSION)],
                                           cwd=ROOT, env=environment, text=True,
                                           stdout=subprocess.PIPE, stderr=subprocess.PIPE)
-    deadline = time.monotonic() + POWER_MINUTES * 60
+    deadline = monotonic() + POWER_MINUTES * 60
     outputs = {}
     for test, session in sessions.items():
         try:
-            outputs[test] = session.communicate(timeout=max(0.0, deadline - time.monotonic()))
+            outputs[test] = session.communicate(timeout=max(0.0, deadline - monotonic()))
         except subprocess.TimeoutExpired:
             for other in sessions.values():
                 other.kill()
