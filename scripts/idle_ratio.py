@@ -31,9 +31,18 @@ SCOPE = ("gahnite_rrc_power_tb", "bench", "dut")
 CLOCK = "clk_core"
 PERIOD_NS = 1.0
 LIMIT_PCT = 15.0
-BUILD_MINUTES = 60
-RUN_MINUTES = 60
-POWER_MINUTES = 60
+
+# On the final netlists of commit e90500a the build took 6.8 minutes on four
+# cores beside the top's sign-off and 15.7 minutes on one core, so 30 minutes
+# is over four times the first and nearly twice the second.
+BUILD_MINUTES = 30
+
+# Each run took at most 18 s there, cutting its dump included.
+RUN_MINUTES = 5
+
+# The two power sessions took 3.4 minutes side by side, under a quarter of
+# this limit.
+POWER_MINUTES = 15
 
 
 def fail(message):
