@@ -298,6 +298,8 @@ ci: lane-function top-function four-state-checks
 
 # Every level from its RTL to GDS, the sign-off command at each level (the
 # lane first, because the top's levels check reads the lane's report), and
-# the project's own scripts. It takes hours and runs outside CI.
+# the project's own scripts. It takes hours and runs outside CI. The
+# idle-ratio simulation needs only the final netlists, so it is listed ahead
+# of the top's sign-off and starts beside it.
 .PHONY: signoff
-signoff: lane-signoff lane-checks top-signoff top-checks top-skew-schedule flat-checks
+signoff: lane-signoff lane-checks idle-ratio-simulate top-signoff top-checks top-skew-schedule flat-checks
