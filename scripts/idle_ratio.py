@@ -10,11 +10,14 @@
 #                 TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF
 
 import argparse
+import contextlib
 import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
+from time import monotonic
 
 ROOT = Path(__file__).resolve().parent.parent
 WRAPPER = ROOT / "tests/power/gahnite_rrc_power_tb.sv"
@@ -28,8 +31,18 @@ SCOPE = ("gahnite_rrc_power_tb", "bench", "dut")
 CLOCK = "clk_core"
 PERIOD_NS = 1.0
 LIMIT_PCT = 15.0
-BUILD_MINUTES = 60
-RUN_MINUTES = 60
+
+# On the final netlists of commit e90500a the build took 6.8 minutes on four
+# cores beside the top's sign-off and 15.7 minutes on one core, so 30 minutes
+# is over four times the first and nearly twice the second.
+BUILD_MINUTES = 30
+
+# Each run took at most 18 s there, cutting its dump included.
+RUN_MINUTES = 5
+
+# The two power sessions took 3.4 minutes side by side, under a quarter of
+# this limit.
+POWER_MINUTES = 15
 
 
 def fail(message):
@@ -37,13 +50,23 @@ def fail(message):
     sys.exit(1)
 
 
+# Each command runs in a process group of its own, so that a time-out
+# stops the make and the compilers that Verilator starts, and not only
+# Verilator itself
 def run(command, log, minutes, cwd=ROOT):
+    process = subprocess.Popen(command, cwd=cwd, text=True, stdout=subprocess.PIPE,
+                               stderr=subprocess.PIPE, start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=cwd, text=True, capture_output=True, timeout=minutes * 60)
-    except subprocess.TimeoutExpired:
-        fail(f"{Path(command[0]).name} ran past {minutes} minutes")
-    Path(log).write_text(result.stdout + result.stderr)
-    return result
+        stdout, stderr = process.communicate(timeout=minutes * 60)
+    except BaseException as error:
+        with contextlib.suppress(ProcessLookupError):
+            os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        if isinstance(error, subprocess.TimeoutExpired):
+            fail(f"{Path(command[0]).name} ran past {minutes} minutes")
+        raise
+    Path(log).write_text(stdout + stderr)
+    return subprocess.CompletedProcess(command, process.returncode, stdout, stderr)
 
 
 # ---------------------------------------------------------------------------
@@ -67,8 +90,31 @@ def cell_models(work):
                  work / "cell_models.log", 10)
     if result.returncode:
         fail(f"yosys could not model the kit's cells, see {work / 'cell_models.log'}")
-    partial.rename(target)
+    target.write_text(pins_traced_only(partial.read_text()))
+    partial.unlink()
     return target
+
+
+# Only the ports of a cell model are traced. The power session reads the
+# dump by pin, so the models' internal nets were never read, and tracing
+# them made the trace code three times as large.
+def pins_traced_only(text):
+    lines = []
+    ports = set()
+    tracing = True
+    for line in text.splitlines(keepends=True):
+        header = re.match(r"module\s+\S+\((.*)\);", line)
+        if header:
+            ports = {name.strip() for name in header.group(1).split(",")}
+        declaration = re.match(r"\s*(?:input|output|inout|wire|reg)\b.*?(\S+);\s*$", line)
+        if declaration and (declaration.group(1) in ports) != tracing:
+            tracing = not tracing
+            lines.append(f"  // verilator tracing_{'on' if tracing else 'off'}\n")
+        lines.append(line)
+        if line.startswith("endmodule") and not tracing:
+            tracing = True
+            lines.append("// verilator tracing_on\n")
+    return "".join(lines)
 
 
 def figures(text):
@@ -108,16 +154,22 @@ def simulate(args):
     models = cell_models(work)
     sources = [str(WRAPPER), str(BENCH), str(models), str(ICG_MODEL)] + \
               [str(path) for path in MACRO_MODELS] + [str(path) for path in netlists]
+    # The model's C++ is compiled at -O0. Both runs are a few thousand cycles
+    # long, so compiling at -Os cost far more time than it saved in the runs.
+    started = monotonic()
     build = run(["verilator", "--binary", "--timing", "-j", "4", "--top-module", "gahnite_rrc_power_tb",
-                 "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "--trace", "--trace-underscore", "-MAKEFLAGS", "OPT_FAST=-O0",
+                 "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--Mdir", str(work / "obj")] + sources,
                 work / "verilator.log", BUILD_MINUTES)
     if build.returncode:
         fail(f"verilator failed, see {work / 'verilator.log'}")
+    print(f"verilator: model built in {(monotonic() - started) / 60:.1f} minutes")
 
     for test in TESTS:
         raw = work / f"{test}.raw.vcd"
         log = work / f"{test}.log"
+        started = monotonic()
         result = run([str(work / "obj/Vgahnite_rrc_power_tb"), f"+test={test}", f"+vcd={raw}"],
                      log, RUN_MINUTES)
         text = log.read_text()
@@ -130,7 +182,8 @@ def simulate(args):
         to_ps = round(window["window_to_ns"] * 1000)
         cut_window(raw, work / f"{test}.vcd", from_ps, to_ps)
         raw.unlink()
-        print(f"{test}: BENCH PASS on the netlist, window {from_ps / 1000:.1f} to {to_ps / 1000:.1f} ns")
+        print(f"{test}: BENCH PASS on the netlist, window {from_ps / 1000:.1f} to {to_ps / 1000:.1f} ns, "
+              f"{monotonic() - started:.0f} s")
 
 
 # ---------------------------------------------------------------------------
@@ -183,30 +236,43 @@ def power(args):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     vcds = {"workload": args.workload_vcd, "idle": args.idle_vcd}
-    results = {}
-    estimate = False
     for test in TESTS:
         span_ns, changes = check_activity(vcds[test])
         print(f"{test}: {vcds[test]}, {span_ns:.1f} ns, {changes} value changes")
+
+    # Both sessions run side by side, each on one core. The Liberty copies
+    # that they share are renamed into place whole.
+    sessions = {}
+    for test in TESTS:
         environment = {**os.environ, "POWER_TEST": test, "POWER_VCD": str(Path(vcds[test]).resolve()),
                        "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_TOP_SPEF": args.top_spef,
                        "FLAT_LANE_NETLIST": args.lane_netlist, "FLAT_LANE_SPEF": args.lane_spef,
                        "FLAT_WORK": str(work)}
-        log = work / f"power_{test}.log"
+        sessions[test] = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(POWER_SESSION)],
+                                          cwd=ROOT, env=environment, text=True,
+                                          stdout=subprocess.PIPE, stderr=subprocess.PIPE)
+    deadline = monotonic() + POWER_MINUTES * 60
+    outputs = {}
+    for test, session in sessions.items():
         try:
-            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(POWER_SESSION)],
-                                    cwd=ROOT, env=environment, text=True, capture_output=True,
-                                    timeout=RUN_MINUTES * 60)
+            outputs[test] = session.communicate(timeout=max(0.0, deadline - monotonic()))
         except subprocess.TimeoutExpired:
-            fail(f"the {test} power session ran past {RUN_MINUTES} minutes")
-        log.write_text(result.stdout + result.stderr)
-        lines = [line for line in result.stdout.splitlines() if line.startswith(("FIGURE", "note:", "FAIL"))]
+            for other in sessions.values():
+                other.kill()
+            fail(f"the {test} power session ran past {POWER_MINUTES} minutes")
+
+    results = {}
+    estimate = False
+    for test, (stdout, stderr) in outputs.items():
+        log = work / f"power_{test}.log"
+        log.write_text(stdout + stderr)
+        lines = [line for line in stdout.splitlines() if line.startswith(("FIGURE", "note:", "FAIL"))]
         print("\n".join(lines))
         estimate |= any(line.startswith("note:") and ("estimated" in line or "understated" in line)
                         for line in lines)
-        if result.returncode or any(line.startswith("FAIL") for line in lines):
+        if sessions[test].returncode or any(line.startswith("FAIL") for line in lines):
             fail(f"the {test} power session failed, see {log}")
-        found = figures(result.stdout)
+        found = figures(stdout)
         if f"{test}_standard_cell_mw" not in found:
             fail(f"the {test} power session gave no standard-cell power, see {log}")
         results[test] = found[f"{test}_standard_cell_mw"]
