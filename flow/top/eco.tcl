@@ -329,7 +329,7 @@ if {[llength $access_pins]} {
 }
 
 if {$added || $sized || [dict size $access_nets]} {
-  finish_eco_route $before $access_nets 7_3_eco 5.0
+  finish_eco_route $before $access_nets 7_3_eco
 } else {
   unlock_cells
   global_route -end_incremental

@@ -112,37 +112,9 @@ proc read_net_list {file} {
   return $names
 }
 
-# Boxes of the changed cells and of the pins of the nets to be routed again
-proc change_boxes {changed touched} {
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $boxes
-}
-
-proc near_any {box boxes reach} {
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  foreach other $boxes {
-    lassign $other a0 b0 a1 b1
-    if {$a0 - $reach <= $x1 && $x0 <= $a1 + $reach && $b0 - $reach <= $y1 && $y0 <= $b1 + $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Legalises the new and resized cells, routes every net that they touch
-# and the nets on lane pins, and stops on a routing violation. With a
-# radius, only the lane pins within that many microns of a change count.
-proc finish_eco_route {before touched stage {lane_pin_radius ""}} {
+# and every net on a lane pin, and stops on a routing violation.
+proc finish_eco_route {before touched stage} {
   global build_dir lane_module
   set block [ord::get_db_block]
   global_connect
@@ -160,15 +132,7 @@ proc finish_eco_route {before touched stage {lane_pin_radius ""}} {
   # The first ECO route of run T9 stopped with DRT-1231 at a lane pin whose
   # net had not been touched (u_lane_4/win_data[153]): with their neighbours'
   # wires kept, the lane pins lost their access points. Every net on a lane
-  # pin is therefore routed again too, along its old guides. In run T18's
-  # ECO stage those were 1,687 of 1,877 nets, with 5,740 violations after
-  # the first iteration, so a small ECO takes only the lane pins near its
-  # changes. A lane pin that still loses its access point stops the run
-  # with DRT-1231, and the next run routes its lane's nets again.
-  if {$lane_pin_radius ne ""} {
-    set reach [expr {round($lane_pin_radius * [$block getDbUnitsPerMicron])}]
-    set boxes [change_boxes $changed $touched]
-  }
+  # pin is therefore routed again too, along its old guides.
   set lane_nets 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_module} continue
@@ -176,17 +140,13 @@ proc finish_eco_route {before touched stage {lane_pin_radius ""}} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      if {$lane_pin_radius ne "" && ![near_any [$iterm getBBox] $boxes $reach]} continue
-      odb::dbWire_destroy $wire
-      incr lane_nets
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr lane_nets
+      }
     }
   }
-  if {$lane_pin_radius ne ""} {
-    puts "ECO: $lane_nets nets on lane pins within $lane_pin_radius um of a change routed again"
-  } else {
-    puts "ECO: $lane_nets nets on lane pins routed again"
-  }
+  puts "ECO: $lane_nets nets on lane pins routed again"
   global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 
   # Every net to be routed again must have guides, or detailed routing skips
