@@ -11,8 +11,8 @@ hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
 figures are from its sign-off run, in func mode, and those of runs T12 to
-T14, T14b, T16, T16b and T17 from their sign-off runs, with the worst hold of both
-modes at every corner. The route figures of runs T15 and T16 are setup on the extracted wires
+T14, T14b, T16, T16b, T17 and T18 from their sign-off runs, with the worst hold of both
+modes at every corner. The route figures of runs T15, T16 and T18 are setup on the extracted wires
 before the skew schedule's ECO, as for the earlier route rows. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
@@ -63,4 +63,7 @@ last column names the record of the run by its title.
    T16   gahnite_rrc  final        +22.9     0           +5.5    0          0     47,155     Run T16
    T16b  gahnite_rrc  final        +22.7     0           -0.3    0          0     47,156     Run T16b
    T17   gahnite_rrc  final        +23.1     0           +17.2   0          0     47,160     Run T17
+   T18   gahnite_rrc  global route -28.9     -41.5       .       0          .     46,954     Run T18
+   T18   gahnite_rrc  route        +25.1     .           .       0          0     .          Run T18
+   T18   gahnite_rrc  final        +22.3     0           +12.0   0          0     47,161     Run T18
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
