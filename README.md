@@ -8,54 +8,53 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed top, run T17: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t17_layout.png)
+![Routed top, run T18: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t18_layout.png)
 
-**Status: signed off, release 1.1.** Both levels give SIGNOFF PASS, with
-the release bars too, from a clean checkout with an empty build folder
-built by `make signoff` at one commit (section "Release"), and every
-project script passes on their final layouts, with no pending row. The
-lane partition `rrc_lane` meets every target of its own (run L5). The top
-`gahnite_rrc` is run T17's layout (setup +23.1 ps, hold +17.2 ps, both
-modes at every corner; port skew 40.2 ps against 50 ps), whose database
-and netlist the release run rebuilt byte-identical. The records "Run T14"
-to "Run T17" in `runs/` give the closure: the accumulator register taken
-off the scan chain ends (run T16), the late output registers' leaves one
-threshold voltage faster (run T16b), the early lanes slowed by a delay
-buffer after routing and the lanes' scan inputs held without the wire into
-their pins (run T17). The RTL is frozen (section "RTL freeze").
+**Status: release 1.1 is signed off; release 1.2 is not yet made.** Release
+1.1 (run T17's layout) gives SIGNOFF PASS at both levels, with the release
+bars, from a clean checkout (section "Release"). The flow at the head of
+`main` rebuilds the top on lane timing views whose setup and hold arcs now
+carry the lane's derates (`flow/timing_view.tcl`), and its development run
+T18 gives SIGNOFF PASS at the top with 29 groups (setup +22.3 ps, hold
++12.0 ps, both modes at every corner; port skew 41.6 ps against 50 ps),
+with every project script passing on its final layout. Run T18 was not
+one `make signoff` from an empty folder at one commit, so release 1.2
+waits for that run. The lane partition `rrc_lane` meets every target of
+its own (run L5). The records "Run T14" to "Run T18" in `runs/` give the
+closure. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T17 are from its sign-off run and the project's scripts on its final
+run T18 are from its sign-off run and the project's scripts on its final
 layout; each row names its run. The commit is the one that landed the
-figure's flow or bench; run T17's layout was made with the stage scripts
-of commit 39a5e2d.
+figure's flow or bench; run T18's layout was made with the stage scripts
+of commit c6d3170 (lane views of commit e9692c4).
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
 | Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +23.1 ps (signoff; flat timing of both levels +23.1 ps) | L5 d12ae6b, T17 39a5e2d |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +46.2 ps SS, +17.2 ps FF, worst of both modes (signoff); flat timing +35.7 ps SS, +7.6 ps FF | L5, T17 39a5e2d |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 560.1 ps at the latest clk_core sink (own script) | L5, T17 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 73.0 ps, clk_sym 8.1 ps (own script) | L5, T17 |
-| Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -0.5 to +7.4 ps, accumulator -59.8 ps against -60 (own script, `runs/top_t17_skew_schedule.txt`) | T17 47346b8 |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 40.2 ps at smp_data[11] (signoff). Earlier: 63.1 ps at u_phase_acc.frac_q[10] (T14b, release 1.0), 50.1 ps (T16), 41.7 ps (T16b) | L5, T17 f50ceaf |
-| Hold buffers | 8% lane, 10% top | 3.96% | 6.01% (2,898 cells) | L5, T17 |
-| SLVT cells | 35% | 0% | 0.25% (63 of 25,397) | L5, T17 |
-| Idle over full-load standard-cell power | 15% | . | 6.61% (own script, flat final netlists; 7.32 over 110.69 mW) | T17 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script) | L5, T17 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T17 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T17 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T17 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% VSS, 1.77% VDD (signoff) | L5, T17 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff, DRC on 194 of 968 windows) | L5, T17 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,397 placed standard cells | L1 ca54b58, T17 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff) | e91ad2c, T17 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation | e91ad2c, 311ab83 |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +22.3 ps (signoff; flat timing of both levels +22.3 ps) | L5 d12ae6b, T18 c6d3170 |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +46.7 ps SS, +12.0 ps FF, worst of both modes (signoff); flat timing +35.7 ps SS, +6.2 ps FF | L5, T18 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 565.0 ps at the latest clk_core sink (own script) | L5, T18 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 77.6 ps, clk_sym 8.1 ps (own script) | L5, T18 |
+| Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -0.6 to +7.1 ps, accumulator -61.1 to -58.4 ps against -60 (own script, `runs/top_t18_skew_schedule.txt`) | T18, af2c58b |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 41.6 ps at smp_data[11] (signoff). Earlier: 63.1 ps at u_phase_acc.frac_q[10] (T14b, release 1.0), 40.2 ps (T17, release 1.1) | L5, T18 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 6.02% (2,900 cells) | L5, T18 |
+| SLVT cells | 35% | 0% | 0.25% (63 of 25,399) | L5, T18 |
+| Idle over full-load standard-cell power | 15% | . | 6.61% (own script, flat final netlists; 7.32 over 110.69 mW) | T18 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script) | L5, T18 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T18 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T18 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T18 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% (signoff) | L5, T18 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T18 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,399 placed standard cells | L1 ca54b58, T18 |
+| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff) | e91ad2c, T18 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation and sign-off's fault `root_gate_test_enable` | e91ad2c, 311ab83 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -65,49 +64,63 @@ cannot reach the estimate at any accepted span, and no logic was added.
 Closed: the specification and interface, the review table, the reference
 model and both testbenches (every RTL run passes), the full RTL (frozen),
 the lane taken to GDS and signed off (run L5), and the top taken to GDS
-and signed off (run T17): clean routing, LVS, DRC, IR drop, gate-level
-simulation, structure and equivalence, setup and hold in both modes at
-every corner, the electrical limits, the clock-pin slew and the port
-skew. The project's own checks (scan shift, four-state, cell use, clock,
-floorplan figures, flat timing, idle ratio, skew schedule), each seen to
-fail on a bad input, pass on the final layouts of runs T17 and L5. From a
-clean checkout (run T14) the lane came out byte-identical to run L5, and
-the top's synthesis, placement and clock stage byte-identical to the
-project's working build. The repeated lane and top stage code is in shared procs.
-No item is pending, so there is no `signoff/pending`.
+and signed off in release 1.1 (run T17) and again on the current flow (run
+T18): clean routing, LVS, DRC, IR drop, gate-level simulation, structure
+and equivalence, setup and hold in both modes at every corner, the
+electrical limits, the clock-pin slew and the port skew. The project's own
+checks (scan shift, four-state, cell use, clock, floorplan figures, flat
+timing, idle ratio, skew schedule, root gate simulation, lane views against
+flat timing), each seen to fail on a bad input, pass on the final layouts
+of runs T18 and L5. No item is pending, so there is no `signoff/pending`.
 
-How the top closed, by class (records "Run T14" to "Run T17"):
+How the top closed, by class (records "Run T14" to "Run T18"):
 
 - Routing stage (commit 1a7bcec, run T16): the weak buffers of
   near-critical paths sized before the repair, the changed cells
-  legalised alone and the design routed globally again; the route read
-  +21.0 ps of setup on its extraction (run T15: -32.7 ps). The finishing
-  stage runs again on a pin without an access point (DRT-1231).
+  legalised alone and the design routed globally again. The finishing
+  and ECO stages run again on a pin without an access point (DRT-1231).
 - Port skew: the scan chains end off registers at a schedule offset (run
   T16) and the late output registers' leaves go one threshold voltage
-  faster in the ECO (commit f50ceaf, run T16b): 40.2 ps at SS in run T17
+  faster in the ECO (commit f50ceaf, run T16b): 41.6 ps at SS in run T18
   (release 1.0: 63.1 ps).
 - Skew schedule: the schedule ECO after routing gives an early lane a
   delay buffer in front of its root gate and picks each delay buffer's
-  master to bring its branch nearest its target (commit 47346b8, run
-  T17): lanes -0.5 to +7.4 ps, accumulator -59.8 ps against -60 ps.
+  master to bring its branch nearest its target (commit 47346b8, runs T17
+  and T18).
 - Lane scan inputs: the ECO check times them without the wire into the
   lane's pin and holds them to 40 ps in shift mode (commit 39a5e2d, run
-  T17): flat timing +35.7 ps at SS (run T16b: -17.7 ps).
+  T17).
+- Lane timing views: their setup and hold arcs carry the lane's derates,
+  which `write_timing_model` leaves out (commit e9692c4, run T18). The arcs
+  moved by +9.8 to +16.6 ps at SS.
 
 Open:
 
+- Release 1.2 is not made: one `make signoff` from a clean checkout of its
+  commit, with an empty build folder, has not been run. Run T18 reused the
+  lane and the top's synthesis of a clean rebuild of release 1.1 and
+  changed commit once (record "Run T18").
+- The lane views still differ from flat timing by up to 38.7 ps at a lane
+  pin (record table `runs/top_t18_lane_views.txt`). Where the view is
+  optimistic for hold: samples 33.8 ps at SS (16.5 ps at `smp_valid` at FF,
+  where flat timing reads the top's worst hold, +6.2 ps), scan out 38.7 ps,
+  scan in 19.0 ps and coefficient data 12.6 ps. The view's setup and hold
+  arcs are single values for an ideal edge at the pin, and its
+  clock-to-output arcs give the latest path to each output at every
+  corner, as `write_timing_model` writes them; how much of each difference
+  comes from these was not measured (Gahnite-RRC integration notes,
+  section 2).
+- The ECO stage routes every lane-pin net again (1,687 of 1,877 nets in
+  run T18, 26 minutes of detailed route in 8 iterations). Routing again
+  only the lane pins near the changes stopped on DRT-1231 in a trial
+  (record "Run T18", section 4), and where the first iteration's 5,700
+  violations come from was not traced.
 - Mutant 14 of the top, lane 1's root gate test enable inverted, survives
   sign-off's `mutants` check, because no port shows it. The root gate
   simulation (`make top-root-gates` on the RTL, `make top-root-gates-netlist`
-  in `top-checks`) catches it, and sign-off runs it against the same
-  inversion as the fault `root_gate_test_enable`. Mutant 3 is now caught by
-  the testbench's window for `s_axis_tready` (Gahnite-RRC verification,
-  section 4).
-- The lane's timing view reads the lanes' scan inputs' hold below flat
-  timing with the routed lane (17.4 ps at `u_lane_7/scan_in[0]` at SS in
-  run T16b); the ECO's 32 ps of margin there covers it on run T17's
-  layout, but the view's cause was not traced.
+  in `top-checks`) catches it, and sign-off plants it as the fault
+  `root_gate_test_enable`. Mutant 3 is now caught by the testbench's window
+  for `s_axis_tready` (Gahnite-RRC verification, section 4).
 
 ## RTL freeze
 
@@ -151,6 +164,21 @@ Gahnite-RRC integration notes, section 2). `build/` holds every result and
 may be a link to a cache folder; a stage reruns when the content of an
 input changes.
 
+`make -k -j2 THREADS=8 signoff` needs about 4 hours from an empty build
+folder on this machine (15 cores, 47 GB), added up from the stage times
+of run T18 and of the clean rebuild whose lane it took over (record "Run
+T18", section 3), not measured as one run. The lane flow (26 minutes)
+runs beside the top's synthesis; the top from its floorplan to the end
+of its ECO stage takes 2 hours 26 minutes, one stage at a time, with up
+to 23.1 GB in each detailed route; the top's sign-off (44 minutes) runs
+beside the scan, cell use, clock, floorplan and flat timing scripts and
+the idle ratio (about 11 minutes on 4 cores beside a sign-off run), whose
+simulation the `signoff` target now lists ahead of the top's sign-off so
+that it starts once the final netlists exist (not yet seen in a whole
+`make signoff`); the top's
+views and the skew schedule table take about 20 minutes after it. Make
+runs at most two jobs, so one detailed route runs at a time.
+
 ## Release
 
 Release 1.1 carries the design and flow files of commit 0a6e1cb; the
@@ -169,6 +197,20 @@ THREADS=8 signoff` in the same folder, then `signoff run signoff/NAME.toml
 Every project script passes on the final layouts of both levels, and
 `make handoff` writes every view of both into `build/handoff/`
 (Gahnite-RRC integration notes, section 2).
+
+A second clean rebuild of release 1.1, a fresh clone of commit e90500a
+with `make -k -j2 THREADS=8 signoff` run in one go, gave SIGNOFF PASS at
+both levels with run T17's figures, but its `make signoff` did not
+complete: the idle ratio's Verilator build ran past its 60-minute limit
+beside the top's sign-off run, failed, and make stopped with exit status
+2. The idle ratio's build now traces only cell pins and compiles at
+`-O0` (6.8 minutes on 4 cores beside a sign-off run, against 20.3
+minutes before; limit 30 minutes), on run T18's final netlists.
+
+Release 1.2 will carry the lane views with derated check arcs (run T18),
+the testbench's window for `s_axis_tready`, the root gate simulation and
+its fault, the faster idle ratio and the skew schedule table with its
+criteria. It is not made yet: its clean run is the next step.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
