@@ -7,16 +7,22 @@ of one polarization, a hard block in ASAP7 with eight hardened lane
 partitions (``rrc_lane``) and 11 SRAM macros. The modulator places two
 instances, one per polarization. The ports and their behaviour are
 specified in Gahnite-RRC interface, and the design, its clocking and its
-floorplan in Gahnite-RRC specification. The lane is signed off. The top is
-not yet signed off, and its open items are kept with its sign-off
-configuration.
+floorplan in Gahnite-RRC specification.
 
-Every measured figure below names its run: run T14b for the top's final
-layout and its timing, clocks, drop and flat power, and run L5 for the
-lane. Pins, straps and keep-outs were read from the layout of run T11,
-which has the same floorplan, grid and pins as run T14b. Figures
-marked estimate rest on the SRAMs' timing views, which exist for the
-typical corner only, or on the SRAM powers that the specification assumes.
+These notes describe release 1.2, which hands off the lane layout of run L5
+and the top layout of run T18, built from commit e9692c4. Run T18 has the
+floorplan, pins and power grid of release 1.1 (run T17, commit 0a6e1cb),
+in which both levels are signed off. It differs in its timing views, whose
+setup and hold arcs now carry the on-chip variation derates (section 2.1).
+
+Every measured figure below names its run: run T18 for the top and run L5
+for the lane. Pins, supply straps, keep-outs and macro placements are read
+from each level's layout by ``scripts/integration_figures.py``, whose
+output is kept in ``runs/top_t18_integration_figures.txt`` and
+``runs/rrc_lane_l5_integration_figures.txt``. Positions are in um from the
+lower left corner of the level. Figures marked estimate rest on the SRAMs'
+timing views, which exist for the typical corner only, or on the SRAM
+powers that the specification assumes.
 
 1. Size
 =======
@@ -38,6 +44,25 @@ placed standard cells without fillers and tap cells, tie cells included.
    SRAM macros                  11                   none                 11
    ============================ ==================== ==================== ======================
 
+The macros are placed as below (run T18), each row of lanes with its banks
+on their west side. The corner given is the lower left corner of each
+macro.
+
+.. table:: Macro placement
+
+   ============================== ===================== ======= ========================================
+   Macros                         Master                Orient  Lower left corner (um)
+   ============================== ===================== ======= ========================================
+   ``u_lane_0`` to ``u_lane_3``   ``rrc_lane``          R0      x 178.464, 244.032, 309.600, 375.168;
+                                                                y 37.968
+   ``u_lane_4`` to ``u_lane_7``   ``rrc_lane``          MX      the same x; y 132.792
+   ``u_coef_bank_0`` to ``_3``    ``fakeram_256x128``   MY      x 158.864, 224.432, 290.000, 355.568;
+                                                                y 37.968
+   ``u_coef_bank_4`` to ``_7``    ``fakeram_256x128``   R180    the same x; y 132.792
+   ``u_beam_table``               ``fakeram7_64x256``   MY      (95.614 103.968)
+   ``u_axis_fifo``, lower, upper  ``fakeregfile_64x64`` R0      (22.160 98.832), (22.160 127.920)
+   ============================== ===================== ======= ========================================
+
 2. Hand-off views
 =================
 
@@ -45,8 +70,7 @@ placed standard cells without fillers and tap cells, tie cells included.
 ``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
 below is ``rrc_lane`` or ``gahnite_rrc``. They were built from the final
 layouts of runs T14b and L5, and the schedule table of run T14b is kept in
-``runs/``. The table gives each file, how it is
-made and what it serves.
+``runs/``. The table gives each file, how it is made and what it serves.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -76,7 +100,8 @@ made and what it serves.
    * - ``gahnite_rrc_func_SS.lib``, ``_func_TT.lib``, ``_func_FF.lib``,
        ``_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
      - timing models written from the final layout and its parasitics, each
-       with one mode and one corner loaded, without input drivers
+       with one mode and one corner loaded, without input drivers, and with
+       their check arcs derated (section 2.1)
      - block timing, with the block as one cell in the chip's timing
    * - ``rrc_lane_SS.lib``, ``rrc_lane_TT.lib``, ``rrc_lane_FF.lib``
      - the lane's timing models, one for each corner, written in the same
@@ -99,19 +124,21 @@ made and what it serves.
 For block timing the chip reads the timing model of each mode and corner.
 The models hold no driver delay, so the chip times its own drivers into the
 block. Where the chip times the block flat, it reads the netlists of both
-levels with their SPEF files of each corner and the top's SDC. For top-level budgeting each
-SDC gives, at every port, the delay that the chip's path may take, counted
-from the clock arrival at a named reference pin inside the block, with the
-driver and load that the block was closed with. The hand-off SDC reads
-without the sign-off installation, which the source constraints under
-``constraints/`` need to find their reference pins.
+levels with their SPEF files of each corner and the top's SDC. For
+top-level budgeting each SDC gives, at every port, the delay that the
+chip's path may take, counted from the clock arrival at a named reference
+pin inside the block, with the driver and load that the block was closed
+with. The hand-off SDC reads without the sign-off installation, which the
+source constraints under ``constraints/`` need to find their reference
+pins.
 
 In shift mode ``scan_en`` is held at 1, and OpenSTA with the stock ASAP7
-Liberty then takes the clock arc of each lane's root gate (``ICGx1``) as
-disabled by that constant, so that the lanes' ``scan_in`` and ``scan_out``
-paths at the top read as unclocked. An integrator who times the top's shift
-mode with the stock Liberty must enable that arc, since the gate passes
-``scan_clk`` whenever its test enable is high.
+Liberty then takes the clock arc of each lane's root gate
+(``ICGx2_ASAP7_75t_R``) as disabled by that constant, so that the lanes'
+``scan_in`` and ``scan_out`` paths at the top read as unclocked. An
+integrator who times the top's shift mode with the stock Liberty must
+enable that arc, since the gate passes ``scan_clk`` whenever its test
+enable is high.
 
 The SRAM macros have a timing view at the typical corner only, which the
 SDC derates by 10%. Every timing figure of a path that starts or ends at
@@ -121,32 +148,70 @@ the FIFO macros. The lane's views involve no SRAM, but the lane's
 ``coef_data`` budget rests on the banks' typical access time (Gahnite-RRC
 specification, section 6.1).
 
+2.1 Timing views
+----------------
+
+OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it
+builds a model, so its setup and hold arcs hold the block's clock latency
+and data delay without the 5% on-chip variation, and a parent that derates
+only delay arcs never adds it back. From release 1.2 each check arc of every
+input is timed again with the derates on and written over the model's
+value. The same paths timed without derates must first give the model's
+own value, or the view is not written. The lane views that the top reads
+and the hand-off views of both levels are written this way. In the lane's
+views of run T18 (the layout of run L5) 1,464 check values were replaced,
+and the largest change was the setup arc of ``lane_rst_n``: +16.6 ps at SS,
++11.9 ps at TT and +9.3 ps at FF.
+
+.. Lane views against flat timing: largest difference for each class of
+   lane pin, to be added here.
+
 3. Pins
 =======
 
 Pins follow the data flow. Symbols enter on the west edge, samples leave on
 the east edge, and time, status, clocks, reset and test are on the south
-edge. The north edge has no signal pin. The top's 433 signal pins are
-placed as below, with positions measured along their edge from the lower
-left corner of the final layout (run T11).
+edge. The north edge has no signal pin. Every position below is the centre
+of the pin along its edge, which lies on a routing track. The top's 433
+signal pins (133 west, 193 east and 107 south) are placed as below
+(run T18).
 
 .. table:: Top pins
 
    ====== ====== =============================================== ============================
    Side   Layer  Ports                                           Position (um)
    ====== ====== =============================================== ============================
-   west   M4     ``s_axis_tdata[127:0]``                         y 88.848 to 164.160
-   west   M4     ``clk_sym``, ``rst_sym_n``                      y 126.192 and 126.768
-   west   M4     ``s_axis_tvalid``, ``s_axis_tlast``,            y 164.736 to 165.888
-                 ``s_axis_tready``
-   east   M4     ``smp_data[191:0]``                             y 37.968 to 215.856
-   east   M4     ``smp_valid``                                   y 216.768
-   south  M5     ``sf_time[47:0]``                               x 9.792 to 72.048
-   south  M5     ``stat_*`` (14 bits)                            x 73.344 to 90.576
-   south  M5     ``scan_en``, ``test_mode``, ``rst_core_n``      x 148.032 to 163.824
-   south  M5     ``scan_clk``, ``clk_core``                      x 288.480 and 290.448
-   south  M5     ``scan_in[19:0]``, ``scan_out[19:0]``           x 7.152 to 415.056, spread
+   west   M4     ``s_axis_tdata[127:0]``                         y 88.860 to 164.172
+   west   M4     ``clk_sym``, ``rst_sym_n``                      y 126.204 and 126.780
+   west   M4     ``s_axis_tvalid``, ``s_axis_tlast``,            y 164.748, 165.324 and
+                 ``s_axis_tready``                               165.900
+   east   M4     ``smp_data[191:0]``                             y 37.980 to 215.868
+   east   M4     ``smp_valid``                                   y 216.780
+   south  M5     ``sf_time[47:0]``                               x 9.804 to 72.060
+   south  M5     ``stat_*`` (14 bits)                            x 73.356 to 90.588
+   south  M5     ``scan_en``, ``test_mode``, ``rst_core_n``      x 148.044, 155.916 and
+                                                                 163.836
+   south  M5     ``scan_clk``, ``clk_core``                      x 288.492 and 290.460
+   south  M5     ``scan_in[19:0]``, ``scan_out[19:0]``           x 7.164 to 415.068, by chain
    ====== ====== =============================================== ============================
+
+``clk_sym`` and ``rst_sym_n`` lie between ``s_axis_tdata[63]`` and
+``s_axis_tdata[64]``. The scan ports of each chain lie side by side, at the
+positions below (run T18).
+
+.. table:: Scan ports of the top
+
+   ================================ ==============================================
+   Chains                           Position of ``scan_in``, ``scan_out`` (um)
+   ================================ ==============================================
+   16 (``clk_sym`` domain)          x 7.164, 8.508, west of ``sf_time``
+   17, 18, 19 (``clk_core``)        x 100.620, 108.540; 116.412, 124.332;
+                                    132.252, 140.124, west of ``scan_en``
+   0, 1, 8, 9, 2, 3, 10, 11 (lanes) x 168.876 to 283.452, every 7.6 to 7.9 um,
+                                    in this order
+   4, 5, 12, 13, 6, 7, 14, 15       x 295.500 to 415.068, every 7.9 to 8.0 um,
+   (lanes)                          in this order
+   ================================ ==============================================
 
 The lane's pins are placed as below (run L5). In the top the lower row of
 lanes is R0 and the upper row MX, so the north pins of every lane face the
@@ -157,17 +222,23 @@ spine.
    ====== ====== =============================================== ============================
    Side   Layer  Ports                                           Position (um)
    ====== ====== =============================================== ============================
-   west   M4     ``coef_data[119:0]``                            y 0.048 to 34.320
-   north  M5     ``scan_en``, ``scan_in[1:0]``, ``lane_rst_n``,  x 2.016 to 2.928
+   west   M4     ``coef_data[119:0]``                            y 0.060 to 34.332
+   north  M5     ``scan_en``, ``scan_in[1:0]``, ``lane_rst_n``,  x 2.028 to 2.940
                  ``in_valid``, ``win_offset[1:0]``
-   north  M5     ``win_data[239:0]``                             x 3.072 to 38.880
-   north  M5     ``clk_lane``                                    x 22.464
-   north  M5     ``smp_valid``, ``smp_data[23:0]``               x 39.024 to 42.624
-   north  M5     ``scan_out[1:0]``                               x 42.768 to 42.912
+   north  M5     ``win_data[239:0]``                             x 3.084 to 38.892
+   north  M5     ``clk_lane``                                    x 22.476
+   north  M5     ``smp_valid``, ``smp_data[23:0]``               x 39.036 to 42.636
+   north  M5     ``scan_out[1:0]``                               x 42.780 and 42.924
    ====== ====== =============================================== ============================
+
+``clk_lane`` lies between two ``win_data`` pins. The lane has 395 signal
+pins, 120 on the west edge and 275 on the north edge.
 
 4. Clocks
 =========
+
+4.1 Clock inputs and tree
+-------------------------
 
 The block needs the clocks below. The lane clocks are made inside the block
 and are not seen at the ports.
@@ -199,13 +270,16 @@ reaches the test clock mux ``u_clk_mux_core`` in the spine above it.
 ``clk_sym`` enters on the west edge beside the FIFO macros and passes
 ``u_clk_mux_sym``. Behind the core mux, the eight root gates
 ``u_root_gate_0`` to ``u_root_gate_7`` (``ICGx2_ASAP7_75t_R``) stand in the
-spine beside the ``clk_lane`` pin of their lane and drive the generated
-clocks ``clk_lane0`` to ``clk_lane7``. Their enable is a register of the
-dwell sequencer, which opens them for a dwell and closes them once the lane
-pipelines have emptied. They are held open while ``rst_core_n`` is asserted,
-and through their test enable (``scan_en``) in shift mode. Each root gate's
-delay lies inside its lane's branch of the skew schedule, so the lane
-registers are clocked at offset 0.
+spine, each within 1.4 um of the ``clk_lane`` pin of its lane (run T18),
+and drive the generated clocks ``clk_lane0`` to ``clk_lane7``. Their enable
+is a register of the dwell sequencer, which opens them for a dwell and
+closes them once the lane pipelines have emptied. They are held open while
+``rst_core_n`` is asserted, and through their test enable (``scan_en``) in
+shift mode. Each root gate's delay lies inside its lane's branch of the
+skew schedule, so the lane registers are clocked at offset 0.
+
+4.2 Arrivals
+------------
 
 The insertion delay of ``clk_core`` must not exceed 600 ps at SS, the figure
 that matches the serializer. The table gives the arrivals on the final
@@ -241,6 +315,11 @@ port path is the one to ``scan_out[19]``, and the chip's budget for that
 output counts from the port registers' mean, 63.1 ps after this register's
 clock.
 
+4.3 Skew schedule
+-----------------
+
+.. Criteria of the skew schedule: paragraphs to be added here.
+
 5. Resets
 =========
 
@@ -264,7 +343,8 @@ resets are held released.
 ========
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). The
-grid of each level is given below.
+grid of each level is given below (runs T18 and L5). Widths and pitches
+are those of each net's straps, and the straps of the two nets alternate.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -274,25 +354,27 @@ grid of each level is given below.
      - Rails and straps
      - Supply pins
    * - lane
-     - M1 and M2 rails under every row, M5 straps 0.120 um wide at a pitch
-       of 5.4 um
-     - 8 ``VDD`` and 8 ``VSS`` straps on M5, from y 0.531 to 83.453 um
-       (run L5)
+     - M1 and M2 rails 0.018 um wide under every row, and 8 ``VDD`` and
+       8 ``VSS`` straps on M5, 0.120 um wide at a pitch of 5.4 um
+     - the M5 straps, ``VDD`` from x 1.572 um and ``VSS`` from x 1.380 um,
+       each from y 0.52 to 83.45 um
    * - top
-     - M1 and M2 rails under every row, M5 straps 0.120 um wide and M6
-       straps 0.288 um wide, both at a pitch of 5.4 um, and M7 straps
-       0.544 um wide at a pitch of 10.8 um. The lanes join on M6 over their
-       M5 straps, and the SRAMs' M4 supply pins join the M5 straps.
-     - 40 ``VDD`` straps from x 4.592 um and 40 ``VSS`` straps from x
-       3.888 um, every 10.8 um on M7, each from y 2.151 to 216.819 um
-       (run T11)
+     - M1 and M2 rails 0.018 um wide under every row, M5 straps 0.120 um
+       wide and M6 straps 0.288 um wide, both at a pitch of 5.4 um, and M7
+       straps 0.544 um wide at a pitch of 10.8 um. The M6 and M7 straps
+       cross every lane and SRAM, and the M5 straps cross the SRAMs and
+       stop 0.57 to 1.50 um short of the lanes.
+     - 40 ``VDD`` straps from x 4.864 um and 40 ``VSS`` straps from x
+       4.160 um, every 10.8 um on M7, each from y 2.151 to 216.819 um
 
-The chip joins the block's M7 straps from above. The static drop limit of 3%
-per rail is shared between the levels, because a lane's drop adds to the
-top's at its M6 connection. The whole 3% is spent inside the block, so the
-chip's grid must hold the nominal supply at the block's M7 straps, and any
-drop in the chip's grid adds to the block's. The table gives each level's
-share and the drop that sign-off measured.
+The lanes join the top's grid on M6 over their M5 straps, and the SRAMs'
+M4 supply pins join the top's M5 straps. The chip joins the block's M7
+straps from above. The static drop limit of 3% per rail is shared between
+the levels, because a lane's drop adds to the top's at its M6 connection.
+The whole 3% is spent inside the block, so the chip's grid must hold the
+nominal supply at the block's M7 straps, and any drop in the chip's grid
+adds to the block's. The table gives each level's share and the drop that
+sign-off measured.
 
 .. table:: Static IR drop
 
@@ -366,7 +448,7 @@ cross the block only on M8 and M9. The block keeps its standard cells
 2.160 um inside its edge, and its pins lie on the edge itself, on M4 on the
 west and east and on M5 on the south. The chip therefore keeps room outside
 those three edges to reach the pins. Inside the block the keep-outs below
-hold cells and wires out of the channels of the lane array (run T11).
+hold cells and wires out of the channels of the lane array (run T18).
 
 .. list-table:: Keep-outs inside the top
    :header-rows: 1
@@ -375,21 +457,24 @@ hold cells and wires out of the channels of the lane array (run T11).
    * - Keep-out
      - Where
    * - rows cut short
-     - rows stop 1.5 um from the sides and 1.0 um from the top and bottom
-       of every SRAM and lane
+     - rows stop at least 1.50 um from the sides and 1.03 um from the top
+       and bottom of every SRAM and lane
    * - hard placement blockages
-     - each channel between a bank and its lane (2.880 um) and between a
-       lane and the next bank (1.040 um), and the two FIFO macros with the
-       1.088 um gap between them
+     - each lane with the channel between it and its bank (2.880 um), the
+       channel between a lane and the next bank (1.040 um), and the two
+       FIFO macros with the 1.088 um gap between them
    * - routing blockage on M2
      - the lowest M2 track (0.045 um) along each lane's edge on the spine,
        where a via would come too close to the lane's M3 obstruction
        (record "Run T10", section 5)
    * - power grid
-     - the top's grid is defined with a halo of 0.5 um around every lane
-       and SRAM, which it joins through their own supply pins
+     - the top's M5 straps stop short of every lane, as section 6 gives
    * - macro halos
      - none
+
+The spine between the two rows, 10.824 um high, is the only channel that
+holds cells. It carries the root gates, the clock trunk and the repeaters
+of the window, phase and sample buses.
 
 10. Configuration before use
 ============================

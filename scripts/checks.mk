@@ -32,6 +32,7 @@ FOUR_STATE_SIM    := $(PYTHON) scripts/four_state_sim.py
 CELL_USE          := $(OPENROAD_PYTHON) scripts/cell_use.py
 CLOCK_REPORT      := $(OPENROAD_PYTHON) scripts/clock_report.py
 FLOORPLAN_FIGURES := $(OPENROAD_PYTHON) scripts/floorplan_figures.py
+INTEGRATION_FIGURES := $(OPENROAD_PYTHON) scripts/integration_figures.py
 
 LANE_CLOCK_FIGURES := $(CHECKS)/rrc_lane/clock_figures.txt
 
@@ -55,9 +56,10 @@ endef
 
 .PHONY: lane-checks top-checks four-state-checks
 lane-checks: lane-scan lane-scan-case lane-four-state lane-cell-use lane-cell-use-case \
-             lane-clock lane-clock-case lane-floorplan-figures
+             lane-clock lane-clock-case lane-floorplan-figures lane-integration-figures
 top-checks: top-scan top-four-state top-four-state-case top-cell-use top-clock \
-            top-floorplan-figures top-floorplan-figures-case
+            top-floorplan-figures top-floorplan-figures-case top-integration-figures \
+            top-integration-figures-case
 
 # The four-state runs need only the RTL, so they can run before any layout
 four-state-checks: lane-four-state top-four-state top-four-state-case
@@ -150,3 +152,28 @@ top-floorplan-figures: $(TOP_CHECK_DB)
 top-floorplan-figures-case: $(TOP_CHECK_DB)
 	$(call make_case,channels_bad_spine,tests/cases/channels_bad_spine.tcl,$(TOP_CHECK_DB),$(CHECK_CASES)/channels_bad_spine.odb)
 	$(call expect_failure,channels_bad_spine,$(FLOORPLAN_FIGURES) $(CHECK_CASES)/channels_bad_spine.odb,FAIL channels)
+
+# ---------------------------------------------------------------------------
+# Figures of the integration notes
+# ---------------------------------------------------------------------------
+
+# Pins, supply, keep-outs and macros as the final layout holds them, and the
+# top's clock arrivals from the views stage. RUN names the run in the header
+# of the output, which the integration notes are written from.
+RUN ?=
+TOP_ARRIVALS := $(CHECK_TOP)/reports/7_arrivals_SS.tsv $(CHECK_TOP)/reports/7_arrivals_FF.tsv
+
+.PHONY: lane-integration-figures top-integration-figures top-integration-figures-case
+lane-integration-figures: $(LANE_CHECK_DB)
+	@mkdir -p $(CHECKS)/rrc_lane
+	$(INTEGRATION_FIGURES) $(LANE_CHECK_DB) $(if $(RUN),--run $(RUN)) \
+	  --output $(CHECKS)/rrc_lane/integration_figures.txt 2>&1 | $(NO_SWIG_NOISE)
+
+top-integration-figures: $(TOP_CHECK_DB) $(TOP_ARRIVALS)
+	@mkdir -p $(CHECKS)/gahnite_rrc
+	$(INTEGRATION_FIGURES) $(TOP_CHECK_DB) $(if $(RUN),--run $(RUN)) $(foreach table,$(TOP_ARRIVALS),--arrivals $(table)) \
+	  --detail 'scan_*' --output $(CHECKS)/gahnite_rrc/integration_figures.txt 2>&1 | $(NO_SWIG_NOISE)
+
+top-integration-figures-case: $(TOP_CHECK_DB)
+	$(call make_case,integration_no_pins,tests/cases/integration_no_pins.tcl,$(TOP_CHECK_DB),$(CHECK_CASES)/integration_no_pins.odb)
+	$(call expect_failure,integration_no_pins,$(INTEGRATION_FIGURES) $(CHECK_CASES)/integration_no_pins.odb,FAIL integration_figures: .* have no placed pin)
