@@ -472,9 +472,9 @@ hold cells and wires out of the channels of the lane array (run T18).
    * - macro halos
      - none
 
-The spine between the two rows, 10.824 um high, is the only channel that
-holds cells. It carries the root gates, the clock trunk and the repeaters
-of the window, phase and sample buses.
+The spine between the two rows of the array, 10.824 um high, is the only
+channel without a placement blockage. It holds the eight root gates and
+the test clock mux of ``clk_core`` (run T18).
 
 10. Configuration before use
 ============================

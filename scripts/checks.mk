@@ -19,6 +19,7 @@ LANE_CHECK_SPEF    ?= $(CHECK_LANE)/7_final.spef
 TOP_CHECK_DB       ?= $(CHECK_TOP)/7_final.odb
 TOP_CHECK_NETLIST  ?= $(CHECK_TOP)/7_final.v
 TOP_CHECK_SPEF     ?= $(CHECK_TOP)/7_final.spef
+TOP_CHECK_ARRIVALS ?= $(CHECK_TOP)/reports/7_arrivals_SS.tsv $(CHECK_TOP)/reports/7_arrivals_FF.tsv
 
 # Banks, beam table and accumulator registers are clocked early on purpose
 TOP_CLOCK_OFFSETS  := u_coef_bank_* u_beam_table.* u_phase_acc.*
@@ -161,7 +162,6 @@ top-floorplan-figures-case: $(TOP_CHECK_DB)
 # top's clock arrivals from the views stage. RUN names the run in the header
 # of the output, which the integration notes are written from.
 RUN ?=
-TOP_ARRIVALS := $(CHECK_TOP)/reports/7_arrivals_SS.tsv $(CHECK_TOP)/reports/7_arrivals_FF.tsv
 
 .PHONY: lane-integration-figures top-integration-figures top-integration-figures-case
 lane-integration-figures: $(LANE_CHECK_DB)
@@ -169,9 +169,9 @@ lane-integration-figures: $(LANE_CHECK_DB)
 	$(INTEGRATION_FIGURES) $(LANE_CHECK_DB) $(if $(RUN),--run $(RUN)) \
 	  --output $(CHECKS)/rrc_lane/integration_figures.txt 2>&1 | $(NO_SWIG_NOISE)
 
-top-integration-figures: $(TOP_CHECK_DB) $(TOP_ARRIVALS)
+top-integration-figures: $(TOP_CHECK_DB) $(TOP_CHECK_ARRIVALS)
 	@mkdir -p $(CHECKS)/gahnite_rrc
-	$(INTEGRATION_FIGURES) $(TOP_CHECK_DB) $(if $(RUN),--run $(RUN)) $(foreach table,$(TOP_ARRIVALS),--arrivals $(table)) \
+	$(INTEGRATION_FIGURES) $(TOP_CHECK_DB) $(if $(RUN),--run $(RUN)) $(foreach table,$(TOP_CHECK_ARRIVALS),--arrivals $(table)) \
 	  --detail 'scan_*' --output $(CHECKS)/gahnite_rrc/integration_figures.txt 2>&1 | $(NO_SWIG_NOISE)
 
 top-integration-figures-case: $(TOP_CHECK_DB)
