@@ -33,13 +33,13 @@ placed standard cells without fillers and tap cells, tie cells included.
 .. table:: Size of the block
 
    ============================ ==================== ==================== ======================
-   Item                         Top, run T14b        Lane, run L5         Block
+   Item                         Top, run T18         Lane, run L5         Block
    ============================ ==================== ==================== ======================
    outline (um)                 433.080 x 218.970    44.928 x 84.000      433.080 x 218.970
    core inset from the edge     2.160 um             1.080 um west and    .
                                                      east, 0.540 um south
                                                      and 0.570 um north
-   placed standard cells        25,267               13,360 in each lane  132,147 (25,267 +
+   placed standard cells        25,399               13,360 in each lane  132,279 (25,399 +
                                                                           8 x 13,360)
    SRAM macros                  11                   none                 11
    ============================ ==================== ==================== ======================
@@ -68,9 +68,9 @@ macro.
 
 ``make handoff`` writes the views of each level from its final layout into
 ``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
-below is ``rrc_lane`` or ``gahnite_rrc``. They were built from the final
-layouts of runs T14b and L5, and the schedule table of run T14b is kept in
-``runs/``. The table gives each file, how it is made and what it serves.
+below is ``rrc_lane`` or ``gahnite_rrc``. In release 1.2 they come from the
+final layouts of runs T18 and L5. The table gives each file, how it is
+made and what it serves.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -134,7 +134,8 @@ pins.
 
 In shift mode ``scan_en`` is held at 1, and OpenSTA with the stock ASAP7
 Liberty then takes the clock arc of each lane's root gate
-(``ICGx2_ASAP7_75t_R``) as disabled by that constant, so that the lanes'
+(``ICGx2_ASAP7_75t_R`` or ``ICGx3_ASAP7_75t_R``) as disabled by that
+constant, so that the lanes'
 ``scan_in`` and ``scan_out`` paths at the top read as unclocked. An
 integrator who times the top's shift mode with the stock Liberty must
 enable that arc, since the gate passes ``scan_clk`` whenever its test
@@ -265,13 +266,16 @@ and are not seen at the ports.
      - tester
      - used only with ``test_mode`` at 1
 
-``clk_core`` enters on the south edge under the middle of the lane array and
-reaches the test clock mux ``u_clk_mux_core`` in the spine above it.
-``clk_sym`` enters on the west edge beside the FIFO macros and passes
-``u_clk_mux_sym``. Behind the core mux, the eight root gates
-``u_root_gate_0`` to ``u_root_gate_7`` (``ICGx2_ASAP7_75t_R``) stand in the
-spine, each within 1.4 um of the ``clk_lane`` pin of its lane (run T18),
-and drive the generated clocks ``clk_lane0`` to ``clk_lane7``. Their enable
+``clk_core`` enters on the south edge under the middle of the lane array
+(x 290.460) and reaches the test clock mux ``u_clk_mux_core`` in the spine
+above it, at x 289.764 (run T18). ``clk_sym`` enters on the west edge
+beside the FIFO macros and passes ``u_clk_mux_sym``, which stands just east
+of them. Behind the core mux, the eight root gates
+``u_root_gate_0`` to ``u_root_gate_7`` stand in the spine, each within
+4.4 um of the ``clk_lane`` pin of its lane, and drive the generated clocks
+``clk_lane0`` to ``clk_lane7``. On the final layout of run T18 the gates of
+lanes 0, 3, 4 and 7 are ``ICGx3_ASAP7_75t_R`` and the others
+``ICGx2_ASAP7_75t_R``. Their enable
 is a register of the dwell sequencer, which opens them for a dwell and
 closes them once the lane pipelines have emptied. They are held open while
 ``rst_core_n`` is asserted, and through their test enable (``scan_en``) in
@@ -464,7 +468,8 @@ hold cells and wires out of the channels of the lane array (run T18).
        channel between a lane and the next bank (1.040 um), and the two
        FIFO macros with the 1.088 um gap between them
    * - routing blockage on M2
-     - the lowest M2 track (0.045 um) along each lane's edge on the spine,
+     - the lowest M2 track (0.045 um) along the spine edge of each lane, over
+       its whole width,
        where a via would come too close to the lane's M3 obstruction
        (record "Run T10", section 5)
    * - power grid
@@ -512,7 +517,8 @@ because they clear asynchronously.
      - chain n runs from ``scan_in[n]`` to ``scan_out[n]``
 
 The chains are stitched by location at placement. The table gives their
-lengths, counted on the final netlists of runs T11 and L5. An inverting
+lengths, which the scan shift simulation counted on the final netlists of
+runs T18 and L5. An inverting
 chain gives the complement of its input at its output.
 
 .. table:: Scan chains
