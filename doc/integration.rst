@@ -162,8 +162,12 @@ value. The same paths timed without derates must first give the model's
 own value, or the view is not written. The lane views that the top reads
 and the hand-off views of both levels are written this way. In the lane's
 views of run T18 (the layout of run L5) 1,464 check values were replaced,
-and the largest change was the setup arc of ``lane_rst_n``: +16.6 ps at SS,
-+11.9 ps at TT and +9.3 ps at FF.
+and the largest change was a setup arc of ``lane_rst_n``: +16.6 ps at SS,
++11.9 ps at TT and +9.3 ps at FF. In the top's views of run T18, 730 values
+were replaced. The largest change was +44.7 ps at SS, on the setup arc of
+``s_axis_tdata[124]``, which rests on the FIFO macro's typical view and is
+therefore an estimate, and +23.6 ps at FF, on the hold arc of
+``sf_time[26]``.
 
 .. Lane views against flat timing: largest difference for each class of
    lane pin, to be added here.
@@ -288,21 +292,33 @@ skew schedule, so the lane registers are clocked at offset 0.
 
 The insertion delay of ``clk_core`` must not exceed 600 ps at SS, the figure
 that matches the serializer. The table gives the arrivals on the final
-layout (run T14b) from the arrival tables of the skew schedule, which take
-the latest rising arrival at each clock pin with the 5% late derate. A lane
-counts as the arrival at its ``clk_lane`` pin plus the lane's own mean
-delay.
+layout of run T18, from the arrival tables that the views stage writes for
+the skew schedule. They take the latest rising arrival at each clock pin,
+with the SDC's driving cell on the clock port and without the on-chip
+variation derates. A lane counts as the arrival at its ``clk_lane`` pin
+plus the lane's own mean delay from its timing view.
 
-.. table:: Clock arrivals of ``clk_core``, run T14b
+.. table:: Clock arrivals of ``clk_core``, run T18
 
    ============================================================ ========= =========
    Clock pins                                                   SS (ps)   FF (ps)
    ============================================================ ========= =========
-   ordinary registers, mean (the reference of the schedule)     522.2     310.5
-   output registers of ``smp_data`` and ``smp_valid``, mean     528.2     298.9
-   lane registers, mean                                         517.1     285.6
-   latest clock pin (``lane_offset[7]``)                        568.9     354.3
+   ordinary registers, mean (the reference of the schedule)     532.2     318.2
+   output registers of ``smp_data`` and ``smp_valid``, mean     530.5     300.4
+   lane registers, mean                                         534.9     294.1
+   accumulator registers, mean                                  472.1     273.8
+   coefficient banks and beam table, mean                       432.0     234.1
+   latest clock pin (``lane_offset[15]``)                       585.2     366.1
    ============================================================ ========= =========
+
+The project's clock report, which takes each clock pin midway between its
+early and late arrival with the derates on, as sign-off does, gives 565.0 ps
+at the same pin at SS (run T18). Against the mean of the ordinary registers
+every group of the skew schedule lies within 15 ps of its offset at SS in
+run T18. The lanes lie -0.6 to +7.1 ps from offset 0, the accumulator
+registers -58.4 to -61.1 ps against -60 ps, the coefficient banks -97.5 to
+-105.6 ps and the beam table -102.1 ps against -100 ps. The schedule table
+of the hand-off gives every group at SS and FF.
 
 The chip balances the serializer's clock against the output registers. The
 port budgets count from the registers at the ports, whose mean arrival in
@@ -315,9 +331,6 @@ The farthest in run T18 is the output register of ``smp_data[11]``,
 41.6 ps after the mean at SS and 29.2 ps after it at TT, and at FF the
 register of ``smp_data[67]``, 28.1 ps before it. For ``clk_sym`` the
 farthest lies 4.7 ps from the mean.
-
-In run T14b every group lies within 15 ps of its scheduled offset at SS,
-as the skew schedule table shows.
 
 4.3 Skew schedule
 -----------------

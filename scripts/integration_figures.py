@@ -502,7 +502,7 @@ def report_arrivals(paths):
                     fail(f"{path}:{number}: expected 6 fields, found {len(fields)}")
                     return
                 group, pin, corner, _, arrival, internal = fields
-                arrivals[corner].append((group, pin, float(arrival) + float(internal)))
+                arrivals[corner].append((group, pin.replace("\\", ""), float(arrival) + float(internal)))
     if not arrivals:
         fail("no clock arrivals were read")
         return
