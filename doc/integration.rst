@@ -213,10 +213,10 @@ positions below (run T18).
    16 (``clk_sym`` domain)          x 7.164, 8.508, west of ``sf_time``
    17, 18, 19 (``clk_core``)        x 100.620, 108.540; 116.412, 124.332;
                                     132.252, 140.124, west of ``scan_en``
-   0, 1, 8, 9, 2, 3, 10, 11 (lanes) x 168.876 to 283.452, every 7.6 to 7.9 um,
-                                    in this order
-   4, 5, 12, 13, 6, 7, 14, 15       x 295.500 to 415.068, every 7.9 to 8.0 um,
-   (lanes)                          in this order
+   0, 1, 8, 9, 2, 3, 10, 11 (lanes) x 168.876 to 283.452, in this order, every
+                                    7.632 to 7.680 um
+   4, 5, 12, 13, 6, 7, 14, 15       x 295.500 to 415.068, in this order, every
+   (lanes)                          7.968 to 8.016 um
    ================================ ==============================================
 
 The lane's pins are placed as below (run L5). In the top the lower row of
@@ -275,14 +275,14 @@ and are not seen at the ports.
 (x 290.460) and reaches the test clock mux ``u_clk_mux_core`` in the spine
 above it, at x 289.764 (run T18). ``clk_sym`` enters on the west edge
 beside the FIFO macros and passes ``u_clk_mux_sym``, which stands just east
-of them. Behind the core mux, the eight root gates
-``u_root_gate_0`` to ``u_root_gate_7`` stand in the spine, each within
+of them. Behind the core mux, the eight root gates ``u_root_gate_0`` to
+``u_root_gate_7`` stand in the spine, each within
 4.4 um of the ``clk_lane`` pin of its lane, and drive the generated clocks
 ``clk_lane0`` to ``clk_lane7``. On the final layout of run T18 the gates of
 lanes 0, 3, 4 and 7 are ``ICGx3_ASAP7_75t_R`` and the others
-``ICGx2_ASAP7_75t_R``. Their enable
-is a register of the dwell sequencer, which opens them for a dwell and
-closes them once the lane pipelines have emptied. They are held open while
+``ICGx2_ASAP7_75t_R``. Their enable is a register of the dwell sequencer,
+which opens them for a dwell and closes them once the lane pipelines have
+emptied. They are held open while
 ``rst_core_n`` is asserted, and through their test enable (``scan_en``) in
 shift mode. Each root gate's delay lies inside its lane's branch of the
 skew schedule, so the lane registers are clocked at offset 0.
@@ -315,10 +315,11 @@ The project's clock report, which takes each clock pin midway between its
 early and late arrival with the derates on, as sign-off does, gives 565.0 ps
 at the same pin at SS (run T18). Against the mean of the ordinary registers
 every group of the skew schedule lies within 15 ps of its offset at SS in
-run T18. The lanes lie -0.6 to +7.1 ps from offset 0, the accumulator
-registers -58.4 to -61.1 ps against -60 ps, the coefficient banks -97.5 to
--105.6 ps and the beam table -102.1 ps against -100 ps. The schedule table
-of the hand-off gives every group at SS and FF.
+run T18. The lanes lie at -0.6 to +7.1 ps against offset 0, the
+accumulator registers at -61.1 to -58.4 ps against -60 ps, and the
+coefficient banks at -105.6 to -97.5 ps and the beam table at -102.1 ps
+against -100 ps. The schedule table of the hand-off gives every group at
+SS and FF.
 
 The chip balances the serializer's clock against the output registers. The
 port budgets count from the registers at the ports, whose mean arrival in
