@@ -405,9 +405,9 @@ sign-off measured.
 
 The top's figures are estimates, because they rest on the macro powers of
 Gahnite-RRC specification, section 10.1. With no dwell active the block's
-standard-cell power is 6.63% of its full-load figure, 7.34 of 110.70 mW,
-measured flat by the idle-ratio script on the final netlists of run T14b with
-the activity of the workload and idle testbench runs.
+standard-cell power is 6.61% of its full-load figure, 7.32 of 110.69 mW,
+measured flat by the idle-ratio script on the final netlists of run T18
+with the activity of the workload and idle testbench runs.
 
 7. Port budgets
 ===============
