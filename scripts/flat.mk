@@ -184,4 +184,4 @@ idle-ratio-case: tests/cases/idle_ratio_no_activity.vcd
 # ---------------------------------------------------------------------------
 
 .PHONY: flat-checks
-flat-checks: flat-timing flat-timing-cases idle-ratio idle-ratio-case
+flat-checks: flat-timing flat-timing-cases idle-ratio idle-ratio-case lane-view-compare lane-view-compare-case
