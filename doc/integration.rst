@@ -10,7 +10,8 @@ specified in Gahnite-RRC interface, and the design, its clocking and its
 floorplan in Gahnite-RRC specification.
 
 These notes describe release 1.2, which hands off the lane layout of run L5
-and the top layout of run T18, built from commit e9692c4. Run T18 has the
+and the top layout of run T18, built with the stage scripts of commits
+e9692c4 and c6d3170 (record "Run T18"). Run T18 has the
 floorplan, pins and power grid of release 1.1 (run T17, commit 0a6e1cb).
 It differs in its timing views, whose setup and hold arcs now carry the
 on-chip variation derates (section 2.1). Both levels give SIGNOFF PASS in
@@ -169,8 +170,44 @@ were replaced. The largest change was +44.7 ps at SS, on the setup arc of
 therefore an estimate, and +23.6 ps at FF, on the hold arc of
 ``sf_time[26]``.
 
-.. Lane views against flat timing: largest difference for each class of
-   lane pin, to be added here.
+The lane views still differ from flat timing of the same layout. The table
+``runs/top_t18_lane_views.txt``, written by ``scripts/lane_view_compare.tcl``
+and ``scripts/lane_view_compare.py`` (``make lane-view-compare``), gives the
+worst setup and hold slack at every lane pin of run T18 with the lanes read
+from their views and flat, in both modes at SS and FF. The table below gives
+the largest difference of each class of lane pin, flat minus view, so that a
+negative figure is a view that reads the slack too high. For the scan pins
+the port budget's reference register differs between the two models in
+shift mode, and the figure in parentheses takes that difference out.
+
+.. table:: Lane views against flat timing, run T18 (ps)
+
+   ======================== ====================== ======================
+   Class of lane pin        Setup                  Hold
+   ======================== ====================== ======================
+   ``coef_data``            +9.2 (shift SS)        -12.6 (SS)
+   ``win_data``,            -33.6 (FF)             +36.1 (SS)
+   ``win_offset``
+   ``in_valid``             -21.0 (SS)             +20.9 (SS)
+   ``lane_rst_n``           -38.5 (FF)             +38.2 (SS)
+   ``smp_data``,            +18.8 (SS)             -33.8 (SS)
+   ``smp_valid``
+   ``scan_in``              +22.8 (shift FF)       -19.0 (shift FF)
+                            (+8.6)                 (-12.5)
+   ``scan_out``             +29.9 (shift SS)       -38.7 (shift SS)
+                            (+18.0)                (-33.0)
+   ======================== ====================== ======================
+
+``scan_en`` is untimed in both models. Most of the largest differences are
+at ``u_lane_7``. At the output register of ``smp_valid``, where flat timing
+reads the top's worst hold (+6.2 ps at FF), the view reads 16.5 ps more. Two properties of
+the views can make such differences, and neither was measured on its own.
+The setup and hold arcs are single values found for an ideal edge at the
+pin, so a slow edge at the pin is not in them, and each clock-to-output arc
+is the latest path to its output at that corner, which the top also uses
+for hold. An integrator who times the lanes with these views should
+therefore keep the hold margins of this table at the lane outputs and the
+scan pins, or time the block flat as the project's flat timing does.
 
 3. Pins
 =======
@@ -336,7 +373,38 @@ farthest lies 4.7 ps from the mean.
 4.3 Skew schedule
 -----------------
 
-.. Criteria of the skew schedule: paragraphs to be added here.
+The skew schedule table (``runs/top_t18_skew_schedule.txt``, written by
+``scripts/skew_schedule.py`` from the final layout's clock arrivals) gives
+each group of Gahnite-RRC specification, section 6.3, with its intended
+offset, its measured offset at SS and FF, the criterion by which it is
+judged and its verdict. Offsets count from the mean arrival at the ordinary
+registers, with the window registers and gearbox pointer included, and a
+lane counts as the arrival at its ``clk_lane`` pin plus the lane's own tree
+delay. A group passes when it lies within 15 ps of its offset at SS; the FF
+figures are given only, because the offsets scale with the tree's delay.
+
+The coefficient banks, the beam table and the accumulator registers are
+clocked early on purpose and are left out of the skew check outside the
+schedule, so every one of their clock pins is held to 15 ps of its offset.
+The FIFO read clocks and the lanes are judged by every pin too, because
+each macro pin and each lane is placed by a branch of its own. The window,
+output and ordinary registers stay at offset 0 on many leaves, so their
+spread is skew outside the schedule, which is held to 100 ps in each domain
+(77.6 ps for ``clk_core`` in run T18). Only their mean is held to 15 ps, and
+the table names their earliest and latest register. In run T18 the window
+registers lie between -23.5 and +15.7 ps around a mean of -5.6 ps, and the
+output registers between -23.0 and +36.0 ps around -1.6 ps.
+
+The table also gives the separation on the select path of Gahnite-RRC
+specification, section 6.2, from the accumulator registers to the window
+and gearbox pointer registers, which the schedule plans at 60 ps. In run
+T18 the earliest window register, ``u_window.window_q[106]``, comes 36.6 ps
+after the accumulator's mean and 34.9 ps after its latest register
+(``u_phase_acc.frac_q[12]``), 25.1 ps short of the planned 60 ps, which
+leaves 1,004.9 ps of the 1,030 ps budgeted for the carry and the select
+tree. The specification sets no limit on this separation and sign-off
+checks the path's setup, so the table gives it as a figure without a
+verdict.
 
 5. Resets
 =========
