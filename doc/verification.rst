@@ -187,7 +187,9 @@ catches it.
 
 The table takes the verification requirements item by item and names the
 test, run or check that covers each. Results were read from the full
-sign-off report of run T14b for the top, from the sign-off report of run L5
+sign-off report of run T18 for the top, read with the testbench and the
+fault of commit a62ec4e (the run that renewed ``runs/signoff.csv``), from
+the sign-off report of run L5
 for the lane, and from the run records named in the last column. In the
 sign-off, ``bench`` runs each testbench on the RTL and ``gatesim`` runs it on
 the synthesized and the final netlist.
@@ -255,7 +257,8 @@ the synthesized and the final netlist.
        case ``scan_bad_enable`` ties one flop's scan enable low and must
        fail.
      - The top passes with 20 chains and 20,365 flops (records "Run T11",
-       section 4, "Run T13", section 3, and "Run T14b", section 3; run T14
+       section 4, "Run T13", section 3, "Run T14b", section 3, and "Run T18",
+       section 5; run T14
        failed on the ECO's port loop, record "Run T14", section 4). The lane passes with 2 chains and 2,146 flops, and its bad
        case fails (lane checks of run L5, record "Run L5").
    * - four-state simulation, no control output unknown after reset
@@ -267,8 +270,9 @@ the synthesized and the final netlist.
        ``four_state_bad_reset.patch`` leaves ``active_q`` out of the reset
        and must fail.
      - The top passes, and its bad case fails (record "Run T11", section
-       4, and the make runs of releases 1.0 and 1.1, records "Release
-       1.0: the run" and "Release 1.1: the run"). The lane passes (lane
+       4, and the make runs of releases 1.0 and 1.1 and of run T18, records
+       "Release 1.0: the run", "Release 1.1: the run" and "Run T18"). The
+       lane passes (lane
        checks of run L5).
    * - idle standard-cell power, lane clocks stopped while idle
      - ``scripts/root_gate_sim.py`` on the RTL (``make top-root-gates``) and
@@ -294,13 +298,16 @@ the synthesized and the final netlist.
      - ``workload``. Its activity drives the sign-off power check and the
        idle ratio.
      - 8.000 GS/s, no underrun, dwell start in 14 cycles (sign-off goals
-       of run T14b)
+       of run T18)
    * - timing across the hierarchy
      - ``scripts/flat_timing.tcl``, both modes at SS and FF
-     - run T14b (record "Run T14b", section 3): all four sessions pass,
-       func setup +23.1 ps at SS and hold +2.2 ps at FF, shift hold
-       +3.5 ps at SS and +0.3 ps at FF. Runs T12 and T13 are in their
-       records; run T13 failed func setup at SS by 0.1 ps.
+     - run T18 (record "Run T18", section 5): all four sessions pass,
+       func setup +22.3 ps at SS, hold +35.7 ps at SS and +6.2 ps at FF
+       in both modes. Runs T12 to T17 are in their records; run T13
+       failed func setup at SS by 0.1 ps and run T16b shift hold at SS
+       by 17.7 ps. ``scripts/lane_view_compare.tcl`` compares the lane
+       views with flat timing on the same layout (Gahnite-RRC
+       integration notes, section 2.1).
    * - SBY or EQY proof of a 64-bit sum
      - none. The project has no formal proof of its own, and equivalence
        is checked by ``signoff``.

@@ -231,4 +231,14 @@ The project's scripts on the final layout:
 - skew schedule (``runs/top_t18_skew_schedule.txt``, written by the
   script of commit af2c58b from this run's arrivals): every group within
   15 ps at SS; lanes -0.6 to +7.1 ps, accumulator -61.1 to -58.4 ps.
+- idle ratio: pass, 6.61% (idle 7.319 mW over 110.688 mW of standard-cell
+  power in the workload, flat final netlists). This run's checkout still
+  had the old idle-ratio script, whose simulation, started beside the
+  top's sign-off at 01:58, took 47 minutes against its 60-minute limit;
+  the script of commit 4b31c4b gives the same power reports from a build
+  of 6.8 minutes on these netlists.
 - lane views against flat timing: ``runs/top_t18_lane_views.txt``.
+
+``make -k -j2 THREADS=8 signoff`` ended with status 0 at 02:52. The
+release bars (``signoff run --release``) and ``make handoff`` were not
+run on this layout.
