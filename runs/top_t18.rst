@@ -10,8 +10,12 @@ synthesis before it was stopped; make found both unchanged in content and
 rebuilt the lane views and every top stage after them. It started at
 commit e9692c4 (23:01). Its checkout moved to commit c6d3170 at 00:50,
 during the finishing stage, so that the top's own views would not hang
-(section 1); every stage after the finishing stage ran with it, and the
-stages that changed in between change no layout script. Threads are
+(section 1); every stage after the finishing stage ran with it. The
+commits in between change the view writer, add a negative case and
+remove an unused proc from ``flow/common.tcl``, which no stage that
+builds the layout calls. Since ``flow/common.tcl`` changed in content, a
+later make in this build folder would run every stage again, so
+``make handoff`` was not run on it. Threads are
 pinned at 8 for the top and 4 for the lane, and make ran as ``make -k -j2
 THREADS=8 signoff``.
 
