@@ -112,7 +112,8 @@ The table gives the mutant results of the sign-off runs.
      - Control logic
      - Survivors
    * - ``gahnite_rrc``
-     - ``make top-function``, commit 311ab83
+     - T18, sign-off with commit a62ec4e's testbench (also ``make
+       top-function`` at commit 311ab83)
      - 29 of 30 (1 set aside)
      - 20 of 20 (1 proved equivalent)
      - 1

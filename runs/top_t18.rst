@@ -243,6 +243,16 @@ The project's scripts on the final layout:
   of 6.8 minutes on these netlists.
 - lane views against flat timing: ``runs/top_t18_lane_views.txt``.
 
-``make -k -j2 THREADS=8 signoff`` ended with status 0 at 02:52. The
+``make -k -j2 THREADS=8 signoff`` ended with status 0 at 02:52. A second
+sign-off of this layout, with the testbench, the fault and the scripts of
+commit a62ec4e and ``--record``, gave SIGNOFF PASS with 29 groups (the
+fault ``root_gate_test_enable`` caught, mutants 29 of 30 and 20 of 20,
+the survivor mutant 14) and wrote the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 50 s
+   SIGNOFF PASS gahnite_rrc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+ The
 release bars (``signoff run --release``) and ``make handoff`` were not
 run on this layout.
