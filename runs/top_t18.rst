@@ -253,6 +253,6 @@ the survivor mutant 14) and wrote the top's rows of ``runs/signoff.csv``:
 
    PASS  faults       1 of 1 items passed, 50 s
    SIGNOFF PASS gahnite_rrc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
- The
-release bars (``signoff run --release``) and ``make handoff`` were not
+
+The release bars (``signoff run --release``) and ``make handoff`` were not
 run on this layout.
