@@ -9,13 +9,14 @@ instances, one per polarization. The ports and their behaviour are
 specified in Gahnite-RRC interface, and the design, its clocking and its
 floorplan in Gahnite-RRC specification.
 
-These notes describe release 1.2, which hands off the lane layout of run L5
-and the top layout of run T18, built with the stage scripts of commits
-e9692c4 and c6d3170 (record "Run T18"). Run T18 has the
-floorplan, pins and power grid of release 1.1 (run T17, commit 0a6e1cb).
-It differs in its timing views, whose setup and hold arcs now carry the
-on-chip variation derates (section 2.1). Both levels give SIGNOFF PASS in
-run T18, as they did in release 1.1.
+These notes describe the layouts that release 1.2 is to hand off: the lane
+layout of run L5 and the top layout of run T18, built with the stage
+scripts of commits e9692c4 and c6d3170 (record "Run T18"). Release 1.2's
+own clean run has not been made. Run T18 has the floorplan, pins and
+power grid of release 1.1 (run T17, commit 0a6e1cb). It differs in its
+timing views, whose setup and hold arcs now carry the on-chip variation
+derates (section 2.1). Both levels give SIGNOFF PASS in run T18, as they
+did in release 1.1.
 
 Every measured figure below names its run: run T18 for the top and run L5
 for the lane. Pins, supply straps, keep-outs and macro placements are read
@@ -70,8 +71,9 @@ macro.
 
 ``make handoff`` writes the views of each level from its final layout into
 ``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
-below is ``rrc_lane`` or ``gahnite_rrc``. In release 1.2 they come from the
-final layouts of runs T18 and L5. The table gives each file, how it is
+below is ``rrc_lane`` or ``gahnite_rrc``. For release 1.2 they are to come
+from the final layouts of runs T18 and L5; ``make handoff`` was not run on
+run T18's layout. The table gives each file, how it is
 made and what it serves.
 
 .. list-table:: Hand-off views
