@@ -46,6 +46,14 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_load 10 [all_outputs]
 
+# Transition limit at every pin, the kit's 320 ps. The kit's cells carry it
+# in their Liberty, but a lane view's pins carry none, so without this line
+# neither the flow's repair nor sign-off sees the slew that a top net brings
+# to the lane cells behind a lane pin. On run T18's layout flat timing read
+# up to 417.8 ps at SS at the hold buffers behind lane_rst_n and win_data in
+# lanes 2, 3, 6 and 7, over the kit's limit at 28 pins.
+set_max_transition 320 [current_design]
+
 # Timing views are written without a driver, because write_timing_model
 # would fold its delay into every arc of the view.
 if {![info exists ::timing_view]} {

@@ -91,15 +91,19 @@ flat-timing: $(patsubst %,$(FLAT_TIMING)/%.result,$(FLAT_TIMING_RUNS))
 	@cat $^
 	@failed=$$(grep -l '^FAIL' $^ || true); rm -f $$failed; test -z "$$failed"
 
-# Two bad inputs: an SDC whose exception names objects that the flat design
-# does not have, and the top's SPEF read as the lane's
+# Three bad inputs: an SDC whose exception names objects that the flat design
+# does not have, the top's SPEF read as the lane's, and an SDC whose
+# transition limit every pin of the design breaks
 .PHONY: flat-timing-cases
 flat-timing-cases idle-ratio-case: CHECK_CASES := $(FLAT)/cases
-flat-timing-cases: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_DESIGN) tests/cases/flat_timing_bad_names.sdc
+flat-timing-cases: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_DESIGN) tests/cases/flat_timing_bad_names.sdc \
+    tests/cases/flat_timing_slew_limit.sdc
 	$(call expect_failure,flat_timing_bad_names,$(call flat_timing_session,func,SS,$(FLAT)/cases/flat_timing_bad_names,\
 	  tests/cases/flat_timing_bad_names.sdc,$(FLAT_LANE_SPEF)),FAIL flat_timing func_SS: .* matched nothing)
 	$(call expect_failure,flat_timing_bad_spef,$(call flat_timing_session,func,SS,$(FLAT)/cases/flat_timing_bad_spef,,\
 	  $(FLAT_TOP_SPEF)),FAIL flat_timing func_SS: .* warnings while reading the SPEF)
+	$(call expect_failure,flat_timing_slew_limit,$(call flat_timing_session,func,SS,$(FLAT)/cases/flat_timing_slew_limit,\
+	  tests/cases/flat_timing_slew_limit.sdc,$(FLAT_LANE_SPEF)),FAIL flat_timing func_SS: .* pins over their slew, capacitance or fanout limit)
 
 # ---------------------------------------------------------------------------
 # Lane timing views against flat timing

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # flat_timing.tcl
-# Flat setup and hold across the lane boundary
+# Flat setup, hold and electrical limits across the lane boundary
 # ---------------------------------------------------------------------------
 
 # One session times one mode at one corner. With several corners loaded,
@@ -146,6 +146,36 @@ foreach {check title} {max Setup min Hold} {
 }
 
 # ---------------------------------------------------------------------------
+# Electrical limits
+# ---------------------------------------------------------------------------
+
+# Slew, capacitance and fanout at every pin against the Liberty's and the
+# SDC's limits. A lane view carries no limit at its pins, so sign-off of the
+# top does not see the slew that a top net brings to the lane cells behind a
+# pin, nor the load that a lane output drives; only the flat design shows
+# them. Every line of the report must be read, or the check fails.
+set limits_report $flat_work/${run}_limits.rpt
+set text [captured {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}]
+set file [open $limits_report w]
+puts $file $text
+close $file
+set limit_violations 0
+set worst_limit ""
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    flat_fail "limits: unread line in [file tail $limits_report]: $line"
+  }
+  incr limit_violations
+  if {$worst_limit eq "" || $slack < [lindex $worst_limit 1]} {
+    set worst_limit [list $pin $slack $value $limit]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
 
@@ -169,7 +199,14 @@ dict for {name scopes} $results {
 if {$clocks eq "ideal" || [lsearch -glob $notes "*estimated*"] >= 0} {
   set check_label "$check_label (estimate)"
 }
+puts "FIGURE ${mode}_${corner}_limit_violations $limit_violations"
+if {$negative && $limit_violations} {
+  flat_fail "$negative negative slacks (see [file tail $report]); $limit_violations pins over their slew, capacitance or fanout limit, worst [lindex $worst_limit 0] at [lindex $worst_limit 2] against [lindex $worst_limit 3] (see [file tail $limits_report])"
+}
 if {$negative} {
   flat_fail "$negative negative slacks (see [file tail $report])"
+}
+if {$limit_violations} {
+  flat_fail "$limit_violations pins over their slew, capacitance or fanout limit, worst [lindex $worst_limit 0] at [lindex $worst_limit 2] against [lindex $worst_limit 3] (see [file tail $limits_report])"
 }
 puts "PASS $check_label"
