@@ -136,6 +136,23 @@ lane-views-case: $(LANE_FINAL) tests/cases/timing_view_bad_model.tcl flow/timing
 
 lane-checks: lane-views-case
 
+# What the lane views leave out (input and clock slews at the pins, the
+# earliest path to each output), measured on the lane's final layout at SS
+# and FF. A measurement for the integration notes, not a check, and not part
+# of make signoff. RUN names the layout on the table's first line.
+LANE_VIEW_SLEWS := $(CHECKS)/rrc_lane/view_slews
+.PHONY: lane-view-slews
+lane-view-slews: $(LANE_VIEW_SLEWS)/rrc_lane_view_slews.txt
+	@cat $<
+
+$(LANE_VIEW_SLEWS)/rrc_lane_view_slews.txt: $(LANE_VIEW_INPUTS) scripts/lane_view_slews.tcl
+	@mkdir -p $(@D)
+	$(call openroad_run,lane,$(LANE),scripts/lane_view_slews.tcl,9_view_slews_SS,\
+	  SLEW_CORNER=SS SLEW_LAYOUT="$(or $(RUN),$(LANE))" SLEW_OUTPUT=$(@D)/SS.txt)
+	$(call openroad_run,lane,$(LANE),scripts/lane_view_slews.tcl,9_view_slews_FF,\
+	  SLEW_CORNER=FF SLEW_LAYOUT="$(or $(RUN),$(LANE))" SLEW_OUTPUT=$(@D)/FF.txt)
+	@cat $(@D)/SS.txt $(@D)/FF.txt > $@
+
 # ---------------------------------------------------------------------------
 # Lane checks
 # ---------------------------------------------------------------------------
