@@ -184,6 +184,7 @@ proc size_weak_buffers {slack_ps slew_ps} {
     }
   }
   puts "Weak buffers on near-critical paths: [dict size $sized] sized to BUFx6f ($sized)"
+  return [dict size $sized]
 }
 
 # The repairs, the legalisation and a global route from scratch go round
@@ -195,8 +196,19 @@ proc size_weak_buffers {slack_ps slew_ps} {
 # therefore locked while the changed ones are legalised, and the design is
 # routed globally again in full, with the congestion iterations of the
 # first route.
+#
+# The sizing swaps masters in the database, behind the parasitics that the
+# global route gave. In release 1.2's first clean run the second round
+# sized one buffer on the parasitics of a global route made after
+# legalisation, and repair_timing then stopped on EST-0104 (inconsistent
+# parasitics state); the first round, on the first global route, had sized
+# 24 without it. The parasitics are therefore estimated again after any
+# sizing. On the same clock-tree database the first round then ended at
+# -0.3 ps on the global route, against -11.1 ps without it.
 for {set round 1} {1} {incr round} {
-  size_weak_buffers 30.0 100.0
+  if {[size_weak_buffers 30.0 100.0]} {
+    estimate_parasitics -global_routing
+  }
   repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
   lock_unchanged_cells $before
   global_connect
