@@ -205,6 +205,66 @@ foreach pin [dict keys $electrical] {
   }
 }
 
+# A net with listed loads and eight loads or more is split as well: the
+# half of its loads farthest from its driver gets a BUFx12f of its own at
+# their centre, since on such a net the wire's own delay binds. In release
+# 1.2's run the finishing stage left net7506, a BUFx10 driving 64 OA222
+# inputs, at 331.9 ps at FF against the kit's 320 ps; with the driver at
+# BUFx24 the same wires still read 323.8 ps.
+# The nets are found before any is split, so that a split net's new half
+# is not split again.
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set listed_nets {}
+foreach pin [dict keys $electrical] {
+  set iterm [find_iterm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict set listed_nets [$net getName] $net
+  }
+}
+set split_nets {}
+dict for {net_name net} $listed_nets {
+  set loads {}
+  set source NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set source $other
+    } elseif {[$other isInputSignal]} {
+      lappend loads $other
+    }
+  }
+  if {$source eq "NULL" || [llength $loads] < 8 || [llength [$net getBTerms]]} continue
+  dict set split_nets [$net getName] 1
+  lassign [$source getAvgXY] ok x0 y0
+  set ranked {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $far {
+    lassign [[lindex $item 1] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name split_eco_[dict size $split_nets]
+  set buffer [odb::dbInst_create $block $split_master $name]
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach item $far {
+    set load [lindex $item 1]
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  puts "ECO: [$net getName] split, [llength $far] of [llength $loads] loads on $name"
+}
+
 # Weak buffers and inverters with a slow output on a path near a setup
 # miss go to drive 6 or 4
 foreach name [dict keys $weak_drivers] {
@@ -328,7 +388,7 @@ if {[llength $access_pins]} {
   puts "ECO: [dict size $access_nets] nets on [llength $access_pins] pin(s) without access in an earlier run are routed again"
 }
 
-if {$added || $sized || [dict size $access_nets]} {
+if {$added || $sized || [dict size $split_nets] || [dict size $access_nets]} {
   finish_eco_route $before $access_nets 7_3_eco
 } else {
   unlock_cells
