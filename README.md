@@ -10,18 +10,23 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed top, run T18: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t18_layout.png)
 
-**Status: release 1.1 is signed off; release 1.2 is not yet made.** Release
-1.1 (run T17's layout) gives SIGNOFF PASS at both levels, with the release
-bars, from a clean checkout (section "Release"). The flow at the head of
-`main` rebuilds the top on lane timing views whose setup and hold arcs now
-carry the lane's derates (`flow/timing_view.tcl`), and its development run
-T18 gives SIGNOFF PASS at the top with 29 groups (setup +22.3 ps, hold
-+12.0 ps, both modes at every corner; port skew 41.6 ps against 50 ps),
-with every project script passing on its final layout. Run T18 was not
-one `make signoff` from an empty folder at one commit, so release 1.2
-waits for that run. The lane partition `rrc_lane` meets every target of
-its own (run L5). The records "Run T14" to "Run T18" in `runs/` give the
-closure. The RTL is frozen (section "RTL freeze").
+**Status: release 1.1 is signed off; release 1.2 is not yet made.**
+Release 1.1 (run T17's layout) gives SIGNOFF PASS at both levels, with the
+release bars, from a clean checkout (section "Release"). Flat timing,
+which now checks slew, capacitance and fanout too, found that the top of
+run T18 brought edges of up to 417.3 ps at SS to lane pins, putting 28
+cells behind them over the kit's 320 ps, which sign-off could not see
+because the lane views carry no transition limit. The top's SDC now sets
+the kit's limit on every pin (commit fd4d459). Run T19, the clean run
+meant as release 1.2 at the head of `main` (commit fd3f63e, record "Run
+T19"), brought the lane pins under 276 ps but gives SIGNOFF FAIL at the
+top: one net's loads over the slew limit (430.4 ps at `place6288/A`),
+port skew of `clk_core` 70.7 ps at SS against 50 ps, clock-pin slew 68.4
+ps at TT against 60 ps, and a wire length 2.0% off the record. Run T18
+(SIGNOFF PASS, figures below) stays the latest passing top, though its
+hidden lane-pin slews are now known. The lane partition `rrc_lane` meets
+every target of its own (run L5). The records "Run T14" to "Run T19" in
+`runs/` give the closure. The RTL is frozen (section "RTL freeze").
 
 ## Targets and results
 
@@ -96,6 +101,18 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 
 Open:
 
+- Run T19 (head of `main`) fails the top's sign-off on clocks,
+  electrical and record (record "Run T19", section 2); none of the causes
+  was traced. Runs T17 and T18 break the kit's slew limit inside the
+  lanes, as flat timing now shows; release 1.1 is signed off by
+  `signoff`, which does not see it.
+- What the lane views leave out is measured on the lane's layout
+  (`runs/rrc_lane_l5_view_slews.txt`, `make lane-view-slews`): an edge of
+  300 ps at a data pin moves the setup arcs by +34.5 to +44.1 ps and the
+  hold arcs by -42.5 to -44.5 ps at SS, 45 ps at `clk_lane` moves every
+  arc by 15.8 to 17.5 ps, and the earliest path to an output comes 46.2 to
+  61.6 ps before the latest at SS. Arcs as tables over the data pin's slew
+  are not written.
 - Release 1.2 is not made: one `make signoff` from a clean checkout of its
   commit, with an empty build folder, has not been run. Run T18 reused the
   lane and the top's synthesis of a clean rebuild of release 1.1 and
