@@ -11,8 +11,8 @@ hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
 figures are from its sign-off run, in func mode, and those of runs T12 to
-T14, T14b, T16, T16b, T17 and T18 from their sign-off runs, with the worst hold of both
-modes at every corner. The route figures of runs T15, T16 and T18 are setup on the extracted wires
+T14, T14b, T16, T16b, T17, T18 and T19 from their sign-off runs, with the worst hold of both
+modes at every corner. The route figures of runs T15, T16, T18 and T19 are setup on the extracted wires
 before the skew schedule's ECO, as for the earlier route rows. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table. Overflow is the global router's count, and DRC the
@@ -66,4 +66,7 @@ last column names the record of the run by its title.
    T18   gahnite_rrc  global route -28.9     -41.5       .       0          .     46,954     Run T18
    T18   gahnite_rrc  route        +25.1     .           .       0          0     .          Run T18
    T18   gahnite_rrc  final        +22.3     0           +12.0   0          0     47,161     Run T18
+   T19   gahnite_rrc  global route +4.3      0           .       0          .     46,947     Run T19
+   T19   gahnite_rrc  route        +8.8      .           .       0          0     .          Run T19
+   T19   gahnite_rrc  final        +12.1     0           +8.4    0          0     47,174     Run T19
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -112,15 +112,71 @@ Split of a net whose loads stay over the slew limit (commit fd3f63e)
    fail wire_length_um: 3.865e+05, recorded as 3.9447e+05 (within 7.89e+03)
 
 Slack, mutants (with mutant 14 the survivor), the fault
-``root_gate_test_enable``, DRC, LVS, routing and IR drop passed. The
-finishing stage's database read 347.9 ps at SS at ``place6288/A``, whose
-driver the ECO sized, and the routed ECO reads 430.4 ps there; why the
-rerouted net is slower was not traced. The port skew and the clock-pin
-slew were within their limits in run T18 and moved with the new
-placement; their cause was not traced either. Where the lanes' pins
-stood in the final layout (SS, own measurement with the lane views): at
-most 216.9 ps on ``win_data``, 275.1 ps on ``win_offset``, 166.8 ps on
-``in_valid`` and 178.0 ps on ``lane_rst_n`` (run T18: up to 417.3 ps).
-The project's scripts after the sign-off had not all ended when this
-record was written; ``signoff run --release`` of the top and
-``make handoff`` were not run to an end.
+``root_gate_test_enable``, DRC, LVS, routing and IR drop passed. Where the
+lanes' pins stood in the final layout (SS, own measurement with the lane
+views): at most 216.9 ps on ``win_data``, 275.1 ps on ``win_offset``,
+166.8 ps on ``in_valid`` and 178.0 ps on ``lane_rst_n`` (run T18: up to
+417.3 ps). The project's scripts after the sign-off had not all ended when
+this record was first written; ``signoff run --release`` of the top and
+``make handoff`` were not run to an end. The wire-length miss is the
+record's: ``runs/signoff.csv`` still holds release 1.1's figures, which a
+release run renews with ``--record``.
+
+3. Causes of the misses
+=======================
+
+Read from run T19's databases of the clock stage (placement estimate, clock
+wires on M6 as the clock stage tunes them), of the finishing stage and of
+the final layout (each with its own extraction), at SS with the derates
+off, and compared with run T18's databases and with the clock arrivals
+that sign-off wrote for both runs. The figures are this project's own
+measurement and differ from sign-off's by its derates.
+
+Port skew of ``clk_core``
+   The output registers' branch (``sample_out``) ends in two subtrees. Its
+   last trunk buffer ``sample_out_stage2`` stands at x = 385.6 um and
+   drives both the east subtree (leaves 5 to 19, at x = 422 to 427 um) and,
+   119 um back to the west, two delay buffers (``sample_out_pad103`` and
+   ``sample_out_pad101``) in front of the west subtree (leaves 0 to 4,
+   x = 247 to 300 um). On the clock stage's estimate the wire to
+   ``sample_out_pad103/A`` took 15.7 ps with a 58.7 ps edge, and the pad
+   38.1 ps; routed on M2 to M7 (39.3 fF against 28.8 fF estimated) it takes
+   49.9 ps with a 160.2 ps edge, and the pad 57.4 ps. The west leaves'
+   registers therefore come at 576.9 to 589.3 ps in the final layout
+   (516.8 to 527.2 ps on the clock stage's estimate), and the east ones at
+   516.5 to 524.3 ps. Run T18's branch has the same shape (west leaves at
+   561.2 to 568.2 ps, east ones at 509.2 to 525.0 ps), with less excess.
+   Against run T18, the rest of the tree also came out earlier in the
+   final layout (sign-off's mean arrival at SS: window registers -23.2 ps,
+   ``lane_window`` -37.8 ps, ``lane_phase`` -31.8 ps), which lowers the
+   mean of the port registers that sign-off judges the latest one against.
+   The ECO check's rule for a late leaf (one threshold voltage faster) took
+   the west leaves from RVT to LVT, a few ps.
+
+Clock-pin slew
+   The 17 pins over 60 ps at TT are sinks of one leaf net of the register
+   tree, ``clknet_leaf_60_core_tree_hub_net``: 40 registers of the window
+   delay line, driven from (242.4, 128.0) um, its wire on M2 and M3. Its
+   worst sink read 57.1 ps at SS on the clock stage's estimate (run T18:
+   35.5 ps), 69.8 ps in the finishing stage, and 75.7 ps in the final
+   layout, after the ECO had sized its driver from BUFx16f to BUFx24 and
+   routed the net again (wire 20.5 fF, then 22.2 fF). The edge is bound by
+   the wire, which a larger driver does not shorten.
+
+``place6288/A``
+   Net ``net6289`` runs from its driver ``place6289`` at (162.8, 131.5) um
+   to ``place6287/A`` at (240.5, 127.7), ``place6288/A`` at (305.9, 125.8)
+   and ``u_coef_bank_1.u_ram/wd_in[48]`` at (224.4, 38.0): three loads on
+   about 230 um of wire. In the finishing stage it had 41.0 fF of wire and
+   347.9 ps at the far load; the ECO sized the driver from BUFx6f to
+   BUFx12f, and the rerouted net has 51.6 fF and 430.4 ps there. The far
+   end's edge is bound by the wire's resistance, which sizing the driver
+   does not touch; the net needs a repeater. The ECO's net split
+   (commit fd3f63e) takes only nets of 8 loads or more.
+
+What follows from these causes, and is not done in run T19: a repeater
+on a listed net whose far loads lie beyond the reach of its driver, a
+second driver for a clock leaf whose sinks stay over the clock-pin
+limit, and, for the output registers' branch, the west subtree fed from
+the trunk before it turns east, or its delay buffers taken out once the
+routed arrivals are known.

@@ -102,8 +102,15 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 Open:
 
 - Run T19 (head of `main`) fails the top's sign-off on clocks,
-  electrical and record (record "Run T19", section 2); none of the causes
-  was traced. Runs T17 and T18 break the kit's slew limit inside the
+  electrical and record (record "Run T19", section 2). The causes are
+  traced in its section 3: the port skew of `clk_core` (70.7 ps at SS) comes
+  from the output registers' west subtree, fed over a 119 um clock wire
+  that routes 34 ps slower than the clock stage estimated, so that its
+  leaves come 52.6 to 72.8 ps after the east ones; the clock-pin slew (68.4 ps
+  at TT) from one wire-bound leaf net of 40 window registers; and the
+  slew at `place6288/A` (430.4 ps at SS) from a three-load net of about
+  230 um that the ECO sized instead of buffering. None is mended yet, and
+  the record miss clears only with a release run's `--record`. Runs T17 and T18 break the kit's slew limit inside the
   lanes, as flat timing now shows; release 1.1 is signed off by
   `signoff`, which does not see it.
 - What the lane views leave out is measured on the lane's layout
@@ -226,8 +233,12 @@ minutes before; limit 30 minutes), on run T18's final netlists.
 
 Release 1.2 will carry the lane views with derated check arcs (run T18),
 the testbench's window for `s_axis_tready`, the root gate simulation and
-its fault, the faster idle ratio and the skew schedule table with its
-criteria. It is not made yet: its clean run is the next step.
+its fault, the faster idle ratio, the skew schedule table with its
+criteria, the top's transition limit of 320 ps at every pin and flat
+timing's slew, capacitance and fanout check. It is not made: its clean
+run, run T19, gives SIGNOFF PASS for the lane and SIGNOFF FAIL for the
+top (clocks, electrical, record; record "Run T19"), so release 1.1 stays
+the signed-off release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
