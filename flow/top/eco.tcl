@@ -37,6 +37,7 @@ set electrical {}
 set clock_pins {}
 set branch_sizes {}
 set weak_drivers {}
+set unpads {}
 set buffer_ps {}
 foreach mode {func shift} {
   foreach corner {SS TT FF} {
@@ -75,6 +76,9 @@ foreach mode {func shift} {
         }
         resize {
           dict set branch_sizes [lindex $fields 1] [lindex $fields 2]
+        }
+        unpad {
+          dict set unpads [lindex $fields 1] [lindex $fields 2]
         }
         default {
           flow_error "unknown line in check_${mode}_$corner.tsv: $line"
@@ -224,6 +228,63 @@ foreach pin [dict keys $electrical] {
   }
 }
 set split_nets {}
+
+# A listed net of fewer loads gets a repeater halfway from its driver to
+# its listed loads that lie more than 60 um away, and every load nearer to
+# the repeater than half its distance to the driver moves to it. On such a
+# net the wire's resistance binds: in run T19, net6289 (three loads on
+# about 230 um) read 347.9 ps at place6288/A, 149 um from its driver, and
+# 430.4 ps once the ECO had sized the driver from BUFx6f to BUFx12f and
+# the net was routed again.
+set repeater_reach 60.0
+proc add_repeater {net source loads} {
+  global electrical split_master split_nets repeater_reach block
+  set units [$block getDbUnitsPerMicron]
+  lassign [$source getAvgXY] ok x0 y0
+  set far {}
+  foreach load $loads {
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {![dict exists $electrical $name]} continue
+    lassign [$load getAvgXY] ok x y
+    if {(abs($x - $x0) + abs($y - $y0)) / double($units) > $repeater_reach} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} return
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lassign [$load getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set bx [expr {round(($x0 + $sum_x / [llength $far]) / 2.0)}]
+  set by [expr {round(($y0 + $sum_y / [llength $far]) / 2.0)}]
+  # The far loads move, and so does every other load that lies nearer to
+  # the repeater than half its distance to the driver
+  set moved {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    if {[lsearch -exact $far $load] >= 0 || abs($x - $bx) + abs($y - $by) < (abs($x - $x0) + abs($y - $y0)) / 2.0} {
+      lappend moved $load
+    }
+  }
+  dict set split_nets [$net getName] 1
+  set name split_eco_[dict size $split_nets]
+  set buffer [odb::dbInst_create $block $split_master $name]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $moved {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  puts [format "ECO: %s gets repeater %s at (%.1f %.1f), %d of %d loads on it" [$net getName] $name \
+    [expr {$bx / double($units)}] [expr {$by / double($units)}] [llength $moved] [llength $loads]]
+}
+
 dict for {net_name net} $listed_nets {
   set loads {}
   set source NULL
@@ -234,7 +295,11 @@ dict for {net_name net} $listed_nets {
       lappend loads $other
     }
   }
-  if {$source eq "NULL" || [llength $loads] < 8 || [llength [$net getBTerms]]} continue
+  if {$source eq "NULL" || [llength [$net getBTerms]]} continue
+  if {[llength $loads] < 8} {
+    add_repeater $net $source $loads
+    continue
+  }
   dict set split_nets [$net getName] 1
   lassign [$source getAvgXY] ok x0 y0
   set ranked {}
@@ -279,14 +344,94 @@ foreach name [dict keys $weak_drivers] {
   }
 }
 
-# Leaf drivers of clock pins over the slew limit go one size up
+# Nets that the ECO changes without changing a cell on them, routed again
+set rerouted_nets {}
+
+# A clock leaf net of 16 sinks or more with listed clock pins gets a second
+# driver, a copy of its own on the same input net, at the centre of the
+# half of its sinks farthest from it, and that half moves to it. Such a
+# net's edge is bound by its wire: in run T19,
+# clknet_leaf_60_core_tree_hub_net (40 window registers, on M2 and M3)
+# read 69.8 ps at SS in the finishing stage and 75.7 ps once its driver had
+# been sized from BUFx16f to BUFx24. Smaller leaf nets' drivers go one size
+# up.
+# The drivers are found before any net is changed, so that a new driver's
+# net is not split again.
+set clock_drivers {}
 foreach pin [dict keys $clock_pins] {
   set driver [driver_of $pin]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-    incr sized [size_up $driver {x4 x8 x12 x16f x24}]
-  } else {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     puts "ECO: clock pin $pin has no buffer to size"
+    continue
   }
+  dict set clock_drivers [$driver getName] $driver
+}
+set cloned_nets {}
+set clock_clones 0
+dict for {driver_name driver} $clock_drivers {
+  set net [[$driver findITerm Y] getNet]
+  if {[dict exists $cloned_nets [$net getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 16} {
+    incr sized [size_up $driver {x4 x8 x12 x16f x24}]
+    dict set cloned_nets [$net getName] 1
+    continue
+  }
+  dict set cloned_nets [$net getName] 1
+  lassign [[$driver findITerm Y] getAvgXY] ok x0 y0
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $far {
+    lassign [[lindex $item 1] getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name clock_eco_$clock_clones
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  $clone setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $clone setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach item $far {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $output
+  dict set rerouted_nets [$net getName] $net
+  incr clock_clones
+  puts "ECO: clock net [$net getName] gets a second driver $name for [llength $far] of [llength $sinks] sinks"
+}
+
+# Delay buffers that the SS check takes out of late subtrees of the skew
+# schedule's branches: their loads move to their input net.
+foreach pad [dict keys $unpads] {
+  set inst [$block findInst $pad]
+  if {$inst eq "NULL"} {
+    flow_error "delay buffer $pad not found"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set rerouted_nets [$input_net getName] $input_net
+  puts [format "ECO: delay buffer %s taken out (%.1f ps)" $pad [dict get $unpads $pad]]
 }
 
 # Branch drivers at the size that the SS check found nearest the schedule
@@ -388,8 +533,8 @@ if {[llength $access_pins]} {
   puts "ECO: [dict size $access_nets] nets on [llength $access_pins] pin(s) without access in an earlier run are routed again"
 }
 
-if {$added || $sized || [dict size $split_nets] || [dict size $access_nets]} {
-  finish_eco_route $before $access_nets 7_3_eco
+if {$added || $sized || [dict size $split_nets] || [dict size $access_nets] || [dict size $rerouted_nets]} {
+  finish_eco_route $before [dict merge $access_nets $rerouted_nets] 7_3_eco
 } else {
   unlock_cells
   global_route -end_incremental

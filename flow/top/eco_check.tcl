@@ -459,6 +459,81 @@ if {$mode eq "func" && $corner eq "SS"} {
   }
   puts [format "Port registers of clk_core on output paths: %d, mean %.1f ps, %d leaves over 38 ps" \
     [dict size $port_registers] $port_mean [dict size $late_leaves]]
+
+  # A late leaf behind delay buffers of its branch loses the nearest of
+  # them, one at a time, while it stays more than 38 ps after the mean,
+  # as long as no port register behind the buffer then comes more than
+  # 38 ps before it. In run T19 the output registers' west subtree came
+  # 52.6 to 72.8 ps (sign-off's figures) after the east one, because the
+  # clock wire of 119 um in front of its two delay buffers routed 34 ps
+  # slower than the clock stage had estimated; the leaf sizes could not
+  # make that up.
+  proc behind_pad {pad} {
+    set found {}
+    set nets [list [[$pad findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          } else {
+            lappend found $iterm
+          }
+        }
+      }
+      set nets $next
+    }
+    return $found
+  }
+  proc pin_arrival {inst pin} {
+    return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  }
+  set removed_pads {}
+  foreach item [lsort -real -decreasing -index 1 [lmap {name excess} $late_leaves {list $name $excess}]] {
+    lassign $item name excess
+    set pads {}
+    set inst [[ord::get_db_block] findInst $name]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set driver NULL
+      foreach candidate [[$input getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "NULL" || [string match *_branch_root [$driver getName]]} break
+      if {[regexp {_pad\d+$} [$driver getName]] && ![string match *_tree_pad* [$driver getName]]} {
+        lappend pads $driver
+      }
+      set inst $driver
+    }
+    set removed 0.0
+    foreach pad $pads {
+      if {[dict exists $removed_pads [$pad getName]]} {
+        set removed [expr {$removed + [dict get $removed_pads [$pad getName]]}]
+      }
+    }
+    foreach pad $pads {
+      if {[dict exists $removed_pads [$pad getName]]} continue
+      if {$excess - $removed <= 38.0} break
+      set delay [expr {[pin_arrival $pad Y] - [pin_arrival $pad A]}]
+      set earliest {}
+      foreach iterm [behind_pad $pad] {
+        if {[dict exists $port_registers $iterm]} {
+          set arrival [clock_arrival $iterm]
+          if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+        }
+      }
+      if {$earliest eq "" || $earliest - $removed - $delay - $port_mean < -38.0} continue
+      dict set removed_pads [$pad getName] $delay
+      set removed [expr {$removed + $delay}]
+      puts $channel [format "unpad\t%s\t%.2f\t%.2f" [$pad getName] $delay $excess]
+      incr schedule_count
+    }
+  }
+  puts "Delay buffers taken out of late subtrees: [dict size $removed_pads]"
   dict for {name excess} $late_leaves {
     set master [expr {[dict exists $leaf_masters $name] ? [dict get $leaf_masters $name]
                       : [[[[ord::get_db_block] findInst $name] getMaster] getName]}]
