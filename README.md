@@ -109,8 +109,13 @@ Open:
   leaves come 52.6 to 72.8 ps after the east ones; the clock-pin slew (68.4 ps
   at TT) from one wire-bound leaf net of 40 window registers; and the
   slew at `place6288/A` (430.4 ps at SS) from a three-load net of about
-  230 um that the ECO sized instead of buffering. None is mended yet, and
-  the record miss clears only with a release run's `--record`. Runs T17 and T18 break the kit's slew limit inside the
+  230 um that the ECO sized instead of buffering. The ECO stage now has a
+  rule for each (commit 89cad29). Tried on run T19's finishing database
+  (record "Run T20", own measurement, no sign-off): `place6288/A` fell to
+  145.6 ps and the latest output register came 24.7 ps earlier, but the
+  clock leaf's second driver made its slew worse (86.0 ps at SS), and the
+  stage's own hold read 0.5 ps. The record miss clears only with a
+  release run's `--record`. Runs T17 and T18 break the kit's slew limit inside the
   lanes, as flat timing now shows; release 1.1 is signed off by
   `signoff`, which does not see it.
 - What the lane views leave out is measured on the lane's layout
