@@ -105,7 +105,7 @@ module gahnite_rrc #(
   logic              head_valid;
   logic [5:0]        head_beam;
   logic [3:0]        head_dwell;
-  logic [4:0]        gearbox_room;
+  logic [5:0]        gearbox_room;
   logic              symbol_write;
   logic [2:0]        symbol_count;
   logic [5:0][15:0]  symbol_data;

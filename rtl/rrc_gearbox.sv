@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // rrc_gearbox.sv
-// Sixteen-symbol buffer between symbol beats and window
+// Thirty-two-symbol buffer between symbol beats and window
 // ---------------------------------------------------------------------------
 
 module rrc_gearbox (
@@ -9,7 +9,7 @@ module rrc_gearbox (
   input  logic             write,
   input  logic [2:0]       write_count,
   input  logic [5:0][15:0] write_symbol,
-  output logic [4:0]       room,
+  output logic [5:0]       room,
   input  logic             beat_discard,
   input  logic             restore,
   input  logic             intake,
@@ -21,13 +21,15 @@ module rrc_gearbox (
   output logic             stat_underrun
 );
 
-  logic [15:0][15:0] entry_q;
-  logic [3:0]        write_pointer_q;
-  logic [15:0]       read_pointer_q;
-  logic [4:0]        fill_q;
+  localparam int DEPTH = 32;
 
-  function automatic logic [15:0] rotate(input logic [15:0] value, input int amount);
-    return (value << amount) | (value >> (16 - amount));
+  logic [DEPTH-1:0][15:0] entry_q;
+  logic [4:0]             write_pointer_q;
+  logic [DEPTH-1:0]       read_pointer_q;
+  logic [5:0]             fill_q;
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input int amount);
+    return (value << amount) | (value >> (DEPTH - amount));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -41,12 +43,12 @@ module rrc_gearbox (
 
     always_comb begin
       candidate = '0;
-      for (int e = 0; e < 16; e++) begin
-        candidate = candidate | ({16{read_pointer_q[e]}} & entry_q[(e+j)%16]);
+      for (int e = 0; e < DEPTH; e++) begin
+        candidate = candidate | ({16{read_pointer_q[e]}} & entry_q[(e+j)%DEPTH]);
       end
     end
 
-    assign symbol[j] = fill_q > 5'(j) ? candidate : 16'd0;
+    assign symbol[j] = fill_q > 6'(j) ? candidate : 16'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -54,93 +56,100 @@ module rrc_gearbox (
   // ---------------------------------------------------------------------------
 
   logic [7:0][15:0] beat_symbol;
-  logic [4:0]       added;
-  logic [3:0]       write_pointer_next;
+  logic [5:0]       added;
+  logic [4:0]       write_pointer_next;
 
   assign beat_symbol        = {32'd0, write_symbol};
-  assign added              = write ? {2'd0, write_count} : 5'd0;
-  assign write_pointer_next = write_pointer_q + added[3:0];
+  assign added              = write ? {3'd0, write_count} : 6'd0;
+  assign write_pointer_next = write_pointer_q + added[4:0];
 
-  for (genvar e = 0; e < 16; e++) begin : g_entry
-    logic [3:0] slot;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [4:0] slot;
 
-    assign slot = 4'(e) - write_pointer_q;
+    assign slot = 5'(e) - write_pointer_q;
 
     always_ff @(posedge clk) begin
-      if (write && slot < {1'b0, write_count}) begin
+      if (write && slot < {2'b0, write_count}) begin
         entry_q[e] <= beat_symbol[slot[2:0]];
       end
     end
   end
 
-  assign room = 5'd16 - fill_q;
-
   // ---------------------------------------------------------------------------
   // Read pointer and fill
   // ---------------------------------------------------------------------------
 
-  logic [15:0] empty_pointer;
-  logic [15:0] restore_pointer;
-  logic [4:0]  restore_fill;
+  // Each level is the fill after the symbols that the cycle takes out, and
+  // the next fill is that level plus the beat written.
+  logic [DEPTH-1:0] empty_pointer;
+  logic [DEPTH-1:0] restore_pointer;
+  logic [5:0]       restore_level;
 
-  assign empty_pointer   = 16'd1 << write_pointer_q;
-  assign restore_pointer = fill_q > 5'd9 ? rotate(read_pointer_q, 9) : empty_pointer;
-  assign restore_fill    = (fill_q > 5'd9 ? fill_q - 5'd9 : 5'd0) + added;
+  assign empty_pointer   = {{(DEPTH-1){1'b0}}, 1'b1} << write_pointer_q;
+  assign restore_pointer = fill_q > 6'd9 ? rotate(read_pointer_q, 9) : empty_pointer;
+  assign restore_level   = fill_q > 6'd9 ? fill_q - 6'd9 : 6'd0;
 
   // Moves by 0 to 4 symbols, one per value of the carry
-  logic [4:0][15:0] move_pointer;
-  logic [4:0][4:0]  move_fill;
-  logic [4:1]       move_short;
+  logic [4:0][DEPTH-1:0] move_pointer;
+  logic [4:0][5:0]       move_level;
+  logic [4:1]            move_short;
 
   for (genvar n = 0; n < 5; n++) begin : g_move
-    assign move_pointer[n] = fill_q > 5'(n) ? rotate(read_pointer_q, n) : empty_pointer;
-    assign move_fill[n]    = (fill_q > 5'(n) ? fill_q - 5'(n) : 5'd0) + added;
+    assign move_pointer[n] = fill_q > 6'(n) ? rotate(read_pointer_q, n) : empty_pointer;
+    assign move_level[n]   = fill_q > 6'(n) ? fill_q - 6'(n) : 6'd0;
   end
 
   for (genvar n = 1; n < 5; n++) begin : g_short
-    assign move_short[n] = fill_q < 5'(n);
+    assign move_short[n] = fill_q < 6'(n);
   end
 
   // Cycles without an intake move
-  logic        fixed;
-  logic [15:0] fixed_pointer;
-  logic [4:0]  fixed_fill;
+  logic             fixed;
+  logic [DEPTH-1:0] fixed_pointer;
+  logic [5:0]       fixed_level;
 
   assign fixed = discard_all || discard_leftover || restore || !intake;
 
   always_comb begin
     if (discard_all) begin
-      fixed_pointer = 16'd1 << write_pointer_next;
-      fixed_fill    = 5'd0;
+      fixed_pointer = {{(DEPTH-1){1'b0}}, 1'b1} << write_pointer_next;
+      fixed_level   = 6'd0;
     end else if (discard_leftover) begin
       fixed_pointer = empty_pointer;
-      fixed_fill    = added;
+      fixed_level   = 6'd0;
     end else if (restore) begin
       fixed_pointer = restore_pointer;
-      fixed_fill    = restore_fill;
+      fixed_level   = restore_level;
     end else begin
       fixed_pointer = read_pointer_q;
-      fixed_fill    = fill_q + added;
+      fixed_level   = fill_q;
     end
   end
 
-  logic [15:0] read_pointer_next;
-  logic [4:0]  fill_next;
+  logic [DEPTH-1:0] read_pointer_next;
+  logic [5:0]       level;
+  logic [5:0]       fill_next;
 
   always_comb begin
-    read_pointer_next = {16{fixed}} & fixed_pointer;
-    fill_next         = {5{fixed}} & fixed_fill;
+    read_pointer_next = {DEPTH{fixed}} & fixed_pointer;
+    level             = {6{fixed}} & fixed_level;
     for (int n = 0; n < 5; n++) begin
-      read_pointer_next = read_pointer_next | ({16{!fixed && shift_select[n]}} & move_pointer[n]);
-      fill_next         = fill_next | ({5{!fixed && shift_select[n]}} & move_fill[n]);
+      read_pointer_next = read_pointer_next | ({DEPTH{!fixed && shift_select[n]}} & move_pointer[n]);
+      level             = level | ({6{!fixed && shift_select[n]}} & move_level[n]);
     end
   end
+
+  // The room offered to the parser counts the gearbox after this cycle's
+  // restore, move or discard, so a beat enters in the cycle that frees its
+  // places. A beat written in a head drop's cycle is discarded with the rest.
+  assign room      = 6'(DEPTH) - level;
+  assign fill_next = discard_all ? 6'd0 : level + added;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= 4'd0;
-      read_pointer_q  <= 16'd1;
-      fill_q          <= 5'd0;
+      write_pointer_q <= 5'd0;
+      read_pointer_q  <= {{(DEPTH-1){1'b0}}, 1'b1};
+      fill_q          <= 6'd0;
     end else begin
       write_pointer_q <= write_pointer_next;
       read_pointer_q  <= read_pointer_next;
@@ -155,8 +164,8 @@ module rrc_gearbox (
   logic underrun;
   logic leftover_drop;
 
-  assign underrun      = (intake && |(shift_select[4:1] & move_short)) || (restore && fill_q < 5'd9);
-  assign leftover_drop = (discard_leftover && fill_q != 5'd0) || (discard_all && (fill_q != 5'd0 || write));
+  assign underrun      = (intake && |(shift_select[4:1] & move_short)) || (restore && fill_q < 6'd9);
+  assign leftover_drop = (discard_leftover && fill_q != 6'd0) || (discard_all && (fill_q != 6'd0 || write));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,6 +178,6 @@ module rrc_gearbox (
   end
 
   // A beat is offered only when all its symbols fit.
-  assert property (@(posedge clk) disable iff (!rst_n) !write || {2'd0, write_count} <= room);
+  assert property (@(posedge clk) disable iff (!rst_n) !write || {3'd0, write_count} <= room);
 
 endmodule

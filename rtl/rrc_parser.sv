@@ -18,7 +18,7 @@ module rrc_parser #(
   input  logic               head_valid,
   input  logic [5:0]         head_beam,
   input  logic [3:0]         head_dwell,
-  input  logic [4:0]         gearbox_room,
+  input  logic [5:0]         gearbox_room,
   output logic               symbol_write,
   output logic [2:0]         symbol_count,
   output logic [5:0][15:0]   symbol_data,
@@ -91,7 +91,7 @@ module rrc_parser #(
   assign head_match   = head_valid && beat_data[119:114] == head_beam && beat_data[113:110] == head_dwell;
   assign target       = intake ? active_match : head_match;
   assign symbol_beat  = beat_valid && first && kind == KIND_SYMBOL && !bad;
-  assign symbol_wait  = (target && {2'd0, count} > gearbox_room) || (intake && head_match);
+  assign symbol_wait  = (target && {3'd0, count} > gearbox_room) || (intake && head_match);
 
   assign symbol_write   = symbol_beat && target && !symbol_wait;
   assign symbol_discard = symbol_beat && !target && !symbol_wait;
