@@ -54,8 +54,29 @@ module rrc_phase_acc (
   end
 
   // Window shift
+  // The shift of each cycle is registered one cycle ahead, so the window,
+  // the gearbox pointer and the gearbox room see a flop and not the carry
+  // of the accumulator. frac_q + 16 x step_q gives the next cycle's carry
+  // plus this cycle's.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0] restore_advance;
+  logic [27:0] double_advance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  shift_q;
+
+  assign restore_advance = {3'd0, restore_phase, 8'd0} + {1'b0, restore_step, 3'd0};
+  assign double_advance  = {4'd0, frac_q} + {1'b0, step_q, 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (restore) begin
+      shift_q <= restore_advance[26:24];
+    end else if (sample_active) begin
+      shift_q <= 3'(double_advance[27:24] - {1'b0, advance[26:24]});
+    end
+  end
+
   for (genvar n = 0; n < 5; n++) begin : g_shift
-    assign shift_select[n] = advance[26:24] == 3'(n);
+    assign shift_select[n] = shift_q == 3'(n);
   end
 
   assign save_phase = frac_q[23:8];
