@@ -350,6 +350,10 @@ no room for, and a beam entry write in the cycle of a save (one cycle).
    dwell descriptor entered into the descriptor queue, or dropped (section 5.1)
    ================ ====================================================================================
 
+With the framer ahead, a dwell at 3.2 GBd on six-symbol beats carries up to
+seven non-symbol beats in a row, read after its restore, without an
+underrun.
+
 5. Dwells
 =========
 
@@ -475,17 +479,19 @@ in full precision, where c_k[p][j] is tap j of row p of bank k, and gives
 6.4 Gearbox and symbol beats
 ----------------------------
 
-The gearbox holds up to 16 symbols in arrival order. A symbol beat is taken
+The gearbox holds up to 32 symbols in arrival order. A symbol beat is taken
 by the pair of its beam and dwell number. While the active dwell takes
 symbols (through its last intake move), beats of the active dwell go to the
 gearbox, a beat of the queue head's dwell waits at the FIFO head, and any
 other beat is discarded. At any other time beats of the queue head's dwell go
 to the gearbox and any other beat is discarded. A discarded beat gives one
 ``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
-symbols fit. A move that finds fewer symbols in the gearbox than it needs
-takes zeros for the missing ones, and the cycle is reported on
-``stat_underrun``. The restore does the same when the gearbox holds fewer
-than nine symbols.
+symbols fit, judged against the gearbox level after that cycle's restore,
+move or discard, so a beat can enter in the cycle that frees its places.
+Its symbols can be taken from the next cycle on. A move that finds fewer
+symbols in the gearbox than it needs takes zeros for the missing ones, and
+the cycle is reported on ``stat_underrun``. The restore does the same when
+the gearbox holds fewer than nine symbols.
 
 When the queue head is dropped while the gearbox holds its symbols, the
 gearbox discards them (one ``stat_beat_drop`` pulse) and fills with the new

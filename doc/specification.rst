@@ -60,7 +60,7 @@ below.
                                                           Gray pointers through ``rrc_sync``
    ``rrc_parser``                      clk_core           decodes the 8-bit header of each beat, writes coefficient
                                                           rows, beam entries and descriptors, passes symbol beats on
-   ``rrc_gearbox``                     clk_core           up to 16 symbols, 0 to 4 released per cycle, pre-filled with
+   ``rrc_gearbox``                     clk_core           up to 32 symbols, 0 to 4 released per cycle, pre-filled with
                                                           the next dwell's symbols
    ``rrc_phase_acc``                   clk_core           24-bit timing fraction and step, window shift, lane offsets
                                                           and phases
