@@ -238,7 +238,8 @@ where a packet ends. Reserved bits must be 0 and are ignored.
    113:110  dwell       dwell number of the descriptor that this beat serves
    109:107  count       symbols in this beat, 1 to 6
    106:96   reserved
-   95:0     symbols     symbol i at bits 16i+15:16i, i = 0 to count - 1, symbol 0 first
+   95:0     symbols     symbol i at bits 16i+15:16i, i = 0 to count - 1, symbol 0 first.
+                        Slots count to 5 are ignored.
    ======== =========== ===========================================================
 
 .. table:: Coefficient packet
@@ -250,6 +251,7 @@ where a packet ends. Reserved bits must be 0 and are ignored.
    0, 111:104   phase     phase of the first row, 0 to 255
    r, 119:0     row       row for phase (first + r - 1) mod 256, r = 1 to length - 1.
                           Tap j is at bits 10j+9:10j, j = 0 to TAPS - 1, signed.
+                          Bits above tap TAPS - 1 are ignored.
    ============ ========= ==============================================================
 
 .. table:: Beam entry packet
@@ -295,14 +297,14 @@ gives one pulse on ``stat_pkt_drop``, within 8 ``clk_core`` cycles.
 
 .. table:: Drops at the symbol interface
 
-   ==================================================== ==============================================
-   Case                                                 Outcome
-   ==================================================== ==============================================
-   ``s_axis_tlast`` before the beat that length names   the packet so far is dropped, and the next beat is
-                                                        expected to be a first beat
-   no ``s_axis_tlast`` on the beat that length names    the packet is dropped with that beat
-   a beat with header 0 where a first beat is expected  the beat is dropped
-   ==================================================== ==============================================
+   ============================================================== ==============================================
+   Case                                                           Outcome
+   ============================================================== ==============================================
+   ``s_axis_tlast`` before the beat that length names             the packet so far is dropped, and the next beat is
+                                                                  expected to be a first beat
+   no ``s_axis_tlast`` on the beat that length names              the packet is dropped with that beat
+   a beat whose length field is 0 where a first beat is expected  the beat is dropped
+   ============================================================== ==============================================
 
 A dropped packet leaves no trace in the FIFO. A packet of 63 beats fits the
 FIFO whole, so ``s_axis_tready`` never waits on a packet's own tlast. Packets
@@ -314,14 +316,17 @@ side never sees more than one beat per ``clk_sym`` cycle.
 
 The FIFO holds 64 beats. A beat counts from the edge that takes it, also
 while its packet is incomplete, until the core side has read it and the
-read pointer has crossed back through its synchronizer. ``s_axis_tready``
-falls at the ``clk_sym`` edge that takes the 64th beat, so a 65th beat is
-never taken. It rises at the third ``clk_sym`` edge after the core side
-reads a beat (the fourth if the synchronizer resolves late). A full FIFO
-drops no beat and changes no order. The core side reads a beat in every
-cycle in which the parser can take one, so the FIFO stays full only while
-the parser holds a beat at its head (section 4), and every beat behind
-that one waits with it.
+read pointer has crossed back through its synchronizer. A beat dropped at
+the edge that takes it never counts, and a dropped packet's beats stop
+counting at the edge that drops it. ``s_axis_tready`` falls at the
+``clk_sym`` edge that takes the 64th beat, so a 65th beat is never taken.
+It rises at the third ``clk_sym`` edge after the core side reads a beat
+(the fourth if the synchronizer resolves late). A full FIFO drops no beat
+and changes no order. The core side reads a beat in every cycle in which
+the parser can take one, so the FIFO stays full only while the parser holds
+a beat at its head (section 4), and every beat behind that one waits with
+it. The core side holds two more beats that it has read, so up to 66 beats
+wait behind the last beat that the parser used.
 
 4. Parser
 =========
@@ -350,6 +355,13 @@ no room for, and a beam entry write in the cycle of a save (one cycle).
    dwell descriptor entered into the descriptor queue, or dropped (section 5.1)
    ================ ====================================================================================
 
+With nothing ahead in the FIFO and the parser not waiting, the parser reads
+beat k of a packet (k = 0 for the first) in the cycle that begins at the
+fourth ``clk_core`` edge after ``clk_sym`` edge k + 1, counted from the edge
+that takes the packet's last beat, so the first beat is read 5 or 6 cycles
+after that edge (one more if the synchronizer resolves late), also for the
+first packet after a reset.
+
 With the framer ahead, a dwell at 3.2 GBd on six-symbol beats carries up to
 seven non-symbol beats in a row, read after its restore, without an
 underrun.
@@ -366,30 +378,36 @@ in each case below, and has no other effect.
 
 .. table:: Descriptor drops
 
-   ========================================================= ====================================
+   ========================================================= ===========================================
    Case                                                      Checked
-   ========================================================= ====================================
+   ========================================================= ===========================================
    the queue holds 8 descriptors, also when the head leaves  on arrival
    in the same cycle
    step outside 2,097,152 to 6,710,886, or length under 32   on arrival
    start less than 16 cycles after sf_time                   on arrival
-   start already passed (signed sf_time - start > 1)         at the head, every cycle
-   start before the active dwell's end (signed difference)   at the head, every cycle
+   start already passed (signed sf_time - start > 1)         at the head, in every cycle but its last one
+                                                             in the queue
+   start before the active dwell's end (signed difference)   at the head, in every cycle but its last one
+                                                             in the queue
    beam entry not yet prefetched at the start                at the head, at its start
-   ========================================================= ====================================
+   ========================================================= ===========================================
 
 All comparisons with ``sf_time`` use the signed 48-bit difference, so time
 wraps cleanly at 2^48. The head is compared with ``sf_time`` as registered at
 the input, one cycle late. A head therefore matches its start when
 ``sf_time`` - start is 1 (cycle c + 1 of section 5.2), and has passed from a
-difference of 2 on. ``sf_time`` normally advances by one every cycle. When
-the payload reloads it, a dwell in progress still runs its full length, and a
-queued descriptor whose start has passed, or that reaches its start before
-its entry is prefetched, is dropped at the head. The end of a dwell is
-start + L. A dwell may start in the cycle in which the previous one ends. A
-descriptor must reach the queue at least 16 cycles before its start. Because
-beats leave the FIFO in order, the framer sends a descriptor ahead of the
-symbol beats of the dwell before it.
+difference of 2 on. A starting head leaves the queue at the end of cycle
+c + 2, so the next descriptor is the queue head from cycle c + 3.
+``sf_time`` normally advances by one every cycle. When the payload reloads
+it, a queued descriptor whose start has passed, or that reaches its start
+before its entry is prefetched, is dropped at the head. A dwell in progress
+runs its full length, unless a forward reload brings the next head to its
+start during the dwell's flush. That head then starts, and the running
+dwell's last sample cycle is cycle c + 2 of the new start. The end of a
+dwell is start + L. A dwell may start in the cycle in which the previous one
+ends. A descriptor must reach the queue at least 16 cycles before its start.
+Because beats leave the FIFO in order, the framer sends a descriptor ahead
+of the symbol beats of the dwell before it.
 
 5.2 Dwell timeline
 ------------------
@@ -399,8 +417,9 @@ start. The dwell's sample state is restored in cycle c + 3, and sample cycle
 i (i = 0 to L - 1) is the state of cycle c + 3 + i. The eight samples of
 sample cycle i appear on ``smp_data`` in cycle c + 14 + i with ``smp_valid``
 high, so the dwell start latency is 14 cycles (the limit is 16), and
-``smp_valid`` is high for exactly L cycles. Dwells that follow each other
-without a gap give an unbroken ``smp_valid``.
+``smp_valid`` is high for exactly L cycles unless a reload cuts the dwell
+short (section 5.1). Dwells that follow each other without a gap give an
+unbroken ``smp_valid``.
 
 5.3 Restore
 -----------
@@ -430,7 +449,8 @@ that is, the cycles in which the window moves at least 15 symbols. Let
 s = L - F - 1 be the last intake cycle. The window takes symbols from the
 gearbox in the moves into sample cycles 1 to s and zeros in the moves into
 cycles s + 1 to L - 1. The state of sample cycle s, its 15 window symbols and
-the upper 16 bits of its fraction, is written to the beam's entry (the save).
+the upper 16 bits of its fraction, is written to the beam's entry in the
+cycle of sample cycle s, c + 3 + s (the save).
 The dwell therefore takes exactly
 
     N = 9 + sum over i = 0 .. s - 1 of floor(f_i + 8 x step)
@@ -494,8 +514,12 @@ the cycle is reported on ``stat_underrun``. The restore does the same when
 the gearbox holds fewer than nine symbols.
 
 When the queue head is dropped while the gearbox holds its symbols, the
-gearbox discards them (one ``stat_beat_drop`` pulse) and fills with the new
-head's symbols.
+gearbox discards them in the cycle in which ``stat_desc_drop`` reports the
+drop, with any beat of that head that the parser reads in the same cycle
+(one ``stat_beat_drop`` pulse). Later beats of the dropped head are
+discarded as other beats are. The new head's beats go to the gearbox from
+the cycle after the last of those beats, or from the cycle after the
+discard when none is left.
 
 6.5 Sample order
 ----------------

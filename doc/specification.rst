@@ -195,9 +195,9 @@ reset. The FIFO is reset on both sides for a reset of either domain, and its
 entry and exit are synchronous in each domain through the handshake of
 Gahnite-RRC interface, section 2.3. The lane root gates are held open while
 ``rst_core_n`` is asserted, so the lane pipelines are cleared. ``lane_rst_n``
-is driven by a top register and registered again at the lane's input. The
-effect and minimum length of each reset are given in Gahnite-RRC interface,
-section 2.2.
+is driven by a top register and clears the lane's valid and output
+registers synchronously. The effect and minimum length of each reset are
+given in Gahnite-RRC interface, section 2.2.
 
 6. Timing architecture
 ======================

@@ -78,7 +78,7 @@ reason = "FIFO reset handshake flags, each held until the other side has seen it
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_axis_fifo.drop_toggle"]
-reason = "packet drop toggle, at most one change per two clk_core cycles"
+reason = "packet drop toggle, at most one change per clk_sym cycle, each level longer than one clk_core period"
 
 [[crossing]]
 scheme = "reset"
