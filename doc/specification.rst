@@ -60,7 +60,7 @@ below.
                                                           Gray pointers through ``rrc_sync``
    ``rrc_parser``                      clk_core           decodes the 8-bit header of each beat, writes coefficient
                                                           rows, beam entries and descriptors, passes symbol beats on
-   ``rrc_gearbox``                     clk_core           up to 16 symbols, 0 to 4 released per cycle, pre-filled with
+   ``rrc_gearbox``                     clk_core           up to 32 symbols, 0 to 4 released per cycle, pre-filled with
                                                           the next dwell's symbols
    ``rrc_phase_acc``                   clk_core           24-bit timing fraction and step, window shift, lane offsets
                                                           and phases
@@ -195,9 +195,9 @@ reset. The FIFO is reset on both sides for a reset of either domain, and its
 entry and exit are synchronous in each domain through the handshake of
 Gahnite-RRC interface, section 2.3. The lane root gates are held open while
 ``rst_core_n`` is asserted, so the lane pipelines are cleared. ``lane_rst_n``
-is driven by a top register and registered again at the lane's input. The
-effect and minimum length of each reset are given in Gahnite-RRC interface,
-section 2.2.
+is driven by a top register and clears the lane's valid and output
+registers synchronously. The effect and minimum length of each reset are
+given in Gahnite-RRC interface, section 2.2.
 
 6. Timing architecture
 ======================
