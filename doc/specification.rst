@@ -241,9 +241,13 @@ table is clocked 100 ps early for the same reasons.
 ---------------------
 
 The carry of the accumulator's advance (0 to 4) selects the shift of the 240
-window flops and the gearbox pointer in the cycle in which it is computed, 256
-flops in all. The accumulator registers are clocked 60 ps early to give the
-select tree room.
+window flops, the 32 flops of the gearbox pointer and the room that the
+gearbox offers the parser. It is registered one cycle ahead, in a 3-bit shift
+register beside the accumulator: in a sample cycle the next carry is the
+carry of frac + 16 x step less this cycle's, and at the restore it is the
+carry of the restored phase plus 8 x step. The select tree then starts at a
+flop, and the two adds into the shift register start at the accumulator
+registers, which are clocked 60 ps early.
 
 .. table:: Carry path at SS
 
@@ -251,10 +255,10 @@ select tree room.
    Step                                                     Time (ps)
    ======================================================== ============
    accumulator clock, scheduled offset                      -60
-   capture at window and gearbox pointer                    1,000
+   capture at the shift register                            1,000
    setup uncertainty                                        -30
-   left for clock-to-output, 24-bit carry, select tree of
-   256 loads and setup                                      1,030
+   left for clock-to-output, 28-bit add, 4-bit subtract
+   and setup                                                1,030
    ======================================================== ============
 
 Paths from offset-0 registers into the accumulator (the restore from the
@@ -296,7 +300,7 @@ registers to offset 0.
      - -60
      - 290
    * - window registers and gearbox pointer
-     - 256 flops
+     - 272 flops
      - 0
      - 350
    * - FIFO read side, parser, gearbox, dwell sequencer, output registers
