@@ -364,7 +364,10 @@ first packet after a reset.
 
 With the framer ahead, a dwell at 3.2 GBd on six-symbol beats carries up to
 seven non-symbol beats in a row, read after its restore, without an
-underrun.
+underrun. A dwell that starts right behind another fills its gearbox only
+between that dwell's save and its own restore, so its first beats must
+reach the FIFO head without a non-symbol beat among them, or the restore
+can take zeros.
 
 5. Dwells
 =========
