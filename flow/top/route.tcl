@@ -205,6 +205,13 @@ proc size_weak_buffers {slack_ps slew_ps} {
 # 24 without it. The parasitics are therefore estimated again after any
 # sizing. On the same clock-tree database the first round then ended at
 # -0.3 ps on the global route, against -11.1 ps without it.
+#
+# The second global route of a session leaves some pins without a route
+# (EST-0026), and the repair on its parasitics stopped on EST-0104 again in
+# the first layout of the 32-symbol gearbox, after one round at -21.7 ps.
+# One round is therefore made, and detailed routing and the ECO stages
+# close what is left: in run T18 the global route read -28.9 ps and the
+# detailed route +25.1 ps.
 for {set round 1} {1} {incr round} {
   if {[size_weak_buffers 30.0 100.0]} {
     estimate_parasitics -global_routing
@@ -219,7 +226,7 @@ for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "Global route round %d: worst setup %.1f ps" $round $worst]
-  if {$worst >= 0.0 || $round == 3} break
+  if {$worst >= 0.0 || $round == 1} break
   set before [cell_masters]
 }
 
