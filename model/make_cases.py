@@ -34,17 +34,17 @@ def sym_phase_ps(seed: int) -> int:
 # at the clk_sym phases of seeds 0, 1, 2, 3, 5 and 8
 VARIANTS = [
     m.Transport(sym_phase_ps=sym_phase_ps(0), sync_ps=2200, back_ps=2200,
-                recover_sym=3, parse_delay=0, bypass=True, release_delay=0),
+                recover_sym=3, parse_delay=0, release_delay=0),
     m.Transport(sym_phase_ps=sym_phase_ps(5), sync_ps=5000, back_ps=5000,
-                recover_sym=14, parse_delay=3, bypass=False, release_delay=1),
+                recover_sym=14, parse_delay=3, release_delay=1),
     m.Transport(sym_phase_ps=sym_phase_ps(2), sync_ps=3000, back_ps=4000,
-                recover_sym=8, parse_delay=1, bypass=True, release_delay=1),
+                recover_sym=8, parse_delay=1, release_delay=1),
     m.Transport(sym_phase_ps=sym_phase_ps(8), sync_ps=4200, back_ps=2600,
-                recover_sym=5, parse_delay=2, bypass=False, release_delay=0),
+                recover_sym=5, parse_delay=2, release_delay=0),
     m.Transport(sym_phase_ps=sym_phase_ps(1), sync_ps=6000, back_ps=6000,
-                recover_sym=16, parse_delay=4, bypass=True, release_delay=0),
+                recover_sym=16, parse_delay=4, release_delay=0),
     m.Transport(sym_phase_ps=sym_phase_ps(3), sync_ps=2600, back_ps=3400,
-                recover_sym=10, parse_delay=0, bypass=False, release_delay=1),
+                recover_sym=10, parse_delay=0, release_delay=1),
 ]
 
 
@@ -392,11 +392,12 @@ def case_rate(name: str, step: int, seed: int, packing: str) -> Case:
 
 
 # Length, symbol beat sizes and train length of each dwell in the entry
-# write chain of the hops run
-HOPS_CHAIN = [(34, [6, 6, 4, 6, 5], 4),
-              (34, [6, 6, 4, 3, 3, 3, 2], 4),
-              (34, [6, 6, 4, 3, 2, 2, 2, 2], 4),
-              (34, [6, 6, 4, 2, 2, 2, 2, 2, 1], 3),
+# write chain of the hops run. The first six beats of each fill the gearbox.
+HOPS_FILL  = [6, 6, 6, 6, 4, 4]
+HOPS_CHAIN = [(50, HOPS_FILL + [6, 5], 8),
+              (50, HOPS_FILL + [3, 3, 3, 2], 8),
+              (50, HOPS_FILL + [3, 2, 2, 2, 2], 8),
+              (50, HOPS_FILL + [2, 2, 2, 2, 2, 1], 8),
               (40, "fill", 0)]
 
 
@@ -425,12 +426,13 @@ def case_hops() -> Case:
 
     # Entry writes that meet a save. Each dwell of the chain below is
     # followed in the FIFO by a train of entry packets for the next dwell's
-    # beam. The train waits behind the dwell's last symbol beat, which waits
-    # for gearbox room until the restore, and then runs at one beat per
-    # cycle. The beat sizes and train lengths place the last write from one
-    # cycle before the save to two after it, so that one of them meets the
-    # save and waits a cycle even if the parser latency moves. The next
-    # dwell restores that write.
+    # beam. The dwell's first beats fill the gearbox before its start, so
+    # its next beat waits for room until the restore and the train waits
+    # behind its last beat. The train then runs at one beat per cycle. The
+    # beat sizes and train lengths place the last write of the four trains
+    # one cycle before the save, in its cycle, and one and two cycles after
+    # it, so that one of them meets the save and waits a cycle even if the
+    # parser latency moves. The next dwell restores that write.
     beams = [50, 51, 52, 53, 54]
     case.write_entry(beams[0], case.random_entry(order=0))
     chain = []
@@ -580,7 +582,11 @@ def case_descriptors() -> Case:
     case.stream(d3)
     case.stream(d4)
     case.stream(d5)
-    case.stream(d7)
+
+    # d5 fits in the gearbox before its start. d7's beats are held until d6
+    # has left the queue, because the parser discards a beat of any dwell
+    # behind the queue head.
+    case.stream(d7, not_before=d5["c"] + 12)
     case.descriptor(d10, not_before=1400)
     case.stream(d10)
 

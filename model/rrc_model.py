@@ -28,7 +28,7 @@ LENGTH_MIN  = 32
 LENGTH_MAX  = (1 << 24) - 1
 QUEUE_DEPTH = 8
 FIFO_DEPTH  = 64
-GEARBOX     = 16
+GEARBOX     = 32
 RESTORE     = 3
 LATENCY     = 14
 START_LEAD  = 16
@@ -412,7 +412,6 @@ class Transport:
     back_ps: int = 3000         # parser read to room seen by tready
     recover_sym: int = 6        # clk_sym cycles from release to tready
     parse_delay: int = 0        # decisions must hold this many cycles later
-    bypass: bool = True         # a beat fits with the same cycle's take
     release_delay: int = 0      # extra cycles of intake gating at the end
 
 
@@ -668,6 +667,7 @@ class Shaper:
         self.port_save = False
         self.port_write = False
         self.inserted = None
+        self.idle_drop: int | None = None
 
     def sf_time(self, n: int) -> int:
         return (self.t0 + n) & TIME_MASK
@@ -694,7 +694,6 @@ class Shaper:
                 self.core_was_reset = True
             return
         self.core_was_reset = False
-        tp = self.tp
         sf = self.sf_time(n)
 
         # Restore, moves and save of the running dwells
@@ -723,9 +722,6 @@ class Shaper:
         self._parser(n, closing, sf, take)
 
         if take:
-            if tp.bypass and self.inserted is not None:
-                self.gearbox.extend(self.inserted)
-                self.inserted = None
             missing = max(0, take - len(self.gearbox))
             for _ in range(take - missing):
                 taker.supply.append(self.gearbox.popleft())
@@ -768,6 +764,8 @@ class Shaper:
                 self._start(n, head)
         if reason:
             self.queue.pop(0)
+            if self._taker(n) is None:
+                self.idle_drop = n
             self._pulse("desc_drop", n)
             self.log.append(f"cycle {n}: descriptor beam {desc.beam} dwell "
                             f"{desc.dwell} dropped at the head, {reason}")
@@ -910,13 +908,20 @@ class Shaper:
             else:
                 target = "drop"
         else:
+            # Refuse a beat next to an idle head drop. The model drops a head
+            # up to three cycles before the design, whose gearbox discard
+            # takes every beat written up to its own cycle.
+            if self.idle_drop is not None and n - self.idle_drop <= 3:
+                raise ModelError(f"cycle {n}: symbol beat within three cycles "
+                                 "of a head drop outside the intake")
             target = "gearbox" if key == head_key else "drop"
         if target == "drop":
             self._pulse("beat_drop", n)
             self.log.append(f"cycle {n}: symbol beat of beam {beam} dwell "
                             f"{dwell} discarded")
             return "drop"
-        room = GEARBOX - len(self.gearbox) + (take if self.tp.bypass else 0)
+        # Room after this cycle's restore, move or discard
+        room = GEARBOX - max(0, len(self.gearbox) - take)
         if count > room:
             return "wait"
         self.inserted = [unpack_symbol(data >> (16 * i)) for i in range(count)]
