@@ -451,8 +451,81 @@ def case_hops() -> Case:
         for entry in trains[n]:
             case.add(m.entry_packet(beams[n + 1], entry),
                      tag=f"entry {beams[n + 1]}")
-    case.end = chain[-1]["c"] + m.LATENCY + 40 + 40
+
+    # Gearbox margin at 3.2 GBd
+    fast_starts(case, chain[-1]["c"])
+    non_symbol_beats(case, case.plan[-1]["c"] + case.plan[-1]["desc"].length)
+    case.end = case.plan[-1]["c"] + m.LATENCY + 40 + 40
     return case
+
+
+def fast_starts(case: Case, after: int) -> None:
+    """Two 3.2 GBd dwells whose first move takes 4 symbols.
+
+    Each descriptor is followed at once by all of its dwell's beats, six
+    symbols each, so the gearbox is full long before the start. A restored
+    phase of 0xCCCD or more gives f0 + 8 x step >= 4.
+    """
+    case.segment_break(after)
+    for beam, phase in ((0, 0xF5C3), (1, 0xCCCD)):
+        case.write_entry(beam, case.random_entry(phase=phase), not_before=after)
+    starts = (after + 300, after + 400)
+    items = [case.dwell(beam, start, 64, STEP_3G2)
+             for beam, start in zip((0, 1), starts)]
+    for item in items:
+        case.descriptor(item, not_before=item["c"] - 300)
+        case.stream(item, packing="6")
+
+
+def non_symbol_beats(case: Case, after: int) -> None:
+    """Non-symbol beats among the 6-symbol beats of 3.2 GBd dwells.
+
+    The framer is ahead, so the FIFO stays full and the parser reads one
+    beat per cycle. In the first dwell a beam entry packet for a beam that
+    no dwell uses follows beat 30 and beat 90. In the second, the entry of
+    the next dwell's beam and the descriptors of the three dwells after it
+    follow beat 54, seven non-symbol beats in a row. Beat 54 is one of the
+    places that leave the fewest symbols in the gearbox after the seven.
+    Two entry packets for the unused beam then follow beat 118. Six-symbol
+    beats carry these eight beats only when a beat's fit is judged after the
+    cycle's move, and at beat 118 a fit judged before it gives an underrun.
+    """
+    case.segment_break(after)
+    for beam in (3, 4):
+        case.write_entry(beam, case.random_entry())
+    unused = 45
+    first = case.dwell(3, after + 60, 400, STEP_3G2)
+    second = case.dwell(4, first["c"] + 400, 300, STEP_3G2)
+    case.descriptor(first)
+    case.descriptor(second)
+    done = 0
+    for beat in (30, 90):
+        case.stream(first, packing="6", first=done, count=6 * beat - done)
+        case.add(m.entry_packet(unused, case.random_entry()),
+                 tag=f"entry {unused}")
+        done = 6 * beat
+    case.stream(first, packing="6", first=done)
+
+    case.segment_break(second["c"])
+    written = case.random_entry()
+    case.state[2] = written
+    run_after = 54
+    pair_after = 118
+    later = [case.dwell(2, second["c"] + 300, 40, STEP_3G2),
+             case.dwell(3, second["c"] + 340, 40, 5_872_026),
+             case.dwell(4, second["c"] + 380, 40, STEP_1G0)]
+    case.stream(second, packing="6", count=6 * run_after)
+    case.add(m.entry_packet(2, written), tag="entry 2")
+    for item in later:
+        case.descriptor(item)
+    case.stream(second, packing="6", first=6 * run_after,
+                count=6 * (pair_after - run_after))
+    for _ in range(2):
+        case.add(m.entry_packet(unused, case.random_entry()),
+                 tag=f"entry {unused}")
+    case.stream(second, packing="6", first=6 * pair_after)
+    for item in later:
+        case.stream(item, packing="6")
 
 
 def case_config() -> Case:

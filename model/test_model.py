@@ -404,3 +404,51 @@ def test_committed_vectors_are_current(tmp_path):
             committed = mc.CASES / folder.name / path.name
             assert committed.exists(), committed
             assert filecmp.cmp(path, committed, shallow=False), committed
+
+
+# ---------------------------------------------------------------------------
+# Gearbox margin at 3.2 GBd
+# ---------------------------------------------------------------------------
+
+def non_symbol_runs(shaper, rec) -> list[tuple[int, int]]:
+    """Runs of non-symbol beats read in a dwell's intake: length of each and
+    the FIFO fill when its first beat is read. Every run must be read in
+    consecutive cycles."""
+    period = shaper.tp.core_period_ps
+    first = rec.c + m.RESTORE
+    runs = []
+    start = None
+    for index, beat in enumerate(shaper.fifo + [None]):
+        symbol = beat is None or beat.tag.startswith("dwell")
+        if start is not None and symbol:
+            reads = [t // period for t in shaper.read_times[start:index]]
+            if first <= reads[0] and reads[-1] < first + rec.s:
+                assert reads == list(range(reads[0], reads[0] + len(reads)))
+                published = sum(1 for t in shaper.publish_times
+                                if t <= shaper.read_times[start])
+                runs.append((len(reads), published - start))
+            start = None
+        elif start is None and not symbol:
+            start = index
+    return runs
+
+
+def test_fast_starts_move_four_symbols_first():
+    shaper = simulate(mc.case_hops())
+    fast = [rec for rec in shaper.dwells
+            if rec.desc.step == m.STEP_MAX and rec.entry.phase >= 0xCCCD
+            and rec.desc.length == 64]
+    assert len(fast) == 2
+    assert all(rec.moves[0] == 4 for rec in fast)
+    assert not shaper.pulses["underrun"]
+
+
+def test_non_symbol_beats_in_a_fast_dwell():
+    shaper = simulate(mc.case_hops())
+    assert not shaper.pulses["underrun"]
+    for length, expected in ((400, [4, 4]), (300, [7, 8])):
+        rec = next(r for r in shaper.dwells if r.desc.length == length)
+        assert rec.desc.step == m.STEP_MAX
+        runs = non_symbol_runs(shaper, rec)
+        assert [count for count, _ in runs] == expected
+        assert all(fill >= m.FIFO_DEPTH - 8 for _, fill in runs)
