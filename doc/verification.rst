@@ -60,7 +60,8 @@ about 0.4 s of simulation together.
      - back-to-back dwells at 3.2 GBd, a beam that follows itself, the
        shortest dwell between two of one beam, a surplus beat of an ended
        dwell and an entry write after the prefetch, then a chain of five
-       dwells at 1.0 GBd in which an entry write meets a save
+       dwells at 1.0 GBd in which an entry write meets a save, then the
+       gearbox margin at 3.2 GBd (table below)
    * - ``config``
      - packets of the wrong length, a header of 0, ``s_axis_tlast`` early and
        late, a second coefficient set with rows that saturate both ways,
@@ -80,10 +81,61 @@ about 0.4 s of simulation together.
      - resets of minimum length in each domain alone and in both, at 22
        offsets against a transfer, at three ``clk_sym`` phases
 
+The last part of ``hops`` holds the gearbox to its margin at 3.2 GBd (step
+6,710,886). Its symbol beats carry six symbols (a dwell's last beat the
+rest), and the framer sends each dwell's beats right behind its descriptor,
+so the FIFO stays full and the parser reads one beat per cycle. The event
+counts of this part are taken in three segments, from cycles 1700, 2164 and
+2624, and each expects no ``stat_underrun`` and no ``stat_beat_drop``. The
+table gives the dwells, with c the cycle of section 5.2 of Gahnite-RRC
+interface.
+
+.. list-table:: Gearbox margin dwells of the hops run
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Beam
+     - c
+     - Length
+     - Content
+   * - 0
+     - 2000
+     - 64
+     - restored phase 0xF5C3, so the first move takes 4 symbols. The
+       descriptor is queued 279 cycles ahead with every beat behind it, and
+       the gearbox holds 30 symbols long before the start.
+   * - 1
+     - 2100
+     - 64
+     - as beam 0, with the lowest such phase, 0xCCCD. Its descriptor and
+       beats wait behind beam 0's, and the gearbox is full from about 35
+       cycles before the start.
+   * - 3
+     - 2224
+     - 400
+     - a beam entry packet for beam 45, which no dwell uses, after beat 30
+       and after beat 90
+   * - 4
+     - 2624
+     - 300
+     - seven non-symbol beats in a row after beat 54 (the entry of beam 2
+       and the descriptors of the three dwells that follow), and eight
+       after beat 118 (two entry packets for beam 45)
+   * - 2, 3, 4
+     - 2924 to 3004
+     - 40 each
+     - the three dwells whose descriptors came in the run of seven, at 3.2,
+       2.8 and 1.0 GBd
+
+Six-symbol beats carry the run of eight at 3.2 GBd only because a beat's
+fit is judged after the cycle's move (Gahnite-RRC interface, section 6.4).
+
 The self-tests in ``model/test_model.py`` check that the committed vectors
 match the generator. They also check that the rate runs contain every bit
-pattern of the symbols, that the eight queued descriptors all start, and that
-each dwell of the entry chain restores the last write to its beam.
+pattern of the symbols, that the eight queued descriptors all start, that
+each dwell of the entry chain restores the last write to its beam, that the
+fast starts of ``hops`` move 4 symbols first, and that its non-symbol beats
+are read in consecutive cycles inside the intake with the FIFO full.
 
 2. Lane testbench
 =================
@@ -283,11 +335,11 @@ the synthesized and the final netlist.
        against Gahnite-RRC specification, section 10.2, and then applies
        both resets on ``scan_clk`` and shifts for 2,200 cycles with random
        scan inputs. The fault ``root_gate_test_enable`` must fail it.
-     - RTL: pass, each lane running at 3,025 judged edges and stopped at
-       6,857 (commit e023523). The fault is caught (section 4). Final
-       netlists of run T18: pass with the
-       same counts in 7 min 46 s, and fail with lane 1's test enable
-       inverted in the netlist.
+     - RTL: pass, each lane running at 4,067 judged edges and stopped at
+       7,119 with the vectors of commit 6037ddc. The fault is caught
+       (section 4). Final netlists of run T18: pass with the counts of the
+       earlier ``hops`` (3,025 and 6,857, commit e023523) in 7 min 46 s, and
+       fail with lane 1's test enable inverted in the netlist.
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
      - pass at both levels. One survivor at the top, mutant 14, which the
@@ -342,10 +394,17 @@ The items below are not covered, or only in part.
   head's beam in cycle c + 2 of its start, and a head that reaches its start
   without a prefetched entry.
 - Coverage shows the rest. The discard of the gearbox when the queue head
-  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 112 to 114,
+  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 114 and 146,
   Gahnite-RRC interface, section 6.4) is never reached. In the FIFO reset
   handshake, the branch that holds a side's record of the other side's
   flag while that flag is low (``rtl/rrc_axis_fifo.sv`` lines 99 and 302)
   is never taken.
+- A beat's fit is judged after the cycle's restore, move or discard
+  (Gahnite-RRC interface, section 6.4). Only the move case changes an
+  output in the runs, through the eight non-symbol beats of ``hops``. Judged
+  before the restore or a discard, a beat enters one cycle later, and the
+  32-symbol gearbox is then still full enough that no sample or event
+  changes. A copy of the RTL with the room counted before the cycle's take
+  fails ``hops`` alone, in the run of eight.
 - The scan simulation shifts only. Capture cycles are not simulated,
   because capture is not a signed-off mode.
