@@ -142,7 +142,15 @@ module rrc_gearbox (
   // The room offered to the parser counts the gearbox after this cycle's
   // restore, move or discard, so a beat enters in the cycle that frees its
   // places. A beat written in a head drop's cycle is discarded with the rest.
-  assign room      = 6'(DEPTH) - level;
+  // Before its start a dwell takes at most 16 symbols. A short dwell then
+  // never fits whole ahead of its start, and the beats behind it wait at the
+  // FIFO head instead of being discarded as beats of a later dwell.
+  localparam int AHEAD = 16;
+
+  logic [5:0] limit;
+
+  assign limit     = intake ? 6'(DEPTH) : 6'(AHEAD);
+  assign room      = level > limit ? 6'd0 : limit - level;
   assign fill_next = discard_all ? 6'd0 : level + added;
 
   always_ff @(posedge clk) begin
