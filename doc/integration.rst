@@ -398,15 +398,12 @@ registers lie between -23.5 and +15.7 ps around a mean of -5.6 ps, and the
 output registers between -23.0 and +36.0 ps around -1.6 ps.
 
 The table also gives the separation on the select path of Gahnite-RRC
-specification, section 6.2, from the accumulator registers to the window
-and gearbox pointer registers, which the schedule plans at 60 ps. In run
-T18 the earliest window register, ``u_window.window_q[106]``, comes 36.6 ps
-after the accumulator's mean and 34.9 ps after its latest register
-(``u_phase_acc.frac_q[12]``), 25.1 ps short of the planned 60 ps, which
-leaves 1,004.9 ps of the 1,030 ps budgeted for the carry and the select
-tree. The specification sets no limit on this separation and sign-off
-checks the path's setup, so the table gives it as a figure without a
-verdict.
+specification, section 6.2, from the accumulator registers to the shift
+register (``u_phase_acc.shift_q``), which the schedule plans at 60 ps, with
+the earliest shift register named. The specification sets no limit on this
+separation and sign-off checks the path's setup, so the table gives it as
+a figure without a verdict. The window registers and the gearbox pointer
+are fed by the shift register and count with the ordinary registers.
 
 5. Resets
 =========

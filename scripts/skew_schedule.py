@@ -10,6 +10,7 @@ import sys
 
 TOLERANCE_PS = 15.0
 REFERENCE_GROUPS = ("ordinary", "window")
+SHIFT_REGISTER = "u_phase_acc.shift_q"
 GROUP_ORDER = ("coef_banks", "beam_table", "accumulator", "window", "sample_out", "fifo_read", "lanes", "ordinary")
 
 # Criterion of each group and its reason. clock_report.py leaves the early
@@ -22,7 +23,7 @@ MEAN = "mean"
 CRITERIA = {
     "coef_banks":  (EVERY_PIN, "each bank's own branch pays for its coefficient path, and clock_report.py leaves it out of the skew"),
     "beam_table":  (EVERY_PIN, "one macro on its own branch, clocked early like the banks and left out of the skew"),
-    "accumulator": (EVERY_PIN, "every register launches the window select early and is left out of the skew"),
+    "accumulator": (EVERY_PIN, "every register launches the adds into the shift register early and is left out of the skew"),
     "window":      (MEAN,      "stays on the tree without a branch, so its spread is skew, which clock_report.py holds to 100 ps"),
     "sample_out":  (MEAN,      "one branch over many leaves, so its spread is skew, which clock_report.py holds to 100 ps"),
     "fifo_read":   (EVERY_PIN, "two macro pins on their own branch, judged like the other macros"),
@@ -154,12 +155,20 @@ def main():
     print(f"Criterion of each group at {corners[0]}, with its extreme pins (ps from the reference mean)")
     print_columns(notes)
 
-    # Select path
+    # Select path, from the accumulator to the shift register that selects
+    # the window and gearbox shift one cycle later
     launch = offsets["accumulator"][corners[0]]
     launch_pins = pins["accumulator"][corners[0]]
-    capture = offsets["window"][corners[0]]
-    capture_pins = pins["window"][corners[0]]
-    planned = intended["window"] - intended["accumulator"]
+    capture = []
+    capture_pins = []
+    for offset, pin in zip(offsets["ordinary"][corners[0]], pins["ordinary"][corners[0]]):
+        if pin.startswith(SHIFT_REGISTER):
+            capture.append(offset)
+            capture_pins.append(pin)
+    if not capture:
+        print(f"FAIL: no pin of {SHIFT_REGISTER} among the ordinary registers at {corners[0]}")
+        return 1
+    planned = intended["ordinary"] - intended["accumulator"]
     launch_mean = statistics.fmean(launch)
     latest = max(range(len(launch)), key=lambda index: launch[index])
     earliest = min(range(len(capture)), key=lambda index: capture[index])
@@ -170,15 +179,15 @@ def main():
         return f"{separation:.1f} ps, {abs(difference):.1f} ps {side} the scheduled {planned:.0f} ps"
 
     print()
-    print(f"Select path at {corners[0]}, accumulator to window and gearbox pointer (ps from the reference mean)")
+    print(f"Select path at {corners[0]}, accumulator to shift register (ps from the reference mean)")
     print_columns((
         ("accumulator", "mean", f"{launch_mean:+.1f}", ""),
         ("", "latest", f"{launch[latest]:+.1f}", launch_pins[latest]),
-        ("window", "mean", f"{statistics.fmean(capture):+.1f}", ""),
+        ("shift", "mean", f"{statistics.fmean(capture):+.1f}", ""),
         ("", "earliest", f"{capture[earliest]:+.1f}", capture_pins[earliest]),
     ))
-    print(f"  earliest window register after the accumulator mean:   {against_plan(capture[earliest] - launch_mean)}")
-    print(f"  earliest window register after the latest accumulator: {against_plan(capture[earliest] - launch[latest])}")
+    print(f"  earliest shift register after the accumulator mean:   {against_plan(capture[earliest] - launch_mean)}")
+    print(f"  earliest shift register after the latest accumulator: {against_plan(capture[earliest] - launch[latest])}")
 
     # The schedule holds each group to its offset and sets no limit on this
     # separation. The select path's own slack is sign-off's setup check.
