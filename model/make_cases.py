@@ -452,9 +452,10 @@ def case_hops() -> Case:
             case.add(m.entry_packet(beams[n + 1], entry),
                      tag=f"entry {beams[n + 1]}")
 
-    # Gearbox margin at 3.2 GBd
+    # Gearbox margin at 3.2 GBd and limit before a start
     fast_starts(case, chain[-1]["c"])
     non_symbol_beats(case, case.plan[-1]["c"] + case.plan[-1]["desc"].length)
+    short_dwell_ahead(case, case.plan[-1]["c"] + case.plan[-1]["desc"].length)
     case.end = case.plan[-1]["c"] + m.LATENCY + 40 + 40
     return case
 
@@ -463,8 +464,11 @@ def fast_starts(case: Case, after: int) -> None:
     """Two 3.2 GBd dwells whose first move takes 4 symbols.
 
     Each descriptor is followed at once by all of its dwell's beats, six
-    symbols each, so the gearbox is full long before the start. A restored
-    phase of 0xCCCD or more gives f0 + 8 x step >= 4.
+    symbols each. Before the start the gearbox holds two of them (12
+    symbols, under its limit of 16), and the third enters in the restore
+    cycle only because the room is counted after the restore's nine. A
+    restored phase of 0xCCCD or more gives f0 + 8 x step >= 4, so the first
+    move needs that third beat.
     """
     case.segment_break(after)
     for beam, phase in ((0, 0xF5C3), (1, 0xCCCD)):
@@ -525,6 +529,27 @@ def non_symbol_beats(case: Case, after: int) -> None:
                  tag=f"entry {unused}")
     case.stream(second, packing="6", first=6 * pair_after)
     for item in later:
+        case.stream(item, packing="6")
+
+
+def short_dwell_ahead(case: Case, after: int) -> None:
+    """A short dwell whose beats would fit whole in the gearbox.
+
+    The 32-cycle dwell at 1.0 GBd takes 25 symbols, and the beats of the
+    dwell right behind it follow its own in the FIFO. The gearbox takes at
+    most 16 symbols of a dwell before its start, so the next dwell's first
+    beat waits at the FIFO head until the short dwell's save. Without that
+    limit the short dwell's last beat enters early and the next beat, not
+    of the queue head, is discarded.
+    """
+    case.segment_break(after)
+    for beam in (5, 6):
+        case.write_entry(beam, case.random_entry(), not_before=after)
+    short = case.dwell(5, after + 120, m.LENGTH_MIN, STEP_1G0)
+    behind = case.dwell(6, short["c"] + m.LENGTH_MIN, 40, STEP_1G0)
+    for item in (short, behind):
+        case.descriptor(item)
+    for item in (short, behind):
         case.stream(item, packing="6")
 
 

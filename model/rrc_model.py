@@ -29,6 +29,7 @@ LENGTH_MAX  = (1 << 24) - 1
 QUEUE_DEPTH = 8
 FIFO_DEPTH  = 64
 GEARBOX     = 32
+AHEAD       = 16
 RESTORE     = 3
 LATENCY     = 14
 START_LEAD  = 16
@@ -719,7 +720,7 @@ class Shaper:
         self._head_check(n, sf)
 
         self.inserted = None
-        self._parser(n, closing, sf, take)
+        self._parser(n, closing, sf, take, take_cycle > 0)
 
         if take:
             missing = max(0, take - len(self.gearbox))
@@ -830,7 +831,8 @@ class Shaper:
             return True
         return self.last_end is not None and n - self.last_end <= 8
 
-    def _parser(self, n: int, closing: int, sf: int, take: int) -> None:
+    def _parser(self, n: int, closing: int, sf: int, take: int,
+                intake: bool) -> None:
         index = self.read_count
         if index >= len(self.publish_times):
             return
@@ -855,7 +857,7 @@ class Shaper:
                 self.log.append(f"cycle {n}: bad packet, kind {kind} "
                                 f"length {length}")
             elif kind == KIND_SYMBOL:
-                if self._symbol_beat(n, beat.data, take) == "wait":
+                if self._symbol_beat(n, beat.data, take, intake) == "wait":
                     return
             elif kind == KIND_COEF:
                 pkt["mode"] = self._coef_decision(n, sf, length)
@@ -892,7 +894,8 @@ class Shaper:
             raise ModelError(f"cycle {n}: {what} depends on the cycle in "
                              f"which it is decided ({now} or {later})")
 
-    def _symbol_beat(self, n: int, data: int, take: int) -> str:
+    def _symbol_beat(self, n: int, data: int, take: int,
+                     intake: bool) -> str:
         beam = (data >> 114) & 0x3F
         dwell = (data >> 110) & 0xF
         count = (data >> 107) & 7
@@ -920,8 +923,11 @@ class Shaper:
             self.log.append(f"cycle {n}: symbol beat of beam {beam} dwell "
                             f"{dwell} discarded")
             return "drop"
-        # Room after this cycle's restore, move or discard
-        room = GEARBOX - max(0, len(self.gearbox) - take)
+        # Room after this cycle's restore, move or discard. Outside the moves a
+        # dwell holds at most AHEAD symbols, so a short dwell never fits whole
+        # before its start.
+        limit = GEARBOX if intake else AHEAD
+        room = max(0, limit - max(0, len(self.gearbox) - take))
         if count > room:
             return "wait"
         self.inserted = [unpack_symbol(data >> (16 * i)) for i in range(count)]

@@ -452,3 +452,21 @@ def test_non_symbol_beats_in_a_fast_dwell():
         runs = non_symbol_runs(shaper, rec)
         assert [count for count, _ in runs] == expected
         assert all(fill >= m.FIFO_DEPTH - 8 for _, fill in runs)
+
+
+@pytest.mark.parametrize("ahead, clean", [(m.AHEAD, True), (m.GEARBOX, False)])
+def test_short_dwell_waits_for_room_before_its_start(monkeypatch, ahead, clean):
+    monkeypatch.setattr(m, "AHEAD", ahead)
+    case = mc.case_hops()
+    shaper = simulate(case)
+    after = case.breaks[-1]
+    short, behind = shaper.dwells[-2:]
+    assert short.desc.length == m.LENGTH_MIN and short.c > after
+    assert len(short.supply) <= m.GEARBOX - 6
+    drops = [n for n in shaper.pulses["beat_drop"] if n >= after]
+    underruns = [n for n in shaper.pulses["underrun"] if n >= after]
+    if clean:
+        assert not drops and not underruns
+        assert behind.supply == case.plan[-1]["symbols"]
+    else:
+        assert drops and underruns
