@@ -61,7 +61,7 @@ about 0.4 s of simulation together.
        shortest dwell between two of one beam, a surplus beat of an ended
        dwell and an entry write after the prefetch, then a chain of five
        dwells at 1.0 GBd in which an entry write meets a save, then the
-       gearbox margin at 3.2 GBd (table below)
+       gearbox cases (table below)
    * - ``config``
      - packets of the wrong length, a header of 0, ``s_axis_tlast`` early and
        late, a second coefficient set with rows that saturate both ways,
@@ -82,60 +82,107 @@ about 0.4 s of simulation together.
        offsets against a transfer, at three ``clk_sym`` phases
 
 The last part of ``hops`` holds the gearbox to its margin at 3.2 GBd (step
-6,710,886). Its symbol beats carry six symbols (a dwell's last beat the
-rest), and the framer sends each dwell's beats right behind its descriptor,
-so the FIFO stays full and the parser reads one beat per cycle. The event
-counts of this part are taken in three segments, from cycles 1700, 2164 and
-2624, and each expects no ``stat_underrun`` and no ``stat_beat_drop``. The
-table gives the dwells, with c the cycle of section 5.2 of Gahnite-RRC
-interface.
+6,710,886) and to its limit before a start. Its symbol beats carry six
+symbols (a dwell's last beat the rest), and the framer sends each dwell's
+beats right behind its descriptor, so the FIFO stays full and the parser
+reads one beat per cycle. The event counts of this part are taken in four
+segments, from cycles 1700, 2164, 2624 and 3044, and each expects no
+``stat_underrun`` and no ``stat_beat_drop``. The model judges a beat's fit
+as the design does, against the gearbox level after the cycle's restore,
+move or discard (Gahnite-RRC interface, section 6.4), and against 16
+symbols outside a dwell's moves and 32 during them.
 
-.. list-table:: Gearbox margin dwells of the hops run
+The table gives the dwells, with c the cycle of section 5.2 of Gahnite-RRC
+interface, and the rule whose earlier form each one fails. Each earlier
+form was planted alone in a copy of ``rtl/rrc_gearbox.sv``, and the table
+gives the first failing sample of each dwell in ``hops``. No other run
+fails with any of them.
+
+.. list-table:: Gearbox cases of the hops run
    :header-rows: 1
-   :widths: 12 12 12 64
+   :widths: 8 10 8 40 34
 
    * - Beam
      - c
      - Length
      - Content
+     - Fails with
    * - 0
      - 2000
      - 64
      - restored phase 0xF5C3, so the first move takes 4 symbols. The
-       descriptor is queued 279 cycles ahead with every beat behind it, and
-       the gearbox holds 30 symbols long before the start.
+       descriptor is queued 279 cycles ahead with every beat behind it. The
+       gearbox holds 12 symbols before the start, and the third beat enters
+       in the restore cycle.
+     - room counted before the restore: ``dwell 10 sample cycle 2``, cycle
+       2016, one underrun
    * - 1
      - 2100
      - 64
      - as beam 0, with the lowest such phase, 0xCCCD. Its descriptor and
-       beats wait behind beam 0's, and the gearbox is full from about 35
-       cycles before the start.
+       beats wait behind beam 0's.
+     - room counted before the restore: ``dwell 11 sample cycle 2``, cycle
+       2116, one underrun
    * - 3
      - 2224
      - 400
      - a beam entry packet for beam 45, which no dwell uses, after beat 30
        and after beat 90
+     - a 16-symbol gearbox during the moves: ``dwell 12 sample cycle 54``,
+       cycle 2292
    * - 4
      - 2624
      - 300
-     - seven non-symbol beats in a row after beat 54 (the entry of beam 2
-       and the descriptors of the three dwells that follow), and eight
-       after beat 118 (two entry packets for beam 45)
+     - starts right behind beam 3, so its gearbox fills only between that
+       dwell's save and its own restore. Seven non-symbol beats in a row
+       after beat 54 (the entry of beam 2 and the descriptors of the three
+       dwells that follow), and eight after beat 118 (two entry packets for
+       beam 45).
+     - room counted before the restore: ``dwell 13 sample cycle 2``, cycle
+       2640. Room counted before the move: ``dwell 13 sample cycle 219``,
+       cycle 2857. A 16-symbol gearbox during the moves: ``dwell 13 sample
+       cycle 99``, cycle 2737.
    * - 2, 3, 4
      - 2924 to 3004
      - 40 each
      - the three dwells whose descriptors came in the run of seven, at 3.2,
        2.8 and 1.0 GBd
+     - beams 3 and 4 restore the states saved by their dwells at 2224 and
+       2624, so their samples fail whenever those dwells' do
+   * - 5
+     - 3164
+     - 32
+     - 1.0 GBd, 25 symbols, which would fit whole in the gearbox before the
+       start. Beam 6's beats follow its own in the FIFO.
+     - 32 symbols before the start: beam 5's last beat enters early and all
+       six of beam 6's beats are discarded
+   * - 6
+     - 3196
+     - 40
+     - 1.0 GBd, right behind beam 5. Its beats wait at the FIFO head until
+       beam 5's save.
+     - 32 symbols before the start: ``dwell 18 sample cycle 0``, cycle
+       3210, with 6 ``stat_beat_drop`` and 25 ``stat_underrun`` pulses from
+       cycle 3044
 
-Six-symbol beats carry the run of eight at 3.2 GBd only because a beat's
-fit is judged after the cycle's move (Gahnite-RRC interface, section 6.4).
+Two rules of section 6.4 change no output in any run. Counted before the
+save's discard of a leftover, or before the discard at a head drop, the
+room delays a beat by one cycle, and every run passes with either. A port
+test of the save would need a beat of the next dwell to enter in the save
+cycle itself and to be needed there. The generator varies the end of the
+intake by one cycle among its six timings (``release_delay``), so it
+refuses such a vector. A head drop outside the intake with a symbol beat
+read within three cycles of it is refused by the model for the same
+reason.
 
 The self-tests in ``model/test_model.py`` check that the committed vectors
 match the generator. They also check that the rate runs contain every bit
 pattern of the symbols, that the eight queued descriptors all start, that
 each dwell of the entry chain restores the last write to its beam, that the
-fast starts of ``hops`` move 4 symbols first, and that its non-symbol beats
-are read in consecutive cycles inside the intake with the FIFO full.
+fast starts of ``hops`` move 4 symbols first, that its non-symbol beats are
+read in consecutive cycles inside the intake with the FIFO full, and that
+the short dwell of beam 5 passes with the model's 16-symbol limit before a
+start and gives beat drops and underruns with a limit of 32.
 
 2. Lane testbench
 =================
@@ -169,14 +216,24 @@ The table gives the mutant results of the sign-off runs.
      - 29 of 30 (1 set aside)
      - 20 of 20 (1 proved equivalent)
      - 1
+   * - ``gahnite_rrc``
+     - ``signoff run --only design,bench,coverage,mutants`` with commit
+       4ebccd8's testbench on the RTL of commit 5fab6da
+     - 29 of 30 (1 set aside)
+     - 19 of 20 (1 proved equivalent)
+     - 2
    * - ``rrc_lane``
      - L5
      - 30 of 30
      - 13 of 13
      - 0
 
-Line and branch coverage of the top are 99.2% (378 of 381 lines) and 98.1%
-(155 of 158 branches), and of the lane 100%. The four faults that survived
+Line and branch coverage of the top are 99.2% (388 of 391 lines) and 97.1%
+(166 of 171 branches) in the run with commit 4ebccd8's testbench, and of the
+lane 100%. The two survivors of that run are mutant 14 (section 4) and
+mutant 110, ``remaining_q == 6'd2`` stuck at 1 in the logic of
+``u_parser.entry_stage_q`` (``rtl/rrc_parser.sv`` line 138), which no run
+tells apart. The four faults that survived
 an earlier draw at the top are now caught. A Booth digit of a lane 0 tap
 that no 32APSK point selects is caught by ``rate_2g0``, two faults on the
 sixth entry of the descriptor queue by ``descriptors``, and a beam entry
@@ -335,18 +392,20 @@ the synthesized and the final netlist.
        against Gahnite-RRC specification, section 10.2, and then applies
        both resets on ``scan_clk`` and shifts for 2,200 cycles with random
        scan inputs. The fault ``root_gate_test_enable`` must fail it.
-     - RTL: pass, each lane running at 4,067 judged edges and stopped at
-       7,119 with the vectors of commit 6037ddc. The fault is caught
+     - RTL: pass, each lane running at 4,149 judged edges and stopped at
+       7,229 with the vectors of commit 4ebccd8. The fault is caught
        (section 4). Final netlists of run T18: pass with the counts of the
        earlier ``hops`` (3,025 and 6,857, commit e023523) in 7 min 46 s, and
        fail with lane 1's test enable inverted in the netlist.
    * - mutants
      - ``signoff`` ``mutants`` at each level (section 3)
-     - pass at both levels. One survivor at the top, mutant 14, which the
-       root gate simulation catches (section 4).
+     - pass at both levels. At the top, mutant 14 survives and the root
+       gate simulation catches it (section 4). With commit 4ebccd8's
+       testbench mutant 110 of the control logic also survives (section 3).
+
    * - line and branch coverage of at least 90%
      - ``signoff`` ``coverage`` over the runs of each testbench
-     - top 99.2% of lines and 98.1% of branches, lane 100%
+     - top 99.2% of lines and 97.1% of branches, lane 100%
    * - a sustained workload for throughput and power activity
      - ``workload``. Its activity drives the sign-off power check and the
        idle ratio.
@@ -394,17 +453,16 @@ The items below are not covered, or only in part.
   head's beam in cycle c + 2 of its start, and a head that reaches its start
   without a prefetched entry.
 - Coverage shows the rest. The discard of the gearbox when the queue head
-  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 114 and 146,
-  Gahnite-RRC interface, section 6.4) is never reached. In the FIFO reset
+  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 114 to 116
+  and 154, Gahnite-RRC interface, section 6.4) is never reached, and the
+  room is never held at 0 for a level above the limit (line 153). In the FIFO reset
   handshake, the branch that holds a side's record of the other side's
   flag while that flag is low (``rtl/rrc_axis_fifo.sv`` lines 99 and 302)
   is never taken.
 - A beat's fit is judged after the cycle's restore, move or discard
-  (Gahnite-RRC interface, section 6.4). Only the move case changes an
-  output in the runs, through the eight non-symbol beats of ``hops``. Judged
-  before the restore or a discard, a beat enters one cycle later, and the
-  32-symbol gearbox is then still full enough that no sample or event
-  changes. A copy of the RTL with the room counted before the cycle's take
-  fails ``hops`` alone, in the run of eight.
+  (Gahnite-RRC interface, section 6.4). The restore and the move cases
+  change outputs of ``hops`` (section 1). The save's discard of a leftover
+  and the discard at a head drop change none, and no vector can test them
+  while the generator leaves the end of the intake open by one cycle.
 - The scan simulation shifts only. Capture cycles are not simulated,
   because capture is not a signed-off mode.
