@@ -511,6 +511,9 @@ to the gearbox and any other beat is discarded. A discarded beat gives one
 ``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
 symbols fit, judged against the gearbox level after that cycle's restore,
 move or discard, so a beat can enter in the cycle that frees its places.
+The fit is judged against 32 symbols while the active dwell takes symbols
+and against 16 at any other time, so a dwell holds at most 16 symbols before
+its start and the beats behind a short dwell wait at the FIFO head.
 Its symbols can be taken from the next cycle on. A move that finds fewer
 symbols in the gearbox than it needs takes zeros for the missing ones, and
 the cycle is reported on ``stat_underrun``. The restore does the same when
