@@ -61,7 +61,7 @@ below.
    ``rrc_parser``                      clk_core           decodes the 8-bit header of each beat, writes coefficient
                                                           rows, beam entries and descriptors, passes symbol beats on
    ``rrc_gearbox``                     clk_core           up to 32 symbols, 0 to 4 released per cycle, pre-filled with
-                                                          the next dwell's symbols
+                                                          up to 16 of the next dwell's symbols
    ``rrc_phase_acc``                   clk_core           24-bit timing fraction and step, window shift, lane offsets
                                                           and phases
    ``rrc_window``                      clk_core           15 symbols (240 flops), shifted by 0 to 4 per cycle
