@@ -233,7 +233,11 @@ Line and branch coverage of the top are 99.2% (388 of 391 lines) and 97.1%
 lane 100%. The two survivors of that run are mutant 14 (section 4) and
 mutant 110, ``remaining_q == 6'd2`` stuck at 1 in the logic of
 ``u_parser.entry_stage_q`` (``rtl/rrc_parser.sv`` line 138), which no run
-tells apart. The four faults that survived
+tells apart. It survived because the entry write that waited behind a save
+in ``hops`` was not the last of its train, and the next packet rewrote the
+beam before its restore. The trains are now one packet shorter, so the
+waiting write ends the second train, and ``hops`` catches mutant 110 at the
+first sample of dwell 7, which restores it. The four faults that survived
 an earlier draw at the top are now caught. A Booth digit of a lane 0 tap
 that no 32APSK point selects is caught by ``rate_2g0``, two faults on the
 sixth entry of the descriptor queue by ``descriptors``, and a beam entry

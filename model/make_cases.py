@@ -394,10 +394,10 @@ def case_rate(name: str, step: int, seed: int, packing: str) -> Case:
 # Length, symbol beat sizes and train length of each dwell in the entry
 # write chain of the hops run. The first six beats of each fill the gearbox.
 HOPS_FILL  = [6, 6, 6, 6, 4, 4]
-HOPS_CHAIN = [(50, HOPS_FILL + [6, 5], 8),
-              (50, HOPS_FILL + [3, 3, 3, 2], 8),
-              (50, HOPS_FILL + [3, 2, 2, 2, 2], 8),
-              (50, HOPS_FILL + [2, 2, 2, 2, 2, 1], 8),
+HOPS_CHAIN = [(50, HOPS_FILL + [6, 5], 7),
+              (50, HOPS_FILL + [3, 3, 3, 2], 7),
+              (50, HOPS_FILL + [3, 2, 2, 2, 2], 7),
+              (50, HOPS_FILL + [2, 2, 2, 2, 2, 1], 7),
               (40, "fill", 0)]
 
 
@@ -430,9 +430,11 @@ def case_hops() -> Case:
     # its next beat waits for room until the restore and the train waits
     # behind its last beat. The train then runs at one beat per cycle. The
     # beat sizes and train lengths place the last write of the four trains
-    # one cycle before the save, in its cycle, and one and two cycles after
+    # two cycles before the save, in its cycle, and one and two cycles after
     # it, so that one of them meets the save and waits a cycle even if the
-    # parser latency moves. The next dwell restores that write.
+    # parser latency moves. The next dwell restores that write. No packet
+    # may follow the waiting one in its train, because a later write to the
+    # same beam would hide a fault in the entry held over the wait.
     beams = [50, 51, 52, 53, 54]
     case.write_entry(beams[0], case.random_entry(order=0))
     chain = []

@@ -867,6 +867,9 @@ class Shaper:
             if (pkt["kind"] == KIND_ENTRY and pkt["mode"] == "take"
                     and pkt["index"] == 2):
                 if self.port_save:
+                    beam = (pkt["first"] >> 114) & 0x3F
+                    self.log.append(f"cycle {n}: entry write for beam {beam} "
+                                    "waits for the save")
                     return
                 self.port_write = True
                 words = pkt["words"] + [beat.data]

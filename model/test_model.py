@@ -369,6 +369,23 @@ def test_entry_chain_restores_the_last_write():
         assert rec.entry.pack() == written[rec.desc.beam]
 
 
+def test_entry_chain_restores_a_write_that_waited_for_a_save():
+    for variant in mc.VARIANTS:
+        shaper = mc.case_hops().simulate(variant)
+        events = [(int(text.split(":")[0].split()[1]), text)
+                  for text in shaper.log]
+        waits = [(n, text) for n, text in events if "waits for the save" in text]
+        assert len(waits) == 1
+        waited, text = waits[0]
+        beam = int(text.split("beam ")[1].split()[0])
+        start = next(n for n, text in events
+                     if n > waited and f"dwell beam {beam} " in text
+                     and "starts" in text)
+        writes = [n for n, text in events
+                  if waited < n < start and f"entry written, beam {beam}" in text]
+        assert writes == [waited + 1]
+
+
 def test_beam_follows_itself_and_write_after_prefetch():
     shaper = simulate(mc.case_hops())
     dwells = shaper.dwells
