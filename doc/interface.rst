@@ -239,7 +239,7 @@ where a packet ends. Reserved bits must be 0 and are ignored.
    109:107  count       symbols in this beat, 1 to 6
    106:96   reserved
    95:0     symbols     symbol i at bits 16i+15:16i, i = 0 to count - 1, symbol 0 first.
-                        Slots count to 5 are ignored.
+                        Slots from count to 5 are ignored.
    ======== =========== ===========================================================
 
 .. table:: Coefficient packet
@@ -511,10 +511,10 @@ to the gearbox and any other beat is discarded. A discarded beat gives one
 ``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
 symbols fit, judged against the gearbox level after that cycle's restore,
 move or discard, so a beat can enter in the cycle that frees its places.
-The fit is judged against 32 symbols while the active dwell takes symbols
-and against 16 at any other time, so a dwell holds at most 16 symbols before
-its start and the beats behind a short dwell wait at the FIFO head.
-Its symbols can be taken from the next cycle on. A move that finds fewer
+Its symbols can be taken from the next cycle on. The fit is judged against
+32 symbols while the active dwell takes symbols and against 16 at any other
+time, so a dwell holds at most 16 symbols before its start and the beats
+behind a short dwell wait at the FIFO head. A move that finds fewer
 symbols in the gearbox than it needs takes zeros for the missing ones, and
 the cycle is reported on ``stat_underrun``. The restore does the same when
 the gearbox holds fewer than nine symbols.
