@@ -384,8 +384,7 @@ in each case below, and has no other effect.
    ========================================================= ===========================================
    Case                                                      Checked
    ========================================================= ===========================================
-   the queue holds 8 descriptors, also when the head leaves  on arrival
-   in the same cycle
+   the queue holds 8, also when the head leaves that cycle   on arrival
    step outside 2,097,152 to 6,710,886, or length under 32   on arrival
    start less than 16 cycles after sf_time                   on arrival
    start already passed (signed sf_time - start > 1)         at the head, in every cycle but its last one
