@@ -17,7 +17,7 @@ before the skew schedule's ECO, as for the earlier route rows. Runs T5 and T6, c
 trials on the lane's placed abstract, are described in their record and
 left out of the table, as are runs T20 and T21, trials of the top's ECO
 stage without a whole sign-off. Run T22 is the ECO stage of commit 189fdaf on
-run T19's finishing database, so its earlier stages are run T19's. Overflow is the global router's count, and DRC the
+run T19's finishing database, so its earlier stages are run T19's. Run T23, the first layout of the repaired gearbox, is given up to the last stage that it finished. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
 last column names the record of the run by its title.
 
@@ -72,4 +72,7 @@ last column names the record of the run by its title.
    T19   gahnite_rrc  route        +8.8      .           .       0          0     .          Run T19
    T19   gahnite_rrc  final        +12.1     0           +8.4    0          0     47,174     Run T19
    T22   gahnite_rrc  final        +12.1     0           +7.9    0          0     47,176     Run T22
+   T23   gahnite_rrc  placement    +23.1     0           .       .          .     47,098     Run T23
+   T23   gahnite_rrc  clock tree   +16.9     0           .       .          .     47,269     Run T23
+   T23   gahnite_rrc  global route -42.4     -118.4      .       0          .     47,375     Run T23
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

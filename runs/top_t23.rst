@@ -9,8 +9,8 @@ start, the room that it offers the parser counts the level after the
 cycle's own restore, move or discard, and the accumulator registers each
 cycle's shift one cycle ahead (Gahnite-RRC specification, section 6.2).
 The lane's RTL and flow did not change. The lane was laid out again in the
-same folder from commit 52bfe4c, whose lane inputs are those of 5fab6da,
-and its sign-off was run on that layout.
+same folder from checkouts of 52bfe4c and 0d145c4, whose lane inputs are
+those of 5fab6da, and its sign-off was run on that layout.
 
 1. First layouts of the repair
 ==============================
@@ -68,3 +68,84 @@ one stage at a time, to fit the top's stages into the session.
      - .
      - worst core path ``u_gearbox.fill_q[5]`` to ``beat_data[36]`` at
        +32.6 ps; area 47,098 um2
+   * - clock tree
+     - +16.9
+     - -143.7
+     - before hold repair; area 47,269 um2
+   * - global route, one round of repair
+     - -42.4
+     - .
+     - worst at ``scan_in[15]`` into ``u_lane_7``; ``clk_core`` worst
+       -13.9 ps, ``u_parser.remaining_q[4]`` to ``u_coef_bank_3``;
+       65 endpoints repaired; no overflow; hold before its repair
+   * - detailed route
+     - -10.5
+     - .
+     - extracted, before the schedule ECO; 10 passes (16,305, 3,839,
+       3,166, 456, 193, 54, 19, 7, 7, 0 violations), 80 minutes, peak
+       24.1 GB; no antenna violation
+   * - schedule ECO
+     - +10.0
+     - .
+     - on placement estimates after the ECO, not a routed figure
+   * - shift-mode hold
+     - .
+     - -68.3 at FF
+     - before repair; 717 hold buffers, +6.1 ps estimated after them;
+       at SS +20.8 ps, no repair
+   * - finishing (func-mode hold)
+     - .
+     - -48.5
+     - on the extracted wires before repair; 771 endpoints, 1,853 hold
+       buffers; 3,563 nets and 1,954 lane-pin nets routed again. The
+       detailed route read 9,170, 1,977, 1,596, 464, 243, 114, 49 and 49
+       violations in its first eight passes, the eighth taking 20 minutes,
+       when the run was stopped
+
+3. The lane
+===========
+
+The lane's stages ran in the same folder with ``make -j2 THREADS=8``,
+synthesis to clock tree from a checkout of 52bfe4c and the rest from
+0d145c4, whose lane RTL, constraints and flow are those of 5fab6da, and
+were taken over by the top's run through their content stamps. The lane's sign-off ran on that layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   figures: synth_cells=12087 cell_area_um2=2021.5 wire_length_um=63269 power_mw=11.154
+            setup_slack_ns=0.14579 hold_slack_ns=0.005691
+
+These are run L5's figures (setup +145.8 ps, hold +5.7 ps, cell area
+2,021.5 um2). The lock group is not applicable in that checkout, which has
+no locked copy beside it.
+
+4. What is not done
+===================
+
+The run was stopped in the finishing stage's detailed route, after its
+eighth pass, to land this record. The ECO checks, the ECO stage, the
+top's sign-off, flat timing and the project's scripts were not run on this
+layout, and no layout picture was made (it is drawn from the final GDS). Nothing in this record is a sign-off
+verdict for the top. The build folder keeps every finished stage, so a
+``make`` of the same files starts again from the first unfinished one.
+
+Weaknesses seen so far:
+
+- The global route read -42.4 ps after one round of repair, 13.5 ps worse
+  than the -28.9 ps from which run T18 closed. Its setup misses are the
+  lane scan inputs from their ports (``scan_in[15]`` into ``u_lane_7``
+  -42.4 ps, ``scan_in[14]`` -23.2 ps, ``scan_in[7]`` into ``u_lane_3``
+  -17.1 ps) and one coefficient bus path (``u_parser.remaining_q[4]`` to
+  ``u_coef_bank_3``, -13.9 ps); no path of the gearbox, parser ready or
+  accumulator is among them. Hold, not yet repaired at that stage, read
+  -172.0 ps at ``scan_in[0]`` into ``u_lane_0``.
+- The run used 14 threads instead of the 8 of the earlier top runs, so its
+  detailed route is not comparable bit for bit with them.
+- The finishing stage routes 1,853 hold buffers, three times as many as
+  the shift-mode stage, and its detailed route stood at 49 violations for
+  two passes. Where those violations lie was not read, since the router
+  writes its report at the end.
+- The second repair round on the global route is taken out, not mended:
+  the cause of the unrouted pins after a second global route in one
+  session was not traced.

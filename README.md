@@ -10,23 +10,20 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed top, run T18: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t18_layout.png)
 
-**Status: release 1.1 is signed off; release 1.2 is not yet made.**
-Release 1.1 (run T17's layout) gives SIGNOFF PASS at both levels, with the
-release bars, from a clean checkout (section "Release"). Flat timing,
-which now checks slew, capacitance and fanout too, found that the top of
-run T18 brought edges of up to 417.3 ps at SS to lane pins, putting 28
-cells behind them over the kit's 320 ps, which sign-off could not see
-because the lane views carry no transition limit. The top's SDC now sets
-the kit's limit on every pin (commit fd4d459). Run T19, the clean run
-meant as release 1.2 at the head of `main` (commit fd3f63e, record "Run
-T19"), brought the lane pins under 276 ps but gives SIGNOFF FAIL at the
-top: one net's loads over the slew limit (430.4 ps at `place6288/A`),
-port skew of `clk_core` 70.7 ps at SS against 50 ps, clock-pin slew 68.4
-ps at TT against 60 ps, and a wire length 2.0% off the record. Run T18
-(SIGNOFF PASS, figures below) stays the latest passing top, though its
-hidden lane-pin slews are now known. The lane partition `rrc_lane` meets
-every target of its own (run L5). The records "Run T14" to "Run T19" in
-`runs/` give the closure. The RTL is frozen (section "RTL freeze").
+**Status: the RTL has changed since release 1.1, and its layout is not
+yet signed off.** A report of fast dwells taking zeros led to the gearbox
+repair of section "RTL freeze": every RTL run of both testbenches passes,
+with the new cases, and coverage and mutants meet their bars. Run T23 lays
+out the top of the repaired RTL from a clean build (record "Run T23"); it
+was stopped in its finishing stage's detailed route, before the ECO stage,
+so no top layout of the current RTL has been signed off. The lane's RTL and flow did
+not change; its layout, rebuilt in run T23's folder, gives SIGNOFF PASS.
+Release 1.1 (run T17's layout, the RTL before the repair) is the last
+release signed off at both levels, from a clean checkout (section
+"Release"). The top figures below are of run T18, on the RTL before the
+repair; run T19 failed the top's sign-off and run T22 passed it on trial
+(records of those names). The records "Run T14" to "Run T23" in `runs/`
+give the closure.
 
 ## Targets and results
 
@@ -40,8 +37,8 @@ of commit c6d3170 (lane views of commit e9692c4).
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
-| Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, e91ad2c |
-| Underruns in the workload | 0 | . | 0 | workload, e91ad2c |
+| Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, 79f7630 |
+| Underruns in the workload | 0 | . | 0; also 0 in the hops run's fast starts, beam entry packet and seven non-symbol beats inside 3.2 GBd dwells | workload e91ad2c, hops 79f7630 |
 | Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +22.3 ps (signoff; flat timing of both levels +22.3 ps) | L5 d12ae6b, T18 c6d3170 |
 | Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +46.7 ps SS, +12.0 ps FF, worst of both modes (signoff); flat timing +35.7 ps SS, +6.2 ps FF | L5, T18 |
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 565.0 ps at the latest clk_core sink (own script) | L5, T18 |
@@ -58,8 +55,8 @@ of commit c6d3170 (lane views of commit e9692c4).
 | Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% (signoff) | L5, T18 |
 | DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T18 |
 | Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,399 placed standard cells | L1 ca54b58, T18 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 98.1% branches (signoff) | e91ad2c, T18 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation and sign-off's fault `root_gate_test_enable` | e91ad2c, 311ab83 |
+| Coverage | 90% lines and branches | 100% | 99.2% lines, 97.1% branches (signoff, RTL) | e91ad2c, 79f7630 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation and sign-off's fault `root_gate_test_enable` | e91ad2c, 79f7630 |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -67,10 +64,11 @@ cannot reach the estimate at any accepted span, and no logic was added.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the reference
-model and both testbenches (every RTL run passes), the full RTL (frozen),
-the lane taken to GDS and signed off (run L5), and the top taken to GDS
-and signed off in release 1.1 (run T17) and again on the current flow (run
-T18): clean routing, LVS, DRC, IR drop, gate-level simulation, structure
+model and both testbenches (every RTL run passes), the full RTL (frozen,
+with the gearbox repair), the lane taken to GDS and signed off (run L5,
+rebuilt in run T23 with the same figures), and the top of the RTL before
+the repair taken to GDS and signed off in release 1.1 (run T17) and again
+on a later flow (run T18): clean routing, LVS, DRC, IR drop, gate-level simulation, structure
 and equivalence, setup and hold in both modes at every corner, the
 electrical limits, the clock-pin slew and the port skew. The project's own
 checks (scan shift, four-state, cell use, clock, floorplan figures, flat
@@ -101,6 +99,21 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 
 Open:
 
+- The top of the repaired RTL is not signed off: run T23 was stopped in
+  its finishing stage's detailed route, at 49 violations after eight
+  passes (record "Run T23"). Its routed setup read -10.5 ps at SS before
+  the schedule ECO, and its global route -42.4 ps at `scan_in[15]` into
+  lane 7 after one round of repair; the ECO stage and sign-off have not
+  run on it.
+- A dwell that starts right behind another fills its gearbox only between
+  that dwell's save and its own restore, so a non-symbol beat among its
+  first beats can make the restore take zeros (Gahnite-RRC interface,
+  section 4). This is a rule for the framer, not a repair.
+- No bench run tells the room counted after the save's leftover discard
+  or after a head-drop discard from the room counted before it (the
+  generator refuses the vectors that would, since the model decides a
+  head drop up to three cycles before the RTL); the restore and move rules
+  are each caught by the hops run (Gahnite-RRC verification, section 3).
 - Run T19 failed the top's sign-off on clocks, electrical and record
   (record "Run T19"; causes in its section 3): port skew of `clk_core`
   70.7 ps at SS from the output registers' west subtree, clock-pin slew
@@ -157,12 +170,22 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen from run T10 on: its final netlist passes the sign-off
+The RTL was frozen from run T10 on: its final netlist passed the sign-off
 gate-level simulation, all 24 runs, and the full sign-off run of that
-netlist asks for no RTL change. From here an RTL change needs a reason
-from a report, a review or a failing test. With the frozen RTL the top
+netlist asked for no RTL change. From there an RTL change needs a reason
+from a report, a review or a failing test. With the RTL of run T10 the top
 floorplan script gives, at the planned 52% utilization, a die of
 433.080 x 218.970 um, 94,831 um2 (core 428.760 x 214.650 um, run T10).
+
+One change has been made since, for a report of fast dwells taking zeros:
+the gearbox holds 32 symbols during a dwell's intake and 16 before its
+start, the room that it offers the parser counts the level after the
+cycle's own restore, move or discard, and the accumulator registers each
+cycle's shift one cycle ahead, so that the parser's ready path starts at a
+flop (commits 0d145c4, 4934fa0 and 5fab6da; Gahnite-RRC interface,
+sections 4 and 6.4). The hops run of the top testbench holds the fast
+starts, a beam entry packet and seven non-symbol beats inside 3.2 GBd
+dwells, each of which underruns on the RTL before the change.
 
 ## Tools
 
@@ -244,14 +267,15 @@ Release 1.2 will carry the lane views with derated check arcs (run T18),
 the testbench's window for `s_axis_tready`, the root gate simulation and
 its fault, the faster idle ratio, the skew schedule table with its
 criteria, the top's transition limit of 320 ps at every pin and flat
-timing's slew, capacitance and fanout check, and the ECO rules for the
-misses of run T19. It is not made: its first clean run, run T19, gives
+timing's slew, capacitance and fanout check, the ECO rules for the
+misses of run T19, and the gearbox repair. It is not made: its first clean run, run T19, gives
 SIGNOFF PASS for the lane and SIGNOFF FAIL for the top (clocks,
 electrical, record; record "Run T19"), and a second, of commit 239d9c4,
 was stopped before its ECO stage (record "Run T21"). The ECO stage of
 commit 189fdaf passes the top's sign-off on run T19's finishing database
-(run T22), but no clean run of that commit has been made, so release 1.1
-stays the signed-off release.
+(run T22), but no clean run of that commit was made before the RTL
+changed. Run T23 is the first layout of the repaired RTL and was not
+signed off, so release 1.1 stays the signed-off release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
