@@ -75,4 +75,5 @@ last column names the record of the run by its title.
    T23   gahnite_rrc  placement    +23.1     0           .       .          .     47,098     Run T23
    T23   gahnite_rrc  clock tree   +16.9     0           .       .          .     47,269     Run T23
    T23   gahnite_rrc  global route -42.4     -118.4      .       0          .     47,375     Run T23
+   T23   gahnite_rrc  finishing    .         .           +2.8    .          0     47,563     Run T23
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================

@@ -98,9 +98,15 @@ one stage at a time, to fit the top's stages into the session.
      - -48.5
      - on the extracted wires before repair; 771 endpoints, 1,853 hold
        buffers; 3,563 nets and 1,954 lane-pin nets routed again. The
-       detailed route read 9,170, 1,977, 1,596, 464, 243, 114, 49 and 49
-       violations in its first eight passes, the eighth taking 20 minutes,
-       when the run was stopped
+       detailed route ended clean after 15 passes (9,170, 1,977, 1,596,
+       464, 243, 114, 49, 49, 7, 7, 6, 6, 1, 1, 0 violations), the
+       eighth taking 20 minutes
+   * - finishing, end of stage
+     - .
+     - +2.8
+     - the stage's own summary line, ``worst slack max 222.0; worst slack
+       min 2.8``; its max figure does not cover the paths that the ECO
+       checks time, so it is not given as the setup; area 47,563 um2
 
 3. The lane
 ===========
@@ -123,10 +129,10 @@ no locked copy beside it.
 4. What is not done
 ===================
 
-The run was stopped in the finishing stage's detailed route, after its
-eighth pass, to land this record. The ECO checks, the ECO stage, the
-top's sign-off, flat timing and the project's scripts were not run on this
-layout, and no layout picture was made (it is drawn from the final GDS). Nothing in this record is a sign-off
+The run was stopped in the ECO checks that follow the finishing stage, to
+land this record. The ECO stage, the top's sign-off, flat timing and the
+project's scripts were not run on this layout, and no layout picture was
+made (it is drawn from the final GDS). Nothing in this record is a sign-off
 verdict for the top. The build folder keeps every finished stage, so a
 ``make`` of the same files starts again from the first unfinished one.
 
@@ -143,9 +149,8 @@ Weaknesses seen so far:
 - The run used 14 threads instead of the 8 of the earlier top runs, so its
   detailed route is not comparable bit for bit with them.
 - The finishing stage routes 1,853 hold buffers, three times as many as
-  the shift-mode stage, and its detailed route stood at 49 violations for
-  two passes. Where those violations lie was not read, since the router
-  writes its report at the end.
+  the shift-mode stage, and its detailed route needed 15 passes, two of
+  them at 49 violations. Where those violations lay was not read.
 - The second repair round on the global route is taken out, not mended:
   the cause of the unrouted pins after a second global route in one
   session was not traced.

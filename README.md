@@ -15,8 +15,8 @@ yet signed off.** A report of fast dwells taking zeros led to the gearbox
 repair of section "RTL freeze": every RTL run of both testbenches passes,
 with the new cases, and coverage and mutants meet their bars. Run T23 lays
 out the top of the repaired RTL from a clean build (record "Run T23"); it
-was stopped in its finishing stage's detailed route, before the ECO stage,
-so no top layout of the current RTL has been signed off. The lane's RTL and flow did
+was stopped after its finishing stage, before the ECO stage, so no top
+layout of the current RTL has been signed off. The lane's RTL and flow did
 not change; its layout, rebuilt in run T23's folder, gives SIGNOFF PASS.
 Release 1.1 (run T17's layout, the RTL before the repair) is the last
 release signed off at both levels, from a clean checkout (section
@@ -99,12 +99,12 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 
 Open:
 
-- The top of the repaired RTL is not signed off: run T23 was stopped in
-  its finishing stage's detailed route, at 49 violations after eight
-  passes (record "Run T23"). Its routed setup read -10.5 ps at SS before
-  the schedule ECO, and its global route -42.4 ps at `scan_in[15]` into
-  lane 7 after one round of repair; the ECO stage and sign-off have not
-  run on it.
+- The top of the repaired RTL is not signed off: run T23 was stopped
+  after its finishing stage (record "Run T23"), whose own report read
+  hold +2.8 ps with the detailed route clean after 15 passes. Its routed
+  setup read -10.5 ps at SS before the schedule ECO, and its global route
+  -42.4 ps at `scan_in[15]` into lane 7 after one round of repair; the ECO
+  stage and sign-off have not run on it.
 - A dwell that starts right behind another fills its gearbox only between
   that dwell's save and its own restore, so a non-symbol beat among its
   first beats can make the restore take zeros (Gahnite-RRC interface,
