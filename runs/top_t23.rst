@@ -105,8 +105,10 @@ one stage at a time, to fit the top's stages into the session.
      - .
      - +2.8
      - the stage's own summary line, ``worst slack max 222.0; worst slack
-       min 2.8``; its max figure does not cover the paths that the ECO
-       checks time, so it is not given as the setup; area 47,563 um2
+       min 2.8``; the max figure was not read against a full timing
+       report of the stage, so it is not given as the setup (the same
+       line of run T22 read 194.5 where its sign-off read +12.1 ps);
+       area 47,563 um2
 
 3. The lane
 ===========
