@@ -99,15 +99,41 @@ $(TOP_ECO_CHECKS): $(TOP)/eco/check_%.tsv: $(call stamps,$(TOP)/7_2_finish.odb $
 TOP_FINAL    := $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef \
                 $(TOP)/7_final.gds $(TOP)/7_final.png
 
-$(TOP_FINAL) &: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef $(TOP_ECO_CHECKS) \
+# The ECO stage writes the final layout's files; its database and
+# parasitics are kept as 7_3_eco for the hold trim, and the rest, which the
+# trim writes again, are taken away.
+TOP_ECO      := $(TOP)/7_3_eco.odb $(TOP)/7_3_eco.spef
+
+$(TOP_ECO) &: $(call stamps,$(TOP)/7_2_finish.odb $(TOP)/7_2_finish.spef $(TOP_ECO_CHECKS) \
                   flow/top/eco.tcl flow/top/eco_route.tcl \
                   $(LANE)/7_final.gds $(TOP_SDC) $(TOP_COMMON)) $(TOP_DESIGN) $(TOP_LANE)
 	@rm -f $(TOP)/eco/access_pins.txt
 	@for attempt in 1 2 3; do \
-	  $(MAKE) --no-print-directory top-eco-run && exit 0; \
+	  $(MAKE) --no-print-directory top-eco-run && break; \
 	  grep -q 'DRT-1231' $(TOP)/logs/7_final.log || exit 1; \
 	  cp $(TOP)/logs/7_final.log $(TOP)/logs/7_final_attempt$$attempt.log; \
-	done; exit 1
+	  test $$attempt -lt 3 || exit 1; \
+	done
+	mv $(TOP)/logs/7_final.log $(TOP)/logs/7_3_eco.log
+	mv $(TOP)/reports/7_final.rpt $(TOP)/reports/7_3_eco.rpt
+	mv $(TOP)/reports/7_final_figures.rpt $(TOP)/reports/7_3_eco_figures.rpt
+	mv $(TOP)/7_final.spef $(TOP)/7_3_eco.spef
+	mv $(TOP)/7_final.odb $(TOP)/7_3_eco.odb
+	rm -f $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.gds $(TOP)/7_final.png
+
+# The last hold misses, by threshold-voltage swaps that change no wire: the
+# swaps at FF, a check of every mode and corner, then the final files
+$(TOP_FINAL) &: $(call stamps,$(TOP_ECO) flow/top/hold_trim.tcl $(LANE)/7_final.gds \
+                  $(TOP_SDC_ALL) $(TOP_COMMON) $(TOP_LANE_TT)) $(TOP_DESIGN) $(TOP_LANE)
+	@rm -f $(TOP)/7_4_hold_trim.odb
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_hold_trim,TRIM_STEP=fix)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_func_SS,TRIM_STEP=check TRIM_MODE=func TRIM_CORNER=SS)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_func_TT,TRIM_STEP=check TRIM_MODE=func TRIM_CORNER=TT)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_func_FF,TRIM_STEP=check TRIM_MODE=func TRIM_CORNER=FF)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_shift_SS,TRIM_STEP=check TRIM_MODE=shift TRIM_CORNER=SS)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_shift_TT,TRIM_STEP=check TRIM_MODE=shift TRIM_CORNER=TT)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_shift_FF,TRIM_STEP=check TRIM_MODE=shift TRIM_CORNER=FF)
+	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_final,TRIM_STEP=final)
 
 # One run of the ECO stage; DRT-1231 lists its pins for the next run
 .PHONY: top-eco-run
