@@ -10,20 +10,22 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed top, run T18: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t18_layout.png)
 
-**Status: the RTL has changed since release 1.1, and its layout is not
-yet signed off.** A report of fast dwells taking zeros led to the gearbox
-repair of section "RTL freeze": every RTL run of both testbenches passes,
-with the new cases, and coverage and mutants meet their bars. Run T23 lays
-out the top of the repaired RTL from a clean build (record "Run T23"); it
-was stopped after its finishing stage, before the ECO stage, so no top
-layout of the current RTL has been signed off. The lane's RTL and flow did
-not change; its layout, rebuilt in run T23's folder, gives SIGNOFF PASS.
-Release 1.1 (run T17's layout, the RTL before the repair) is the last
-release signed off at both levels, from a clean checkout (section
-"Release"). The top figures below are of run T18, on the RTL before the
-repair; run T19 failed the top's sign-off and run T22 passed it on trial
-(records of those names). The records "Run T14" to "Run T23" in `runs/`
-give the closure.
+**Status: the RTL has changed since release 1.1, and the top of the
+current RTL is not signed off.** A report of fast dwells taking zeros led
+to the gearbox repair of section "RTL freeze": every RTL run of both
+testbenches passes, with the new cases, and coverage and mutants meet
+their bars. Run T23 laid out the repaired RTL from a clean build to GDS
+(record "Run T23"). Its lane gives SIGNOFF PASS with run L5's figures. Its
+top gives SIGNOFF FAIL on three groups: the static drop (2.017% against
+2.0%, at the centres of the four lower lanes), the die (96,011 um2 against
+the outline's 95,000, because the floorplan follows the larger netlist)
+and the record (figures moved with the new RTL). Setup, hold, clocks,
+electrical limits, DRC and LVS pass. Release 1.1 (run T17's layout, the
+RTL before the repair) is the last release signed off at both levels,
+from a clean checkout (section "Release"). The top figures below are of
+run T18, on the RTL before the repair; run T19 failed the top's sign-off
+and run T22 passed it on trial (records of those names). The records
+"Run T14" to "Run T23" in `runs/` give the closure.
 
 ## Targets and results
 
@@ -96,15 +98,24 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 - Lane timing views: their setup and hold arcs carry the lane's derates,
   which `write_timing_model` leaves out (commit e9692c4, run T18). The arcs
   moved by +9.8 to +16.6 ps at SS.
+- Last hold misses after the ECO stage: a hold trim stage swaps threshold
+  voltages, which changes no wire (commit c528ac4). In run T23 it mended
+  three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
 
 Open:
 
-- The top of the repaired RTL is not signed off: run T23 was stopped
-  after its finishing stage (record "Run T23"), whose own report read
-  hold +2.8 ps with the detailed route clean after 15 passes. Its routed
-  setup read -10.5 ps at SS before the schedule ECO, and its global route
-  -42.4 ps at `scan_in[15]` into lane 7 after one round of repair; the ECO
-  stage and sign-off have not run on it.
+- The top of the repaired RTL is not signed off. Run T23's sign-off
+  (record "Run T23", section 5) fails on the static drop, 2.015% on VSS
+  and 2.017% on VDD against 2.0%, read at the centre of `u_lane_3`, where
+  sign-off puts each lane's power and the nearest M6 straps lie 2.65 um
+  away (the upper lanes' centres lie 0.29 um from one and read at most
+  1.42%); on the die, 435.780 x 220.320 um (96,011 um2) against 95,000,
+  since the floorplan script sizes the die from the synthesized area and
+  the repaired gearbox added 3,231 cells; and on the record. Setup passes
+  by 0.5 ps at SS (into a coefficient SRAM whose view is typical only) and
+  hold by 0.3 ps at FF after the hold trim. The next run has to keep the
+  frozen outline (run T18's die holds this netlist at about 51.6%) and
+  change the M6 straps over the lanes, from the floorplan on.
 - A dwell that starts right behind another fills its gearbox only between
   that dwell's save and its own restore, so a non-symbol beat among its
   first beats can make the restore take zeros (Gahnite-RRC interface,
@@ -213,7 +224,10 @@ exists from the committed files. The top's stages after routing are
 `top-shift-hold` (shift-mode hold at FF and then at SS), `top-finish`
 (func-mode hold and the routing of the earlier stages' cells),
 `top-eco-checks` (what is left, one session for each mode and corner) and
-`top-eco` (the ECO on the finished route, fill and GDS). `make signoff`
+`top-eco` (the ECO on the finished route and fill, kept as `7_3_eco`, then
+the hold trim: threshold-voltage swaps, which change no wire, for the last
+hold misses at FF, a check of each mode and corner, and the final files
+and GDS). `make signoff`
 runs both levels' sign-off and the project's scripts, and `make handoff`
 writes the hand-off views of both levels into `build/handoff/` (see
 Gahnite-RRC integration notes, section 2). `build/` holds every result and
@@ -274,8 +288,9 @@ electrical, record; record "Run T19"), and a second, of commit 239d9c4,
 was stopped before its ECO stage (record "Run T21"). The ECO stage of
 commit 189fdaf passes the top's sign-off on run T19's finishing database
 (run T22), but no clean run of that commit was made before the RTL
-changed. Run T23 is the first layout of the repaired RTL and was not
-signed off, so release 1.1 stays the signed-off release.
+changed. Run T23 is the first layout of the repaired RTL, and its top
+fails sign-off (static drop, die area, record), so release 1.1 stays the
+signed-off release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
