@@ -319,8 +319,29 @@ hold buffers (5.12% of the top's own cell area), SLVT (0.17%), insertion
 delay (591.4 ps at ``lane_phase[25]``), skew (``clk_core`` 59.4 ps,
 ``clk_sym`` 4.1 ps), utilization (51.0%), channels (10.824 um) and the root
 gate simulation of the netlist, each with its bad case failing.
-Flat timing of both levels, the skew schedule table and the idle ratio
-were still running when this section was written.
+Flat timing of both levels (both netlists and parasitics) agreed with
+sign-off: setup +0.5 ps at SS (``u_coef_bank_3.u_ram/addr_in[4]``), hold
++29.4 ps at SS and +0.3 ps at FF (``u_window.window_delay_q[167]/SI``) in
+both modes. The idle ratio passed (7.35%: 8.211 mW idle over 111.645 mW
+of standard-cell power under load) and the lane views were compared with
+flat timing at 3,152 lane pins. The skew schedule table failed (table
+``runs/top_t23_skew_schedule.txt``):
+
+.. code-block:: text
+
+   coef_banks  8    -100   -96.9   -104.8 to -83.9  -78.0  every pin  FAIL by 1.1 ps
+   accumulator 44   -60    -33.3   -37.0 to -11.6   -23.5  every pin  FAIL by 33.4 ps
+   FAIL: 2 group(s) more than 15 ps from their offset at SS
+
+The accumulator is clocked 33.3 ps ahead of the reference mean, not 60.
+The setup ECO after routing read the accumulator branch 59.4 ps from its
+target on its estimates and put delay buffers into it, after which it
+read 29.3 ps. In run T18 the final table read the accumulator at -61.1
+to -58.4 ps. Why the stage's estimate and the extracted arrivals differ
+this time was not traced. With the shift registered one cycle ahead, the
+select path starts at ``u_phase_acc.shift_q`` and its setup passes
+(sign-off times it), so the miss is against the schedule, not against
+timing. The coefficient bank miss is ``u_coef_bank_0`` at -83.9 ps.
 
 .. figure:: top_t23_layout.png
 
@@ -331,9 +352,11 @@ were still running when this section was written.
 ===================
 
 The top of the repaired RTL is not signed off: sign-off fails on the
-static drop, the die area and the record. Each needs a new run (the die
-from the floorplan stage, the drop from the power grid stage), and the
-record needs ``signoff run --record`` once the rest passes.
+static drop, the die area and the record, and the project's skew schedule
+table fails on the accumulator and one coefficient bank. The die and the
+drop need a new run (from the floorplan and the power grid stages), the
+schedule a look at the setup ECO's branch estimates, and the record
+``signoff run --record`` once the rest passes.
 
 Weaknesses of this run:
 

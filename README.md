@@ -19,8 +19,9 @@ their bars. Run T23 laid out the repaired RTL from a clean build to GDS
 top gives SIGNOFF FAIL on three groups: the static drop (2.017% against
 2.0%, at the centres of the four lower lanes), the die (96,011 um2 against
 the outline's 95,000, because the floorplan follows the larger netlist)
-and the record (figures moved with the new RTL). Setup, hold, clocks,
-electrical limits, DRC and LVS pass. Release 1.1 (run T17's layout, the
+and the record (figures moved with the new RTL), and the project's skew
+schedule table fails on the accumulator. Setup, hold, clocks, electrical
+limits, DRC and LVS pass. Release 1.1 (run T17's layout, the
 RTL before the repair) is the last release signed off at both levels,
 from a clean checkout (section "Release"). The top figures below are of
 run T18, on the RTL before the repair; run T19 failed the top's sign-off
@@ -113,8 +114,12 @@ Open:
   since the floorplan script sizes the die from the synthesized area and
   the repaired gearbox added 3,231 cells; and on the record. Setup passes
   by 0.5 ps at SS (into a coefficient SRAM whose view is typical only) and
-  hold by 0.3 ps at FF after the hold trim. The next run has to keep the
-  frozen outline (run T18's die holds this netlist at about 51.6%) and
+  hold by 0.3 ps at FF after the hold trim. The project's skew schedule
+  table fails too: the accumulator is clocked 33.3 ps ahead of the mean
+  against the scheduled 60 ps (`runs/top_t23_skew_schedule.txt`), after
+  the setup ECO put delay into its branch on estimates that the extracted
+  arrivals do not bear out (cause not traced). The next run has to keep
+  the frozen outline (run T18's die holds this netlist at about 51.6%) and
   change the M6 straps over the lanes, from the floorplan on.
 - A dwell that starts right behind another fills its gearbox only between
   that dwell's save and its own restore, so a non-symbol beat among its
