@@ -17,7 +17,8 @@ testbenches passes, with the new cases, and coverage and mutants meet
 their bars. Run T23 laid out the repaired RTL from a clean build to GDS
 (record "Run T23"). Its lane gives SIGNOFF PASS with run L5's figures. Its
 top gives SIGNOFF FAIL on three groups: the static drop (2.017% against
-2.0%, at the centres of the four lower lanes), the die (96,011 um2 against
+2.0%, at the centre of `u_lane_3`, one of the four lower lanes that read
+1.8 to 2.0%), the die (96,011 um2 against
 the outline's 95,000, because the floorplan follows the larger netlist)
 and the record (figures moved with the new RTL), and the project's skew
 schedule table fails on the accumulator. Setup, hold, clocks, electrical
