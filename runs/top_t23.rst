@@ -201,7 +201,7 @@ buffers, and ``u_phase_acc.multiple[95]/SI`` straight from
 8 ps, so each lost at least 8.7 ps in the ECO stage; where the loss came
 from (rerouted neighbours or the clock edits) was not traced.
 
-The hold trim (commit c528ac4, ``flow/top/hold_trim.tcl``) is a new stage
+The hold trim (commit 39d19e9, ``flow/top/hold_trim.tcl``) is a new stage
 after the ECO stage: the ECO stage's database and parasitics are kept as
 ``7_3_eco``, and the trim swaps threshold-voltage flavours, which keep each
 cell's footprint and pins, so no wire changes. It read the same three
@@ -236,7 +236,7 @@ trim: func FF misses after the swaps``.
 ===============================
 
 Sign-off ran on the final layout with ``make -k -j2 THREADS=7 signoff``
-in the same checkout after commit c528ac4. The lane gave SIGNOFF PASS
+in the same checkout after commit 39d19e9. The lane gave SIGNOFF PASS
 (28 passed, the lock group included) with run L5's figures. The top:
 
 .. code-block:: text

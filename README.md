@@ -101,7 +101,7 @@ How the top closed, by class (records "Run T14" to "Run T18"):
   which `write_timing_model` leaves out (commit e9692c4, run T18). The arcs
   moved by +9.8 to +16.6 ps at SS.
 - Last hold misses after the ECO stage: a hold trim stage swaps threshold
-  voltages, which changes no wire (commit c528ac4). In run T23 it mended
+  voltages, which changes no wire (commit 39d19e9). In run T23 it mended
   three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
 
 Open:
