@@ -55,23 +55,29 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$flops * ([master_area [$db findMaster SDFHx1_ASAP7_75t_R]] -
                                [master_area [$db findMaster DFFHQNx1_ASAP7_75t_R]])}]
 set grown_area [expr {($cell_area + $scan_area) * $floorplan_growth}]
-set core_area  [expr {($grown_area + $macro_area) / $floorplan_utilization}]
 
 lassign $core_margins margin_left margin_bottom margin_right margin_top
-set rows        [expr {round(sqrt($core_area / $floorplan_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [snap_down [expr {$core_area / $core_height}] $site_width]
-set die_width   [expr {$margin_left + $core_width + $margin_right}]
-set die_height  [expr {$margin_bottom + $core_height + $margin_top}]
+lassign $die_size die_width die_height
 set core_left   $margin_left
 set core_bottom $margin_bottom
-set core_right  [expr {$core_left + $core_width}]
-set core_top    [expr {$core_bottom + $core_height}]
+set core_right  [expr {$die_width - $margin_right}]
+set core_top    [expr {$die_height - $margin_top}]
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set rows        [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs([snap_down $core_width $site_width] - $core_width) > 1e-6} {
+  flow_error [format "core %.3f x %.3f um is not a whole number of rows and sites" $core_width $core_height]
+}
+set planned_utilization [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: cells %.1f um2 (%d flops, scan %.1f um2, grown %.1f um2), macros %.1f um2" \
   $cell_area $flops $scan_area $grown_area $macro_area]
-puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
-  $die_width $die_height $core_width $core_height $rows]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, planned utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $rows [expr {100 * $planned_utilization}]]
+if {abs($planned_utilization - $floorplan_utilization) > $utilization_tolerance} {
+  flow_error [format "planned utilization %.1f%% is outside %.0f%% +/- %.0f%%" [expr {100 * $planned_utilization}] \
+    [expr {100 * $floorplan_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -34,13 +34,14 @@ set abc_period_ps                1000
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The core is sized at the planned utilization, counting standard cells,
-# SRAMs and lane partitions as OpenROAD does. The synthesized cells with
-# scan flops are grown by 60% for taps, repair, the clock tree and hold
-# buffers, so that the final layout does not exceed the target.
+# The outline was fixed at RTL freeze, within the specification's 95,000
+# um2. The floorplan stops if the synthesized cells with scan flops, grown
+# by 60% for taps, repair, the clock tree and hold buffers, would fill the
+# core beyond the planned utilization and its tolerance.
+set die_size               {433.080 218.970}
 set floorplan_utilization  0.52
+set utilization_tolerance  0.03
 set floorplan_growth       1.60
-set floorplan_aspect       2.0
 set core_margins           {2.160 2.160 2.160 2.160}
 
 # Lane array: two rows of four columns, each column a coefficient bank and
