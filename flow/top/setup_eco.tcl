@@ -102,6 +102,33 @@ proc own_net {name net} {
   return [regexp "^${name}_(net|leafnet|midnet|pad\\d+_net|padeco\\d+_net)\\d*\$" [$net getName]]
 }
 
+# A pad whose input is a tree net can still come out when that net's pins
+# lie close together, so that it routes again in place. In run T23 the
+# accumulator's first pad hung on the branch root net, whose pins lie within
+# 1 x 3.5 um, and the branch stayed 29.3 ps late with it.
+set compact_net_span 5.0
+proc removable_pad {name net} {
+  if {[own_net $name $net]} {
+    return 1
+  }
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      return 0
+    }
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $::compact_net_span}]
+}
+
 # Takes a buffer out, moving its loads to its input net, whose wire is
 # routed again
 set removed 0
@@ -131,7 +158,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {$error >= -$branch_tolerance} continue
     set pad NULL
     foreach candidate [branch_pads $name] {
-      if {[own_net $name [[$candidate findITerm A] getNet]]} {
+      if {[removable_pad $name [[$candidate findITerm A] getNet]]} {
         set pad $candidate
         break
       }
