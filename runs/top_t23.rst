@@ -337,11 +337,38 @@ The accumulator is clocked 33.3 ps ahead of the reference mean, not 60.
 The setup ECO after routing read the accumulator branch 59.4 ps from its
 target on its estimates and put delay buffers into it, after which it
 read 29.3 ps. In run T18 the final table read the accumulator at -61.1
-to -58.4 ps. Why the stage's estimate and the extracted arrivals differ
-this time was not traced. With the shift registered one cycle ahead, the
+to -58.4 ps. A probe on this run's databases traced the difference
+afterwards (below). With the shift registered one cycle ahead, the
 select path starts at ``u_phase_acc.shift_q`` and its setup passes
 (sign-off times it), so the miss is against the schedule, not against
 timing. The coefficient bank miss is ``u_coef_bank_0`` at -83.9 ps.
+
+The probe compared the accumulator branch between the clock stage's
+placement estimate and the extraction of ``6_route.spef`` at SS. The
+branch's cells and positions are the same in both databases, so neither
+routing session changed it. Its chain runs west from ``core_branch_root``
+along the spine, whose west half had its M4 and M6 guides at their track
+counts in the global route, and its three chain nets were routed well off
+the straight line:
+
+.. table:: Accumulator chain nets, placement estimate against extraction (SS)
+
+   ==================== ====== ========== ================== ==================
+   Net                  Gap    Routed     Wire delay (ps)    Next stage (ps)
+   ==================== ====== ========== ================== ==================
+   ``accumulator_net0`` 52 um  130 um     5.2 to 21.5        .
+   ``accumulator_net1`` 58 um  103 um     5.7 to 23.1        37.7 to 53.6
+   ``accumulator_net2`` 81 um  93 um      6.7 to 18.1        39.4 to 56.8
+   ==================== ====== ========== ================== ==================
+
+The three stages took 67 of the branch's 75 ps, while the ordinary
+registers' mean moved 6.4 ps. The setup ECO then took the branch's second
+delay buffer out but not its first (``accumulator_pad7``, 33.5 ps),
+because that buffer's input is the branch root net, which the ECO left
+alone. The branch root net's nine pins lie within 1 x 3.5 um; by the ECO's
+own measure, the buffer's removal would have left the branch 7.1 ps early.
+The setup ECO may now take a delay buffer off a net whose pins lie within
+5 um (commit 2d9bf7f).
 
 .. figure:: top_t23_layout.png
 
@@ -354,9 +381,9 @@ timing. The coefficient bank miss is ``u_coef_bank_0`` at -83.9 ps.
 The top of the repaired RTL is not signed off: sign-off fails on the
 static drop, the die area and the record, and the project's skew schedule
 table fails on the accumulator and one coefficient bank. The die and the
-drop need a new run (from the floorplan and the power grid stages), the
-schedule a look at the setup ECO's branch estimates, and the record
-``signoff run --record`` once the rest passes.
+drop need a new run (from the floorplan and the power grid stages; commits
+cab0963 and 0e041aa), the schedule the setup ECO's change above, and the
+record ``signoff run --record`` once the rest passes.
 
 Weaknesses of this run:
 
