@@ -316,7 +316,7 @@ top-function:
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-ci: lane-function top-function four-state-checks
+ci: lane-function top-function four-state-checks top-room
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # ---------------------------------------------------------------------------

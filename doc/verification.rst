@@ -173,7 +173,8 @@ cycle itself and to be needed there. The generator varies the end of the
 intake by one cycle among its six timings (``release_delay``), so it
 refuses such a vector. A head drop outside the intake with a symbol beat
 read within three cycles of it is refused by the model for the same
-reason.
+reason. The room check of section 4.1 catches both earlier forms beside the
+ports.
 
 The self-tests in ``model/test_model.py`` check that the committed vectors
 match the generator. They also check that the rate runs contain every bit
@@ -295,6 +296,77 @@ catches it.
        of run T18, it fails the netlist run on lane 1 only,
        at 6,857 of 6,857 idle edges and 1,081 of 2,200 shift edges, since
        the dwell enable register then shifts chain data.
+
+4.1 Gearbox room
+----------------
+
+The room that the gearbox offers the parser reaches no port after the
+save's discard of a leftover or after the discard at a head drop
+(section 1). The room check (``tests/room/gahnite_rrc_room_tb.sv``, run by
+``make top-room``) places a checker beside the testbench, which keeps its
+own count of the gearbox fill from the gearbox's inputs: beat writes, the
+restore, the move, the save and the head-drop discard. In every cycle out
+of reset it compares the room offered to the parser with the limit less
+the level after that cycle's restore, move or discard, and with 0 where
+the level is above the limit. The limit is 32 from the cycle after a
+restore up to the save and 16 at any other time (Gahnite-RRC interface,
+section 6.4). A mismatch counts as an error of the testbench, so the run
+ends with ``BENCH FAIL``. The check cannot stand in sign-off's bench runs,
+because the bench may not reach inside the design and gatesim runs it on
+a flat netlist.
+
+The check repeats the twelve runs of the testbench and adds one directed
+run. No run of the testbench drops a queue head while the gearbox holds
+its symbols, because that takes a reload of ``sf_time``, which neither
+the model nor the testbench provides. The directed run replays the
+``descriptors`` vectors and reloads ``sf_time`` 4,096 cycles forward for
+cycle 1290, while beam 8's dwell holds 16 symbols ahead of its start. The
+head is dropped in cycle 1292 together with a beat read in that cycle, and
+the run ends at cycle 1298, before any output can differ from the
+vectors, so only the room check judges it. The table gives the runs in
+which a discard empties a gearbox that holds symbols. In the other eleven
+runs none does.
+
+.. list-table:: Discards seen by the room check
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Run
+     - Cycles
+     - Leftover discards
+     - Head-drop discards
+   * - ``hops``
+     - 3,268
+     - 1 (cycle 1128, 5 symbols, no beat waiting)
+     - 0
+   * - ``descriptors +head_drop=1290``
+     - 1,276
+     - 0
+     - 1 (cycle 1292, 16 symbols and a beat)
+   * - all 13 runs
+     - 26,131
+     - 1
+     - 1
+
+Each earlier form was planted alone in a copy of ``rtl/rrc_gearbox.sv``.
+Every run of the testbench passes with either, and the room check fails
+with each as the table gives. The faults ``room_before_leftover_discard``
+and ``room_before_head_discard`` of ``signoff/gahnite_rrc.toml`` plant them
+and run ``make top-room``, and ``signoff run signoff/gahnite_rrc.toml --only
+faults`` gives PASS, 3 of 3 caught, with ``root_gate_test_enable``.
+
+.. list-table:: Room counted before a discard
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Earlier form
+     - Room check
+   * - before the save's discard of a leftover
+     - ``hops`` fails at cycle 1128 (``room offered to the parser 11,
+       expected 16, 16 - 0 after the leftover discard of a gearbox of 5``)
+   * - before the discard at a head drop
+     - the directed run fails at cycle 1292 (``room offered to the parser 0,
+       expected 16, 16 - 0 after the head-drop discard of a gearbox of 16``)
 
 5. Verification requirements
 ============================
@@ -466,7 +538,10 @@ The items below are not covered, or only in part.
 - A beat's fit is judged after the cycle's restore, move or discard
   (Gahnite-RRC interface, section 6.4). The restore and the move cases
   change outputs of ``hops`` (section 1). The save's discard of a leftover
-  and the discard at a head drop change none, and no vector can test them
-  while the generator leaves the end of the intake open by one cycle.
+  and the discard at a head drop change none, so only the room check of
+  section 4.1 tests them, outside sign-off's bench runs. It meets one
+  leftover discard, with no beat waiting, and the head-drop discard only
+  in its directed run, whose reload of ``sf_time`` the model does not
+  follow.
 - The scan simulation shifts only. Capture cycles are not simulated,
   because capture is not a signed-off mode.

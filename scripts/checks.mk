@@ -34,6 +34,7 @@ CELL_USE          := $(OPENROAD_PYTHON) scripts/cell_use.py
 CLOCK_REPORT      := $(OPENROAD_PYTHON) scripts/clock_report.py
 FLOORPLAN_FIGURES := $(OPENROAD_PYTHON) scripts/floorplan_figures.py
 ROOT_GATE_SIM     := $(PYTHON) scripts/root_gate_sim.py
+ROOM_SIM          := $(PYTHON) scripts/room_sim.py
 INTEGRATION_FIGURES := $(OPENROAD_PYTHON) scripts/integration_figures.py
 
 LANE_CLOCK_FIGURES := $(CHECKS)/rrc_lane/clock_figures.txt
@@ -113,6 +114,15 @@ top-root-gates:
 
 top-root-gates-netlist: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 	$(ROOT_GATE_SIM) netlist --work $(CHECKS)/gahnite_rrc/root_gates $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Gearbox room
+# ---------------------------------------------------------------------------
+
+# Its bad inputs are the sign-off faults that count the room before a discard
+.PHONY: top-room
+top-room:
+	$(ROOM_SIM) --work $(CHECKS)/gahnite_rrc/room
 
 # ---------------------------------------------------------------------------
 # Hold buffers and SLVT

@@ -114,3 +114,17 @@ name    = "root_gate_test_enable"
 patch   = "tests/faults/root_gate_1_test_enable.patch"
 command = "make top-root-gates"
 says    = "u_lane_1 clock ran at"
+
+# No port shows the room offered to the parser in any run, so the room check
+# beside the testbench stands in for it
+[[fault]]
+name    = "room_before_leftover_discard"
+patch   = "tests/faults/room_before_leftover_discard.patch"
+command = "make top-room"
+says    = "after the leftover discard"
+
+[[fault]]
+name    = "room_before_head_discard"
+patch   = "tests/faults/room_before_head_discard.patch"
+command = "make top-room"
+says    = "after the head-drop discard"

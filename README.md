@@ -126,11 +126,14 @@ Open:
   that dwell's save and its own restore, so a non-symbol beat among its
   first beats can make the restore take zeros (Gahnite-RRC interface,
   section 4). This is a rule for the framer, not a repair.
-- No bench run tells the room counted after the save's leftover discard
-  or after a head-drop discard from the room counted before it (the
-  generator refuses the vectors that would, since the model decides a
-  head drop up to three cycles before the RTL); the restore and move rules
-  are each caught by the hops run (Gahnite-RRC verification, section 3).
+- No sign-off bench run tells the room counted after the save's leftover
+  discard or after a head-drop discard from the room counted before it,
+  since neither changes a port. The room check (`make top-room`) compares
+  the room with its own fill count in every cycle and catches both, as
+  sign-off faults. It meets the leftover discard once, in the hops run,
+  and the head-drop discard only in a directed run with a reload of
+  `sf_time` that the model does not follow (Gahnite-RRC verification,
+  section 4.1).
 - Run T19 failed the top's sign-off on clocks, electrical and record
   (record "Run T19"; causes in its section 3): port skew of `clk_core`
   70.7 ps at SS from the output registers' west subtree, clock-pin slew
