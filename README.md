@@ -14,20 +14,21 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 current RTL is not signed off.** A report of fast dwells taking zeros led
 to the gearbox repair of section "RTL freeze": every RTL run of both
 testbenches passes, with the new cases, and coverage and mutants meet
-their bars. Run T23 laid out the repaired RTL from a clean build to GDS
-(record "Run T23"). Its lane gives SIGNOFF PASS with run L5's figures. Its
-top gives SIGNOFF FAIL on three groups: the static drop (2.017% against
-2.0%, at the centre of `u_lane_3`, one of the four lower lanes that read
-1.8 to 2.0%), the die (96,011 um2 against
-the outline's 95,000, because the floorplan follows the larger netlist)
-and the record (figures moved with the new RTL), and the project's skew
-schedule table fails on the accumulator. Setup, hold, clocks, electrical
-limits, DRC and LVS pass. Release 1.1 (run T17's layout, the
-RTL before the repair) is the last release signed off at both levels,
-from a clean checkout (section "Release"). The top figures below are of
-run T18, on the RTL before the repair; run T19 failed the top's sign-off
-and run T22 passed it on trial (records of those names). The records
-"Run T14" to "Run T23" in `runs/` give the closure.
+their bars. Run T24 laid out the repaired RTL in the frozen outline, with
+M6 straps of each lane's own about its centre row (record "Run T24").
+Its lane gives SIGNOFF PASS with run L5's figures. Its top gives SIGNOFF
+FAIL on two groups: electrical (five loads of one net,
+`u_phase_acc.frac_q[22]` with six loads, at up to 350.8 ps of slew at SS
+against 320 ps) and the record (figures moved with the new RTL). The
+static drop (1.37%) and the die (94,832 um2) now pass, as do setup
+(+12.3 ps), hold (+7.4 ps), clocks, DRC and LVS. The project's insertion
+delay script fails by 8.3 ps (608.3 ps at `stat_beat_drop`). Release 1.1
+(run T17's layout, the RTL before the repair) is the last release signed
+off at both levels, from a clean checkout (section "Release"). The top
+figures below are of run T18, on the RTL before the repair; runs T19, T23
+and T24 failed the top's sign-off and run T22 passed it on trial (records
+of those names). The records "Run T14" to "Run T24" in `runs/` give the
+closure.
 
 ## Targets and results
 
@@ -80,7 +81,7 @@ timing, idle ratio, skew schedule, root gate simulation, lane views against
 flat timing), each seen to fail on a bad input, pass on the final layouts
 of runs T18 and L5. No item is pending, so there is no `signoff/pending`.
 
-How the top closed, by class (records "Run T14" to "Run T18"):
+How the top closed, by class (records "Run T14" to "Run T24"):
 
 - Routing stage (commit 1a7bcec, run T16): the weak buffers of
   near-critical paths sized before the repair, the changed cells
@@ -100,28 +101,41 @@ How the top closed, by class (records "Run T14" to "Run T18"):
 - Lane timing views: their setup and hold arcs carry the lane's derates,
   which `write_timing_model` leaves out (commit e9692c4, run T18). The arcs
   moved by +9.8 to +16.6 ps at SS.
+- Outline: the floorplan keeps the outline fixed at RTL freeze and stops
+  if the grown netlist would fill the core outside 52% +/- 3 points
+  (commit cab0963, run T24: 94,832 um2, 51.7% utilization).
+- Static drop: each lane has M6 straps of its own, a VSS and a VDD strap
+  0.192 um either side of its centre row, where sign-off draws the lane's
+  power (commit 0e041aa): 1.37% in run T24 against 2.02% in run T23.
+- Skew schedule after routing: the setup ECO may take a delay buffer off a
+  tree net whose pins lie within 5 um (commit 2d9bf7f), so the
+  accumulator's first pad, on the branch root net, can come out: -54.1 ps
+  in run T24 against -33.3 ps in run T23 (target -60 ps).
 - Last hold misses after the ECO stage: a hold trim stage swaps threshold
   voltages, which changes no wire (commit 39d19e9). In run T23 it mended
   three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
 
 Open:
 
-- The top of the repaired RTL is not signed off. Run T23's sign-off
-  (record "Run T23", section 5) fails on the static drop, 2.015% on VSS
-  and 2.017% on VDD against 2.0%, read at the centre of `u_lane_3`, where
-  sign-off puts each lane's power and the nearest M6 straps lie 2.65 um
-  away (the upper lanes' centres lie 0.29 um from one and read at most
-  1.42%); on the die, 435.780 x 220.320 um (96,011 um2) against 95,000,
-  since the floorplan script sizes the die from the synthesized area and
-  the repaired gearbox added 3,231 cells; and on the record. Setup passes
-  by 0.5 ps at SS (into a coefficient SRAM whose view is typical only) and
-  hold by 0.3 ps at FF after the hold trim. The project's skew schedule
-  table fails too: the accumulator is clocked 33.3 ps ahead of the mean
-  against the scheduled 60 ps (`runs/top_t23_skew_schedule.txt`), after
-  the setup ECO put delay into its branch on estimates that the extracted
-  arrivals do not bear out (cause not traced). The next run has to keep
-  the frozen outline (run T18's die holds this netlist at about 51.6%) and
-  change the M6 straps over the lanes, from the floorplan on.
+- The top of the repaired RTL is not signed off. Run T24's sign-off
+  (record "Run T24", section 3) fails on electrical: the net of
+  `u_phase_acc.frac_q[22]` (six loads, no load 60 um or more from the
+  flop) reaches 350.8 ps at `_24669_/B` and 328.9 to 335.5 ps at four more
+  loads at SS, against 320 ps. The ECO check listed it at 395.8 ps; with
+  fewer than eight loads and none far off, the ECO stage's only change was
+  the flop one threshold voltage faster, so the ECO stage needs a rule for
+  such a net (a buffer at the driver). The record fails because the
+  figures moved with the new RTL. Margins are thin: port skew 47.2 ps
+  against 50 ps and clock-pin slew 58.9 ps against 60 ps, both at
+  `stat_beat_drop` and the window registers. The project's scripts fail
+  on three counts: insertion delay 608.3 ps against 600 ps at
+  `stat_beat_drop`; the skew schedule table on the coefficient banks
+  (`u_coef_bank_4` at -71.5 ps against -100, 13.5 ps outside the 15 ps)
+  and the output registers' mean (+17.5 ps, 2.5 ps outside), with the
+  accumulator now at -54.1 ps (`runs/top_t24_skew_schedule.txt`); and flat
+  timing, which reads the same five slews and a shift-mode hold of
+  -9.9 ps at FF at `u_dwell_seq.time_q[5]/D` where sign-off reads +7.4 ps
+  (not traced).
 - A dwell that starts right behind another fills its gearbox only between
   that dwell's save and its own restore, so a non-symbol beat among its
   first beats can make the restore take zeros (Gahnite-RRC interface,
@@ -297,9 +311,9 @@ electrical, record; record "Run T19"), and a second, of commit 239d9c4,
 was stopped before its ECO stage (record "Run T21"). The ECO stage of
 commit 189fdaf passes the top's sign-off on run T19's finishing database
 (run T22), but no clean run of that commit was made before the RTL
-changed. Run T23 is the first layout of the repaired RTL, and its top
-fails sign-off (static drop, die area, record), so release 1.1 stays the
-signed-off release.
+changed. Runs T23 and T24 are the layouts of the repaired RTL, and their
+tops fail sign-off (run T23 on static drop, die area and record, run T24
+on electrical and record), so release 1.1 stays the signed-off release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
