@@ -335,9 +335,10 @@ The parser takes packets from the FIFO in order, at most one beat per
 ``clk_core`` cycle. A packet whose length does not suit its kind (symbol beat
 not 1 or count 0 or over 6, beam entry not 4, descriptor not 1, coefficient
 under 2) is discarded whole and reported on ``stat_bad_pkt``. Only three
-things make a beat wait at the FIFO head: a symbol beat for the next dwell
-while the active dwell still takes symbols, a symbol beat that the gearbox has
-no room for, and a beam entry write in the cycle of a save (one cycle).
+things make a beat wait at the FIFO head: a symbol beat that the gearbox has
+no room for, a symbol beat with the active dwell's pair while the queue
+head has that pair too (both in section 6.4), and a beam entry write in the
+cycle of a save (one cycle).
 
 .. table:: Parser actions
 
@@ -362,12 +363,14 @@ that takes the packet's last beat, so the first beat is read 5 or 6 cycles
 after that edge (one more if the synchronizer resolves late), also for the
 first packet after a reset.
 
-With the framer ahead, a dwell at 3.2 GBd on six-symbol beats carries up to
-seven non-symbol beats in a row, read after its restore, without an
-underrun. A dwell that starts right behind another fills its gearbox only
-between that dwell's save and its own restore, so its first beats must
-reach the FIFO head without a non-symbol beat among them, or the restore
-can take zeros.
+With the framer ahead, a dwell at up to 3.2 GBd on six-symbol beats carries
+six non-symbol beats in a row read from cycle c + 2 on, the cycle in which
+the restore takes its nine symbols from the gearbox (seven from cycle c + 3
+on), and eight in a row later in the dwell, without an underrun. This holds for a dwell
+that starts right behind another as well as for one that starts after a gap,
+because the next dwell's beats enter the gearbox while the active dwell still
+takes symbols (section 6.4). A beam entry packet is four non-symbol beats and
+a descriptor one.
 
 5. Dwells
 =========
@@ -465,7 +468,8 @@ framer must send exactly N symbols of the dwell, in order.
 
 After the save the table serves the next descriptor's prefetch. If the
 gearbox still holds symbols of the ending dwell, it discards them with one
-``stat_beat_drop`` pulse. It then fills with the next dwell's symbols. A dwell
+``stat_beat_drop`` pulse and keeps the symbols of the queue head's dwell that
+have already entered. It goes on filling with that dwell's symbols. A dwell
 ends after sample cycle L - 1. Lanes stop when their pipelines are empty.
 
 6. Samples
@@ -501,30 +505,64 @@ in full precision, where c_k[p][j] is tap j of row p of bank k, and gives
 6.4 Gearbox and symbol beats
 ----------------------------
 
-The gearbox holds up to 32 symbols in arrival order. A symbol beat is taken
-by the pair of its beam and dwell number. While the active dwell takes
-symbols (through its last intake move), beats of the active dwell go to the
-gearbox, a beat of the queue head's dwell waits at the FIFO head, and any
-other beat is discarded. At any other time beats of the queue head's dwell go
-to the gearbox and any other beat is discarded. A discarded beat gives one
-``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
-symbols fit, judged against the gearbox level after that cycle's restore,
-move or discard, so a beat can enter in the cycle that frees its places.
-Its symbols can be taken from the next cycle on. The fit is judged against
-32 symbols while the active dwell takes symbols and against 16 at any other
-time, so a dwell holds at most 16 symbols before its start and the beats
-behind a short dwell wait at the FIFO head. A move that finds fewer
-symbols in the gearbox than it needs takes zeros for the missing ones, and
+The gearbox holds up to 32 symbols in arrival order: first the symbols of
+the dwell that takes them, then, while the active dwell takes symbols, those
+of the queue head's dwell. A symbol beat is taken by the pair of its beam and
+dwell number. Because the framer sends each dwell's beats in order, a beat
+counts as the active dwell's only until a symbol beat of another pair has
+been read during the active dwell's intake. A later beat with the active
+dwell's pair is then taken as any other beat. A dwell with the active
+dwell's pair can reach the queue head during the intake only when every
+descriptor between them has been dropped. While it is the queue head,
+beats of that pair wait at the FIFO head until the intake ends, and then
+go to the gearbox as the queue head's.
+
+.. table:: Symbol beat routing
+
+   ============================== ============================= ==============================
+   Beat of                        While the active dwell takes  At any other time
+                                  symbols
+   ============================== ============================= ==============================
+   the active dwell               gearbox, behind its own       discarded
+                                  symbols, or waits (below)
+   the queue head's dwell         gearbox, behind all symbols   gearbox, behind all symbols
+   any other dwell                discarded                     discarded
+   ============================== ============================= ==============================
+
+A dwell takes symbols through its last intake move. A discarded beat gives
+one ``stat_beat_drop`` pulse. A beat goes to the gearbox only when all of its
+symbols fit. The fit is judged against the gearbox level after that cycle's
+restore, move or discard, so a beat can enter in the cycle that frees its
+places, and its symbols can be taken from the next cycle on. The limits are:
+
+- all symbols in the gearbox, at most 32,
+- the queue head's symbols, at most A, both while the active dwell takes
+  symbols and at any other time up to and including its restore cycle.
+
+A is 32 for a head with F of 11 or less (step 2,859,753 or more) and 24 for
+a head with F of 12 or more (F as in section 5.4). A dwell at F of 12 or more
+takes at least 25 symbols, and one at F of 11 or less at least 33, so no
+dwell fits whole in the gearbox before its start, and the beats behind it
+wait at the FIFO head instead of being discarded as beats of a later dwell.
+At 625 MHz a beat stream carries 0.625 beats per ``clk_core`` cycle, so a
+dwell at r GBd needs beats of at least r / 0.625 symbols on average (5.12
+at 3.2 GBd, 3.84 at 2.4 GBd), or it takes zeros however far ahead the framer
+is.
+
+The moves and the restore take only the taking dwell's own symbols. A move
+that finds fewer of them than it needs takes zeros for the missing ones, and
 the cycle is reported on ``stat_underrun``. The restore does the same when
-the gearbox holds fewer than nine symbols.
+the gearbox holds fewer than nine symbols. The save discards the active
+dwell's leftover symbols only (section 5.5), and the queue head's symbols
+become the symbols of the next dwell.
 
 When the queue head is dropped while the gearbox holds its symbols, the
 gearbox discards them in the cycle in which ``stat_desc_drop`` reports the
 drop, with any beat of that head that the parser reads in the same cycle
-(one ``stat_beat_drop`` pulse). Later beats of the dropped head are
-discarded as other beats are. The new head's beats go to the gearbox from
-the cycle after the last of those beats, or from the cycle after the
-discard when none is left.
+(one ``stat_beat_drop`` pulse). The active dwell's symbols stay. Later beats
+of the dropped head are discarded as other beats are. The new head's beats
+go to the gearbox from the cycle after the last of those beats, or from the
+cycle after the discard when none is left.
 
 6.5 Sample order
 ----------------
@@ -596,10 +634,12 @@ The table gives the outcome wherever other requests meet on one resource.
                                         full queue is dropped even though the head leaves (section 5.1).
    beat write and read of one FIFO      cannot meet, because the core side reads only published beats
    entry
-   symbol beat of the queue head's      the beat waits at the FIFO head while the active dwell takes
-   dwell and the active dwell's intake  symbols, and every beat behind it waits too. If the framer has
-                                        sent it ahead of the active dwell's last beats, the active dwell
-                                        takes zeros (``stat_underrun``) until its intake ends.
+   symbol beat of the queue head's      the beat enters the gearbox behind the active dwell's symbols when
+   dwell and the active dwell's intake  it fits (section 6.4), and no later beat counts as the active
+                                        dwell's. If the framer has sent it ahead of the active dwell's
+                                        last beats, those are discarded and the active dwell takes zeros
+                                        (``stat_underrun``) until its intake ends. A queue head with the
+                                        active dwell's pair makes beats of that pair wait instead.
    ==================================== ==================================================================
 
 8. Status outputs

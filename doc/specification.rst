@@ -60,8 +60,8 @@ below.
                                                           Gray pointers through ``rrc_sync``
    ``rrc_parser``                      clk_core           decodes the 8-bit header of each beat, writes coefficient
                                                           rows, beam entries and descriptors, passes symbol beats on
-   ``rrc_gearbox``                     clk_core           up to 32 symbols, 0 to 4 released per cycle, pre-filled with
-                                                          up to 16 of the next dwell's symbols
+   ``rrc_gearbox``                     clk_core           up to 32 symbols, 0 to 4 released per cycle, holds up to 24
+                                                          or 32 of the next dwell's symbols behind the active dwell's
    ``rrc_phase_acc``                   clk_core           24-bit timing fraction and step, window shift, lane offsets
                                                           and phases
    ``rrc_window``                      clk_core           15 symbols (240 flops), shifted by 0 to 4 per cycle
@@ -92,8 +92,10 @@ Gahnite-RRC interface, sections 5 to 7. In brief, symbol intake stops F cycles
 before the end, the window then fills with zeros so the pulse tails are sent,
 and the state of the last intake cycle is saved to the beam's entry. After the
 save the beam table serves the next descriptor's prefetch into a shadow
-register, so a start needs no table access. The gearbox meanwhile fills with
-the next dwell's symbols.
+register, so a start needs no table access. The next dwell's symbols enter the
+gearbox behind the active dwell's as soon as its beats reach the FIFO head
+and fit, so a dwell that starts right behind another begins with up to 24
+or 32 symbols, as one after a gap does (Gahnite-RRC interface, section 6.4).
 
 The start latency limit is 16 cycles, and the design takes 14. The pipeline
 below counts ``clk_core`` edges after the cycle in which ``sf_time`` shows the
@@ -241,13 +243,24 @@ table is clocked 100 ps early for the same reasons.
 ---------------------
 
 The carry of the accumulator's advance (0 to 4) selects the shift of the 240
-window flops, the 32 flops of the gearbox pointer and the room that the
-gearbox offers the parser. It is registered one cycle ahead, in a 3-bit shift
+window flops, the 32 flops of the gearbox pointer and the fit decisions
+that the gearbox gives the parser. It is registered one cycle ahead, in a 3-bit shift
 register beside the accumulator: in a sample cycle the next carry is the
 carry of frac + 16 x step less this cycle's, and at the restore it is the
 carry of the restored phase plus 8 x step. The select tree then starts at a
 flop, and the two adds into the shift register start at the accumulator
 registers, which are clocked 60 ps early.
+
+This departs from the select path that the requirements describe, in which
+the advance picks the window shift in the cycle it is computed and fans out
+to 256 flops. Here the select is a register one cycle ahead of the shift, and
+it drives 272 flops (the 240 window flops and the 32 gearbox pointer flops)
+and the two fit decisions that the gearbox gives the parser. The add
+therefore no longer shares its cycle with the fanout. The gearbox forms
+each fit as a sum of its own counts and the offered beat's count, compared
+with a constant for every carry value, and the carry only selects among
+them, so the parser's ready and the gearbox write follow the select by a
+few gates.
 
 .. table:: Carry path at SS
 
@@ -261,10 +274,14 @@ registers, which are clocked 60 ps early.
    and setup                                                1,030
    ======================================================== ============
 
-Paths from offset-0 registers into the accumulator (the restore from the
-shadow) keep 1,000 - 60 - 30 = 910 ps, and their hold check grows by 60 ps.
-That hold fixing, at FF, is counted in the top's hold buffer limit (section
-11).
+The shift register itself is in the ordinary group at offset 0, so the
+restore's add into it, from the shadow and the descriptor's step, has
+1,000 - 30 = 970 ps. Paths from offset-0 registers into the accumulator
+(the restore from the shadow) keep 1,000 - 60 - 30 = 910 ps and gain 60 ps
+of hold. Paths the other way, from the accumulator into offset-0 registers
+(lane 0's phase register, which copies the upper fraction bits, and the
+shift register), lose 60 ps of hold. That hold fixing, at FF, is counted in
+the top's hold buffer limit (section 11).
 
 6.3 Skew schedule
 -----------------

@@ -29,7 +29,9 @@ LENGTH_MAX  = (1 << 24) - 1
 QUEUE_DEPTH = 8
 FIFO_DEPTH  = 64
 GEARBOX     = 32
-AHEAD       = 16
+HEAD_WIDE   = 32
+HEAD_NARROW = 24
+WIDE_FLUSH  = 11
 RESTORE     = 3
 LATENCY     = 14
 START_LEAD  = 16
@@ -57,6 +59,11 @@ def time_diff(a: int, b: int) -> int:
 
 def flush_cycles(step: int) -> int:
     return -(-(15 << 21) // step)
+
+
+def head_limit(step: int) -> int:
+    """Symbols that the queue head may hold in the gearbox."""
+    return HEAD_WIDE if flush_cycles(step) <= WIDE_FLUSH else HEAD_NARROW
 
 
 def pack_symbol(sym: tuple[int, int]) -> int:
@@ -435,6 +442,7 @@ class DwellRecord:
     zero_moves: dict = field(default_factory=dict)
     cut: int | None = None
     saved: bool = False
+    other_read: bool = False
     result: DwellResult | None = None
 
     @property
@@ -664,11 +672,15 @@ class Shaper:
         self.last_end: int | None = None
         self.gearbox: deque = deque()
         self.gearbox_owner = None
+        self.behind: deque = deque()
+        self.behind_owner = None
         self.core_was_reset = False
         self.port_save = False
         self.port_write = False
         self.inserted = None
         self.idle_drop: int | None = None
+        self.intake_drop: int | None = None
+        self.near_drop: list[int] = []
 
     def sf_time(self, n: int) -> int:
         return (self.t0 + n) & TIME_MASK
@@ -684,6 +696,8 @@ class Shaper:
         self.queue = []
         self.gearbox.clear()
         self.gearbox_owner = None
+        self.behind.clear()
+        self.behind_owner = None
         self.last_end = None
         self.parser_packet = None
         self.log.append(f"cycle {n}: core reset")
@@ -720,7 +734,7 @@ class Shaper:
         self._head_check(n, sf)
 
         self.inserted = None
-        self._parser(n, closing, sf, take, take_cycle > 0)
+        self._parser(n, closing, sf, take)
 
         if take:
             missing = max(0, take - len(self.gearbox))
@@ -730,7 +744,8 @@ class Shaper:
                 taker.zero_moves[take_cycle] = missing
                 self._pulse("underrun", n)
         if self.inserted is not None:
-            self.gearbox.extend(self.inserted)
+            place, symbols = self.inserted
+            place.extend(symbols)
             self.inserted = None
 
         self._prefetch(n)
@@ -767,15 +782,26 @@ class Shaper:
             self.queue.pop(0)
             if self._taker(n) is None:
                 self.idle_drop = n
+            else:
+                self.intake_drop = n
             self._pulse("desc_drop", n)
             self.log.append(f"cycle {n}: descriptor beam {desc.beam} dwell "
                             f"{desc.dwell} dropped at the head, {reason}")
-            if self.gearbox_owner == (desc.beam, desc.dwell) and self.gearbox:
-                self.gearbox.clear()
-                self._pulse("beat_drop", n)
-                self.log.append(f"cycle {n}: gearbox symbols of the dropped "
-                                "head discarded")
-            self.gearbox_owner = None
+            key = (desc.beam, desc.dwell)
+            if self.behind_owner == key:
+                if self.behind:
+                    self.behind.clear()
+                    self._pulse("beat_drop", n)
+                    self.log.append(f"cycle {n}: symbols of the dropped head "
+                                    "discarded behind the active dwell's")
+                self.behind_owner = None
+            elif self.gearbox_owner == key:
+                if self.gearbox:
+                    self.gearbox.clear()
+                    self._pulse("beat_drop", n)
+                    self.log.append(f"cycle {n}: gearbox symbols of the "
+                                    "dropped head discarded")
+                self.gearbox_owner = None
 
     def _start(self, n: int, head: dict) -> None:
         self.queue.pop(0)
@@ -805,7 +831,12 @@ class Shaper:
             self.gearbox.clear()
             self._pulse("beat_drop", n)
             self.log.append(f"cycle {n}: leftover symbols discarded")
-        self.gearbox_owner = None
+        if self.behind:
+            self.log.append(f"cycle {n}: {len(self.behind)} symbols of the "
+                            "queue head kept")
+        self.gearbox, self.behind = self.behind, self.gearbox
+        self.gearbox_owner = self.behind_owner if self.gearbox else None
+        self.behind_owner = None
 
     def _prefetch(self, n: int) -> None:
         if not self.queue or self.port_save or self.port_write:
@@ -831,8 +862,7 @@ class Shaper:
             return True
         return self.last_end is not None and n - self.last_end <= 8
 
-    def _parser(self, n: int, closing: int, sf: int, take: int,
-                intake: bool) -> None:
+    def _parser(self, n: int, closing: int, sf: int, take: int) -> None:
         index = self.read_count
         if index >= len(self.publish_times):
             return
@@ -857,7 +887,7 @@ class Shaper:
                 self.log.append(f"cycle {n}: bad packet, kind {kind} "
                                 f"length {length}")
             elif kind == KIND_SYMBOL:
-                if self._symbol_beat(n, beat.data, take, intake) == "wait":
+                if self._symbol_beat(n, beat.data, take) == "wait":
                     return
             elif kind == KIND_COEF:
                 pkt["mode"] = self._coef_decision(n, sf, length)
@@ -897,44 +927,84 @@ class Shaper:
             raise ModelError(f"cycle {n}: {what} depends on the cycle in "
                              f"which it is decided ({now} or {later})")
 
-    def _symbol_beat(self, n: int, data: int, take: int,
-                     intake: bool) -> str:
+    def _symbol_beat(self, n: int, data: int, take: int) -> str:
         beam = (data >> 114) & 0x3F
         dwell = (data >> 110) & 0xF
         count = (data >> 107) & 7
         key = (beam, dwell)
         head = self.queue[0]["desc"] if self.queue else None
-        head_key = (head.beam, head.dwell) if head else None
         taker = self._taker(n)
-        if taker is not None:
-            if key == (taker.desc.beam, taker.desc.dwell):
-                target = "gearbox"
-            elif key == head_key:
-                return "wait"
-            else:
-                target = "drop"
+        own = None if taker is None else (taker.desc.beam, taker.desc.dwell)
+
+        # Refuse a beat next to an idle head drop. The model drops a head up
+        # to three cycles before the design, whose gearbox discard takes
+        # every beat written up to its own cycle.
+        if taker is None and self.idle_drop is not None \
+                and n - self.idle_drop <= 3:
+            raise ModelError(f"cycle {n}: symbol beat within three cycles "
+                             "of a head drop outside the intake")
+
+        # Near a head drop in the intake the design may still take a beat of
+        # another dwell into the gearbox and discard it with the head's
+        # symbols, so the count of stat_beat_drop pulses is not fixed. The
+        # generator accepts such a beat only in a segment with a widened
+        # count.
+        if taker is not None and key != own and self.intake_drop is not None \
+                and n - self.intake_drop <= 3:
+            self.near_drop.append(n)
+
+        # The dwell that waits for its restore is still the queue head, and
+        # the model has already taken it out of the queue.
+        if taker is not None and n < taker.c + RESTORE:
+            head, own = taker.desc, None
+        head_key = (head.beam, head.dwell) if head else None
+
+        # A queue head with the active dwell's pair, left by dropped
+        # descriptors, holds back every beat of that pair until the intake
+        # ends. The design sees the new head up to five cycles after the
+        # model's drop (two drops in a row), so a beat of that pair read in
+        # between has no fixed outcome and is refused.
+        behind = taker is not None and own is not None and not taker.saved
+        if behind and key == own and head_key == own:
+            if self.intake_drop is not None and n - self.intake_drop <= 5:
+                raise ModelError(f"cycle {n}: beat of the active dwell's pair "
+                                 "within five cycles of the drop that left "
+                                 "a queue head with that pair")
+            return "wait"
+
+        # Once a beat of another pair has been read in the intake, or after
+        # the save in an intake that the design ends a cycle late, a beat
+        # with the active dwell's pair is taken as any other beat.
+        if key == own and (taker.saved or taker.other_read):
+            own = None
+
+        # Level after this cycle's restore, move or discard
+        level = max(0, len(self.gearbox) - take)
+        if key == own:
+            place = self.gearbox
+            fits = level + count <= GEARBOX
+        elif key == head_key and behind:
+            place = self.behind
+            fits = (len(self.behind) + count <= head_limit(head.step)
+                    and level + len(self.behind) + count <= GEARBOX)
+        elif key == head_key:
+            place = self.gearbox
+            fits = level + count <= head_limit(head.step)
         else:
-            # Refuse a beat next to an idle head drop. The model drops a head
-            # up to three cycles before the design, whose gearbox discard
-            # takes every beat written up to its own cycle.
-            if self.idle_drop is not None and n - self.idle_drop <= 3:
-                raise ModelError(f"cycle {n}: symbol beat within three cycles "
-                                 "of a head drop outside the intake")
-            target = "gearbox" if key == head_key else "drop"
-        if target == "drop":
+            if behind:
+                taker.other_read = True
             self._pulse("beat_drop", n)
             self.log.append(f"cycle {n}: symbol beat of beam {beam} dwell "
                             f"{dwell} discarded")
             return "drop"
-        # Room after this cycle's restore, move or discard. Outside the moves a
-        # dwell holds at most AHEAD symbols, so a short dwell never fits whole
-        # before its start.
-        limit = GEARBOX if intake else AHEAD
-        room = max(0, limit - max(0, len(self.gearbox) - take))
-        if count > room:
+        if not fits:
             return "wait"
-        self.inserted = [unpack_symbol(data >> (16 * i)) for i in range(count)]
-        if taker is None:
+        symbols = [unpack_symbol(data >> (16 * i)) for i in range(count)]
+        self.inserted = (place, symbols)
+        if place is self.behind:
+            self.behind_owner = key
+            taker.other_read = True
+        elif key != own:
             self.gearbox_owner = key
         return "gearbox"
 

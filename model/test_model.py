@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import filecmp
+import functools
 import sys
 from pathlib import Path
 
@@ -295,6 +296,25 @@ def simulate(case):
     return case.simulate(mc.VARIANTS[0])
 
 
+def pulses_between(shaper, flag, first, last=None):
+    return [n for n in shaper.pulses[flag]
+            if n >= first and (last is None or n < last)]
+
+
+@functools.lru_cache(maxsize=1)
+def hops_run():
+    """The hops run under the first timing, shared by the tests that leave
+    the model unpatched."""
+    case = mc.case_hops()
+    return case, simulate(case)
+
+
+def hops_underruns_ahead_of_head_beats():
+    case, shaper = hops_run()
+    return case, shaper, pulses_between(shaper, "underrun", 0,
+                                        case.marks["head beats"])
+
+
 def test_descriptor_drops():
     shaper = simulate(mc.case_descriptors())
     reasons = [line.split(", ")[-1] for line in shaper.log if "dropped" in line]
@@ -349,8 +369,7 @@ def test_rate_runs_use_every_symbol_bit_pattern():
 
 
 def test_entry_chain_restores_the_last_write():
-    case = mc.case_hops()
-    shaper = simulate(case)
+    case, shaper = hops_run()
     beats = mc.config_beats() + case.beats
     written = {}
     n = 0
@@ -371,10 +390,12 @@ def test_entry_chain_restores_the_last_write():
 
 def test_entry_chain_restores_a_write_that_waited_for_a_save():
     for variant in mc.VARIANTS:
-        shaper = mc.case_hops().simulate(variant)
+        case = mc.case_hops()
+        shaper = case.simulate(variant)
         events = [(int(text.split(":")[0].split()[1]), text)
                   for text in shaper.log]
-        waits = [(n, text) for n, text in events if "waits for the save" in text]
+        waits = [(n, text) for n, text in events if "waits for the save" in text
+                 and n < case.marks["head beats"]]
         assert len(waits) == 1
         waited, text = waits[0]
         beam = int(text.split("beam ")[1].split()[0])
@@ -387,12 +408,12 @@ def test_entry_chain_restores_a_write_that_waited_for_a_save():
 
 
 def test_beam_follows_itself_and_write_after_prefetch():
-    shaper = simulate(mc.case_hops())
+    _, shaper, underruns = hops_underruns_ahead_of_head_beats()
     dwells = shaper.dwells
     assert dwells[1].entry.pack() == dwells[0].result.saved.pack()
     assert dwells[3].entry.pack() == dwells[1].result.saved.pack()
     assert any("prefetched copy updated" in line for line in shaper.log)
-    assert not shaper.pulses["underrun"]
+    assert not underruns
 
 
 def test_parser_outcomes():
@@ -451,18 +472,18 @@ def non_symbol_runs(shaper, rec) -> list[tuple[int, int]]:
 
 
 def test_fast_starts_move_four_symbols_first():
-    shaper = simulate(mc.case_hops())
+    _, shaper, underruns = hops_underruns_ahead_of_head_beats()
     fast = [rec for rec in shaper.dwells
             if rec.desc.step == m.STEP_MAX and rec.entry.phase >= 0xCCCD
             and rec.desc.length == 64]
     assert len(fast) == 2
     assert all(rec.moves[0] == 4 for rec in fast)
-    assert not shaper.pulses["underrun"]
+    assert not underruns
 
 
 def test_non_symbol_beats_in_a_fast_dwell():
-    shaper = simulate(mc.case_hops())
-    assert not shaper.pulses["underrun"]
+    _, shaper, underruns = hops_underruns_ahead_of_head_beats()
+    assert not underruns
     for length, expected in ((400, [4, 4]), (300, [7, 8])):
         rec = next(r for r in shaper.dwells if r.desc.length == length)
         assert rec.desc.step == m.STEP_MAX
@@ -471,19 +492,335 @@ def test_non_symbol_beats_in_a_fast_dwell():
         assert all(fill >= m.FIFO_DEPTH - 8 for _, fill in runs)
 
 
-@pytest.mark.parametrize("ahead, clean", [(m.AHEAD, True), (m.GEARBOX, False)])
+@pytest.mark.parametrize("ahead, clean", [(m.HEAD_NARROW, True), (m.GEARBOX, False)])
 def test_short_dwell_waits_for_room_before_its_start(monkeypatch, ahead, clean):
-    monkeypatch.setattr(m, "AHEAD", ahead)
+    monkeypatch.setattr(m, "HEAD_NARROW", ahead)
     case = mc.case_hops()
     shaper = simulate(case)
-    after = case.breaks[-1]
-    short, behind = shaper.dwells[-2:]
+    short = next(rec for rec in shaper.dwells if rec.desc.beam == 5)
+    behind = next(rec for rec in shaper.dwells if rec.desc.beam == 6)
+    after = max(n for n in case.breaks if n < short.c)
     assert short.desc.length == m.LENGTH_MIN and short.c > after
     assert len(short.supply) <= m.GEARBOX - 6
-    drops = [n for n in shaper.pulses["beat_drop"] if n >= after]
-    underruns = [n for n in shaper.pulses["underrun"] if n >= after]
+    end = case.marks["head beats"]
+    drops = pulses_between(shaper, "beat_drop", after, end)
+    underruns = pulses_between(shaper, "underrun", after, end)
     if clean:
         assert not drops and not underruns
-        assert behind.supply == case.plan[-1]["symbols"]
+        planned = next(item for item in case.plan if item["desc"].beam == 6)
+        assert behind.supply == planned["symbols"]
     else:
         assert drops and underruns
+
+
+# ---------------------------------------------------------------------------
+# Queue head's symbols behind the active dwell's
+# ---------------------------------------------------------------------------
+
+def hops_head_part(fresh=False):
+    if fresh:
+        case = mc.case_hops()
+        shaper = simulate(case)
+    else:
+        case, shaper = hops_run()
+    start = case.marks["head beats"]
+    beams = {}
+    for rec in shaper.dwells:
+        if rec.c > start:
+            beams.setdefault(rec.desc.beam, rec)
+    return case, shaper, beams
+
+
+def restore_run(shaper, rec) -> tuple[int, int]:
+    """First read cycle of the non-symbol run that ends nearest the dwell's
+    restore, counted from the restore cycle, and its length."""
+    period = shaper.tp.core_period_ps
+    restore = rec.c + m.RESTORE - 1
+    best = None
+    start = None
+    for index, beat in enumerate(shaper.fifo + [None]):
+        symbol = beat is None or beat.tag.startswith("dwell")
+        if start is not None and symbol:
+            reads = [t // period for t in shaper.read_times[start:index]]
+            if reads and abs(reads[-1] - restore) < 40:
+                if best is None or abs(reads[-1] - restore) < abs(best[1] - restore):
+                    best = (reads[0], reads[-1], len(reads))
+            start = None
+        elif start is None and not symbol:
+            start = index
+    return best[0] - restore, best[2]
+
+
+def test_head_symbols_enter_during_the_intake():
+    case, shaper, beams = hops_head_part()
+    kept = [int(line.split(": ")[1].split()[0]) for line in shaper.log
+            if "of the queue head kept" in line
+            and int(line.split(":")[0].split()[1]) > case.marks["head beats"]]
+    assert len(kept) >= len(mc.HOPS_PAIRS)
+    for n in range(len(mc.HOPS_PAIRS)):
+        second = beams[1] if n == 0 else beams[7 + 2 * n]
+        assert not second.zero_moves
+        planned = next(item for item in case.plan
+                       if item["desc"].dwell == second.desc.dwell
+                       and item["c"] == second.c)
+        assert second.supply == planned["symbols"]
+
+
+@pytest.mark.parametrize("beam, first, count", [(33, -5, 11), (35, 1, 7)])
+def test_non_symbol_beats_from_the_restore(beam, first, count):
+    _, shaper, beams = hops_head_part()
+    rec = beams[beam]
+    assert rec.desc.step == m.STEP_MAX and not rec.zero_moves
+    assert restore_run(shaper, rec) == (first, count)
+
+
+def pair_underruns(pair) -> list[bool]:
+    """Underruns of a pair of hops, with a slow pair behind it that takes
+    the descriptors that the first one sends."""
+    case = mc.Case("pairs", t0=0x0000_0ABC_0000_0000, seed=14)
+    mc.dwell_pairs(case, [pair, (STEP_1G0, 40, 0, [])], 0, 700)
+    last = case.plan[-1]
+    case.end = last["c"] + m.LATENCY + last["desc"].length + 40
+    shaper = simulate(case)
+    return [bool(rec.zero_moves) for rec in shaper.dwells[:2]]
+
+
+def beats_of(kinds) -> int:
+    return sum({"entry": 4, "next": 2, "dropped": 1}[kind] for kind in kinds)
+
+
+@pytest.mark.parametrize("pair", [n for n, (step, _, _, kinds)
+                                  in enumerate(mc.HOPS_PAIRS)
+                                  if step == m.STEP_MAX and beats_of(kinds) >= 7])
+def test_one_more_non_symbol_beat_underruns(pair):
+    step, gap, after, kinds = mc.HOPS_PAIRS[pair]
+    assert pair_underruns((step, gap, after, kinds)) == [False, False]
+    assert pair_underruns((step, gap, after, kinds + ["dropped"])) == [False, True]
+
+
+def test_save_keeps_the_queue_head_symbols():
+    case, shaper, beams = hops_head_part()
+    first, second = beams[41], beams[42]
+    save = first.c + m.RESTORE + first.s
+    lines = [line for line in shaper.log if line.startswith(f"cycle {save}:")]
+    assert any("leftover symbols discarded" in line for line in lines)
+    assert any("of the queue head kept" in line for line in lines)
+    assert pulses_between(shaper, "beat_drop", first.c, second.c) == [save]
+    assert not first.zero_moves and not second.zero_moves
+    assert second.c == first.c + first.desc.length
+
+
+def test_beats_after_another_pair_are_discarded():
+    case, shaper, beams = hops_head_part()
+    first, second = beams[43], beams[44]
+    save = first.c + m.RESTORE + first.s
+    plans = {item["desc"].beam: item for item in case.plan
+             if item["c"] in (first.c, second.c)}
+    symbols = plans[43]["symbols"]
+    last = 6 * ((len(symbols) - 1) // 6)
+    assert first.supply == symbols[:last]
+    assert sum(first.zero_moves.values()) == len(symbols) - last
+    drops = pulses_between(shaper, "beat_drop", first.c, second.c)
+    assert len(drops) == 1 and drops[0] < save
+
+    # A beat of no dwell after the second dwell's ninth beat
+    symbols = plans[44]["symbols"]
+    assert second.supply == symbols[:54]
+    assert sum(second.zero_moves.values()) == len(symbols) - 54
+    drops = pulses_between(shaper, "beat_drop", second.c, second.c + 80)
+    assert len(drops) == 1 + -(-(len(symbols) - 54) // 6)
+
+
+def test_overlapping_head_beats_are_discarded():
+    case, shaper, beams = hops_head_part()
+    active = beams[38]
+    assert not active.zero_moves and len(active.supply) == 25
+    assert not any(rec.desc.beam == 39 for rec in shaper.dwells
+                   if rec.c > case.marks["head beats"])
+    drops = pulses_between(shaper, "beat_drop", active.c, active.c + 10)
+    assert drops == [active.c + 3, active.c + 4]
+
+
+@pytest.mark.parametrize("name, value, clean", [
+    ("HEAD_NARROW", m.HEAD_NARROW, True),
+    ("HEAD_NARROW", m.GEARBOX, False),
+    ("HEAD_WIDE", m.HEAD_NARROW, False)])
+def test_head_limit_on_each_side_of_a_flush_of_eleven(monkeypatch, name,
+                                                     value, clean):
+    monkeypatch.setattr(m, name, value)
+    case, shaper, beams = hops_head_part(fresh=True)
+    short, behind = beams[47], beams[48]
+    assert m.flush_cycles(short.desc.step) == 12 and len(short.supply) == 32
+    assert m.flush_cycles(behind.desc.step) == 11
+    assert (not behind.zero_moves) == clean
+
+
+def beat_reads(shaper, beam) -> list[int]:
+    period = shaper.tp.core_period_ps
+    return [t // period for beat, t in zip(shaper.fifo, shaper.read_times)
+            if beat.data >> 126 == m.KIND_SYMBOL
+            and (beat.data >> 114) & 0x3F == beam]
+
+
+def test_same_pair_after_a_dropped_head():
+    case, shaper = hops_run()
+    start = case.marks["head beats"]
+    active, again = [rec for rec in shaper.dwells
+                     if rec.desc.beam == 5 and rec.c > start]
+    assert active.desc.dwell == again.desc.dwell == 0
+    assert again.c == active.c + m.LENGTH_MIN
+    assert not any(rec.desc.beam == 7 and rec.c > start
+                   for rec in shaper.dwells)
+    last_move = active.c + m.RESTORE + active.s - 1
+    drop = pulses_between(shaper, "desc_drop", active.c, again.c)
+    assert drop == [active.c + 1]
+
+    # Dropped dwell's beats read in the intake, clear of the drop
+    dropped = [n for n in beat_reads(shaper, 7) if n > start]
+    assert len(dropped) == 2
+    assert all(drop[0] + 3 < n < last_move for n in dropped)
+    assert sorted(pulses_between(shaper, "beat_drop", active.c,
+                                 again.c)) == dropped
+
+    # Next dwell's beats wait for the save, as the queue head has the pair
+    save = active.c + m.RESTORE + active.s
+    waited = [n for n in beat_reads(shaper, 5) if dropped[-1] < n < again.c]
+    assert len(waited) == 4 and waited[0] == save
+    assert not any(line.startswith(f"cycle {save}: 24 symbols of the queue head")
+                   for line in shaper.log)
+    planned = next(item for item in case.plan if item["c"] == again.c)
+    assert not active.zero_moves and not again.zero_moves
+    assert again.supply == planned["symbols"]
+
+
+@pytest.mark.parametrize("beam, late", [(58, False), (60, True)])
+def test_same_pair_head_waits_for_the_intake_end(beam, late):
+    case, shaper = hops_run()
+    active, again = [rec for rec in shaper.dwells if rec.desc.beam == beam]
+    assert (active.desc.beam, active.desc.dwell) == (again.desc.beam,
+                                                     again.desc.dwell)
+    assert again.c == active.c + m.LENGTH_MIN
+    assert pulses_between(shaper, "desc_drop", active.c, again.c) == [active.c + 1]
+    assert not [n for n in beat_reads(shaper, beam + 1) if n > active.c - 200]
+
+    # No beat of the pair is read from the drop to the save
+    save = active.c + m.RESTORE + active.s
+    reads = beat_reads(shaper, beam)
+    assert not [n for n in reads if active.c + m.RESTORE <= n < save]
+    assert [n for n in reads if save <= n < again.c] == list(range(save, save + 4))
+    assert not pulses_between(shaper, "beat_drop", active.c, again.c)
+
+    # X takes zeros only for its held symbols, and Z starts on time
+    planned = {item["c"]: item for item in case.plan if item["desc"].beam == beam}
+    held = len(planned[again.c]["late"])
+    assert held == (7 if late else 0)
+    last_move = active.c + m.RESTORE + active.s - 1
+    assert active.zero_moves == {move: 1 for move in range(active.s - held + 1,
+                                                            active.s + 1)}
+    assert pulses_between(shaper, "underrun", active.c, again.c) == list(
+        range(last_move - held + 1, last_move + 1))
+    assert active.supply == planned[active.c]["symbols"]
+    assert not again.zero_moves
+    own = planned[again.c]["symbols"]
+    assert again.supply == planned[again.c]["late"] + own[:len(own) - held]
+    leftover = pulses_between(shaper, "beat_drop", again.c, again.c + 60)
+    assert leftover == ([again.c + m.RESTORE + again.s] if late else [])
+
+
+def test_same_pair_head_refuses_a_beat_next_to_the_drop():
+    case = mc.Case("same", t0=0x0000_0ABC_0000_0000, seed=14)
+    mc.same_pair_head_without_beats(case, 900, late=False)
+    beat = next(beat for beat in case.beats if beat.not_before == 906)
+    beat.not_before = 902
+    last = case.plan[-1]
+    case.end = last["c"] + m.LATENCY + last["desc"].length + 40
+    with pytest.raises(m.ModelError, match="within five cycles of the drop"):
+        mc.build(case)
+
+
+def test_beat_of_the_active_dwell_after_its_intake():
+    case, shaper, beams = hops_head_part()
+    ending, starting = beams[56], beams[57]
+    assert ending.desc.step == m.STEP_MAX and ending.desc.length == 200
+    assert starting.c == ending.c + ending.desc.length
+    last_move = ending.c + m.RESTORE + ending.s - 1
+    late = beat_reads(shaper, 56)[-1]
+    assert last_move < late < ending.last_sample_cycle
+    assert pulses_between(shaper, "beat_drop", ending.c, starting.c) == [late]
+    underruns = pulses_between(shaper, "underrun", ending.c, starting.c)
+    assert sorted(underruns) == [last_move - 1, last_move]
+    planned = {item["desc"].beam: item for item in case.plan
+               if item["c"] in (ending.c, starting.c)}
+    missing = len(planned[56]["symbols"]) - len(ending.supply)
+    assert sum(ending.zero_moves.values()) == missing == 5
+    assert not starting.zero_moves
+    assert starting.supply == planned[57]["symbols"]
+    assert not pulses_between(shaper, "underrun", starting.c,
+                              starting.c + starting.desc.length + m.RESTORE)
+
+
+class Reload(m.Shaper):
+    """sf_time moved forward in one cycle only."""
+
+    def __init__(self, t0, transport, cycle, offset):
+        super().__init__(t0, transport)
+        self.reload = (cycle, offset)
+
+    def sf_time(self, n: int) -> int:
+        shift = self.reload[1] if n == self.reload[0] else 0
+        return (self.t0 + n + shift) & m.TIME_MASK
+
+
+def reload_run(case, cycle: int, cycles: int) -> m.Shaper:
+    shaper = Reload(case.t0, mc.VARIANTS[0], cycle, 1 << 20)
+    return shaper.run(mc.config_beats() + case.beats, case.resets, cycles)
+
+
+@pytest.mark.parametrize("beat_in_drop_cycle", [False, True])
+def test_head_drop_in_the_intake_keeps_the_active_symbols(beat_in_drop_cycle):
+    case = mc.Case("drop", t0=0x0000_0ABC_0000_0000, seed=3)
+    for beam in (1, 2):
+        case.write_entry(beam, case.random_entry())
+    active = case.dwell(1, 700, 200, STEP_1G0)
+    head = case.dwell(2, 1000, 100, STEP_1G0)
+    for item in (active, head):
+        case.descriptor(item)
+    case.stream(active, packing="6")
+    case.stream(head, packing="6")
+    case.end = 950
+
+    # Head beats read during the active dwell's intake
+    plain = reload_run(case, -1, case.end)
+    rec = plain.dwells[0]
+    last_move = rec.c + m.RESTORE + rec.s - 1
+    period = plain.tp.core_period_ps
+    tag = f"dwell {head['desc'].dwell}"
+    reads = [t // period for beat, t in zip(plain.fifo, plain.read_times)
+             if beat.tag == tag]
+    inside = [n for n in reads if n < last_move]
+    assert len(inside) > 2
+    drop = inside[-1] if beat_in_drop_cycle else inside[-1] + 1
+    assert (drop in reads) == beat_in_drop_cycle
+    held = reload_run(case, -1, drop)
+    assert held.behind and held.gearbox
+
+    # A reload of sf_time in that cycle drops the head
+    shaper = reload_run(case, drop, case.end)
+    rec = shaper.dwells[0]
+    assert len(shaper.dwells) == 1 and not rec.zero_moves
+    assert rec.supply == active["symbols"]
+    assert drop in shaper.pulses["desc_drop"] and drop in shaper.pulses["beat_drop"]
+    later = [t // period for beat, t in zip(shaper.fifo, shaper.read_times)
+             if beat.tag == tag and t // period > drop]
+    assert sorted(shaper.pulses["beat_drop"]) == [drop] + later
+
+
+def test_beats_near_a_head_drop_need_a_widened_count():
+    case = mc.Case("drop", t0=0x0000_0ABC_0000_0000, seed=14)
+    mc.head_drop_in_intake(case, 900)
+    last = case.plan[-1]
+    case.end = last["c"] + m.LATENCY + last["desc"].length + 40
+    mc.build(case)
+    case.widen.clear()
+    with pytest.raises(m.ModelError, match="near a head drop"):
+        mc.build(case)

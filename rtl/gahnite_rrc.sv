@@ -105,8 +105,11 @@ module gahnite_rrc #(
   logic              head_valid;
   logic [5:0]        head_beam;
   logic [3:0]        head_dwell;
-  logic [5:0]        gearbox_room;
+  logic              head_wide;
+  logic              gearbox_fit;
+  logic              gearbox_fit_next;
   logic              symbol_write;
+  logic              symbol_next;
   logic [2:0]        symbol_count;
   logic [5:0][15:0]  symbol_data;
   logic              symbol_discard;
@@ -139,8 +142,10 @@ module gahnite_rrc #(
     .head_valid        (head_valid),
     .head_beam         (head_beam),
     .head_dwell        (head_dwell),
-    .gearbox_room      (gearbox_room),
+    .gearbox_fit       (gearbox_fit),
+    .gearbox_fit_next  (gearbox_fit_next),
     .symbol_write      (symbol_write),
+    .symbol_next       (symbol_next),
     .symbol_count      (symbol_count),
     .symbol_data       (symbol_data),
     .symbol_discard    (symbol_discard),
@@ -174,6 +179,7 @@ module gahnite_rrc #(
   logic             sample_active;
   logic             save;
   logic             head_discard;
+  logic             next_discard;
   logic [255:0]     save_data;
   logic             table_enable;
   logic             table_write;
@@ -199,6 +205,7 @@ module gahnite_rrc #(
     .head_valid        (head_valid),
     .head_beam         (head_beam),
     .head_dwell        (head_dwell),
+    .head_wide         (head_wide),
     .coef_length       (coef_length),
     .coef_allowed      (coef_allowed),
     .entry_write       (entry_write),
@@ -212,6 +219,7 @@ module gahnite_rrc #(
     .sample_active     (sample_active),
     .save              (save),
     .head_discard      (head_discard),
+    .next_discard      (next_discard),
     .save_data         (save_data),
     .table_enable      (table_enable),
     .table_write       (table_write),
@@ -253,15 +261,19 @@ module gahnite_rrc #(
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .write            (symbol_write),
+    .write_next       (symbol_next),
     .write_count      (symbol_count),
     .write_symbol     (symbol_data),
-    .room             (gearbox_room),
+    .fit              (gearbox_fit),
+    .fit_next         (gearbox_fit_next),
+    .ahead_wide       (head_wide),
     .beat_discard     (symbol_discard),
     .restore          (restore),
     .intake           (intake),
     .shift_select     (shift_select),
     .discard_leftover (save),
     .discard_all      (head_discard),
+    .discard_next     (next_discard),
     .symbol           (gearbox_symbol),
     .stat_beat_drop   (stat_beat_drop),
     .stat_underrun    (stat_underrun)

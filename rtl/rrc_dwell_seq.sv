@@ -19,6 +19,7 @@ module rrc_dwell_seq (
   output logic             head_valid,
   output logic [5:0]       head_beam,
   output logic [3:0]       head_dwell,
+  output logic             head_wide,
   input  logic [5:0]       coef_length,
   output logic             coef_allowed,
   input  logic             entry_write,
@@ -32,6 +33,7 @@ module rrc_dwell_seq (
   output logic             sample_active,
   output logic             save,
   output logic             head_discard,
+  output logic             next_discard,
   input  logic [255:0]     save_data,
   output logic             table_enable,
   output logic             table_write,
@@ -178,6 +180,9 @@ module rrc_dwell_seq (
   assign head_beam  = head.beam;
   assign head_dwell = head.dwell;
 
+  // A head at F of 11 or less may hold the whole gearbox ahead of its start
+  assign head_wide  = head.flush_end <= 5'd12;
+
   // ---------------------------------------------------------------------------
   // Head checks
   // ---------------------------------------------------------------------------
@@ -278,6 +283,7 @@ module rrc_dwell_seq (
   assign sample_active = active_q;
   assign save          = save_q;
   assign head_discard  = drop_q && !intake_q;
+  assign next_discard  = drop_q && intake_q;
 
   // ---------------------------------------------------------------------------
   // Beam table port

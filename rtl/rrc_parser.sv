@@ -18,8 +18,10 @@ module rrc_parser #(
   input  logic               head_valid,
   input  logic [5:0]         head_beam,
   input  logic [3:0]         head_dwell,
-  input  logic [5:0]         gearbox_room,
+  input  logic               gearbox_fit,
+  input  logic               gearbox_fit_next,
   output logic               symbol_write,
+  output logic               symbol_next,
   output logic [2:0]         symbol_count,
   output logic [5:0][15:0]   symbol_data,
   output logic               symbol_discard,
@@ -79,22 +81,42 @@ module rrc_parser #(
   // Symbol beats
   // ---------------------------------------------------------------------------
 
-  // While the active dwell takes symbols, a beat of the next dwell waits at
-  // the FIFO head. Otherwise the queue head's beats are taken.
+  // While the active dwell takes symbols, the queue head's beats go in
+  // behind its own and are judged against their own room. The framer sends
+  // each dwell's beats in order, so once a beat of another pair has been
+  // read, no later beat belongs to the active dwell. A queue head with the
+  // active dwell's pair, left by dropped descriptors, cannot be told from
+  // it, so beats of that pair wait until the intake ends.
+  logic active_over_q;
+  logic active_pair;
+  logic head_same;
   logic active_match;
   logic head_match;
+  logic next_beat;
   logic target;
   logic symbol_beat;
   logic symbol_wait;
 
-  assign active_match = intake && beat_data[119:114] == active_beam && beat_data[113:110] == active_dwell;
+  assign active_pair  = beat_data[119:114] == active_beam && beat_data[113:110] == active_dwell;
+  assign head_same    = intake && head_valid && head_beam == active_beam && head_dwell == active_dwell;
+  assign active_match = intake && !active_over_q && !head_same && active_pair;
   assign head_match   = head_valid && beat_data[119:114] == head_beam && beat_data[113:110] == head_dwell;
-  assign target       = intake ? active_match : head_match;
+  assign next_beat    = intake && head_match && !active_pair;
+  assign target       = active_match || head_match;
   assign symbol_beat  = beat_valid && first && kind == KIND_SYMBOL && !bad;
-  assign symbol_wait  = (target && {3'd0, count} > gearbox_room) || (intake && head_match);
+  assign symbol_wait  = (head_same && active_pair) || (target && !(next_beat ? gearbox_fit_next : gearbox_fit));
 
   assign symbol_write   = symbol_beat && target && !symbol_wait;
-  assign symbol_discard = symbol_beat && !target && !symbol_wait;
+  assign symbol_next    = next_beat;
+  assign symbol_discard = symbol_beat && !target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !intake) begin
+      active_over_q <= 1'b0;
+    end else if (symbol_beat && !symbol_wait && !active_pair) begin
+      active_over_q <= 1'b1;
+    end
+  end
   assign symbol_count   = count;
   assign symbol_data    = beat_data[95:0];
 

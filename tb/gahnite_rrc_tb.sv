@@ -13,7 +13,7 @@ module gahnite_rrc_tb;
 
   localparam int MAX_BEATS    = 8192;
   localparam int MAX_SAMPLES  = 8192;
-  localparam int MAX_DWELLS   = 64;
+  localparam int MAX_DWELLS   = 128;
   localparam int MAX_RESETS   = 128;
   localparam int MAX_SEGMENTS = 128;
   localparam int FLAGS        = 7;
