@@ -22,7 +22,11 @@ settled in the interface specification.
 ===========
 
 Rows R1 to R11 come from the first review of the plan, and rows S1 to S5
-from the second. The last column names the run of the top-level
+from the second. Rows T1 to T7 come from the review of the architecture as
+the gearbox repairs left it: the gearbox of 32 symbols with the room counted
+after the cycle's own restore, move or discard, the carry registered one
+cycle ahead, and the next dwell's symbols held behind the active dwell's.
+Row T8 was found by the placement of the first RTL of that form. The last column names the run of the top-level
 testbench (by its test name), or the check or script, that covers the case.
 
 .. list-table:: Review findings
@@ -190,3 +194,76 @@ testbench (by its test name), or the check or script, that covers the case.
        after any reset the symbol interface drops beats until a first beat
        arrives (Gahnite-RRC interface, sections 3.1 and 2.2).
      - reset_core
+   * - T1
+     - Interface section 4 gave no figure for the non-symbol beats in a row
+       that a 3.2 GBd dwell carries. With eight read from cycle c + 3 on
+       and the gearbox at 27 symbols, the move at the end of cycle c + 11
+       finds 2 of its 3 symbols.
+     - medium
+     - Section 4 states six from cycle c + 2, seven from c + 3 and eight
+       later in the dwell, found with the reference model over 257 phases,
+       for a dwell right behind another and after a gap.
+     - hops
+   * - T2
+     - Interface section 7.2 still made a beat of the queue head wait while
+       the active dwell takes symbols, against section 6.4. Dwells X and Y
+       back to back at 3.2 GBd with a beam entry packet after Y's first
+       beat: under section 7.2 Y's restore finds 6 symbols and takes zeros.
+     - medium
+     - Section 7.2 gives the outcome of section 6.4, and section 4 lists the
+       two things that make a beat wait.
+     - hops
+   * - T3
+     - Section 6.4 called a beat of the active dwell after its intake "not
+       possible". With the framer late, X's last beat reaches the FIFO head
+       in X's flush, and a beat that waited there would leave Y's restore
+       with 9 zeros.
+     - medium
+     - The beat is discarded with one ``stat_beat_drop`` pulse.
+     - hops
+   * - T4
+     - X on beam 5 dwell 0, Y on beam 7 dwell 1 dropped for overlap during
+       X's intake, Z again on beam 5 dwell 0. Z's beats matched X's pair,
+       went in as X's symbols and were discarded at X's save, so every
+       move of Z took zeros. The rule was already in the plan before the
+       gearbox repairs.
+     - high
+     - A beat counts as the active dwell's only until a symbol beat of
+       another pair has been read during the intake, and while the queue
+       head has the active dwell's pair, beats of that pair wait until the
+       intake ends (interface, section 6.4).
+     - hops
+   * - T5
+     - Specification section 6.2 gave the 60 ps hold cost to paths into the
+       early accumulator, which gain it. The paths that lose it run from the
+       accumulator into offset-0 registers (lane 0's phase register, the
+       shift register), and the restore's add into the shift register has
+       970 ps, not 1,030.
+     - low
+     - Section 6.2 names the paths and the shift register's group.
+     - hold buffer figure (own script)
+   * - T6
+     - Specification section 3 said a dwell right behind another begins
+       with a full gearbox. At 1.0 GBd its symbols are held to 24.
+     - low
+     - Section 3 states 24 or 32.
+     - .
+   * - T7
+     - No rule gave the smallest beat for a rate. At 3.2 GBd on five-symbol
+       beats a dwell underruns from about cycle 4,598 with the framer ahead,
+       since the link carries 0.625 beats per ``clk_core`` cycle.
+     - low
+     - Interface section 6.4 states the average beat size that a rate needs.
+     - .
+   * - T8
+     - The first RTL of the two-part gearbox added the next dwell's symbols
+       to the selected level, compared the room, and formed the read
+       pointer of a head drop from the write by an add and a decode. At
+       placement the path from ``u_phase_acc.shift_q[0]`` to
+       ``u_gearbox.read_pointer_q[0]`` missed by 121.3 ps at SS.
+     - high
+     - The gearbox forms each fit as a sum of registers and the offered
+       beat's count against a constant for every carry value, and the
+       pointers ahead of the write, so the carry only selects (specification,
+       section 6.2).
+     - run T25 placement
