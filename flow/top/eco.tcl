@@ -194,9 +194,15 @@ foreach pin [dict keys $electrical] {
   } elseif {[string match INV* $master]} {
     incr sized [size_up $driver {x4 x6 x8 x11 x13}]
   } elseif {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-    # Any other cell keeps its size and footprint and goes one threshold
-    # voltage faster. In run T14 place7788/A, at 320.1 ps at SS, hung on
-    # the scan flop phase_valid (SDFHx4, the largest, at RVT) with 33 loads.
+    # Any other cell goes one threshold voltage faster, and a scan flop also
+    # goes to the largest drive. In run T14 place7788/A, at 320.1 ps at SS,
+    # hung on the scan flop phase_valid (SDFHx4 at RVT) with 33 loads. In
+    # run T24 the flop frac_q[22] (SDFHx2) still gave 350.8 ps at LVT to
+    # six loads within 60 um, which no repeater rule reached.
+    if {[string match SDFH* $master] && [size_up $driver {x4}]} {
+      set master [[$driver getMaster] getName]
+      regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt
+    }
     set faster [[ord::get_db] findMaster $stem[expr {$vt eq "R" ? "L" : "SL"}]]
     if {$faster eq "NULL"} {
       flow_error "no faster master for [$driver getName] ($master)"
