@@ -37,7 +37,7 @@ The generator runs the model under six timings that the interface leaves
 open (``clk_sym`` phase, synchronizer delays, parser delay) and refuses a
 vector whose samples or event counts depend on them. The ``+seed`` plusarg of
 a run sets the ``clk_sym`` phase. The table lists the twelve runs, which take
-about 0.4 s of simulation together.
+about 0.25 s of simulation together (``hops`` 0.1 s of it).
 
 .. list-table:: Runs of the top-level testbench
    :header-rows: 1
@@ -61,7 +61,8 @@ about 0.4 s of simulation together.
        shortest dwell between two of one beam, a surplus beat of an ended
        dwell and an entry write after the prefetch, then a chain of five
        dwells at 1.0 GBd in which an entry write meets a save, then the
-       gearbox cases (table below)
+       gearbox cases and the queue head's beats behind the active dwell's
+       (section 1.1)
    * - ``config``
      - packets of the wrong length, a header of 0, ``s_axis_tlast`` early and
        late, a second coefficient set with rows that saturate both ways,
@@ -89,14 +90,19 @@ reads one beat per cycle. The event counts of this part are taken in four
 segments, from cycles 1700, 2164, 2624 and 3044, and each expects no
 ``stat_underrun`` and no ``stat_beat_drop``. The model judges a beat's fit
 as the design does, against the gearbox level after the cycle's restore,
-move or discard (Gahnite-RRC interface, section 6.4), and against 16
-symbols outside a dwell's moves and 32 during them.
+move or discard, with the limits of Gahnite-RRC interface, section 6.4: 32
+symbols in all, and 32 of the queue head's (24 for a head whose flush is 12
+cycles or more).
 
 The table gives the dwells, with c the cycle of section 5.2 of Gahnite-RRC
 interface, and the rule whose earlier form each one fails. Each earlier
-form was planted alone in a copy of ``rtl/rrc_gearbox.sv``, and the table
-gives the first failing sample of each dwell in ``hops``. No other run
-fails with any of them.
+form was planted alone in a copy of ``rtl/rrc_gearbox.sv`` of commit
+5fab6da, whose gearbox held a dwell to 16 symbols before its start, and the
+table gives the first failing sample of each dwell in ``hops``. No other run
+failed with any of them. They have not been planted again in the gearbox of
+section 6.4. With its limits the fast starts of beams 0 and 1 hold 30
+symbols before their start, so room counted before the restore no longer
+changes their samples.
 
 .. list-table:: Gearbox cases of the hops run
    :header-rows: 1
@@ -112,7 +118,7 @@ fails with any of them.
      - 64
      - restored phase 0xF5C3, so the first move takes 4 symbols. The
        descriptor is queued 279 cycles ahead with every beat behind it. The
-       gearbox holds 12 symbols before the start, and the third beat enters
+       gearbox holds 30 symbols before the start, and the sixth beat enters
        in the restore cycle.
      - room counted before the restore: ``dwell 10 sample cycle 2``, cycle
        2016, one underrun
@@ -133,8 +139,8 @@ fails with any of them.
    * - 4
      - 2624
      - 300
-     - starts right behind beam 3, so its gearbox fills only between that
-       dwell's save and its own restore. Seven non-symbol beats in a row
+     - starts right behind beam 3, and its beats enter behind beam 3's
+       during beam 3's intake. Seven non-symbol beats in a row
        after beat 54 (the entry of beam 2 and the descriptors of the three
        dwells that follow), and eight after beat 118 (two entry packets for
        beam 45).
@@ -154,22 +160,23 @@ fails with any of them.
      - 32
      - 1.0 GBd, 25 symbols, which would fit whole in the gearbox before the
        start. Beam 6's beats follow its own in the FIFO.
-     - 32 symbols before the start: beam 5's last beat enters early and all
-       six of beam 6's beats are discarded
+     - a limit of 32 symbols before the start instead of 16: beam 5's last
+       beat enters early and all six of beam 6's beats are discarded
    * - 6
      - 3196
      - 40
-     - 1.0 GBd, right behind beam 5. Its beats wait at the FIFO head until
-       beam 5's save.
-     - 32 symbols before the start: ``dwell 18 sample cycle 0``, cycle
-       3210, with 6 ``stat_beat_drop`` and 25 ``stat_underrun`` pulses from
-       cycle 3044
+     - 1.0 GBd, right behind beam 5. Its first beat waits at the FIFO head
+       until beam 5's restore.
+     - a limit of 32 symbols before the start instead of 16: ``dwell 18
+       sample cycle 0``, cycle 3210, with 6 ``stat_beat_drop`` and 25
+       ``stat_underrun`` pulses from cycle 3044
 
-Two rules of section 6.4 change no output in any run. Counted before the
-save's discard of a leftover, or before the discard at a head drop, the
-room delays a beat by one cycle, and every run passes with either. A port
-test of the save would need a beat of the next dwell to enter in the save
-cycle itself and to be needed there. The generator varies the end of the
+With the gearbox of commit 5fab6da two rules of section 6.4 change no
+output in any run. Counted before the save's discard of a leftover, or
+before the discard at a head drop, the room delays a beat by one cycle,
+and every run passes with either. A port test of the save would need a
+beat of the next dwell to enter in the save cycle itself and to be needed
+there. The generator varies the end of the
 intake by one cycle among its six timings (``release_delay``), so it
 refuses such a vector. A head drop outside the intake with a symbol beat
 read within three cycles of it is refused by the model for the same
@@ -182,8 +189,178 @@ pattern of the symbols, that the eight queued descriptors all start, that
 each dwell of the entry chain restores the last write to its beam, that the
 fast starts of ``hops`` move 4 symbols first, that its non-symbol beats are
 read in consecutive cycles inside the intake with the FIFO full, and that
-the short dwell of beam 5 passes with the model's 16-symbol limit before a
-start and gives beat drops and underruns with a limit of 32.
+the short dwell of beam 5 passes with the model's limit of 24 symbols
+before a start and gives beat drops and underruns with a limit of 32. The
+tests of section 1.1 follow.
+
+1.1 Queue head's beats during the intake
+----------------------------------------
+
+While the active dwell takes symbols, the beats of the queue head's dwell
+enter the gearbox behind the active dwell's symbols (Gahnite-RRC
+interface, section 6.4). The part of ``hops`` from cycle 3236 tests this
+with the framer ahead. Each pair of dwells (A, then B) has both
+descriptors sent first and every symbol beat right behind them, six
+symbols to a beat, so the FIFO stays full. The next pair's descriptors
+follow B's last beat or come among B's first beats. Every pair has a beam
+pair of its own, and the entry packets go to beam 3, which no later dwell
+uses. The event counts are taken in segments of one or two dwells.
+
+The table gives the dwells, with c the cycle of section 5.2 of Gahnite-RRC
+interface for B, and what the RTL of commit 5fab6da (the gearbox before
+section 6.4 changed, unchanged up to commit 11fd64f) gives in the same
+run. On that RTL a beat of the queue head's dwell waits at the FIFO head
+while the active dwell takes symbols, and the head holds at most 16
+symbols before its start. The underrun cycles were read beside the
+testbench, which reports only its first 20 errors (``BENCH FAIL hops: 1506
+errors``).
+
+.. list-table:: Queue head's beats in the hops run
+   :header-rows: 1
+   :widths: 14 10 44 32
+
+   * - Beams
+     - c of B
+     - Content
+     - Commit 5fab6da
+   * - 0, 1
+     - 3776
+     - 2.0 GBd, B 40 cycles after A's end, a beam entry packet after B's
+       third beat
+     - ``stat_underrun`` in c + 8, first error ``dwell 20 sample cycle 6``,
+       cycle 3796
+   * - 8 to 13
+     - 4116, 4456, 4796
+     - as beams 0 and 1 at 2.4, 2.8 and 3.2 GBd
+     - ``stat_underrun`` in c + 8, in c + 7 and c + 8, and in c + 7 and
+       c + 8
+   * - 14 to 21
+     - 5096 to 5996
+     - as beams 0 to 13 with B right behind A, at 2.0, 2.4, 2.8 and 3.2 GBd
+     - ``stat_underrun`` in c + 8 at 2.0 GBd, in c + 7 and c + 8 at 2.4
+       and 2.8 GBd, and from c + 6 to c + 8 at 3.2 GBd
+   * - 22, 23
+     - 6296
+     - 3.2 GBd, B right behind A, a beam entry packet after B's first beat
+     - the restore finds 6 of 9 symbols, ``stat_underrun`` in c + 3
+   * - 24 to 31
+     - 6636 to 7576
+     - 1.0 GBd after a gap and right behind, 2.0 GBd right behind, 3.2 GBd
+       after a gap, with the next pair's descriptors, an entry packet or a
+       descriptor dropped on arrival among B's first three beats
+     - pass
+   * - 32, 33
+     - 7876
+     - 3.2 GBd, B right behind A, eleven non-symbol beats after B's fifth
+       beat, read from 5 cycles before the restore cycle, so six of them
+       from the restore cycle on
+     - 8 ``stat_underrun`` pulses, c + 10 to c + 17
+   * - 34, 35
+     - 8216
+     - 3.2 GBd, B 40 cycles after A's end, seven non-symbol beats read from
+       the cycle after the restore cycle
+     - 3 ``stat_underrun`` pulses, c + 12 to c + 14
+   * - 36, 37
+     - 8516
+     - 3.2 GBd, B right behind A, eight non-symbol beats after B's 20th
+       beat
+     - pass
+   * - 38, 39, 40
+     - 8716 (38)
+     - beam 39's descriptor starts inside beam 38's dwell, so it is dropped
+       at the head in beam 38's intake. Its two beats follow beam 38's
+       last beat, which enters in the restore cycle, so the first can enter
+       behind beam 38's symbols and the second be read in the drop cycle.
+       One or two ``stat_beat_drop`` pulses, and beam 38 keeps its symbols.
+     - pass
+   * - 41, 42
+     - 9088
+     - 3.2 GBd, B right behind A, a surplus beat of A ahead of B's beats,
+       an entry packet after B's first beat. A's save discards the surplus
+       alone (one ``stat_beat_drop``).
+     - the restore finds 6 of 9 symbols, ``stat_underrun`` in c + 3
+   * - 43, 44
+     - 9368
+     - 3.2 GBd, A's last beat sent after B's first beat, which enters behind
+       A's symbols. The last beat no longer counts as A's and is discarded,
+       and A takes zeros in its last two moves. In B a beat of no dwell
+       follows the ninth beat, and B's 32 beats after it are discarded.
+     - A's last beat waits and is discarded after A's save, in B's
+       segment, and B takes its beats after the one of no dwell, so its
+       samples differ from sample cycle 15 on (the section run alone)
+   * - 46, 47, 48
+     - 9660 (48)
+     - beam 47 at step 2,621,440 (F = 12) takes 32 symbols right behind
+       beam 46, which fit whole with a limit of 32 instead of 24. Beam 48
+       at step 2,859,753 (F = 11) right behind it, with four entry packets
+       after its fifth beat, needs the limit of 32.
+     - 4 ``stat_underrun`` pulses, c + 19 to c + 22
+   * - 5, 7, 5
+     - 9892
+     - 1.0 GBd, A and B both beam 5 dwell 0, B right behind A. Beam 7
+       starts inside A, so it is dropped at the head in A's intake, and
+       its two beats are read after the drop and discarded. B's beats
+       follow them and wait at the FIFO head until A's save, because the
+       queue head has A's pair, and B starts without an underrun.
+     - pass, because its parser holds every beat of the queue head during
+       the intake, also one with the active dwell's pair
+   * - 56, 57
+     - 10292
+     - 3.2 GBd, A 200 cycles long, B right behind A. A's last beat follows
+       twelve non-symbol beats and is read in c - 2, after A's last intake
+       move and in its flush. It is discarded (one ``stat_beat_drop``), A
+       takes zeros for its five symbols in its last two moves, and B
+       starts without an underrun.
+     - pass
+   * - 58, 59, 58
+     - 10524
+     - 1.0 GBd, A and B both beam 58 dwell 2, B right behind A. Beam 59
+       starts inside A and is dropped at the head in A's intake, and none
+       of its beats is sent. B's beats are read from c - 13, A's save
+       cycle, and B starts without an underrun.
+     - not run. With the parser's ``head_same`` term removed from the RTL
+       of section 6.4, B's beats are taken as A's and discarded at A's
+       save: ``dwell 65 sample cycle 0``, cycle 10538, and 17
+       ``stat_underrun`` pulses in B.
+   * - 60, 61, 60
+     - 10756
+     - as beams 58 and 59, with A's last seven symbols sent after the drop
+       ahead of B's beats. They wait with B's, A takes zeros in its last
+       seven moves, and they enter at A's save as B's first seven symbols.
+       B starts without an underrun, and its save discards its last seven
+       (one ``stat_beat_drop``).
+     - not run. With ``head_same`` removed, A takes the held symbols as
+       its own: ``dwell 66 sample cycle 14``, cycle 10752, then ``dwell 67
+       sample cycle 0``, cycle 10770.
+
+The rows that pass on commit 5fab6da check rules that its gearbox meets
+with the same outputs. The rows of beams 5, 57, 58 and 60 were also run
+with a fault planted in a copy of ``rtl/rrc_parser.sv``. A parser that still
+takes the active dwell's pair after a beat of another pair fails the Z of
+beam 5 from sample cycle 0, one that takes the active dwell's pair after its
+intake fails B of beam 57 from sample cycle 0, and one without the wait for
+a queue head of the active dwell's pair fails the Z of beam 58 from sample
+cycle 0 and both dwells of beam 60. The pairs of beams 32 to 37 hold the figures of
+Gahnite-RRC interface, section 4, for a dwell at 3.2 GBd on six-symbol
+beats: six non-symbol beats from the restore cycle on, seven from the cycle
+after it, and eight later in the dwell. These are the largest runs with no
+underrun that the model finds for B right behind A and 40 cycles after it,
+over 257 restored phases of B from 0 to 0xFFFF, with the run after any of
+B's beats 5 to 21. The first two figures also hold with A at 1.0, 2.0 and
+3.2 GBd and 32, 57 or 120 cycles long (65 phases of B). At 1.0, 1.25,
+1.36, 2.0, 2.4 and 2.8 GBd (33 phases each) the runs are longer.
+
+The self-tests check the outcome of each row in the model. They also check
+that one non-symbol beat more in each of the pairs of beams 32 to 37
+gives an underrun, that the two limits of the queue head's symbols (24
+and 32) each cause a failure when swapped, and, with ``sf_time`` reloaded
+forward for one cycle in the model alone, that a head dropped in the
+intake loses its symbols and a beat read in the drop cycle with one
+``stat_beat_drop`` pulse while the active dwell keeps its own. The model
+drops a head up to three cycles before the design, so the generator takes
+a symbol beat of another dwell within three cycles of a head drop in the
+intake only in a segment whose ``stat_beat_drop`` count is widened, as
+for beams 38 and 39.
 
 2. Lane testbench
 =================
@@ -223,15 +400,31 @@ The table gives the mutant results of the sign-off runs.
      - 29 of 30 (1 set aside)
      - 19 of 20 (1 proved equivalent)
      - 2
+   * - ``gahnite_rrc``
+     - ``signoff run --only lock,design,bench,coverage,mutants,faults`` on
+       the RTL with the next dwell's symbols behind the active dwell's
+       (section 1.1)
+     - 28 of 30 (1 set aside)
+     - 19 of 20
+     - 3
    * - ``rrc_lane``
      - L5
      - 30 of 30
      - 13 of 13
      - 0
 
-Line and branch coverage of the top are 99.2% (388 of 391 lines) and 97.1%
-(166 of 171 branches) in the run with commit 4ebccd8's testbench, and of the
-lane 100%. The two survivors of that run are mutant 14 (section 4) and
+Line and branch coverage of the top are 98.4% (418 of 425 lines) and 96.5%
+(191 of 198 branches) in the latest run of the table, and of the lane 100%.
+Its survivors are mutant 14 (section 4), and mutants 6 and 93 on the term
+``with_next <= 7'(DEPTH)`` of the gearbox's move fits (``rtl/rrc_gearbox.sv``
+line 194), which can only matter when the head's symbols and the offered
+beat exceed 32 together. A head beat is then refused by ``head_fits``
+already, since A is at most 32, and no beat of the active dwell is offered
+while head symbols are held, because the first head beat read ends the
+active dwell's pair. No run can tell them apart, and they are listed as
+survivors, not as equivalent, since the argument is not a proof that
+sign-off ran. Earlier, with commit 4ebccd8's testbench, line and branch
+coverage were 99.2% (388 of 391) and 97.1% (166 of 171). The two survivors of that run are mutant 14 (section 4) and
 mutant 110, ``remaining_q == 6'd2`` stuck at 1 in the logic of
 ``u_parser.entry_stage_q`` (``rtl/rrc_parser.sv`` line 138), which no run
 tells apart. It survived because the entry write that waited behind a save
@@ -300,73 +493,283 @@ catches it.
 4.1 Gearbox room
 ----------------
 
-The room that the gearbox offers the parser reaches no port after the
-save's discard of a leftover or after the discard at a head drop
-(section 1). The room check (``tests/room/gahnite_rrc_room_tb.sv``, run by
-``make top-room``) places a checker beside the testbench, which keeps its
-own count of the gearbox fill from the gearbox's inputs: beat writes, the
-restore, the move, the save and the head-drop discard. In every cycle out
-of reset it compares the room offered to the parser with the limit less
-the level after that cycle's restore, move or discard, and with 0 where
-the level is above the limit. The limit is 32 from the cycle after a
-restore up to the save and 16 at any other time (Gahnite-RRC interface,
-section 6.4). A mismatch counts as an error of the testbench, so the run
-ends with ``BENCH FAIL``. The check cannot stand in sign-off's bench runs,
-because the bench may not reach inside the design and gatesim runs it on
-a flat netlist.
+The gearbox judges each symbol beat at the FIFO head against two rooms:
+``room`` for a beat that joins the symbols of the dwell that takes them, and
+``room_next`` for a beat of the queue head that goes behind the active
+dwell's symbols during the intake. The parser acts on the fits derived from
+them, ``fit`` and ``fit_next``. None of these reaches a port, and in most
+runs a wrong room changes no output (section 1). The room check
+(``tests/room/gahnite_rrc_room_tb.sv``, run by ``make top-room``) places a
+checker beside the testbench that keeps its own copy of the gearbox in two
+parts, the symbols of the dwell that takes them and the queue head's
+symbols behind them. It builds both parts from the beats that the parser
+writes, routed by their pair as Gahnite-RRC interface, section 6.4, gives,
+and from the restore, the moves, the save and the head drops. The intake is
+counted from the cycle after a restore up to the save, and A is taken from
+the queue head's step by the rule of section 6.4.
 
-The check repeats the twelve runs of the testbench and adds one directed
-run. No run of the testbench drops a queue head while the gearbox holds
-its symbols, because that takes a reload of ``sf_time``, which neither
-the model nor the testbench provides. The directed run replays the
-``descriptors`` vectors and reloads ``sf_time`` 4,096 cycles forward for
-cycle 1290, while beam 8's dwell holds 16 symbols ahead of its start. The
-head is dropped in cycle 1292 together with a beat read in that cycle, and
-the run ends at cycle 1298, before any output can differ from the
-vectors, so only the room check judges it. The table gives the runs in
-which a discard empties a gearbox that holds symbols. In the other eleven
-runs none does.
+In every cycle out of reset the checker compares the values below with its
+own copy after that cycle's restore, move or discard.
 
-.. list-table:: Discards seen by the room check
-   :header-rows: 1
-   :widths: 34 16 25 25
-
-   * - Run
-     - Cycles
-     - Leftover discards
-     - Head-drop discards
-   * - ``hops``
-     - 3,268
-     - 1 (cycle 1128, 5 symbols, no beat waiting)
-     - 0
-   * - ``descriptors +head_drop=1290``
-     - 1,276
-     - 0
-     - 1 (cycle 1292, 16 symbols and a beat)
-   * - all 13 runs
-     - 26,131
-     - 1
-     - 1
-
-Each earlier form was planted alone in a copy of ``rtl/rrc_gearbox.sv``.
-Every run of the testbench passes with either, and the room check fails
-with each as the table gives. The faults ``room_before_leftover_discard``
-and ``room_before_head_discard`` of ``signoff/gahnite_rrc.toml`` plant them
-and run ``make top-room``, and ``signoff run signoff/gahnite_rrc.toml --only
-faults`` gives PASS, 3 of 3 caught, with ``root_gate_test_enable``.
-
-.. list-table:: Room counted before a discard
+.. list-table:: Values compared by the room check
    :header-rows: 1
    :widths: 30 70
 
-   * - Earlier form
-     - Room check
-   * - before the save's discard of a leftover
-     - ``hops`` fails at cycle 1128 (``room offered to the parser 11,
-       expected 16, 16 - 0 after the leftover discard of a gearbox of 5``)
-   * - before the discard at a head drop
-     - the directed run fails at cycle 1292 (``room offered to the parser 0,
-       expected 16, 16 - 0 after the head-drop discard of a gearbox of 16``)
+   * - Value
+     - Expected
+   * - ``room``, during the intake
+     - 32 less the symbols of both parts
+   * - ``room``, at any other time
+     - A less the symbols of the taking part, and 0 when they are more
+   * - ``room_next``, during the intake
+     - the smaller of 32 less the symbols of both parts and A less the
+       head's symbols, and 0 when that is negative
+   * - ``fit``, ``fit_next``
+     - high exactly when the symbol count of the beat at the FIFO head is
+       within the matching room
+   * - symbols taken by a move by n, or by the restore (n = 9)
+     - the first n symbols of the taking part, and zeros past them, so no
+       move takes a symbol of the queue head
+   * - each beat written or discarded
+     - written only within its room, to the part that its pair gives, and
+       held at the FIFO head while the queue head has the active dwell's
+       pair
+
+With no queue head, ``room`` outside the intake and ``room_next`` are not
+compared, because no beat can use them, and the parser reads ``room_next``
+only during the intake. A mismatch counts as an error of the testbench, so
+the run ends with ``BENCH FAIL``. The check cannot stand in sign-off's bench
+runs, because the bench may not reach inside the design and gatesim runs it
+on a flat netlist.
+
+The check repeats the twelve runs of the testbench and adds three directed
+runs. A head drop at a chosen cycle takes a reload of ``sf_time``, which
+neither the model nor the testbench provides, so the directed runs replay
+the ``descriptors`` vectors with ``sf_time`` reloaded 4,096 cycles forward
+for one cycle. Beam 8's dwell is then dropped two cycles later, and the run
+ends six cycles after the drop, before any output can differ from the
+vectors, so only the room check judges it. The directed runs are these.
+
+.. list-table:: Directed head drops
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Run
+     - Drop
+     - Gearbox and FIFO head at the drop
+   * - ``descriptors +head_drop=1290``
+     - cycle 1292
+     - after the save, 22 symbols of the head and a beat of 3 waiting
+   * - ``descriptors +head_drop=1262``
+     - cycle 1264
+     - during the intake, 12 symbols of the head behind 18 of the active
+       dwell and a beat of the head of 4 waiting
+   * - ``descriptors +head_drop=1263``
+     - cycle 1265
+     - during the intake, 12 symbols of the head behind 16 of the active
+       dwell and a beat of the head of 4 read in the drop cycle
+
+The table gives the figures of each run. Symbols taken counts the symbols
+compared at moves and restores, and A binding counts the cycles in which A,
+not the gearbox depth, sets ``room_next``.
+
+.. list-table:: Room check by run
+   :header-rows: 1
+   :widths: 26 9 9 9 9 9 9 10 10
+
+   * - Run
+     - Cycles
+     - ``room`` compared
+     - ``room_next`` compared
+     - Symbols taken
+     - A binding
+     - Saves keeping head symbols
+     - Head drops after the save / in the intake
+     - Mismatches
+   * - ``workload``
+     - 1,532
+     - 917
+     - 0
+     - 2,549
+     - 0
+     - 0
+     - 0 / 0
+     - 0
+   * - ``idle``
+     - 3,138
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 / 0
+     - 0
+   * - ``rate_1g0``
+     - 1,330
+     - 693
+     - 376
+     - 444
+     - 24
+     - 3
+     - 0 / 0
+     - 0
+   * - ``rate_2g0``
+     - 1,330
+     - 700
+     - 397
+     - 908
+     - 0
+     - 3
+     - 0 / 0
+     - 0
+   * - ``hops``
+     - 10,820
+     - 9,825
+     - 3,991
+     - 15,565
+     - 139
+     - 50
+     - 0 / 1
+     - 0
+   * - ``config``
+     - 2,024
+     - 1,136
+     - 525
+     - 733
+     - 0
+     - 1
+     - 0 / 0
+     - 0
+   * - ``descriptors``
+     - 2,020
+     - 1,265
+     - 651
+     - 2,007
+     - 15
+     - 10
+     - 0 / 0
+     - 0
+   * - ``reset_core +seed=1``
+     - 1,306
+     - 645
+     - 312
+     - 836
+     - 3
+     - 1
+     - 0 / 0
+     - 0
+   * - ``reset_sym +seed=2``
+     - 1,245
+     - 618
+     - 356
+     - 566
+     - 0
+     - 2
+     - 0 / 0
+     - 0
+   * - ``reset_min``, seeds 1 to 3, each
+     - 2,554
+     - 189
+     - 0
+     - 310
+     - 0
+     - 0
+     - 0 / 0
+     - 0
+   * - ``descriptors +head_drop=1290``
+     - 1,276
+     - 633
+     - 440
+     - 1,285
+     - 5
+     - 3
+     - 1 / 0
+     - 0
+   * - ``descriptors +head_drop=1262``
+     - 1,248
+     - 605
+     - 435
+     - 1,277
+     - 0
+     - 2
+     - 0 / 1
+     - 0
+   * - ``descriptors +head_drop=1263``
+     - 1,249
+     - 606
+     - 436
+     - 1,278
+     - 1
+     - 2
+     - 0 / 1
+     - 0
+   * - all 15 runs
+     - 36,180
+     - 18,210
+     - 7,919
+     - 28,378
+     - 187
+     - 77
+     - 1 / 3
+     - 0
+
+In ``reset_sym +seed=2`` 95 moves, and in ``hops`` 16, need more symbols
+than the active dwell has while the head's symbols wait behind them, and
+each takes zeros as it must. In ``hops`` a beat of the active dwell's pair
+is held at the FIFO head for 20 cycles while a queue head of that pair
+waits, and 3 saves discard a leftover.
+
+The check passes on the RTL, with no mismatch in any of the 15 runs
+(``make top-room``). In the three head drops during the intake, the rooms
+and fits are judged after the discard of the head's symbols, and a beat of
+the head read in the drop cycle is discarded with them.
+
+The faults of ``signoff/gahnite_rrc.toml`` whose names begin with ``room_``
+plant one form each and run ``make top-room``. The table gives the first
+failure that each adds to the clean run. ``signoff run
+signoff/gahnite_rrc.toml --only faults`` catches all eight faults, the seven
+room faults and ``root_gate_test_enable``.
+
+.. list-table:: Room faults and the failure that each adds
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Planted form
+     - First failure added
+   * - ``room_before_leftover_discard``
+     - the fit in the save cycle is judged against the active dwell's
+       symbols before the discard
+     - ``rate_1g0`` cycle 887, ``fit 1 for 2 symbols, expected a room of 0
+       after the leftover discard``
+   * - ``room_before_head_discard``
+     - the fit in the cycle of a head drop after the save is judged against
+       the symbols before the discard
+     - ``descriptors +head_drop=1290`` cycle 1292, ``fit 0 for 3 symbols,
+       expected a room of 24 after the head-drop discard``
+   * - ``room_leftover_discard_takes_head``
+     - the save also discards the head's symbols
+     - ``rate_1g0`` cycle 887, ``room 24, expected 0, with 24 own and 0 head
+       symbols (A 24) after the leftover discard``
+   * - ``room_next_without_head_limit``
+     - ``room_next`` and ``fit_next`` ignore A
+     - ``rate_1g0`` cycle 879, ``room_next 1, expected 0, with 7 own and 24
+       head symbols (A 24) after the move by 1``
+   * - ``room_head_drop_takes_own``
+     - a head drop during the intake also discards the active dwell's
+       symbols
+     - ``hops`` cycle 8721, ``move by 1 took symbol 0 as 0000, expected
+       c3f0, with 14 own and 0 head symbols``
+   * - ``room_move_takes_head_symbols``
+     - a move short of the active dwell's symbols takes the head's symbols
+       in place of zeros
+     - ``hops`` cycle 9363, ``move by 4 took symbol 1 as f03d, expected
+       0000, with 1 own and 30 head symbols``
+   * - ``room_active_pair_after_other_beat``
+     - the parser takes the active dwell's pair after a beat of another
+       pair has been read
+     - ``hops`` cycle 9356, ``beat of beam 43 dwell 8 written, expected to
+       be discarded``
 
 5. Verification requirements
 ============================
@@ -529,19 +932,30 @@ The items below are not covered, or only in part.
   head's beam in cycle c + 2 of its start, and a head that reaches its start
   without a prefetched entry.
 - Coverage shows the rest. The discard of the gearbox when the queue head
-  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 114 to 116
-  and 154, Gahnite-RRC interface, section 6.4) is never reached, and the
-  room is never held at 0 for a level above the limit (line 153). In the FIFO reset
+  is dropped outside the intake (``rtl/rrc_gearbox.sv`` lines 135 to 137,
+  198, 231 and 242, Gahnite-RRC interface, section 6.4) is never reached in
+  the bench runs, only in the room check's directed run, and the head's
+  room is never held at 0 for a head above A (line 166), which the fit
+  limit never lets happen. In the FIFO reset
   handshake, the branch that holds a side's record of the other side's
   flag while that flag is low (``rtl/rrc_axis_fifo.sv`` lines 99 and 302)
   is never taken.
-- A beat's fit is judged after the cycle's restore, move or discard
-  (Gahnite-RRC interface, section 6.4). The restore and the move cases
-  change outputs of ``hops`` (section 1). The save's discard of a leftover
-  and the discard at a head drop change none, so only the room check of
-  section 4.1 tests them, outside sign-off's bench runs. It meets one
-  leftover discard, with no beat waiting, and the head-drop discard only
-  in its directed run, whose reload of ``sf_time`` the model does not
-  follow.
+- The save's discard of a leftover and the discards at a head drop are
+  judged by the room check of section 4.1, outside sign-off's bench runs. It
+  meets 3 leftover discards, one head drop after the save (in its directed
+  run, whose reload of ``sf_time`` the model does not follow) and three
+  during the intake. A head drop during the intake with a beat of that head
+  waiting at the FIFO head and none of its symbols held is reached by no
+  run of the testbench or the room check, so a wrong ``stat_beat_drop``
+  pulse in that case would go unseen.
+- Without a reload of ``sf_time`` a queue head is dropped in the intake
+  only when it starts before the active dwell ends, and then in its first
+  cycles as the head. ``hops`` reaches this twice (section 1.1). Beam 39
+  has one beat of 6 symbols behind the active dwell's when it is dropped.
+  The model drops the head up to three cycles before the design, so the
+  ``stat_beat_drop`` count of that segment is 1 to 2. The beats of beam 7
+  are held back until after the drop, so its count is exact. A head that holds its
+  full limit behind the active dwell's when it is dropped is tested in the
+  model alone.
 - The scan simulation shifts only. Capture cycles are not simulated,
   because capture is not a signed-off mode.

@@ -85,7 +85,7 @@ module rrc_gearbox (
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [4:0] slot;
 
-    assign slot = 5'(e) - write_pointer_q;
+    assign slot = 5'(e) - write_base;
 
     always_ff @(posedge clk) begin
       if (write && slot < {2'b0, write_count}) begin
@@ -154,6 +154,7 @@ module rrc_gearbox (
   // a later dwell. Only the intake moves, and every fixed cycle lies outside
   // it.
   logic [5:0]       ahead;
+  logic [5:0]       next_level;
   logic [5:0]       room_head;
   logic [4:0][5:0]  option_room;
   logic [4:0][5:0]  option_room_next;
@@ -161,13 +162,14 @@ module rrc_gearbox (
   logic [5:0]       fixed_room;
 
   assign ahead      = ahead_wide ? 6'(DEPTH) : 6'd24;
-  assign room_head  = next_q > ahead ? 6'd0 : ahead - next_q;
+  assign next_level = discard_next ? 6'd0 : next_q;
+  assign room_head  = next_level > ahead ? 6'd0 : ahead - next_level;
   assign fixed_room = fixed_level > ahead ? 6'd0 : ahead - fixed_level;
 
   for (genvar n = 0; n < 5; n++) begin : g_option
     logic [5:0] total_room;
 
-    assign total_room          = 6'(DEPTH) - move_level[n] - next_q;
+    assign total_room          = 6'(DEPTH) - move_level[n] - next_level;
     assign option_room[n]      = total_room;
     assign option_room_next[n] = room_head < total_room ? room_head : total_room;
     assign option_written[n]   = move_level[n] + {3'd0, write_count};
@@ -183,8 +185,8 @@ module rrc_gearbox (
   logic       fixed_fit;
   logic       head_fits;
 
-  assign with_all  = {1'b0, fill_q} + {1'b0, next_q} + 7'(write_count);
-  assign with_next = {1'b0, next_q} + 7'(write_count);
+  assign with_all  = {1'b0, fill_q} + {1'b0, next_level} + 7'(write_count);
+  assign with_next = {1'b0, next_level} + 7'(write_count);
   assign with_own  = {1'b0, fill_q} + 7'(write_count);
   assign head_fits = with_next <= {1'b0, ahead};
 
@@ -264,7 +266,7 @@ module rrc_gearbox (
   assign underrun      = (intake && |(shift_select[4:1] & move_short)) || (restore && fill_q < 6'd9);
   assign leftover_drop = (discard_leftover && fill_q != 6'd0)
                       || (discard_all && (fill_q != 6'd0 || next_q != 6'd0 || write))
-                      || (discard_next && (next_q != 6'd0 || write_next));
+                      || (discard_next && (next_q != 6'd0 || (write && write_next)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

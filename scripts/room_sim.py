@@ -28,17 +28,23 @@ MACRO_MODELS = "tb/models/*.sv"
 KIT_MODELS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v"
 KIT_LEFT_OUT = "_SEQ_"
 
-# No run of the bench drops a queue head with symbols in the gearbox, which
-# takes a reload of sf_time. This run of the descriptors vectors reloads it
-# for one cycle while the head holds 16 symbols, and ends before the outputs
-# part from the vectors, so only the room checker judges it.
-DIRECTED = "+test=descriptors +head_drop=1290"
+# A head drop at a chosen cycle takes a reload of sf_time, which the bench
+# lacks. These runs of the descriptors vectors reload it for one cycle, so
+# that beam 8's dwell is dropped two cycles later, and end before the
+# outputs part from the vectors, so only the room checker judges them. Each
+# names the count that must show its drop.
+#   1290  after the save, with 22 symbols and a beat of 3 waiting
+#   1262  during intake, with 12 symbols behind the active dwell's and a
+#         beat of 4 waiting
+#   1263  during intake, with 12 symbols behind and a beat of 4 written
+DIRECTED = [("+test=descriptors +head_drop=1290", "head_discards"),
+            ("+test=descriptors +head_drop=1262", "next_discards"),
+            ("+test=descriptors +head_drop=1263", "next_beats")]
 
 BUILD_MINUTES = 20
 RUN_MINUTES = 5
 
-SUMMARY = re.compile(r"^ROOM (\S+) checked=(\d+) mismatches=(\d+) leftover_discards=(\d+) leftover_beats=(\d+) "
-                     r"head_discards=(\d+) head_beats=(\d+)$", re.MULTILINE)
+SUMMARY = re.compile(r"^ROOM \S+ ((?:\w+=\d+ ?)+)$", re.MULTILINE)
 
 
 def fail(message):
@@ -88,55 +94,54 @@ def main():
         fail(f"verilator failed, see {work / 'verilator.log'}")
     binary = work / "obj/Vgahnite_rrc_room_tb"
 
-    # The runs of sign-off's bench check, with the first clock's period last
+    # The runs of sign-off's bench check and the directed ones, with the
+    # first clock's period last
     period = design["clocks"][0]["period_ns"]
+    runs = [(plusargs, None) for plusargs in design["bench"]["plusargs"]] + DIRECTED
     failures = []
-    totals = [0] * 6
-    for plusargs in design["bench"]["plusargs"]:
+    totals = {}
+    for plusargs, needed in runs:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         log = work / f"{name}.log"
         result = run([str(binary), *plusargs.split(), f"+period_ns={period}"], log, RUN_MINUTES)
         text = result.stdout + result.stderr
         summary = SUMMARY.search(text)
-        passed = re.search(r"^BENCH PASS$", text, re.MULTILINE) and "BENCH FAIL" not in text
-        if result.returncode or not passed or not summary:
-            for line in [line for line in text.splitlines() if "BENCH FAIL" in line][:5]:
-                print(f"    {line}")
-            failures.append(name)
-        if not summary:
-            print(f"{name}: no room summary, see {log}")
-            continue
-        counts = [int(value) for value in summary.groups()[1:]]
-        totals = [total + count for total, count in zip(totals, counts)]
-        checked, mismatches, leftover, leftover_beats, head, head_beats = counts
-        print(f"{name}: {'BENCH PASS' if passed else 'BENCH FAIL'}, {checked} cycles, {mismatches} room mismatches, "
-              f"{leftover} leftover discards ({leftover_beats} with a beat waiting), "
-              f"{head} head-drop discards ({head_beats} with a beat waiting)")
-
-    # Directed head drop
-    name = ",".join(word.lstrip("+") for word in DIRECTED.split())
-    log = work / f"{name}.log"
-    result = run([str(binary), *DIRECTED.split(), f"+period_ns={period}"], log, RUN_MINUTES)
-    text = result.stdout + result.stderr
-    summary = SUMMARY.search(text)
-    if not summary:
-        print(f"{name}: no room summary, see {log}")
-        failures.append(name)
-    else:
-        counts = [int(value) for value in summary.groups()[1:]]
-        totals = [total + count for total, count in zip(totals, counts)]
-        checked, mismatches, _, _, head, head_beats = counts
+        failed = result.returncode or "BENCH FAIL" in text
+        if needed is None:
+            failed = failed or not re.search(r"^BENCH PASS$", text, re.MULTILINE)
         for line in [line for line in text.splitlines() if "BENCH FAIL" in line][:5]:
             print(f"    {line}")
-        if result.returncode or "BENCH FAIL" in text or head == 0:
+        if not summary:
+            print(f"{name}: no room summary, see {log}")
             failures.append(name)
-        print(f"{name}: {checked} cycles, {mismatches} room mismatches, "
-              f"{head} head-drop discards ({head_beats} with a beat waiting)")
+            continue
+        counts = {key: int(value) for key, value in
+                  (pair.split("=") for pair in summary.group(1).split())}
+        for key, value in counts.items():
+            totals[key] = max(totals.get(key, 0), value) if key == "head_most" else totals.get(key, 0) + value
+        if needed is not None and counts[needed] == 0:
+            print(f"{name}: the head was not dropped as planned ({needed} is 0)")
+            failed = True
+        if failed:
+            failures.append(name)
+        print(f"{name}: {'fail' if failed else 'pass'}, {counts['checked']} cycles, "
+              f"room compared in {counts['room_checked']} and room_next in {counts['next_checked']}, "
+              f"{counts['mismatches']} mismatches, head symbols held in {counts['head_held']} "
+              f"(at most {counts['head_most']}), A binding in {counts['narrow']}, "
+              f"{counts['taken']} symbols taken, {counts['short_moves']} short moves with head symbols held, "
+              f"{counts['held']} cycles with a beat held for a head of the active pair, "
+              f"{counts['leftover_discards']} leftover discards, {counts['kept_saves']} saves keeping head symbols, "
+              f"{counts['head_discards']} head-drop discards ({counts['head_beats']} with a beat waiting), "
+              f"{counts['next_discards']} head-drop discards during intake ({counts['next_beats']} with a head beat written)")
 
     # Verdict
-    checked, mismatches, leftover, _, head, _ = totals
-    figures = (f"{len(design['bench']['plusargs'])} runs and one directed, {checked} cycles, "
-               f"{mismatches} room mismatches, {leftover} leftover discards, {head} head-drop discards")
+    figures = (f"{len(runs) - len(DIRECTED)} runs and {len(DIRECTED)} directed, {totals.get('checked', 0)} cycles, "
+               f"{totals.get('room_checked', 0)} room and {totals.get('next_checked', 0)} room_next comparisons, "
+               f"{totals.get('taken', 0)} symbols taken, {totals.get('mismatches', 0)} mismatches, "
+               f"{totals.get('leftover_discards', 0)} leftover discards, "
+               f"{totals.get('kept_saves', 0)} saves keeping head symbols, "
+               f"{totals.get('head_discards', 0)} head-drop discards, "
+               f"{totals.get('next_discards', 0)} head-drop discards during intake")
     if failures:
         fail(f"{figures}; runs failed: {', '.join(failures)}")
     print(f"PASS gearbox_room: {figures}")

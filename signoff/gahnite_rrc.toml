@@ -115,8 +115,8 @@ patch   = "tests/faults/root_gate_1_test_enable.patch"
 command = "make top-root-gates"
 says    = "u_lane_1 clock ran at"
 
-# No port shows the room offered to the parser in any run, so the room check
-# beside the testbench stands in for it
+# The gearbox's rooms and the symbols behind the active dwell's reach no port
+# in most runs, so the room check beside the testbench stands in for it
 [[fault]]
 name    = "room_before_leftover_discard"
 patch   = "tests/faults/room_before_leftover_discard.patch"
@@ -128,3 +128,33 @@ name    = "room_before_head_discard"
 patch   = "tests/faults/room_before_head_discard.patch"
 command = "make top-room"
 says    = "after the head-drop discard"
+
+[[fault]]
+name    = "room_leftover_discard_takes_head"
+patch   = "tests/faults/room_leftover_discard_takes_head.patch"
+command = "make top-room"
+says    = "after the leftover discard"
+
+[[fault]]
+name    = "room_next_without_head_limit"
+patch   = "tests/faults/room_next_without_head_limit.patch"
+command = "make top-room"
+says    = "head symbols (A 24) after the move"
+
+[[fault]]
+name    = "room_head_drop_takes_own"
+patch   = "tests/faults/room_head_drop_takes_own.patch"
+command = "make top-room"
+says    = "took symbol 0 as 0000"
+
+[[fault]]
+name    = "room_move_takes_head_symbols"
+patch   = "tests/faults/room_move_takes_head_symbols.patch"
+command = "make top-room"
+says    = "expected 0000, with"
+
+[[fault]]
+name    = "room_active_pair_after_other_beat"
+patch   = "tests/faults/room_active_pair_after_other_beat.patch"
+command = "make top-room"
+says    = "written, expected to be discarded"
