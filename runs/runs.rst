@@ -11,13 +11,13 @@ hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
 figures are from its sign-off run, in func mode, and those of runs T12 to
-T14, T14b, T16, T16b, T17, T18, T19, T22, T23 and T24 from their sign-off runs, with the worst hold of both
-modes at every corner. The route figures of runs T15, T16, T18, T19, T23 and T24 are setup on the extracted wires
+T14, T14b, T16, T16b, T17, T18, T19, T22, T23, T24 and T25 from their sign-off runs, with the worst hold of both
+modes at every corner. The route figures of runs T15, T16, T18, T19, T23, T24 and T25 are setup on the extracted wires
 before the skew schedule's ECO, as for the earlier route rows. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table, as are runs T20 and T21, trials of the top's ECO
 stage without a whole sign-off. Run T22 is the ECO stage of commit 189fdaf on
-run T19's finishing database, so its earlier stages are run T19's. Run T23, the first layout of the repaired gearbox, failed the top's sign-off on the static drop, the die area and the record; its final row is from that sign-off run. Run T24 lays out the same RTL in the frozen outline with the lanes' own M6 straps; its top failed sign-off on electrical and the record. Overflow is the global router's count, and DRC the
+run T19's finishing database, so its earlier stages are run T19's. Run T23, the first layout of the repaired gearbox, failed the top's sign-off on the static drop, the die area and the record; its final row is from that sign-off run. Run T24 lays out the same RTL in the frozen outline with the lanes' own M6 straps; its top failed sign-off on electrical and the record. Run T25 lays out the RTL with the two-part gearbox in that outline and grid; its top passed sign-off. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
 last column names the record of the run by its title.
 
@@ -84,4 +84,10 @@ last column names the record of the run by its title.
    T24   gahnite_rrc  route        -33.3     .           .       0          0     .          Run T24
    T24   gahnite_rrc  finishing    .         .           -4.8    .          0     47,576     Run T24
    T24   gahnite_rrc  final        +12.3     0           +7.4    0          0     47,587     Run T24
+   T25   gahnite_rrc  placement    +14.8     0           .       .          .     47,148     Run T25
+   T25   gahnite_rrc  clock tree   +6.0      0           .       .          .     47,316     Run T25
+   T25   gahnite_rrc  global route -8.4      -8.4        .       0          .     47,415     Run T25
+   T25   gahnite_rrc  route        -15.3     .           .       0          0     .          Run T25
+   T25   gahnite_rrc  finishing    .         .           +12.1   .          0     47,575     Run T25
+   T25   gahnite_rrc  final        +8.4      0           +12.0   0          0     47,580     Run T25
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
