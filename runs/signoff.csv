@@ -4,19 +4,19 @@ gahnite_rrc,bench_sample_rate_gsps,8
 gahnite_rrc,bench_underrun_cycles,0
 gahnite_rrc,bench_window_from_ns,714
 gahnite_rrc,bench_window_to_ns,1514
-gahnite_rrc,cell_area_um2,3514.06
+gahnite_rrc,cell_area_um2,3933.06
 gahnite_rrc,core_area_um2,92033.3
 gahnite_rrc,die_area_um2,94831.5
 gahnite_rrc,excepted_endpoints,81
 gahnite_rrc,exceptions,23
-gahnite_rrc,hold_slack_ns,0.012
+gahnite_rrc,hold_slack_ns,0.011988
 gahnite_rrc,max_delays_ns,1
 gahnite_rrc,period_ns,1
-gahnite_rrc,power_mw,184.565
-gahnite_rrc,setup_slack_ns,0.022273
-gahnite_rrc,synth_cells,21240
-gahnite_rrc,timed_endpoints,22048
-gahnite_rrc,wire_length_um,394474
+gahnite_rrc,power_mw,185.284
+gahnite_rrc,setup_slack_ns,0.008414
+gahnite_rrc,synth_cells,24904
+gahnite_rrc,timed_endpoints,23184
+gahnite_rrc,wire_length_um,405161
 rrc_lane,bench_lane_limit_samples,376
 rrc_lane,bench_lane_samples,2378
 rrc_lane,cell_area_um2,2021.5

@@ -8,80 +8,79 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed top, run T18: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t18_layout.png)
+![Routed top, run T25: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t25_layout.png)
 
-**Status: the RTL has changed since release 1.1, and the top of the
-current RTL is not signed off.** A report of fast dwells taking zeros led
-to the gearbox repair of section "RTL freeze": every RTL run of both
-testbenches passes, with the new cases, and coverage and mutants meet
-their bars. Run T24 laid out the repaired RTL in the frozen outline, with
-M6 straps of each lane's own about its centre row (record "Run T24").
-Its lane gives SIGNOFF PASS with run L5's figures. Its top gives SIGNOFF
-FAIL on two groups: electrical (five loads of one net,
-`u_phase_acc.frac_q[22]` with six loads, at up to 350.8 ps of slew at SS
-against 320 ps) and the record (figures moved with the new RTL). The
-static drop (1.37%) and the die (94,832 um2) now pass, as do setup
-(+12.3 ps), hold (+7.4 ps), clocks, DRC and LVS. The project's insertion
-delay script fails by 8.3 ps (608.3 ps at `stat_beat_drop`). Release 1.1
-(run T17's layout, the RTL before the repair) is the last release signed
-off at both levels, from a clean checkout (section "Release"). The top
-figures below are of run T18, on the RTL before the repair; runs T19, T23
-and T24 failed the top's sign-off and run T22 passed it on trial (records
-of those names). The records "Run T14" to "Run T24" in `runs/` give the
+**Status: both levels of the current RTL give SIGNOFF PASS.** Reports
+of fast dwells taking zeros led to the two gearbox changes of section "RTL
+freeze", and every RTL run of both testbenches passes with their cases.
+Run T25 laid out the current RTL in the frozen outline (record "Run
+T25"). Its top gives SIGNOFF PASS, 30 passed, in the run that wrote its
+figures to `runs/signoff.csv` (`signoff run signoff/gahnite_rrc.toml
+--record`, in which the record check does not apply); the whole run before
+it passed every other check and failed only the record, on run T18's
+figures. Its lane, that of run L5, gives SIGNOFF PASS, 28 passed. No release has
+been cut from it: release 1.1 (run T17's layout, the RTL before both
+changes) is the last release made from a clean checkout (section
+"Release"). The records "Run T14" to "Run T25" in `runs/` give the
 closure.
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T18 are from its sign-off run and the project's scripts on its final
+run T25 are from its sign-off run and the project's scripts on its final
 layout; each row names its run. The commit is the one that landed the
-figure's flow or bench; run T18's layout was made with the stage scripts
-of commit c6d3170 (lane views of commit e9692c4).
+figure's flow or bench; run T25's layout was made with the RTL of commit
+5f2a26c and the stage scripts of commit bd233ae.
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, 79f7630 |
-| Underruns in the workload | 0 | . | 0; also 0 in the hops run's fast starts, beam entry packet and seven non-symbol beats inside 3.2 GBd dwells | workload e91ad2c, hops 79f7630 |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +22.3 ps (signoff; flat timing of both levels +22.3 ps) | L5 d12ae6b, T18 c6d3170 |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +46.7 ps SS, +12.0 ps FF, worst of both modes (signoff); flat timing +35.7 ps SS, +6.2 ps FF | L5, T18 |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 565.0 ps at the latest clk_core sink (own script) | L5, T18 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 77.6 ps, clk_sym 8.1 ps (own script) | L5, T18 |
-| Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps; lanes -0.6 to +7.1 ps, accumulator -61.1 to -58.4 ps against -60 (own script, `runs/top_t18_skew_schedule.txt`) | T18, af2c58b |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 41.6 ps at smp_data[11] (signoff). Earlier: 63.1 ps at u_phase_acc.frac_q[10] (T14b, release 1.0), 40.2 ps (T17, release 1.1) | L5, T18 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 6.02% (2,900 cells) | L5, T18 |
-| SLVT cells | 35% | 0% | 0.25% (63 of 25,399) | L5, T18 |
-| Idle over full-load standard-cell power | 15% | . | 6.61% (own script, flat final netlists; 7.32 over 110.69 mW) | T18 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.2% (own script) | L5, T18 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T18 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T18 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T18 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.90% (signoff) | L5, T18 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T18 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 25,399 placed standard cells | L1 ca54b58, T18 |
-| Coverage | 90% lines and branches | 100% | 99.2% lines, 97.1% branches (signoff, RTL) | e91ad2c, 79f7630 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 29 of 30, 20 of 20 (signoff); the survivor is caught by the root gate simulation and sign-off's fault `root_gate_test_enable` | e91ad2c, 79f7630 |
+| Underruns in the workload | 0 | . | 0; also 0 in the hops run's fast starts, beam entry packets and descriptors among a dwell's first beats (right behind another dwell and after a gap, 2.0 to 3.2 GBd), six non-symbol beats from the restore and eight inside 3.2 GBd dwells | workload e91ad2c, hops 5f2a26c |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +8.4 ps (signoff) | L5 d12ae6b, T25 bd233ae |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +30.4 ps SS, +12.0 ps FF, worst of both modes (signoff) | L5, T25 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 568.8 ps at the latest clk_core sink, `stat_bad_pkt` (own script) | L5, T25 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 61.0 ps, clk_sym 2.7 ps (own script) | L5, T25 |
+| Skew schedule within 15 ps at SS | 15 ps | . | missed on one coefficient bank: `u_coef_bank_4` at -71.2 ps against -100 (13.8 ps outside); every other group within 15 ps, accumulator -58.0 to -55.7 ps against -60, output registers' mean -1.6 ps (own script, `runs/top_t25_skew_schedule.txt`) | T25 |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 41.4 ps at `stat_bad_pkt` (signoff); clock-pin slew 54.3 ps at TT against 60 ps | L5, T25 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 4.23% (2,284 cells) | L5, T25 |
+| SLVT cells | 35% | 0% | 1.38% (391 of 28,335) | L5, T25 |
+| Idle over full-load standard-cell power | 15% | . | 7.16% (own script, flat final netlists; 7.98 over 111.31 mW) | T25 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.7% (own script) | L5, T25 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T25 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T25 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T25 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.37% VDD, 1.30% VSS (signoff) | L5, T25 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T25 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 28,335 placed standard cells | L1 ca54b58, T25 |
+| Coverage | 90% lines and branches | 100% | 98.4% lines, 96.5% branches (signoff, RTL) | e91ad2c, 5f2a26c |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 19 of 20 (signoff); survivor 14 is caught by the root gate simulation and sign-off's fault `root_gate_test_enable`, survivors 6 and 93 by no run (Gahnite-RRC verification, section 3) | e91ad2c, 5f2a26c |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the reference
-model and both testbenches (every RTL run passes), the full RTL (frozen,
-with the gearbox repair), the lane taken to GDS and signed off (run L5,
-rebuilt in run T23 with the same figures), and the top of the RTL before
-the repair taken to GDS and signed off in release 1.1 (run T17) and again
-on a later flow (run T18): clean routing, LVS, DRC, IR drop, gate-level simulation, structure
-and equivalence, setup and hold in both modes at every corner, the
-electrical limits, the clock-pin slew and the port skew. The project's own
-checks (scan shift, four-state, cell use, clock, floorplan figures, flat
-timing, idle ratio, skew schedule, root gate simulation, lane views against
-flat timing), each seen to fail on a bad input, pass on the final layouts
-of runs T18 and L5. No item is pending, so there is no `signoff/pending`.
+Closed: the specification and interface, the review table (rows R1 to
+R11, S1 to S5 and T1 to T8), the reference model and both testbenches
+(every RTL run passes), the full RTL (frozen, with both gearbox changes),
+the lane taken to GDS and signed off (run L5), and the top of the current
+RTL taken to GDS and signed off (run T25): clean routing, LVS, DRC, IR
+drop, gate-level simulation, structure and equivalence, setup and hold in
+both modes at every corner, the electrical limits, the clock-pin slew, the
+port skew and the faults. The project's own checks (scan shift, four-state,
+cell use, clock, floorplan figures, flat timing, idle ratio, skew schedule,
+root gate simulation, lane views against flat timing, gearbox room), each
+seen to fail on a bad input, are listed with their results on run T25 in
+its record. All of them pass on run T25 but the skew schedule table,
+which misses on `u_coef_bank_4` (-71.2 ps against -100 ps at SS, 13.8 ps
+outside its 15 ps; run T24 read -71.5 ps, and the cause is not traced).
+That miss is the one row of `signoff/pending`, a project row that sign-off
+does not judge. Flat timing of both levels reads setup +8.4 ps at SS and
+hold +9.0 ps in func mode and +2.7 ps in shift mode at FF.
 
-How the top closed, by class (records "Run T14" to "Run T24"):
+How the top closed, by class (records "Run T14" to "Run T25"):
 
 - Routing stage (commit 1a7bcec, run T16): the weak buffers of
   near-critical paths sized before the repair, the changed cells
@@ -111,43 +110,47 @@ How the top closed, by class (records "Run T14" to "Run T24"):
   tree net whose pins lie within 5 um (commit 2d9bf7f), so the
   accumulator's first pad, on the branch root net, can come out: -54.1 ps
   in run T24 against -33.3 ps in run T23 (target -60 ps).
+- Slew of a short net: a listed scan flop goes to the largest drive as
+  well as one threshold voltage faster (commit bd233ae). Run T24 failed
+  sign-off at 350.8 ps on such a net; run T25's worst slew is 305.3 ps.
+- Gearbox timing: the fits are formed from registers against constants
+  for each carry value, and the carry only selects (commit 5f2a26c). The
+  first form of the two-part gearbox missed by 121.3 ps at placement; run
+  T25 placed at +14.8 ps.
 - Last hold misses after the ECO stage: a hold trim stage swaps threshold
   voltages, which changes no wire (commit 39d19e9). In run T23 it mended
   three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
 
 Open:
 
-- The top of the repaired RTL is not signed off. Run T24's sign-off
-  (record "Run T24", section 3) fails on electrical: the net of
-  `u_phase_acc.frac_q[22]` (six loads, no load 60 um or more from the
-  flop) reaches 350.8 ps at `_24669_/B` and 328.9 to 335.5 ps at four more
-  loads at SS, against 320 ps. The ECO check listed it at 395.8 ps; with
-  fewer than eight loads and none far off, the ECO stage's only change was
-  the flop one threshold voltage faster, so the ECO stage needs a rule for
-  such a net (a buffer at the driver). The record fails because the
-  figures moved with the new RTL. Margins are thin: port skew 47.2 ps
-  against 50 ps and clock-pin slew 58.9 ps against 60 ps, both at
-  `stat_beat_drop` and the window registers. The project's scripts fail
-  on three counts: insertion delay 608.3 ps against 600 ps at
-  `stat_beat_drop`; the skew schedule table on the coefficient banks
-  (`u_coef_bank_4` at -71.5 ps against -100, 13.5 ps outside the 15 ps)
-  and the output registers' mean (+17.5 ps, 2.5 ps outside), with the
-  accumulator now at -54.1 ps (`runs/top_t24_skew_schedule.txt`); and flat
-  timing, which reads the same five slews and a shift-mode hold of
-  -9.9 ps at FF at `u_dwell_seq.time_q[5]/D` where sign-off reads +7.4 ps
-  (not traced).
-- A dwell that starts right behind another fills its gearbox only between
-  that dwell's save and its own restore, so a non-symbol beat among its
-  first beats can make the restore take zeros (Gahnite-RRC interface,
-  section 4). This is a rule for the framer, not a repair.
-- No sign-off bench run tells the room counted after the save's leftover
-  discard or after a head-drop discard from the room counted before it,
-  since neither changes a port. The room check (`make top-room`) compares
-  the room with its own fill count in every cycle and catches both, as
-  sign-off faults. It meets the leftover discard once, in the hops run,
-  and the head-drop discard only in a directed run with a reload of
-  `sf_time` that the model does not follow (Gahnite-RRC verification,
-  section 4.1).
+- Margins of run T25 are thin in places: setup +8.4 ps at SS (the
+  window's shift select, `u_gearbox.read_pointer_q[4]` to
+  `u_window.window_q[238]`), hold +12.0 ps at FF at sign-off and +2.7 ps
+  in flat timing's shift mode at FF (`u_dwell_seq.time_q[30]/D`), port
+  skew 41.4 ps against 50 ps. The global route read -8.4 ps and the
+  detailed route -15.3 ps before the ECO stage, which swapped 39 cells to
+  SLVT. The run used 14 threads.
+- A framer error costs more than before: once a symbol beat of another
+  pair has been read during a dwell's intake, no later beat counts as the
+  active dwell's, so a stray beat in the middle of a dwell makes it lose
+  every later beat and take zeros (Gahnite-RRC interface, section 6.4).
+  With a queue head of the active dwell's pair after dropped
+  descriptors, the active dwell's late beats are taken as the head's.
+- The gearbox's rooms do not reach a port, so sign-off's bench runs do not
+  see a room counted before a discard. The room check (`make top-room`)
+  compares both rooms, both fits and every symbol taken in every cycle and
+  catches the seven room faults, as sign-off faults. The head-drop discard
+  outside the intake is met only in its directed run, with a reload of
+  `sf_time` that the model does not follow, and a head drop during the
+  intake with a head beat waiting and none of its symbols held is met by
+  no run (Gahnite-RRC verification, section 6).
+- Mutants 6 and 93 of the top survive: both change the term
+  `with_next <= 7'(DEPTH)` of the gearbox's move fits, which can matter
+  only when the head's symbols and an offered beat exceed 32 together, a
+  state that the other fit terms exclude by argument, not by a proof that
+  was run (Gahnite-RRC verification, section 3).
+- The integration notes describe run T18's top and its hand-off. They have
+  not been rewritten for run T25, and `make handoff` was not run on it.
 - Run T19 failed the top's sign-off on clocks, electrical and record
   (record "Run T19"; causes in its section 3): port skew of `clk_core`
   70.7 ps at SS from the output registers' west subtree, clock-pin slew
@@ -211,15 +214,26 @@ from a report, a review or a failing test. With the RTL of run T10 the top
 floorplan script gives, at the planned 52% utilization, a die of
 433.080 x 218.970 um, 94,831 um2 (core 428.760 x 214.650 um, run T10).
 
-One change has been made since, for a report of fast dwells taking zeros:
-the gearbox holds 32 symbols during a dwell's intake and 16 before its
-start, the room that it offers the parser counts the level after the
-cycle's own restore, move or discard, and the accumulator registers each
-cycle's shift one cycle ahead, so that the parser's ready path starts at a
-flop (commits 0d145c4, 4934fa0 and 5fab6da; Gahnite-RRC interface,
-sections 4 and 6.4). The hops run of the top testbench holds the fast
-starts, a beam entry packet and seven non-symbol beats inside 3.2 GBd
-dwells, each of which underruns on the RTL before the change.
+Two changes have been made since, both for reports of fast dwells taking
+zeros. The first made the gearbox 32 symbols deep, counts the room that it
+offers the parser after the cycle's own restore, move or discard, and
+registers each cycle's shift one cycle ahead (commits 0d145c4, 4934fa0 and
+5fab6da). The second lets the next dwell's beats enter the gearbox behind
+the active dwell's symbols while the active dwell still takes them, up to
+24 symbols for a dwell at a flush of 12 cycles or more and 32 otherwise, so
+that a beam entry packet or descriptor among a dwell's first beats no
+longer leaves its restore or first moves short, also right behind another
+dwell (Gahnite-RRC interface, sections 4 and 6.4). The hops run of the top
+testbench holds each case, and each underruns on the RTL before the change.
+The review of the changed architecture is rows T1 to T8 of the design
+review.
+
+The select path departs from the one that the requirements describe. The
+accumulator's carry is registered one cycle ahead of the shift, so the
+select starts at a flop and drives 272 flops (the 240 window flops and the
+32 gearbox pointer flops) and the gearbox's two fit decisions, where the
+requirements have the advance pick the shift in the cycle it is computed
+and fan out to 256 flops (Gahnite-RRC specification, section 6.2).
 
 ## Tools
 
@@ -311,9 +325,12 @@ electrical, record; record "Run T19"), and a second, of commit 239d9c4,
 was stopped before its ECO stage (record "Run T21"). The ECO stage of
 commit 189fdaf passes the top's sign-off on run T19's finishing database
 (run T22), but no clean run of that commit was made before the RTL
-changed. Runs T23 and T24 are the layouts of the repaired RTL, and their
-tops fail sign-off (run T23 on static drop, die area and record, run T24
-on electrical and record), so release 1.1 stays the signed-off release.
+changed. Runs T23 and T24 laid out the first gearbox repair, and their
+tops failed sign-off (run T23 on static drop, die area and record, run
+T24 on electrical and record). Run T25, of the current RTL, passes at both
+levels in the main checkout, but it is not a release: no clean checkout
+of its commit has been built with `make signoff` from an empty folder, so
+release 1.1 stays the last release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
