@@ -126,8 +126,12 @@ wrote run T25's figures to ``runs/signoff.csv``:
 
    SIGNOFF PASS gahnite_rrc: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-No whole run was made after it, so the record check itself has not yet
-passed on the new figures.
+A whole run after it (``signoff run signoff/gahnite_rrc.toml --out
+build/signoff_top_confirm``, commit 7e48476) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gahnite_rrc: 31 passed; not applicable: frozen, antenna, rebuilt
 
 .. list-table:: Sign-off figures of the top, runs T24 and T25
    :header-rows: 1

@@ -14,11 +14,9 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 of fast dwells taking zeros led to the two gearbox changes of section "RTL
 freeze", and every RTL run of both testbenches passes with their cases.
 Run T25 laid out the current RTL in the frozen outline (record "Run
-T25"). Its top gives SIGNOFF PASS, 30 passed, in the run that wrote its
-figures to `runs/signoff.csv` (`signoff run signoff/gahnite_rrc.toml
---record`, in which the record check does not apply); the whole run before
-it passed every other check and failed only the record, on run T18's
-figures. Its lane, that of run L5, gives SIGNOFF PASS, 28 passed. No release has
+T25"). Its top gives SIGNOFF PASS, 31 passed, in a whole run of
+`signoff run signoff/gahnite_rrc.toml` after the run with `--record` that
+wrote its figures to `runs/signoff.csv`. Its lane, that of run L5, gives SIGNOFF PASS, 28 passed. No release has
 been cut from it: release 1.1 (run T17's layout, the RTL before both
 changes) is the last release made from a clean checkout (section
 "Release"). The records "Run T14" to "Run T25" in `runs/` give the
