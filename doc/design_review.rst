@@ -229,9 +229,9 @@ testbench (by its test name), or the check or script, that covers the case.
        gearbox repairs.
      - high
      - A beat counts as the active dwell's only until a symbol beat of
-       another pair has been read during the intake, and while the queue
-       head has the active dwell's pair, beats of that pair wait until the
-       intake ends (interface, section 6.4).
+       another pair has been read during the intake. While the queue head
+       has the active dwell's pair, a beat of that pair read after that
+       goes to the gearbox as the queue head's (interface, section 6.4).
      - hops
    * - T5
      - Specification section 6.2 gave the 60 ps hold cost to paths into the

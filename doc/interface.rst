@@ -334,11 +334,10 @@ wait behind the last beat that the parser used.
 The parser takes packets from the FIFO in order, at most one beat per
 ``clk_core`` cycle. A packet whose length does not suit its kind (symbol beat
 not 1 or count 0 or over 6, beam entry not 4, descriptor not 1, coefficient
-under 2) is discarded whole and reported on ``stat_bad_pkt``. Only three
+under 2) is discarded whole and reported on ``stat_bad_pkt``. Only two
 things make a beat wait at the FIFO head: a symbol beat that the gearbox has
-no room for, a symbol beat with the active dwell's pair while the queue
-head has that pair too (both in section 6.4), and a beam entry write in the
-cycle of a save (one cycle).
+no room for (section 6.4), and a beam entry write in the cycle of a save
+(one cycle).
 
 .. table:: Parser actions
 
@@ -511,11 +510,9 @@ of the queue head's dwell. A symbol beat is taken by the pair of its beam and
 dwell number. Because the framer sends each dwell's beats in order, a beat
 counts as the active dwell's only until a symbol beat of another pair has
 been read during the active dwell's intake. A later beat with the active
-dwell's pair is then taken as any other beat. A dwell with the active
-dwell's pair can reach the queue head during the intake only when every
-descriptor between them has been dropped. While it is the queue head,
-beats of that pair wait at the FIFO head until the intake ends, and then
-go to the gearbox as the queue head's.
+dwell's pair is then taken as any other beat, so while the queue head has
+the active dwell's pair, a beat of that pair read after a symbol beat of
+another pair goes to the gearbox as the queue head's.
 
 .. table:: Symbol beat routing
 
@@ -524,7 +521,7 @@ go to the gearbox as the queue head's.
                                   symbols
    ============================== ============================= ==============================
    the active dwell               gearbox, behind its own       discarded
-                                  symbols, or waits (below)
+                                  symbols
    the queue head's dwell         gearbox, behind all symbols   gearbox, behind all symbols
    any other dwell                discarded                     discarded
    ============================== ============================= ==============================
@@ -638,8 +635,7 @@ The table gives the outcome wherever other requests meet on one resource.
    dwell and the active dwell's intake  it fits (section 6.4), and no later beat counts as the active
                                         dwell's. If the framer has sent it ahead of the active dwell's
                                         last beats, those are discarded and the active dwell takes zeros
-                                        (``stat_underrun``) until its intake ends. A queue head with the
-                                        active dwell's pair makes beats of that pair wait instead.
+                                        (``stat_underrun``) until its intake ends.
    ==================================== ==================================================================
 
 8. Status outputs

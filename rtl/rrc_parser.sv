@@ -84,12 +84,11 @@ module rrc_parser #(
   // While the active dwell takes symbols, the queue head's beats go in
   // behind its own and are judged against their own room. The framer sends
   // each dwell's beats in order, so once a beat of another pair has been
-  // read, no later beat belongs to the active dwell. A queue head with the
-  // active dwell's pair, left by dropped descriptors, cannot be told from
-  // it, so beats of that pair wait until the intake ends.
+  // read, no later beat belongs to the active dwell: a beat of the active
+  // dwell's pair read after that goes in as the queue head's, where the
+  // head has that pair.
   logic active_over_q;
   logic active_pair;
-  logic head_same;
   logic active_match;
   logic head_match;
   logic next_beat;
@@ -98,13 +97,12 @@ module rrc_parser #(
   logic symbol_wait;
 
   assign active_pair  = beat_data[119:114] == active_beam && beat_data[113:110] == active_dwell;
-  assign head_same    = intake && head_valid && head_beam == active_beam && head_dwell == active_dwell;
-  assign active_match = intake && !active_over_q && !head_same && active_pair;
+  assign active_match = intake && !active_over_q && active_pair;
   assign head_match   = head_valid && beat_data[119:114] == head_beam && beat_data[113:110] == head_dwell;
-  assign next_beat    = intake && head_match && !active_pair;
+  assign next_beat    = intake && head_match && !active_match;
   assign target       = active_match || head_match;
   assign symbol_beat  = beat_valid && first && kind == KIND_SYMBOL && !bad;
-  assign symbol_wait  = (head_same && active_pair) || (target && !(next_beat ? gearbox_fit_next : gearbox_fit));
+  assign symbol_wait  = target && !(next_beat ? gearbox_fit_next : gearbox_fit);
 
   assign symbol_write   = symbol_beat && target && !symbol_wait;
   assign symbol_next    = next_beat;
