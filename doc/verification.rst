@@ -37,7 +37,7 @@ The generator runs the model under six timings that the interface leaves
 open (``clk_sym`` phase, synchronizer delays, parser delay) and refuses a
 vector whose samples or event counts depend on them. The ``+seed`` plusarg of
 a run sets the ``clk_sym`` phase. The table lists the twelve runs, which take
-about 0.25 s of simulation together (``hops`` 0.1 s of it).
+about 0.55 s of simulation together (``hops`` 0.25 s of it).
 
 .. list-table:: Runs of the top-level testbench
    :header-rows: 1
@@ -300,8 +300,8 @@ errors``).
      - 1.0 GBd, A and B both beam 5 dwell 0, B right behind A. Beam 7
        starts inside A, so it is dropped at the head in A's intake, and
        its two beats are read after the drop and discarded. B's beats
-       follow them and wait at the FIFO head until A's save, because the
-       queue head has A's pair, and B starts without an underrun.
+       follow them and enter behind A's symbols as the queue head's, and B
+       restores from its own symbols without an underrun.
      - pass, because its parser holds every beat of the queue head during
        the intake, also one with the active dwell's pair
    * - 56, 57
@@ -313,34 +313,78 @@ errors``).
        starts without an underrun.
      - pass
    * - 58, 59, 58
-     - 10524
-     - 1.0 GBd, A and B both beam 58 dwell 2, B right behind A. Beam 59
-       starts inside A and is dropped at the head in A's intake, and none
-       of its beats is sent. B's beats are read from c - 13, A's save
-       cycle, and B starts without an underrun.
-     - not run. With the parser's ``head_same`` term removed from the RTL
-       of section 6.4, B's beats are taken as A's and discarded at A's
-       save: ``dwell 65 sample cycle 0``, cycle 10538, and 17
-       ``stat_underrun`` pulses in B.
+     - 10540
+     - 1.0 GBd, A 48 cycles long and B both beam 58 dwell 2, B right
+       behind A. Beam 59 starts inside A and is dropped at the head in A's
+       intake, and none of its beats is sent. B's beats are sent from
+       c - 42 and read in A's intake before any beat of another pair, so
+       they count as A's. A's save discards them as its leftover (one
+       ``stat_beat_drop``), and B takes zeros in its restore and its 16
+       moves (17 ``stat_underrun`` pulses).
+     - not run
    * - 60, 61, 60
-     - 10756
+     - 10788
      - as beams 58 and 59, with A's last seven symbols sent after the drop
-       ahead of B's beats. They wait with B's, A takes zeros in its last
-       seven moves, and they enter at A's save as B's first seven symbols.
-       B starts without an underrun, and its save discards its last seven
-       (one ``stat_beat_drop``).
-     - not run. With ``head_same`` removed, A takes the held symbols as
-       its own: ``dwell 66 sample cycle 14``, cycle 10752, then ``dwell 67
-       sample cycle 0``, cycle 10770.
+       ahead of B's beats. A takes them as its own without an underrun,
+       and B takes zeros as for beam 58.
+     - not run
+   * - 45, 49, 45
+     - 11193
+     - A at 1.0 GBd and 185 cycles long, B at step 6,020,240 and 64 cycles
+       long, both beam 45 dwell 0, B 20 cycles after A's end. Beam 49
+       starts at c + 92 of A and is dropped at the head in A's intake. The
+       three descriptors come 150 cycles ahead of A's start and every beat
+       of A, beam 49 and B follows at once, so A's first beats are in the
+       gearbox before its start and the queue head has A's pair while 26
+       of A's 30 beats are read. A takes its 178 symbols without an
+       underrun, beam 49's seven beats are discarded (one
+       ``stat_beat_drop`` each), and B's beats enter behind A's symbols as
+       the queue head's, so B restores from its own first symbols.
+     - not run
+   * - 55, 62, 55
+     - 11678
+     - as beams 45 and 49, with A at 3.2 GBd (582 symbols) and B right
+       behind A
+     - not run
 
 The rows that pass on commit 5fab6da check rules that its gearbox meets
-with the same outputs. The rows of beams 5, 57, 58 and 60 were also run
-with a fault planted in a copy of ``rtl/rrc_parser.sv``. A parser that still
-takes the active dwell's pair after a beat of another pair fails the Z of
-beam 5 from sample cycle 0, one that takes the active dwell's pair after its
-intake fails B of beam 57 from sample cycle 0, and one without the wait for
-a queue head of the active dwell's pair fails the Z of beam 58 from sample
-cycle 0 and both dwells of beam 60. The pairs of beams 32 to 37 hold the figures of
+with the same outputs. The rows of beams 5 and 57 were also run with a
+fault planted in a copy of ``rtl/rrc_parser.sv``. A parser that still takes
+the active dwell's pair after a beat of another pair fails B of beam 5 from
+sample cycle 0, and one that takes the active dwell's pair after its intake
+fails B of beam 57 from sample cycle 0.
+
+A parser that holds every beat of the active dwell's pair at the FIFO head
+while the queue head has that pair, until the intake ends, passes the row
+of beam 5 and fails the four rows below it. It is the fault
+``room_same_pair_waits`` of section 4.1, planted in a copy of the RTL. The
+table gives the first failing sample of each row in a run of that row
+alone, and the ``stat_underrun`` cycles read beside the testbench, each
+counted from its own dwell's c. The ``hops`` run gives the same cycles, and
+its first error is in B of beam 58, at cycle 10554.
+
+.. list-table:: Rows of section 1.1 with the queue-head wait planted
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Beams
+     - First failure
+     - ``stat_underrun``
+   * - 58, 59, 58
+     - B, sample cycle 0
+     - none
+   * - 60, 61, 60
+     - A, sample cycle 28
+     - A from c + 29 to c + 35 (7 cycles)
+   * - 45, 49, 45
+     - A, sample cycle 36
+     - A from c + 37 to c + 172 (136 cycles), B from c + 48 to c + 60 (13
+       cycles)
+   * - 55, 62, 55
+     - A, sample cycle 13
+     - A from c + 16 to c + 182 (167 cycles)
+
+The pairs of beams 32 to 37 hold the figures of
 Gahnite-RRC interface, section 4, for a dwell at 3.2 GBd on six-symbol
 beats: six non-symbol beats from the restore cycle on, seven from the cycle
 after it, and eight later in the dwell. These are the largest runs with no
@@ -360,7 +404,10 @@ intake loses its symbols and a beat read in the drop cycle with one
 drops a head up to three cycles before the design, so the generator takes
 a symbol beat of another dwell within three cycles of a head drop in the
 intake only in a segment whose ``stat_beat_drop`` count is widened, as
-for beams 38 and 39.
+for beams 38 and 39. The design sees the new queue head up to five cycles
+after the model's drop, so the model refuses a beat of the new head's pair
+read in the intake within five cycles of the drop. A self-test checks the
+refusal with beam 7's beats of the beam 5 row sent two cycles earlier.
 
 2. Lane testbench
 =================
@@ -407,6 +454,13 @@ The table gives the mutant results of the sign-off runs.
      - 28 of 30 (1 set aside)
      - 19 of 20
      - 3
+   * - ``gahnite_rrc``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL
+       of commit c561fa4, with the rows of section 1.1 in which the queue
+       head has the active dwell's pair
+     - 28 of 30 (1 set aside)
+     - 19 of 20
+     - 3
    * - ``rrc_lane``
      - L5
      - 30 of 30
@@ -414,7 +468,8 @@ The table gives the mutant results of the sign-off runs.
      - 0
 
 Line and branch coverage of the top are 98.4% (418 of 425 lines) and 96.5%
-(191 of 198 branches) in the latest run of the table, and of the lane 100%.
+(191 of 198 branches) in the last two runs of the table, and of the lane
+100%.
 Its survivors are mutant 14 (section 4), and mutants 6 and 93 on the term
 ``with_next <= 7'(DEPTH)`` of the gearbox's move fits (``rtl/rrc_gearbox.sv``
 line 194), which can only matter when the head's symbols and the offered
@@ -532,8 +587,7 @@ own copy after that cycle's restore, move or discard.
        move takes a symbol of the queue head
    * - each beat written or discarded
      - written only within its room, to the part that its pair gives, and
-       held at the FIFO head while the queue head has the active dwell's
-       pair
+       never held at the FIFO head while its room holds it
 
 With no queue head, ``room`` outside the intake and ``room_next`` are not
 compared, because no beat can use them, and the parser reads ``room_next``
@@ -623,12 +677,12 @@ not the gearbox depth, sets ``room_next``.
      - 0 / 0
      - 0
    * - ``hops``
-     - 10,820
-     - 9,825
-     - 3,991
-     - 15,565
-     - 139
-     - 50
+     - 11,774
+     - 10,652
+     - 4,371
+     - 16,702
+     - 117
+     - 53
      - 0 / 1
      - 0
    * - ``config``
@@ -704,20 +758,21 @@ not the gearbox depth, sets ``room_next``.
      - 0 / 1
      - 0
    * - all 15 runs
-     - 36,180
-     - 18,210
-     - 7,919
-     - 28,378
-     - 187
-     - 77
+     - 37,134
+     - 19,037
+     - 8,299
+     - 29,515
+     - 165
+     - 80
      - 1 / 3
      - 0
 
 In ``reset_sym +seed=2`` 95 moves, and in ``hops`` 16, need more symbols
 than the active dwell has while the head's symbols wait behind them, and
-each takes zeros as it must. In ``hops`` a beat of the active dwell's pair
-is held at the FIFO head for 20 cycles while a queue head of that pair
-waits, and 3 saves discard a leftover.
+each takes zeros as it must. In ``hops`` 12 beats of the active dwell's
+pair go in behind its symbols as the queue head's, and 4 saves discard a
+leftover. No other run reaches that routing, and the check does not fail
+when no run does.
 
 The check passes on the RTL, with no mismatch in any of the 15 runs
 (``make top-room``). In the three head drops during the intake, the rooms
@@ -727,7 +782,7 @@ the head read in the drop cycle is discarded with them.
 The faults of ``signoff/gahnite_rrc.toml`` whose names begin with ``room_``
 plant one form each and run ``make top-room``. The table gives the first
 failure that each adds to the clean run. ``signoff run
-signoff/gahnite_rrc.toml --only faults`` catches all eight faults, the seven
+signoff/gahnite_rrc.toml --only faults`` catches all nine faults, the eight
 room faults and ``root_gate_test_enable``.
 
 .. list-table:: Room faults and the failure that each adds
@@ -770,6 +825,11 @@ room faults and ``root_gate_test_enable``.
        pair has been read
      - ``hops`` cycle 9356, ``beat of beam 43 dwell 8 written, expected to
        be discarded``
+   * - ``room_same_pair_waits``
+     - the parser holds a beat of the active dwell's pair at the FIFO head
+       while the queue head has that pair, until the intake ends
+     - ``hops`` cycle 9871, ``beat of beam 5 dwell 0 waited with a room of
+       24 for 6 symbols after the move by 1``
 
 5. Verification requirements
 ============================
@@ -950,7 +1010,8 @@ The items below are not covered, or only in part.
   pulse in that case would go unseen.
 - Without a reload of ``sf_time`` a queue head is dropped in the intake
   only when it starts before the active dwell ends, and then in its first
-  cycles as the head. ``hops`` reaches this twice (section 1.1). Beam 39
+  cycles as the head. ``hops`` reaches this six times, with beams 39, 7,
+  59, 61, 49 and 62 (section 1.1). Beam 39
   has one beat of 6 symbols behind the active dwell's when it is dropped.
   The model drops the head up to three cycles before the design, so the
   ``stat_beat_drop`` count of that segment is 1 to 2. The beats of beam 7

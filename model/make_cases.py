@@ -486,6 +486,10 @@ def case_hops() -> Case:
     beat_after_the_intake(case, case.plan[-1]["c"] + 200)
     same_pair_head_without_beats(case, case.plan[-1]["c"] + 200, late=False)
     same_pair_head_without_beats(case, case.plan[-1]["c"] + 200, late=True)
+    same_pair_with_the_framer_ahead(case, case.plan[-1]["c"] + 200, (45, 49),
+                                    STEP_1G0, 20)
+    same_pair_with_the_framer_ahead(case, case.plan[-1]["c"] + 300, (55, 62),
+                                    STEP_3G2, 0)
     last = case.plan[-1]
     case.end = last["c"] + m.LATENCY + last["desc"].length + 40
     return case
@@ -1028,12 +1032,12 @@ def same_pair_after_a_dropped_head(case: Case, start: int) -> None:
     Beam 5 dwell 0 is active at 1.0 GBd, and beam 7 dwell 1 starts inside
     it, so it is dropped as soon as it is the queue head. The next
     descriptor is beam 5 dwell 0 again, right behind the active dwell. Two
-    beats of the dropped dwell are read in the intake, and the beats of the
-    next dwell after them wait at the FIFO head until the save, because
-    the queue head has the active dwell's pair. The framer holds the
-    dropped dwell's first beat until two cycles after the start, so that it
-    is read after the drop in the model and in the design, and the
-    segment's stat_beat_drop count stays exact.
+    beats of the dropped dwell are read in the intake and discarded. The
+    beats of the next dwell come after them, so they no longer count as the
+    active dwell's, and they go in behind its symbols as the queue head's.
+    The framer holds the dropped dwell's first beat until two cycles after
+    the start, so that it is read after the drop in the model and in the
+    design, and the segment's stat_beat_drop count stays exact.
     """
     for beam in (5, 7):
         case.write_entry(beam, case.random_entry(), not_before=start - 200)
@@ -1059,49 +1063,85 @@ def same_pair_after_a_dropped_head(case: Case, start: int) -> None:
 
 
 def same_pair_head_without_beats(case: Case, start: int, late: bool) -> None:
-    """A queue head with the active dwell's pair, no beat read in between.
+    """A queue head with the active dwell's pair, no beat of another pair.
 
-    The active dwell X is at 1.0 GBd and takes 25 symbols. Dwell Y starts
-    inside it and is dropped as soon as it is the queue head, and no beat
-    of Y is sent. Dwell Z has X's beam and dwell number and starts right
-    behind X. Z's beats are held until six cycles after X's start, so that
-    they are read after Y's drop in the model and in the design. They wait
-    at the FIFO head until X's save and then go in as the queue head's.
-    Taken as X's, they would be discarded at the save as X's leftover.
+    The active dwell X is at 1.0 GBd, 48 cycles long, and takes 41
+    symbols. Dwell Y starts inside it and is dropped as soon as it is the
+    queue head, and no beat of Y is sent. Dwell Z has X's beam and dwell
+    number and starts right behind X. Z's beats are held until six cycles
+    after X's start, so that they are read after Y's drop in the model and
+    in the design. No beat of another pair comes first, so Z's beats count
+    as X's. They enter the gearbox behind X's own symbols, the last of them
+    eight cycles before the save, which discards them as X's leftover. Z
+    takes zeros in its restore and in every move.
 
     With late set, X's last seven symbols are held back in the same way
-    and sent ahead of Z's beats. They wait too, so X takes zeros in its
-    last seven moves, and they go in as Z's first seven symbols at the
-    save. Z's last seven symbols are then its leftover.
+    and sent ahead of Z's beats. They are X's and arrive in time for its
+    moves.
     """
     beam, other = (60, 61) if late else (58, 59)
+    length = 48
     for item in (beam, other):
         case.write_entry(item, case.random_entry(), not_before=start - 200)
-    need = m.symbols_per_dwell(case.state[beam].phase, STEP_1G0, m.LENGTH_MIN)
-    held = 7 if late else 0
-    active = case.dwell(beam, start, m.LENGTH_MIN, STEP_1G0,
-                        supply=need - held)
+    active = case.dwell(beam, start, length, STEP_1G0)
     dropped = case.dwell(other, start + 20, 40, STEP_2G0)
     dropped["happens"] = False
     case.state[other] = dropped["entry"]
-    again = case.dwell(beam, start + m.LENGTH_MIN, m.LENGTH_MIN, STEP_1G0)
+    again = case.dwell(beam, start + length, m.LENGTH_MIN, STEP_1G0, supply=0)
     again["desc"].dwell = active["desc"].dwell
-    active["short"] = late
-    again["short"] = late
-    again["late"] = case.symbols(held)
+    again["sent"] = case.symbols(again["need"])
 
     case.segment_break(start - 20)
     case.segment_break(again["c"] - 4)
     for item in (active, dropped, again):
         case.descriptor(item, not_before=start - 150)
-    case.stream(active, packing="6")
+    held = 7 if late else 0
+    need = len(active["symbols"])
+    case.stream(active, packing="6", count=need - held)
     if late:
-        desc = active["desc"]
-        case.add(m.symbol_packet(beam, desc.dwell, again["late"][:6]),
-                 not_before=start + 6, tag=f"dwell {desc.dwell} late")
-        case.add(m.symbol_packet(beam, desc.dwell, again["late"][6:]),
-                 tag=f"dwell {desc.dwell} late")
-    case.stream(again, packing="6", not_before=start + 6)
+        case.stream(active, packing="6", first=need - held,
+                    not_before=start + 6)
+    case.add(m.symbol_packet(beam, again["desc"].dwell, again["sent"][:6]),
+             not_before=start + 6, tag=f"dwell {again['desc'].dwell}")
+    for first in range(6, len(again["sent"]), 6):
+        case.add(m.symbol_packet(beam, again["desc"].dwell,
+                                 again["sent"][first:first + 6]),
+                 tag=f"dwell {again['desc'].dwell}")
+
+
+def same_pair_with_the_framer_ahead(case: Case, start: int, beams: tuple,
+                                    step: int, gap: int) -> None:
+    """A queue head with the active dwell's pair while the framer is ahead.
+
+    Dwells X and Z share a beam and dwell 0, and dwell Y of the other beam
+    lies between them. Y starts inside X, so it is dropped as soon as it is
+    the queue head, and Z, gap cycles after X's end, is the queue head for
+    the rest of X's intake. The three descriptors come 150 cycles ahead of
+    X's start, and every beat of X, Y and Z follows at once, so X's first
+    beats are in the gearbox before its start and the FIFO stays full. X's
+    beats are read before any other pair's and are X's, so X takes no
+    zeros. Y's beats are discarded, one stat_beat_drop pulse each. Z's
+    beats then go in behind X's symbols as the queue head's, and Z restores
+    from its own first symbols.
+    """
+    beam, other = beams
+    for item in (beam, other):
+        case.write_entry(item, case.random_entry(), not_before=start - 200)
+    active = case.dwell(beam, start, 185, step)
+    dropped = case.dwell(other, start + 92, 48, STEP_1G0)
+    dropped["happens"] = False
+    case.state[other] = dropped["entry"]
+    again = case.dwell(beam, start + 185 + gap, 64, 6_020_240)
+    active["desc"].dwell = 0
+    dropped["desc"].dwell = 1
+    again["desc"].dwell = 0
+
+    case.segment_break(start - 20)
+    case.segment_break(again["c"] - 4)
+    for item in (active, dropped, again):
+        case.descriptor(item, not_before=start - 150)
+    for item in (active, dropped, again):
+        case.stream(item, packing="6")
 
 
 def beat_after_the_intake(case: Case, start: int) -> None:

@@ -944,6 +944,14 @@ class Shaper:
             raise ModelError(f"cycle {n}: symbol beat within three cycles "
                              "of a head drop outside the intake")
 
+        # Once a beat of another pair has been read in the intake, or after
+        # the save in an intake that the design ends a cycle late, a beat
+        # with the active dwell's pair is taken as any other beat. It goes
+        # behind the active dwell's symbols when the queue head has that
+        # pair, and is discarded otherwise.
+        if key == own and (taker.saved or taker.other_read):
+            own = None
+
         # Near a head drop in the intake the design may still take a beat of
         # another dwell into the gearbox and discard it with the head's
         # symbols, so the count of stat_beat_drop pulses is not fixed. The
@@ -955,28 +963,20 @@ class Shaper:
 
         # The dwell that waits for its restore is still the queue head, and
         # the model has already taken it out of the queue.
+        behind = taker is not None and n >= taker.c + RESTORE \
+            and not taker.saved
         if taker is not None and n < taker.c + RESTORE:
             head, own = taker.desc, None
         head_key = (head.beam, head.dwell) if head else None
 
-        # A queue head with the active dwell's pair, left by dropped
-        # descriptors, holds back every beat of that pair until the intake
-        # ends. The design sees the new head up to five cycles after the
-        # model's drop (two drops in a row), so a beat of that pair read in
-        # between has no fixed outcome and is refused.
-        behind = taker is not None and own is not None and not taker.saved
-        if behind and key == own and head_key == own:
-            if self.intake_drop is not None and n - self.intake_drop <= 5:
-                raise ModelError(f"cycle {n}: beat of the active dwell's pair "
-                                 "within five cycles of the drop that left "
-                                 "a queue head with that pair")
-            return "wait"
-
-        # Once a beat of another pair has been read in the intake, or after
-        # the save in an intake that the design ends a cycle late, a beat
-        # with the active dwell's pair is taken as any other beat.
-        if key == own and (taker.saved or taker.other_read):
-            own = None
+        # The design sees the new queue head up to five cycles after the
+        # model's drop (two drops in a row), and discards a beat of the new
+        # head's pair until then. Such a beat has no fixed outcome.
+        if behind and key != own and key == head_key \
+                and self.intake_drop is not None and n - self.intake_drop <= 5:
+            raise ModelError(f"cycle {n}: beat of the queue head's pair "
+                             "within five cycles of the drop that made it "
+                             "the queue head")
 
         # Level after this cycle's restore, move or discard
         level = max(0, len(self.gearbox) - take)

@@ -682,60 +682,98 @@ def test_same_pair_after_a_dropped_head():
     assert sorted(pulses_between(shaper, "beat_drop", active.c,
                                  again.c)) == dropped
 
-    # Next dwell's beats wait for the save, as the queue head has the pair
+    # Next dwell's beats go in behind the active dwell's during the intake
     save = active.c + m.RESTORE + active.s
-    waited = [n for n in beat_reads(shaper, 5) if dropped[-1] < n < again.c]
-    assert len(waited) == 4 and waited[0] == save
-    assert not any(line.startswith(f"cycle {save}: 24 symbols of the queue head")
-                   for line in shaper.log)
+    behind = [n for n in beat_reads(shaper, 5) if dropped[-1] < n < again.c]
+    assert len(behind) == 4 and behind[-1] < save
+    assert f"cycle {save}: 24 symbols of the queue head kept" in shaper.log
     planned = next(item for item in case.plan if item["c"] == again.c)
     assert not active.zero_moves and not again.zero_moves
     assert again.supply == planned["symbols"]
 
 
 @pytest.mark.parametrize("beam, late", [(58, False), (60, True)])
-def test_same_pair_head_waits_for_the_intake_end(beam, late):
+def test_same_pair_head_without_beats_takes_zeros(beam, late):
     case, shaper = hops_run()
     active, again = [rec for rec in shaper.dwells if rec.desc.beam == beam]
     assert (active.desc.beam, active.desc.dwell) == (again.desc.beam,
                                                      again.desc.dwell)
-    assert again.c == active.c + m.LENGTH_MIN
+    assert again.c == active.c + active.desc.length
     assert pulses_between(shaper, "desc_drop", active.c, again.c) == [active.c + 1]
     assert not [n for n in beat_reads(shaper, beam + 1) if n > active.c - 200]
 
-    # No beat of the pair is read from the drop to the save
-    save = active.c + m.RESTORE + active.s
-    reads = beat_reads(shaper, beam)
-    assert not [n for n in reads if active.c + m.RESTORE <= n < save]
-    assert [n for n in reads if save <= n < again.c] == list(range(save, save + 4))
-    assert not pulses_between(shaper, "beat_drop", active.c, again.c)
-
-    # X takes zeros only for its held symbols, and Z starts on time
+    # Every beat of the pair is read in X's intake
     planned = {item["c"]: item for item in case.plan if item["desc"].beam == beam}
-    held = len(planned[again.c]["late"])
-    assert held == (7 if late else 0)
-    last_move = active.c + m.RESTORE + active.s - 1
-    assert active.zero_moves == {move: 1 for move in range(active.s - held + 1,
-                                                            active.s + 1)}
-    assert pulses_between(shaper, "underrun", active.c, again.c) == list(
-        range(last_move - held + 1, last_move + 1))
+    held = 7 if late else 0
+    own = len(planned[active.c]["symbols"]) - held
+    beats = -(-own // 6) + -(-held // 6) + -(-len(planned[again.c]["sent"]) // 6)
+    save = active.c + m.RESTORE + active.s
+    reads = [n for n in beat_reads(shaper, beam) if active.c - 200 < n < again.c]
+    assert len(reads) == beats and reads[-1] <= save - 8
+
+    # X takes its own symbols, and the save discards Z's as X's leftover
     assert active.supply == planned[active.c]["symbols"]
-    assert not again.zero_moves
-    own = planned[again.c]["symbols"]
-    assert again.supply == planned[again.c]["late"] + own[:len(own) - held]
-    leftover = pulses_between(shaper, "beat_drop", again.c, again.c + 60)
-    assert leftover == ([again.c + m.RESTORE + again.s] if late else [])
+    assert not active.zero_moves
+    assert f"cycle {save}: leftover symbols discarded" in shaper.log
+    assert pulses_between(shaper, "beat_drop", active.c, again.c) == [save]
+
+    # Z takes zeros in its restore and in every intake move
+    assert again.supply == [] == planned[again.c]["symbols"]
+    assert again.zero_moves == {0: m.FRESH} | {
+        move: 1 for move in range(1, again.s + 1)}
+    underruns = sorted(pulses_between(shaper, "underrun", again.c, again.c + 60))
+    assert underruns == list(range(again.c + m.RESTORE - 1,
+                                   again.c + m.RESTORE + again.s))
 
 
-def test_same_pair_head_refuses_a_beat_next_to_the_drop():
+def test_head_pair_beat_next_to_the_drop_is_refused():
     case = mc.Case("same", t0=0x0000_0ABC_0000_0000, seed=14)
-    mc.same_pair_head_without_beats(case, 900, late=False)
-    beat = next(beat for beat in case.beats if beat.not_before == 906)
-    beat.not_before = 902
+    mc.same_pair_after_a_dropped_head(case, 900)
+    beat = next(beat for beat in case.beats if beat.not_before == 902)
+    beat.not_before = 900
     last = case.plan[-1]
     case.end = last["c"] + m.LATENCY + last["desc"].length + 40
     with pytest.raises(m.ModelError, match="within five cycles of the drop"):
         mc.build(case)
+
+
+@pytest.mark.parametrize("beam, step, gap", [(45, STEP_1G0, 20),
+                                             (55, m.STEP_MAX, 0)])
+def test_same_pair_with_the_framer_ahead(beam, step, gap):
+    case, shaper = hops_run()
+    active, again = [rec for rec in shaper.dwells if rec.desc.beam == beam]
+    assert (active.desc.dwell, again.desc.dwell) == (0, 0)
+    assert active.desc.step == step and active.desc.length == 185
+    assert again.c == active.c + 185 + gap
+    drop = pulses_between(shaper, "desc_drop", active.c, again.c)
+    assert drop == [active.c + 1]
+
+    # Most of X's beats are read while the queue head has X's pair
+    planned = {item["c"]: item for item in case.plan if item["desc"].beam == beam}
+    other = next(item["desc"] for item in case.plan
+                 if item["c"] == active.c + 92)
+    reads = [n for n in beat_reads(shaper, beam) if active.c - 200 < n < again.c]
+    count = -(-len(planned[active.c]["symbols"]) // 6)
+    own, head = reads[:count], reads[count:]
+    dropped = [n for n in beat_reads(shaper, other.beam) if n > active.c]
+    assert len([n for n in own if n > drop[0]]) > count // 2
+    assert own[-1] < dropped[0] and dropped[-1] < head[0]
+
+    # X takes no zeros, and Y's beats are discarded one pulse each
+    assert active.supply == planned[active.c]["symbols"]
+    assert not active.zero_moves
+    assert not pulses_between(shaper, "underrun", active.c, again.c)
+    assert sorted(pulses_between(shaper, "beat_drop", active.c,
+                                 again.c)) == dropped
+
+    # Z's first beats enter behind X's symbols and Z restores from them
+    save = active.c + m.RESTORE + active.s
+    assert head[0] < save
+    assert any(line.startswith(f"cycle {save}: ")
+               and line.endswith("symbols of the queue head kept")
+               for line in shaper.log)
+    assert again.supply == planned[again.c]["symbols"]
+    assert not again.zero_moves
 
 
 def test_beat_of_the_active_dwell_after_its_intake():

@@ -129,7 +129,7 @@ def main():
               f"{counts['mismatches']} mismatches, head symbols held in {counts['head_held']} "
               f"(at most {counts['head_most']}), A binding in {counts['narrow']}, "
               f"{counts['taken']} symbols taken, {counts['short_moves']} short moves with head symbols held, "
-              f"{counts['held']} cycles with a beat held for a head of the active pair, "
+              f"{counts['same_pair']} beats of the active pair written as the head's, "
               f"{counts['leftover_discards']} leftover discards, {counts['kept_saves']} saves keeping head symbols, "
               f"{counts['head_discards']} head-drop discards ({counts['head_beats']} with a beat waiting), "
               f"{counts['next_discards']} head-drop discards during intake ({counts['next_beats']} with a head beat written)")
@@ -138,6 +138,7 @@ def main():
     figures = (f"{len(runs) - len(DIRECTED)} runs and {len(DIRECTED)} directed, {totals.get('checked', 0)} cycles, "
                f"{totals.get('room_checked', 0)} room and {totals.get('next_checked', 0)} room_next comparisons, "
                f"{totals.get('taken', 0)} symbols taken, {totals.get('mismatches', 0)} mismatches, "
+               f"{totals.get('same_pair', 0)} beats of the active pair written as the head's, "
                f"{totals.get('leftover_discards', 0)} leftover discards, "
                f"{totals.get('kept_saves', 0)} saves keeping head symbols, "
                f"{totals.get('head_discards', 0)} head-drop discards, "

@@ -158,3 +158,9 @@ name    = "room_active_pair_after_other_beat"
 patch   = "tests/faults/room_active_pair_after_other_beat.patch"
 command = "make top-room"
 says    = "written, expected to be discarded"
+
+[[fault]]
+name    = "room_same_pair_waits"
+patch   = "tests/faults/room_same_pair_waits.patch"
+command = "make top-room"
+says    = "waited with a room of"

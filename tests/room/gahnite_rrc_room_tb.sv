@@ -83,7 +83,7 @@ module gahnite_rrc_room_tb;
   int head_most;
   int narrow_cycles;
   int short_moves;
-  int held_cycles;
+  int same_pair_beats;
   int taken;
   int leftover_discards;
   int kept_saves;
@@ -103,7 +103,7 @@ module gahnite_rrc_room_tb;
     head_most         = 0;
     narrow_cycles     = 0;
     short_moves       = 0;
-    held_cycles       = 0;
+    same_pair_beats   = 0;
     taken             = 0;
     leftover_discards = 0;
     kept_saves        = 0;
@@ -146,7 +146,6 @@ module gahnite_rrc_room_tb;
       bit    beat_active;
       bit    beat_next;
       bit    beat_taken;
-      bit    beat_held;
       bit    pair_active;
       bit    pair_head;
       bit    beat_lost;
@@ -231,25 +230,26 @@ module gahnite_rrc_room_tb;
                              fit_next, write_count, expected_next, after));
       end
 
-      // Beat read this cycle, kept apart when it belongs to the head. A head
-      // with the active dwell's pair holds the beats of that pair back.
+      // Beat read this cycle and its part. A beat of the active dwell's pair
+      // read after a beat of another pair can only be the queue head's, and
+      // is discarded when the head has another pair. Beats wait only for room.
       pair_active = beat_beam == active_beam && beat_dwell == active_dwell;
       pair_head   = head_valid && beat_beam == head_beam && beat_dwell == head_dwell;
-      beat_held   = intake && pair_active && head_valid && head_beam == active_beam && head_dwell == active_dwell;
-      beat_active = intake && pair_active && !passed && !beat_held;
-      beat_next   = intake && pair_head && !pair_active;
+      beat_active = intake && pair_active && !passed;
+      beat_next   = intake && pair_head && !beat_active;
       beat_taken  = beat_active || beat_next || (!intake && pair_head);
       beat_lost   = drop_all || (drop_next && beat_next);
-      if (beat_held && symbol_beat)
-        held_cycles++;
-      if (beat_held && (write || beat_discard))
-        mismatch($sformatf("beat of beam %0d dwell %0d read, expected to wait at the FIFO head", beat_beam, beat_dwell));
-      else if (beat_discard && beat_taken)
+      room_used   = beat_next ? expected_next : expected;
+      if (write && beat_next && pair_active)
+        same_pair_beats++;
+      if (beat_discard && beat_taken)
         mismatch($sformatf("beat of beam %0d dwell %0d discarded, expected to go to the gearbox", beat_beam, beat_dwell));
       else if (write && !beat_taken)
         mismatch($sformatf("beat of beam %0d dwell %0d written, expected to be discarded", beat_beam, beat_dwell));
+      else if (symbol_beat && beat_taken && !write && int'(write_count) <= room_used)
+        mismatch($sformatf("beat of beam %0d dwell %0d waited with a room of %0d for %0d symbols after the %s",
+                           beat_beam, beat_dwell, room_used, write_count, after));
       if (write) begin
-        room_used = beat_next ? expected_next : expected;
         if (int'(write_count) > room_used)
           mismatch($sformatf("beat of %0d symbols written with a room of %0d after the %s",
                              write_count, room_used, after));
@@ -317,8 +317,8 @@ module gahnite_rrc_room_tb;
   end
 
   final
-    $display("ROOM %s checked=%0d mismatches=%0d room_checked=%0d next_checked=%0d head_held=%0d head_most=%0d narrow=%0d taken=%0d short_moves=%0d held=%0d leftover_discards=%0d kept_saves=%0d head_discards=%0d head_beats=%0d next_discards=%0d next_beats=%0d",
-             bench.test, checked, mismatches, room_checked, next_checked, head_cycles, head_most, narrow_cycles, taken, short_moves, held_cycles,
+    $display("ROOM %s checked=%0d mismatches=%0d room_checked=%0d next_checked=%0d head_held=%0d head_most=%0d narrow=%0d taken=%0d short_moves=%0d same_pair=%0d leftover_discards=%0d kept_saves=%0d head_discards=%0d head_beats=%0d next_discards=%0d next_beats=%0d",
+             bench.test, checked, mismatches, room_checked, next_checked, head_cycles, head_most, narrow_cycles, taken, short_moves, same_pair_beats,
              leftover_discards, kept_saves, head_discards, head_beats, next_discards, next_beats);
 
 endmodule
