@@ -10,17 +10,24 @@ the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
 ![Routed top, run T25: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t25_layout.png)
 
-**Status: both levels of the current RTL give SIGNOFF PASS.** Reports
-of fast dwells taking zeros led to the two gearbox changes of section "RTL
-freeze", and every RTL run of both testbenches passes with their cases.
-Run T25 laid out the current RTL in the frozen outline (record "Run
-T25"). Its top gives SIGNOFF PASS, 31 passed, in a whole run of
-`signoff run signoff/gahnite_rrc.toml` after the run with `--record` that
-wrote its figures to `runs/signoff.csv`. Its lane, that of run L5, gives SIGNOFF PASS, 28 passed. No release has
-been cut from it: release 1.1 (run T17's layout, the RTL before both
-changes) is the last release made from a clean checkout (section
-"Release"). The records "Run T14" to "Run T25" in `runs/` give the
-closure.
+**Status: not signed off.** The RTL holds three changes made after the
+freeze for reports of fast dwells taking zeros (section "RTL freeze"), and
+every RTL run of both testbenches passes with their cases. The third, the
+parser mend of commit c561fa4, is in the RTL but in no layout. The last
+finished layout is run T25 (record "Run T25", commit 34212284), of the RTL
+of commit 5f2a26c, which still makes a beat of the active dwell's pair
+wait while the queue head has that pair: in the hops run's two
+framer-ahead cases that RTL underruns for 136 and 167 cycles and its
+dwells take zeros from then on. Run T25's top gives SIGNOFF PASS, 31
+passed, in a whole run of `signoff run signoff/gahnite_rrc.toml` after
+the run with `--record` that wrote its figures to `runs/signoff.csv`, and
+its lane, that of run L5, gives SIGNOFF PASS, 28 passed; but those were
+not one `make signoff` run, and its skew schedule table misses on
+`u_coef_bank_4`, so it is not signed off as the requirements define it.
+No release has been cut from it: release 1.1 (run T17's layout, the RTL
+before the three changes) is the last release made from a clean checkout
+(section "Release"). The records "Run T14" to "Run T25" in `runs/` give
+the closure.
 
 ## Targets and results
 
@@ -29,13 +36,15 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
 run T25 are from its sign-off run and the project's scripts on its final
 layout; each row names its run. The commit is the one that landed the
 figure's flow or bench; run T25's layout was made with the RTL of commit
-5f2a26c and the stage scripts of commit bd233ae.
+5f2a26c and the stage scripts of commit bd233ae, so its figures are not
+those of the current RTL, whose parser mend (c561fa4) no layout holds.
+Figures marked RTL are of the current RTL (commit 98aa8af).
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, 79f7630 |
-| Underruns in the workload | 0 | . | 0; also 0 in the hops run's fast starts, beam entry packets and descriptors among a dwell's first beats (right behind another dwell and after a gap, 2.0 to 3.2 GBd), six non-symbol beats from the restore and eight inside 3.2 GBd dwells | workload e91ad2c, hops 5f2a26c |
+| Underruns in the workload | 0 | . | 0 (RTL); also 0 in the hops run's fast starts, beam entry packets and descriptors among a dwell's first beats (right behind another dwell and after a gap, 2.0 to 3.2 GBd), six non-symbol beats from the restore, eight inside 3.2 GBd dwells, and two framer-ahead cases with a queue head of the active dwell's pair after a dropped descriptor (1.0 and 3.2 GBd), whose active dwells underrun for 136 and 167 cycles on the RTL of 5f2a26c that run T25 laid out | workload e91ad2c, hops 98aa8af |
 | Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +8.4 ps (signoff) | L5 d12ae6b, T25 bd233ae |
 | Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +30.4 ps SS, +12.0 ps FF, worst of both modes (signoff) | L5, T25 |
 | Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 568.8 ps at the latest clk_core sink, `stat_bad_pkt` (own script) | L5, T25 |
@@ -52,8 +61,8 @@ figure's flow or bench; run T25's layout was made with the RTL of commit
 | Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.37% VDD, 1.30% VSS (signoff) | L5, T25 |
 | DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T25 |
 | Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 28,335 placed standard cells | L1 ca54b58, T25 |
-| Coverage | 90% lines and branches | 100% | 98.4% lines, 96.5% branches (signoff, RTL) | e91ad2c, 5f2a26c |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 19 of 20 (signoff); survivor 14 is caught by the root gate simulation and sign-off's fault `root_gate_test_enable`, survivors 6 and 93 by no run (Gahnite-RRC verification, section 3) | e91ad2c, 5f2a26c |
+| Coverage | 90% lines and branches | 100% | 98.4% lines, 96.5% branches (signoff, RTL) | e91ad2c, 98aa8af |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 19 of 20 (signoff); survivor 14 is caught by the root gate simulation and sign-off's fault `root_gate_test_enable`, survivors 6 and 93 by no run (Gahnite-RRC verification, section 3) | e91ad2c, 98aa8af |
 
 `TAPS` is 12, the value nearest the 24,000-cell lane estimate. The lane
 cannot reach the estimate at any accepted span, and no logic was added.
@@ -62,9 +71,10 @@ cannot reach the estimate at any accepted span, and no logic was added.
 
 Closed: the specification and interface, the review table (rows R1 to
 R11, S1 to S5 and T1 to T8), the reference model and both testbenches
-(every RTL run passes), the full RTL (frozen, with both gearbox changes),
-the lane taken to GDS and signed off (run L5), and the top of the current
-RTL taken to GDS and signed off (run T25): clean routing, LVS, DRC, IR
+(every RTL run passes), the full RTL (frozen, with both gearbox changes and the parser mend),
+the lane taken to GDS with SIGNOFF PASS (run L5), and the top of the RTL
+of 5f2a26c, before the parser mend, taken to GDS with SIGNOFF PASS (run
+T25): clean routing, LVS, DRC, IR
 drop, gate-level simulation, structure and equivalence, setup and hold in
 both modes at every corner, the electrical limits, the clock-pin slew, the
 port skew and the faults. The project's own checks (scan shift, four-state,
@@ -132,12 +142,15 @@ Open:
   pair has been read during a dwell's intake, no later beat counts as the
   active dwell's, so a stray beat in the middle of a dwell makes it lose
   every later beat and take zeros (Gahnite-RRC interface, section 6.4).
-  With a queue head of the active dwell's pair after dropped
-  descriptors, the active dwell's late beats are taken as the head's.
+  Where a framer leaves out a dropped dwell's beats, the beats of a
+  following dwell with the active dwell's pair read during the intake
+  count as the active dwell's and are discarded as its leftover.
 - The gearbox's rooms do not reach a port, so sign-off's bench runs do not
   see a room counted before a discard. The room check (`make top-room`)
   compares both rooms, both fits and every symbol taken in every cycle and
-  catches the seven room faults, as sign-off faults. The head-drop discard
+  catches the eight room faults, as sign-off faults. Only the hops run
+  sends a beat of the active dwell's pair in as the queue head's (12
+  beats), and the check would not fail if no run did. The head-drop discard
   outside the intake is met only in its directed run, with a reload of
   `sf_time` that the model does not follow, and a head drop during the
   intake with a head beat waiting and none of its symbols held is met by
@@ -212,7 +225,7 @@ from a report, a review or a failing test. With the RTL of run T10 the top
 floorplan script gives, at the planned 52% utilization, a die of
 433.080 x 218.970 um, 94,831 um2 (core 428.760 x 214.650 um, run T10).
 
-Two changes have been made since, both for reports of fast dwells taking
+Three changes have been made since, all for reports of fast dwells taking
 zeros. The first made the gearbox 32 symbols deep, counts the room that it
 offers the parser after the cycle's own restore, move or discard, and
 registers each cycle's shift one cycle ahead (commits 0d145c4, 4934fa0 and
@@ -224,7 +237,13 @@ longer leaves its restore or first moves short, also right behind another
 dwell (Gahnite-RRC interface, sections 4 and 6.4). The hops run of the top
 testbench holds each case, and each underruns on the RTL before the change.
 The review of the changed architecture is rows T1 to T8 of the design
-review.
+review. A third change, in the parser (commit c561fa4), routes a beat of
+the active dwell's pair by the order rule alone while the queue head has
+that pair, so the active dwell keeps its own beats and the head's beats go
+in behind them (interface, section 6.4). The hops run's two framer-ahead
+cases of that kind underrun for 136 and 167 cycles with the earlier wait
+planted, and pass on the RTL. No layout holds this change yet: run T25 laid out
+the RTL before it.
 
 The select path departs from the one that the requirements describe. The
 accumulator's carry is registered one cycle ahead of the shift, so the
@@ -325,8 +344,8 @@ commit 189fdaf passes the top's sign-off on run T19's finishing database
 (run T22), but no clean run of that commit was made before the RTL
 changed. Runs T23 and T24 laid out the first gearbox repair, and their
 tops failed sign-off (run T23 on static drop, die area and record, run
-T24 on electrical and record). Run T25, of the current RTL, passes at both
-levels in the main checkout, but it is not a release: no clean checkout
+T24 on electrical and record). Run T25, of the RTL of 5f2a26c, before the parser
+mend, passes at both levels in the main checkout, but it is not a release: no clean checkout
 of its commit has been built with `make signoff` from an empty folder, so
 release 1.1 stays the last release.
 
