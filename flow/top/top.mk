@@ -134,6 +134,9 @@ $(TOP_FINAL) &: $(call stamps,$(TOP_ECO) flow/top/hold_trim.tcl $(LANE)/7_final.
 	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_shift_TT,TRIM_STEP=check TRIM_MODE=shift TRIM_CORNER=TT)
 	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_4_check_shift_FF,TRIM_STEP=check TRIM_MODE=shift TRIM_CORNER=FF)
 	$(call openroad_run,top,$(TOP),flow/top/hold_trim.tcl,7_final,TRIM_STEP=final)
+	@# The SPEF is copied from the ECO stage with its date, which is older
+	@# than the stamps above, so make would run the trim again every time.
+	@touch $(TOP)/7_final.spef
 
 # One run of the ECO stage; DRT-1231 lists its pins for the next run
 .PHONY: top-eco-run
