@@ -11,13 +11,13 @@ hold of run T7 is from before its hold repair. The top's final figures of
 runs T9 and T10 are from flat timing of the routed top with the routed lanes (setup
 at SS, hold at FF, func mode). Run T11's final
 figures are from its sign-off run, in func mode, and those of runs T12 to
-T14, T14b, T16, T16b, T17, T18, T19, T22, T23, T24 and T25 from their sign-off runs, with the worst hold of both
-modes at every corner. The route figures of runs T15, T16, T18, T19, T23, T24 and T25 are setup on the extracted wires
+T14, T14b, T16, T16b, T17, T18, T19, T22, T23, T24, T25 and T26 from their sign-off runs, with the worst hold of both
+modes at every corner. The route figures of runs T15, T16, T18, T19, T23, T24, T25 and T26 are setup on the extracted wires
 before the skew schedule's ECO, as for the earlier route rows. Runs T5 and T6, clock tree
 trials on the lane's placed abstract, are described in their record and
 left out of the table, as are runs T20 and T21, trials of the top's ECO
 stage without a whole sign-off. Run T22 is the ECO stage of commit 189fdaf on
-run T19's finishing database, so its earlier stages are run T19's. Run T23, the first layout of the repaired gearbox, failed the top's sign-off on the static drop, the die area and the record; its final row is from that sign-off run. Run T24 lays out the same RTL in the frozen outline with the lanes' own M6 straps; its top failed sign-off on electrical and the record. Run T25 lays out the RTL with the two-part gearbox in that outline and grid; its top passed sign-off. Overflow is the global router's count, and DRC the
+run T19's finishing database, so its earlier stages are run T19's. Run T23, the first layout of the repaired gearbox, failed the top's sign-off on the static drop, the die area and the record; its final row is from that sign-off run. Run T24 lays out the same RTL in the frozen outline with the lanes' own M6 straps; its top failed sign-off on electrical and the record. Run T25 lays out the RTL with the two-part gearbox in that outline and grid; its top passed sign-off. Run T26 lays out the RTL with the parser's same-pair routing in the same outline and grid; both levels passed sign-off and the project's scripts in one make signoff run. Overflow is the global router's count, and DRC the
 detailed router's. Area is the standard-cell area that OpenROAD reports. The
 last column names the record of the run by its title.
 
@@ -90,4 +90,10 @@ last column names the record of the run by its title.
    T25   gahnite_rrc  route        -15.3     .           .       0          0     .          Run T25
    T25   gahnite_rrc  finishing    .         .           +12.1   .          0     47,575     Run T25
    T25   gahnite_rrc  final        +8.4      0           +12.0   0          0     47,580     Run T25
+   T26   gahnite_rrc  placement    -7.6      -7.6        .       .          .     47,157     Run T26
+   T26   gahnite_rrc  clock tree   -14.2     -14.2       .       .          .     47,323     Run T26
+   T26   gahnite_rrc  global route -6.1      -6.1        .       0          .     47,424     Run T26
+   T26   gahnite_rrc  route        -1.0      .           .       0          0     .          Run T26
+   T26   gahnite_rrc  finishing    .         .           -24.0   .          0     47,593     Run T26
+   T26   gahnite_rrc  final        +12.9     0           +4.9    0          0     47,604     Run T26
    ===== ============ ============ ========= =========== ======= ========== ===== ========== ============================
