@@ -9,19 +9,21 @@ instances, one per polarization. The ports and their behaviour are
 specified in Gahnite-RRC interface, and the design, its clocking and its
 floorplan in Gahnite-RRC specification.
 
-These notes describe the layouts that release 1.2 is to hand off: the lane
-layout of run L5 and the top layout of run T18, built with the stage
-scripts of commits e9692c4 and c6d3170 (record "Run T18"). Release 1.2's
-own clean run has not been made. Run T18 has the floorplan, pins and
-power grid of release 1.1 (run T17, commit 0a6e1cb). It differs in its
-timing views, whose setup and hold arcs now carry the on-chip variation
-derates (section 2.1). Both levels give SIGNOFF PASS in run T18, as they
-did in release 1.1.
+These notes describe the final lane layout of run L5 and the final top
+layout of run T26 (record "Run T26"). Run T26 lays out the RTL of commit
+c561fa4 with the stage scripts of commit bd233ae, in the outline,
+floorplan, pins and power grid of runs T24 and T25. For run T26 the lane
+was rebuilt from the same files and gives run L5's figures. Both levels
+give SIGNOFF PASS in one ``make -k -j2 THREADS=7 signoff`` run (top 31
+groups passed, lane 28), and every project script passes on the final
+layouts, the skew schedule table included. That run was made in the main
+checkout, not from a clean checkout, and no release has been made from
+run T26. Release 1.1, of run T17's top, is the last release.
 
-Every measured figure below names its run: run T18 for the top and run L5
+Every measured figure below names its run: run T26 for the top and run L5
 for the lane. Pins, supply straps, keep-outs and macro placements are read
 from each level's layout by ``scripts/integration_figures.py``, whose
-output is kept in ``runs/top_t18_integration_figures.txt`` and
+output is kept in ``runs/top_t26_integration_figures.txt`` and
 ``runs/rrc_lane_l5_integration_figures.txt``. Positions are in um from the
 lower left corner of the level. Figures marked estimate rest on the SRAMs'
 timing views, which exist for the typical corner only, or on the SRAM
@@ -36,18 +38,18 @@ placed standard cells without fillers and tap cells, tie cells included.
 .. table:: Size of the block
 
    ============================ ==================== ==================== ======================
-   Item                         Top, run T18         Lane, run L5         Block
+   Item                         Top, run T26         Lane, run L5         Block
    ============================ ==================== ==================== ======================
    outline (um)                 433.080 x 218.970    44.928 x 84.000      433.080 x 218.970
    core inset from the edge     2.160 um             1.080 um west and    .
                                                      east, 0.540 um south
                                                      and 0.570 um north
-   placed standard cells        25,399               13,360 in each lane  132,279 (25,399 +
+   placed standard cells        28,445               13,360 in each lane  135,325 (28,445 +
                                                                           8 x 13,360)
    SRAM macros                  11                   none                 11
    ============================ ==================== ==================== ======================
 
-The macros are placed as below (run T18), each row of lanes with its banks
+The macros are placed as below (run T26), each row of lanes with its banks
 on their west side. The corner given is the lower left corner of each
 macro.
 
@@ -71,10 +73,10 @@ macro.
 
 ``make handoff`` writes the views of each level from its final layout into
 ``build/handoff/rrc_lane/`` and ``build/handoff/gahnite_rrc/``, where NAME
-below is ``rrc_lane`` or ``gahnite_rrc``. For release 1.2 they are to come
-from the final layouts of runs T18 and L5; ``make handoff`` was not run on
-run T18's layout. The table gives each file, how it is
-made and what it serves.
+below is ``rrc_lane`` or ``gahnite_rrc``. ``make handoff`` was run on the
+final layouts of runs T26 and L5 in the main checkout, not from a clean
+checkout, and wrote every file below. Its views are therefore not release
+views. The table gives each file, how it is made and what it serves.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -159,50 +161,56 @@ specification, section 6.1).
 OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it
 builds a model, so its setup and hold arcs hold the block's clock latency
 and data delay without the 5% on-chip variation, and a parent that derates
-only delay arcs never adds it back. From release 1.2 each check arc of every
-input is timed again with the derates on and written over the model's
+only delay arcs never adds it back. Each check arc of every input is
+therefore timed again with the derates on and written over the model's
 value. The same paths timed without derates must first give the model's
 own value, or the view is not written. The lane views that the top reads
 and the hand-off views of both levels are written this way. In the lane's
-views of run T18 (the layout of run L5) 1,464 check values were replaced,
-and the largest change was a setup arc of ``lane_rst_n``: +16.6 ps at SS,
-+11.9 ps at TT and +9.3 ps at FF. In the top's views of run T18, 730 values
-were replaced. The largest change was +44.7 ps at SS, on the setup arc of
-``s_axis_tdata[124]``, which rests on the FIFO macro's typical view and is
-therefore an estimate, and +23.6 ps at FF, on the hold arc of
-``sf_time[26]``.
+views of run L5 1,464 check values were replaced, and the largest change
+was a setup arc of ``lane_rst_n`` (+16.6 ps at SS, +11.9 ps at TT and
++9.3 ps at FF). The lane rebuilt for run T26 gives the same figures. In the
+top's hand-off views of run T26, 730 values were replaced in each mode and
+corner. The largest change at SS was on the setup arc of
+``s_axis_tdata[122]``, +41.1 ps in func mode and +53.6 ps in shift mode,
+which rests on the FIFO macro's typical view and is therefore an estimate.
+At FF it was on the hold arc of ``sf_time[37]``, +22.4 ps in func mode and
++29.5 ps in shift mode.
 
 The lane views still differ from flat timing of the same layout. The table
-``runs/top_t18_lane_views.txt``, written by ``scripts/lane_view_compare.tcl``
+``runs/top_t26_lane_views.txt``, written by ``scripts/lane_view_compare.tcl``
 and ``scripts/lane_view_compare.py`` (``make lane-view-compare``), gives the
-worst setup and hold slack at every lane pin of run T18 with the lanes read
+worst setup and hold slack at every lane pin of run T26 with the lanes read
 from their views and flat, in both modes at SS and FF. The table below gives
 the largest difference of each class of lane pin, flat minus view, so that a
 negative figure is a view that reads the slack too high. For the scan pins
 the port budget's reference register differs between the two models in
 shift mode, and the figure in parentheses takes that difference out.
 
-.. table:: Lane views against flat timing, run T18 (ps)
+.. table:: Lane views against flat timing, run T26 (ps)
 
    ======================== ====================== ======================
    Class of lane pin        Setup                  Hold
    ======================== ====================== ======================
-   ``coef_data``            +9.2 (shift SS)        -12.6 (SS)
-   ``win_data``,            -33.6 (FF)             +36.1 (SS)
+   ``coef_data``            +9.2 (SS)              -12.6 (SS)
+   ``win_data``,            -19.1 (SS)             +14.9 (FF)
    ``win_offset``
-   ``in_valid``             -21.0 (SS)             +20.9 (SS)
-   ``lane_rst_n``           -38.5 (FF)             +38.2 (SS)
-   ``smp_data``,            +18.8 (SS)             -33.8 (SS)
+   ``in_valid``             -13.5 (SS)             +8.6 (FF)
+   ``lane_rst_n``           -14.3 (SS)             +9.9 (FF)
+   ``smp_data``,            +18.9 (SS)             -31.3 (SS)
    ``smp_valid``
-   ``scan_in``              +22.8 (shift FF)       -19.0 (shift FF)
-                            (+8.6)                 (-12.5)
-   ``scan_out``             +29.9 (shift SS)       -38.7 (shift SS)
-                            (+18.0)                (-33.0)
+   ``scan_in``              +20.3 (shift FF)       -19.0 (shift FF)
+                            (+8.6)                 (-12.3)
+   ``scan_out``             +22.2 (shift SS)       -37.9 (shift SS)
+                            (+16.8)                (-33.3)
    ======================== ====================== ======================
 
-``scan_en`` is untimed in both models. Most of the largest differences are
-at ``u_lane_7``. At the output register of ``smp_valid``, where flat timing
-reads the top's worst hold (+6.2 ps at FF), the view reads 16.5 ps more. Two properties of
+``scan_en`` is untimed in both models. The largest differences are spread
+over the lanes. Flat timing's worst hold in run T26 is not at a lane pin
+(+4.9 ps at FF in func mode, at a read address pin of the lower FIFO macro,
+an estimate, and +0.2 ps at FF in shift mode, at
+``u_dwell_seq.time_q[24]``). At the lane outputs flat timing reads hold
+down to +22.6 ps at FF, and there the views read up to 17.1 ps more
+(``u_lane_6/smp_valid``). Two properties of
 the views can make such differences, and neither was measured on its own.
 The setup and hold arcs are single values found for an ideal edge at the
 pin, so a slow edge at the pin is not in them, and each clock-to-output arc
@@ -219,7 +227,7 @@ the east edge, and time, status, clocks, reset and test are on the south
 edge. The north edge has no signal pin. Every position below is the centre
 of the pin along its edge, which lies on a routing track. The top's 433
 signal pins (133 west, 193 east and 107 south) are placed as below
-(run T18).
+(run T26).
 
 .. table:: Top pins
 
@@ -242,7 +250,7 @@ signal pins (133 west, 193 east and 107 south) are placed as below
 
 ``clk_sym`` and ``rst_sym_n`` lie between ``s_axis_tdata[63]`` and
 ``s_axis_tdata[64]``. The scan ports of each chain lie side by side, at the
-positions below (run T18).
+positions below (run T26).
 
 .. table:: Scan ports of the top
 
@@ -312,13 +320,13 @@ and are not seen at the ports.
 
 ``clk_core`` enters on the south edge under the middle of the lane array
 (x 290.460) and reaches the test clock mux ``u_clk_mux_core`` in the spine
-above it, at x 289.764 (run T18). ``clk_sym`` enters on the west edge
+above it, at x 289.764 (run T26). ``clk_sym`` enters on the west edge
 beside the FIFO macros and passes ``u_clk_mux_sym``, which stands just east
 of them. Behind the core mux, the eight root gates ``u_root_gate_0`` to
 ``u_root_gate_7`` stand in the spine, each within
-4.4 um of the ``clk_lane`` pin of its lane, and drive the generated clocks
-``clk_lane0`` to ``clk_lane7``. On the final layout of run T18 the gates of
-lanes 0, 3, 4 and 7 are ``ICGx3_ASAP7_75t_R`` and the others
+1.4 um of the ``clk_lane`` pin of its lane, and drive the generated clocks
+``clk_lane0`` to ``clk_lane7``. On the final layout of run T26 the gates of
+lanes 2 and 6 are ``ICGx3_ASAP7_75t_R`` and the others
 ``ICGx2_ASAP7_75t_R``. Their enable is a register of the dwell sequencer,
 which opens them for a dwell and closes them once the lane pipelines have
 emptied. They are held open while
@@ -331,51 +339,50 @@ skew schedule, so the lane registers are clocked at offset 0.
 
 The insertion delay of ``clk_core`` must not exceed 600 ps at SS, the figure
 that matches the serializer. The table gives the arrivals on the final
-layout of run T18, from the arrival tables that the views stage writes for
+layout of run T26, from the arrival tables that the views stage writes for
 the skew schedule. They take the latest rising arrival at each clock pin,
 with the SDC's driving cell on the clock port and without the on-chip
 variation derates. A lane counts as the arrival at its ``clk_lane`` pin
 plus the lane's own mean delay from its timing view.
 
-.. table:: Clock arrivals of ``clk_core``, run T18
+.. table:: Clock arrivals of ``clk_core``, run T26
 
    ============================================================ ========= =========
    Clock pins                                                   SS (ps)   FF (ps)
    ============================================================ ========= =========
-   ordinary registers, mean (the reference of the schedule)     532.2     318.2
-   output registers of ``smp_data`` and ``smp_valid``, mean     530.5     300.4
-   lane registers, mean                                         534.9     294.1
-   accumulator registers, mean                                  472.1     273.8
-   coefficient banks and beam table, mean                       432.0     234.1
-   latest clock pin (``lane_offset[15]``)                       585.2     366.1
+   ordinary registers, mean (the reference of the schedule)     546.6     320.3
+   output registers of ``smp_data`` and ``smp_valid``, mean     551.3     311.7
+   lane registers, mean                                         545.4     298.6
+   accumulator registers, mean                                  488.3     277.7
+   coefficient banks and beam table, mean                       444.0     239.0
+   latest clock pin (``restore_step[18]``)                      598.9     356.6
    ============================================================ ========= =========
 
 The project's clock report, which takes each clock pin midway between its
-early and late arrival with the derates on, as sign-off does, gives 565.0 ps
-at the same pin at SS (run T18). Against the mean of the ordinary registers
+early and late arrival with the derates on, as sign-off does, gives 581.8 ps
+at the same pin at SS (run T26). Against the mean of the ordinary registers
 every group of the skew schedule lies within 15 ps of its offset at SS in
-run T18. The lanes lie at -0.6 to +7.1 ps against offset 0, the
-accumulator registers at -61.1 to -58.4 ps against -60 ps, and the
-coefficient banks at -105.6 to -97.5 ps and the beam table at -102.1 ps
+run T26. The lanes lie at -6.5 to +4.0 ps against offset 0, the
+accumulator registers at -59.3 to -57.0 ps against -60 ps, and the
+coefficient banks at -106.6 to -96.0 ps and the beam table at -106.8 ps
 against -100 ps. The schedule table of the hand-off gives every group at
 SS and FF.
 
 The chip balances the serializer's clock against the output registers. The
 port budgets count from the registers at the ports, whose mean arrival in
-sign-off (run T18) is 514.5 ps at SS and 307.4 ps at FF for ``clk_core``,
-and 271.7 ps and 145.4 ps for ``clk_sym``. Inside the lane the clock reaches
+sign-off (run T26) is 530.0 ps at SS and 310.8 ps at FF for ``clk_core``,
+and 275.6 ps and 145.3 ps for ``clk_sym``. Inside the lane the clock reaches
 the port registers after 170.3 ps at SS and 90.3 ps at FF on average,
 counted from the driver that sign-off puts on ``clk_lane`` (run L5). Every
 port register lies within 50 ps of the mean of its clock at every corner.
-The farthest in run T18 is the output register of ``smp_data[11]``,
-41.6 ps after the mean at SS and 29.2 ps after it at TT, and at FF the
-register of ``smp_data[67]``, 28.1 ps before it. For ``clk_sym`` the
-farthest lies 4.7 ps from the mean.
+The farthest in run T26 is the output register of ``smp_data[114]``,
+27.1 ps after the mean at SS, 22.9 ps after it at TT and 17.6 ps after it
+at FF. For ``clk_sym`` the farthest lies 1.3 ps from the mean.
 
 4.3 Skew schedule
 -----------------
 
-The skew schedule table (``runs/top_t18_skew_schedule.txt``, written by
+The skew schedule table (``runs/top_t26_skew_schedule.txt``, written by
 ``scripts/skew_schedule.py`` from the final layout's clock arrivals) gives
 each group of Gahnite-RRC specification, section 6.3, with its intended
 offset, its measured offset at SS and FF, the criterion by which it is
@@ -392,10 +399,10 @@ The FIFO read clocks and the lanes are judged by every pin too, because
 each macro pin and each lane is placed by a branch of its own. The window,
 output and ordinary registers stay at offset 0 on many leaves, so their
 spread is skew outside the schedule, which is held to 100 ps in each domain
-(77.6 ps for ``clk_core`` in run T18). Only their mean is held to 15 ps, and
-the table names their earliest and latest register. In run T18 the window
-registers lie between -23.5 and +15.7 ps around a mean of -5.6 ps, and the
-output registers between -23.0 and +36.0 ps around -1.6 ps.
+(73.3 ps for ``clk_core`` in run T26). Only their mean is held to 15 ps, and
+the table names their earliest and latest register. In run T26 the window
+registers lie between -22.8 and +43.3 ps around a mean of -9.3 ps, and the
+output registers between -4.3 and +22.6 ps around +4.7 ps.
 
 The table also gives the separation on the select path of Gahnite-RRC
 specification, section 6.2, from the accumulator registers to the shift
@@ -428,7 +435,7 @@ resets are held released.
 ========
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). The
-grid of each level is given below (runs T18 and L5). Widths and pitches
+grid of each level is given below (runs T26 and L5). Widths and pitches
 are those of each net's straps, and the straps of the two nets alternate.
 
 .. list-table:: Power grid
@@ -446,14 +453,18 @@ are those of each net's straps, and the straps of the two nets alternate.
    * - top
      - M1 and M2 rails 0.018 um wide under every row, M5 straps 0.120 um
        wide and M6 straps 0.288 um wide, both at a pitch of 5.4 um, and M7
-       straps 0.544 um wide at a pitch of 10.8 um. The M6 and M7 straps
-       cross every lane and SRAM, and the M5 straps cross the SRAMs and
-       stop 0.57 to 1.50 um short of the lanes.
+       straps 0.544 um wide at a pitch of 10.8 um. Each lane has M6 straps
+       of its own, of the same width and pitch, with a ``VSS`` and a
+       ``VDD`` strap 0.192 um either side of its centre row, and the
+       core's M6 straps stop 0.53 to 4.46 um short of the lanes. The M6
+       and M7 straps cross every lane and SRAM, and the M5 straps cross the
+       SRAMs and stop 1.01 to 1.50 um short of the lanes.
      - 40 ``VDD`` straps from x 4.864 um and 40 ``VSS`` straps from x
        4.160 um, every 10.8 um on M7, each from y 2.151 to 216.819 um
 
-The lanes join the top's grid on M6 over their M5 straps, and the SRAMs'
-M4 supply pins join the top's M5 straps. The chip joins the block's M7
+Each lane joins the top's grid through its own M6 straps, which cross its
+M5 straps and join the M7 straps, and the SRAMs' M4 supply pins join the
+top's M5 straps. The chip joins the block's M7
 straps from above. The static drop limit of 3% per rail is shared between
 the levels, because a lane's drop adds to the top's at its M6 connection.
 The whole 3% is spent inside the block, so the chip's grid must hold the
@@ -467,14 +478,14 @@ sign-off measured.
    Level   Share  VDD      VSS      Run
    ======= ====== ======== ======== ================
    lane    1.0%   0.44%    0.41%    L5
-   top     2.0%   1.77%    1.90%    T18, estimate
+   top     2.0%   1.37%    1.30%    T26, estimate
    ======= ====== ======== ======== ================
 
 The top's figures are estimates, because they rest on the macro powers of
 Gahnite-RRC specification, section 10.1. With no dwell active the block's
-standard-cell power is 6.61% of its full-load figure, 7.32 of 110.69 mW,
-measured flat by the idle-ratio script on the final netlists of run T18
-with the activity of the workload and idle testbench runs.
+standard-cell power is 7.28% of its full-load figure, 8.12 of 111.54 mW,
+measured flat by the idle-ratio script on the final netlists of runs T26
+and L5 with the activity of the workload and idle testbench runs.
 
 7. Port budgets
 ===============
@@ -533,7 +544,7 @@ cross the block only on M8 and M9. The block keeps its standard cells
 2.160 um inside its edge, and its pins lie on the edge itself, on M4 on the
 west and east and on M5 on the south. The chip therefore keeps room outside
 those three edges to reach the pins. Inside the block the keep-outs below
-hold cells and wires out of the channels of the lane array (run T18).
+hold cells and wires out of the channels of the lane array (run T26).
 
 .. list-table:: Keep-outs inside the top
    :header-rows: 1
@@ -554,13 +565,14 @@ hold cells and wires out of the channels of the lane array (run T18).
        where a via would come too close to the lane's M3 obstruction
        (record "Run T10", section 5)
    * - power grid
-     - the top's M5 straps stop short of every lane, as section 6 gives
+     - the top's M5 straps and the core's M6 straps stop short of every
+       lane, as section 6 gives
    * - macro halos
      - none
 
 The spine between the two rows of the array, 10.824 um high, is the only
 channel without a placement blockage. It holds the eight root gates and
-the test clock mux of ``clk_core`` (run T18).
+the test clock mux of ``clk_core`` (run T26).
 
 10. Configuration before use
 ============================
@@ -598,9 +610,9 @@ because they clear asynchronously.
      - chain n runs from ``scan_in[n]`` to ``scan_out[n]``
 
 The chains are stitched by location at placement. The table gives their
-lengths, which the scan shift simulation counted on the final netlists of
-runs T18 and L5. An inverting
-chain gives the complement of its input at its output.
+lengths, traced by the scan shift check on the final netlists of runs T26
+and L5. An inverting chain gives the complement of its input at its
+output.
 
 .. table:: Scan chains
 
@@ -609,9 +621,10 @@ chain gives the complement of its input at its output.
    ========== ====================================== =========== ===========
    0 to 15    lane k holds chains 2k and 2k + 1      1,073       yes
    16         the top's ``clk_sym`` domain           56          no
-   17 to 19   the top's ``clk_core`` domain          1,047       yes
+   17, 18     the top's ``clk_core`` domain          1,142       no
+   19         the top's ``clk_core`` domain          1,141       yes
    ========== ====================================== =========== ===========
 
-The chains hold 20,365 flops in all, and the longest takes 1,073 shift
-cycles, 10.73 us at 100 MHz. Only the shift mode is timed. Capture cycles,
+The chains hold 20,649 flops in all, and the longest takes 1,142 shift
+cycles, 11.42 us at 100 MHz. Only the shift mode is timed. Capture cycles,
 with ``test_mode`` at 1 and ``scan_en`` at 0, are not a signed-off mode.

@@ -8,59 +8,51 @@ core clock (8 GS/s), for 1.0 to 3.2 GBd. It is built in ASAP7 as eight
 hardened lane partitions (`rrc_lane`) under a top (`gahnite_rrc`) that holds
 the eleven SRAMs, with a Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed top, run T25: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t25_layout.png)
+![Routed top, run T26: M2 grey, M4 orange, M6 green, M7 blue](runs/top_t26_layout.png)
 
-**Status: not signed off.** The RTL holds three changes made after the
-freeze for reports of fast dwells taking zeros (section "RTL freeze"), and
-every RTL run of both testbenches passes with their cases. The third, the
-parser mend of commit c561fa4, is in the RTL but in no layout. The last
-finished layout is run T25 (record "Run T25", commit 34212284), of the RTL
-of commit 5f2a26c, which still makes a beat of the active dwell's pair
-wait while the queue head has that pair: in the hops run's two
-framer-ahead cases that RTL underruns for 136 and 167 cycles and its
-dwells take zeros from then on. Run T25's top gives SIGNOFF PASS, 31
-passed, in a whole run of `signoff run signoff/gahnite_rrc.toml` after
-the run with `--record` that wrote its figures to `runs/signoff.csv`, and
-its lane, that of run L5, gives SIGNOFF PASS, 28 passed; but those were
-not one `make signoff` run, and its skew schedule table misses on
-`u_coef_bank_4`, so it is not signed off as the requirements define it.
-No release has been cut from it: release 1.1 (run T17's layout, the RTL
-before the three changes) is the last release made from a clean checkout
-(section "Release"). The records "Run T14" to "Run T25" in `runs/` give
-the closure.
+**Status: signed off (run T26).** Run T26 laid out the current RTL,
+with the three changes made after the freeze for reports of fast dwells
+taking zeros (section "RTL freeze"), in the frozen outline (record "Run
+T26"). One `make -k -j2 THREADS=7 signoff` at commit 74ca5ba gives
+SIGNOFF PASS at both levels (top 31 passed, lane 28 passed), and every
+project script passes, the skew schedule table included. That make
+followed `make lane` and `make top` in the same build folder, which was
+empty when they started, in the main checkout. No release has been cut
+from it: release 1.1 (run T17's layout, the RTL before the three changes)
+is the last release made from a clean checkout (section "Release"). The
+records "Run T14" to "Run T26" in `runs/` give the closure.
 
 ## Targets and results
 
 Figures are from the runs of the Gahnite-RRC run table in `runs/`, at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Top figures of
-run T25 are from its sign-off run and the project's scripts on its final
-layout; each row names its run. The commit is the one that landed the
-figure's flow or bench; run T25's layout was made with the RTL of commit
-5f2a26c and the stage scripts of commit bd233ae, so its figures are not
-those of the current RTL, whose parser mend (c561fa4) no layout holds.
-Figures marked RTL are of the current RTL (commit 98aa8af).
+run T26 are from its `make signoff` run, which ran sign-off and the
+project's scripts on its final layout; each row names its run. The commit
+is the one that landed the figure's flow or bench; run T26's layout was
+made with the RTL of commit c561fa4 and the stage scripts of commit
+bd233ae. Figures marked RTL are of the current RTL (commit 98aa8af).
 
 | Target | Limit | Lane `rrc_lane` | Top `gahnite_rrc` | Run, commit |
 |---|---|---|---|---|
 | Sample rate | 8 GS/s | . | 8.000 GS/s (testbench, RTL) | workload, e91ad2c |
 | Dwell start to first sample | 16 cycles | . | 14 cycles in every run | bench, 79f7630 |
-| Underruns in the workload | 0 | . | 0 (RTL); also 0 in the hops run's fast starts, beam entry packets and descriptors among a dwell's first beats (right behind another dwell and after a gap, 2.0 to 3.2 GBd), six non-symbol beats from the restore, eight inside 3.2 GBd dwells, and two framer-ahead cases with a queue head of the active dwell's pair after a dropped descriptor (1.0 and 3.2 GBd), whose active dwells underrun for 136 and 167 cycles on the RTL of 5f2a26c that run T25 laid out | workload e91ad2c, hops 98aa8af |
-| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +8.4 ps (signoff) | L5 d12ae6b, T25 bd233ae |
-| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +30.4 ps SS, +12.0 ps FF, worst of both modes (signoff) | L5, T25 |
-| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 568.8 ps at the latest clk_core sink, `stat_bad_pkt` (own script) | L5, T25 |
-| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 61.0 ps, clk_sym 2.7 ps (own script) | L5, T25 |
-| Skew schedule within 15 ps at SS | 15 ps | . | missed on one coefficient bank: `u_coef_bank_4` at -71.2 ps against -100 (13.8 ps outside); every other group within 15 ps, accumulator -58.0 to -55.7 ps against -60, output registers' mean -1.6 ps (own script, `runs/top_t25_skew_schedule.txt`) | T25 |
-| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 41.4 ps at `stat_bad_pkt` (signoff); clock-pin slew 54.3 ps at TT against 60 ps | L5, T25 |
-| Hold buffers | 8% lane, 10% top | 3.96% | 4.23% (2,284 cells) | L5, T25 |
-| SLVT cells | 35% | 0% | 1.38% (391 of 28,335) | L5, T25 |
-| Idle over full-load standard-cell power | 15% | . | 7.16% (own script, flat final netlists; 7.98 over 111.31 mW) | T25 |
-| Utilization | 58% lane, 52% top | 57.7% | 51.7% (own script) | L5, T25 |
-| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T25 |
-| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T25 |
-| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T25 |
-| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.37% VDD, 1.30% VSS (signoff) | L5, T25 |
-| DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T25 |
-| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 28,335 placed standard cells | L1 ca54b58, T25 |
+| Underruns in the workload | 0 | . | 0 (RTL); also 0 in the hops run's fast starts, beam entry packets and descriptors among a dwell's first beats (right behind another dwell and after a gap, 2.0 to 3.2 GBd), six non-symbol beats from the restore, eight inside 3.2 GBd dwells, and two framer-ahead cases with a queue head of the active dwell's pair after a dropped descriptor (1.0 and 3.2 GBd), which underran for 136 and 167 cycles with the earlier parser's wait; the hops run also passes on run T26's final netlist (signoff) | workload e91ad2c, hops 98aa8af |
+| Setup at 1.0 GHz | slack >= 0 | +145.8 ps (signoff) | +12.9 ps (signoff) | L5 d12ae6b, T26 bd233ae |
+| Hold at SS and FF | slack >= 0 | +11.4 ps SS, +5.7 ps FF (signoff) | +18.3 ps SS, +4.9 ps FF, worst of both modes (signoff) | L5, T26 |
+| Clock insertion | 600 ps | 180.4 ps at the last flop from clk_lane (own script) | 581.8 ps at the latest clk_core sink, `restore_step[18]` (own script) | L5, T26 |
+| Skew outside the schedule | 100 ps | 21.9 ps (signoff and own script) | clk_core 73.3 ps, clk_sym 2.8 ps (own script) | L5, T26 |
+| Skew schedule within 15 ps at SS | 15 ps | . | every group within 15 ps: coefficient banks -106.6 to -96.0 ps against -100, accumulator -59.3 to -57.0 ps against -60, output registers' mean +4.7 ps (own script, `runs/top_t26_skew_schedule.txt`) | T26 |
+| Port skew of the port registers (sign-off's clock check) | 50 ps | 8.9 ps (signoff) | 27.1 ps at `smp_data[114]` (signoff); clock-pin slew 49.4 ps at TT against 60 ps | L5, T26 |
+| Hold buffers | 8% lane, 10% top | 3.96% | 4.47% (2,429 cells) | L5, T26 |
+| SLVT cells | 35% | 0% | 0.72% (205 of 28,445) | L5, T26 |
+| Idle over full-load standard-cell power | 15% | . | 7.28% (own script, flat final netlists; 8.12 over 111.54 mW) | T26 |
+| Utilization | 58% lane, 52% top | 57.7% | 51.7% (own script) | L5, T26 |
+| Channels between partitions | 12 um | . | widest 10.824 um (the spine) | T26 |
+| Outline | about 2:1 | 44.93 x 84 um | 433.080 x 218.970 um (1.98:1), 94,832 um2 against 95,000 | L5, T26 |
+| Routing layers | M1 to M5 lane, M1 to M7 top | M1 to M5 (signoff) | M1 to M7 (signoff) | L5, T26 |
+| Static IR drop | 1.0% lane, 2.0% top | 0.44% (signoff) | 1.37% VDD, 1.30% VSS (signoff) | L5, T26 |
+| DRC and LVS | clean | clean (signoff) | clean (signoff) | L5, T26 |
+| Cells (estimate) | 24,000 lane, 16,000 top own | 12,087 synthesized at TAPS 12 | 28,445 placed standard cells | L1 ca54b58, T26 |
 | Coverage | 90% lines and branches | 100% | 98.4% lines, 96.5% branches (signoff, RTL) | e91ad2c, 98aa8af |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 13 of 13 | 28 of 30, 19 of 20 (signoff); survivor 14 is caught by the root gate simulation and sign-off's fault `root_gate_test_enable`, survivors 6 and 93 by no run (Gahnite-RRC verification, section 3) | e91ad2c, 98aa8af |
 
@@ -71,24 +63,21 @@ cannot reach the estimate at any accepted span, and no logic was added.
 
 Closed: the specification and interface, the review table (rows R1 to
 R11, S1 to S5 and T1 to T8), the reference model and both testbenches
-(every RTL run passes), the full RTL (frozen, with both gearbox changes and the parser mend),
-the lane taken to GDS with SIGNOFF PASS (run L5), and the top of the RTL
-of 5f2a26c, before the parser mend, taken to GDS with SIGNOFF PASS (run
-T25): clean routing, LVS, DRC, IR
-drop, gate-level simulation, structure and equivalence, setup and hold in
-both modes at every corner, the electrical limits, the clock-pin slew, the
-port skew and the faults. The project's own checks (scan shift, four-state,
-cell use, clock, floorplan figures, flat timing, idle ratio, skew schedule,
-root gate simulation, lane views against flat timing, gearbox room), each
-seen to fail on a bad input, are listed with their results on run T25 in
-its record. All of them pass on run T25 but the skew schedule table,
-which misses on `u_coef_bank_4` (-71.2 ps against -100 ps at SS, 13.8 ps
-outside its 15 ps; run T24 read -71.5 ps, and the cause is not traced).
-That miss is the one row of `signoff/pending`, a project row that sign-off
-does not judge. Flat timing of both levels reads setup +8.4 ps at SS and
-hold +9.0 ps in func mode and +2.7 ps in shift mode at FF.
+(every RTL run passes), the full RTL (frozen, with both gearbox changes
+and the parser mend), the lane taken to GDS and signed off (run L5), and
+the top of the current RTL taken to GDS and signed off (run T26): clean
+routing, LVS, DRC, IR drop, gate-level simulation, structure and
+equivalence, setup and hold in both modes at every corner, the electrical
+limits, the clock-pin slew, the port skew and the faults. The project's
+own checks (scan shift, four-state, cell use, clock, floorplan figures,
+flat timing, idle ratio, skew schedule, root gate simulation, lane views
+against flat timing, gearbox room), each seen to fail on a bad input, are
+listed with their results on run T26 in its record, and all of them pass.
+Flat timing of both levels reads setup +12.9 ps at SS and hold +4.9 ps
+in func mode and +0.2 ps in shift mode at FF. `signoff/pending` has no
+row.
 
-How the top closed, by class (records "Run T14" to "Run T25"):
+How the top closed, by class (records "Run T14" to "Run T26"):
 
 - Routing stage (commit 1a7bcec, run T16): the weak buffers of
   near-critical paths sized before the repair, the changed cells
@@ -128,16 +117,27 @@ How the top closed, by class (records "Run T14" to "Run T25"):
 - Last hold misses after the ECO stage: a hold trim stage swaps threshold
   voltages, which changes no wire (commit 39d19e9). In run T23 it mended
   three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
+- Make: the final SPEF, copied from the ECO stage with its date, is
+  dated anew (commit 50fd720), so a later make no longer runs the hold
+  trim again (it did
+  in the sign-off makes of runs T25 and T26, each time with the same
+  result).
+- Skew schedule: run T26 meets the table on every group without a change
+  to the schedule's scripts; `u_coef_bank_4`, which missed by 13.8 ps in
+  run T25, lies inside the banks' range.
 
 Open:
 
-- Margins of run T25 are thin in places: setup +8.4 ps at SS (the
-  window's shift select, `u_gearbox.read_pointer_q[4]` to
-  `u_window.window_q[238]`), hold +12.0 ps at FF at sign-off and +2.7 ps
-  in flat timing's shift mode at FF (`u_dwell_seq.time_q[30]/D`), port
-  skew 41.4 ps against 50 ps. The global route read -8.4 ps and the
-  detailed route -15.3 ps before the ECO stage, which swapped 39 cells to
+- Margins of run T26 are thin in places: setup +12.9 ps at SS (the
+  window's shift select, `u_gearbox.read_pointer_q[0]` to
+  `u_window.window_q[209]`), hold +4.9 ps at FF at sign-off and +0.2 ps
+  in flat timing's shift mode at FF (`sf_time[24]` to
+  `u_dwell_seq.time_q[24]/D`). The global route read -6.1 ps and the
+  detailed route -1.0 ps before the ECO stage, which swapped 52 cells to
   SLVT. The run used 14 threads.
+- Why `u_coef_bank_4` missed the skew schedule by 13.8 ps in runs T24 and
+  T25 and meets it in run T26 was not traced, so another layout may miss
+  it again.
 - A framer error costs more than before: once a symbol beat of another
   pair has been read during a dwell's intake, no later beat counts as the
   active dwell's, so a stray beat in the middle of a dwell makes it lose
@@ -160,8 +160,9 @@ Open:
   only when the head's symbols and an offered beat exceed 32 together, a
   state that the other fit terms exclude by argument, not by a proof that
   was run (Gahnite-RRC verification, section 3).
-- The integration notes describe run T18's top and its hand-off. They have
-  not been rewritten for run T25, and `make handoff` was not run on it.
+- The integration notes describe run T26's top and its hand-off; `make
+  handoff` was run on run T26's layout in the main checkout, not from a
+  clean checkout.
 - Run T19 failed the top's sign-off on clocks, electrical and record
   (record "Run T19"; causes in its section 3): port skew of `clk_core`
   70.7 ps at SS from the output registers' west subtree, clock-pin slew
@@ -194,18 +195,19 @@ Open:
   T19's logs and route parasitics (record "Run T21", section 4). Run T18 reused the
   lane and the top's synthesis of a clean rebuild of release 1.1 and
   changed commit once (record "Run T18").
-- The lane views still differ from flat timing by up to 38.7 ps at a lane
-  pin (record table `runs/top_t18_lane_views.txt`). Where the view is
-  optimistic for hold: samples 33.8 ps at SS (16.5 ps at `smp_valid` at FF,
-  where flat timing reads the top's worst hold, +6.2 ps), scan out 38.7 ps,
-  scan in 19.0 ps and coefficient data 12.6 ps. The view's setup and hold
+- The lane views still differ from flat timing by up to 37.9 ps at a lane
+  pin in run T26 (record table `runs/top_t26_lane_views.txt`). Where the
+  view is optimistic for hold: samples 31.3 ps at SS (at FF flat timing
+  reads hold down to +22.6 ps at the lane outputs, and the views up to
+  17.1 ps more, at `u_lane_6/smp_valid`), scan out 37.9 ps, scan in
+  19.0 ps and coefficient data 12.6 ps. The view's setup and hold
   arcs are single values for an ideal edge at the pin, and its
   clock-to-output arcs give the latest path to each output at every
   corner, as `write_timing_model` writes them; how much of each difference
   comes from these was not measured (Gahnite-RRC integration notes,
   section 2).
-- The ECO stage routes every lane-pin net again (1,687 of 1,877 nets in
-  run T18, 26 minutes of detailed route in 8 iterations). Routing again
+- The ECO stage routes every lane-pin net again (1,932 nets in run T26,
+  25 minutes of detailed route in 7 passes). Routing again
   only the lane pins near the changes stopped on DRT-1231 in a trial
   (record "Run T18", section 4), and where the first iteration's 5,700
   violations come from was not traced.
@@ -242,8 +244,7 @@ the active dwell's pair by the order rule alone while the queue head has
 that pair, so the active dwell keeps its own beats and the head's beats go
 in behind them (interface, section 6.4). The hops run's two framer-ahead
 cases of that kind underrun for 136 and 167 cycles with the earlier wait
-planted, and pass on the RTL. No layout holds this change yet: run T25 laid out
-the RTL before it.
+planted, and pass on the RTL and on run T26's final netlist.
 
 The select path departs from the one that the requirements describe. The
 accumulator's carry is registered one cycle ahead of the shift, so the
@@ -288,20 +289,15 @@ Gahnite-RRC integration notes, section 2). `build/` holds every result and
 may be a link to a cache folder; a stage reruns when the content of an
 input changes.
 
-`make -k -j2 THREADS=8 signoff` needs about 4 hours from an empty build
-folder on this machine (15 cores, 47 GB), added up from the stage times
-of run T18 and of the clean rebuild whose lane it took over (record "Run
-T18", section 3), not measured as one run. The lane flow (26 minutes)
-runs beside the top's synthesis; the top from its floorplan to the end
-of its ECO stage takes 2 hours 26 minutes, one stage at a time, with up
-to 23.1 GB in each detailed route; the top's sign-off (44 minutes) runs
-beside the scan, cell use, clock, floorplan and flat timing scripts and
-the idle ratio (about 11 minutes on 4 cores beside a sign-off run), whose
-simulation the `signoff` target now lists ahead of the top's sign-off so
-that it starts once the final netlists exist (not yet seen in a whole
-`make signoff`); the top's
-views and the skew schedule table take about 20 minutes after it. Make
-runs at most two jobs, so one detailed route runs at a time.
+From an empty build folder on this machine (15 cores, 47 GB), run T26
+took about 4 hours 7 minutes as three makes in a row: `make lane
+THREADS=8` (21 minutes, beside the top's synthesis), `make top
+THREADS=14` (2 hours 46 minutes from the floorplan to the top's views,
+one stage at a time, up to 23.3 GB in each detailed route) and `make -k
+-j2 THREADS=7 signoff` (60 minutes, of which the hold trim, run again
+before the fix of the SPEF's date, took 11). `make signoff` alone from an
+empty folder has not been timed as one run. Make runs at most two jobs,
+so one detailed route runs at a time.
 
 ## Release
 
@@ -344,10 +340,12 @@ commit 189fdaf passes the top's sign-off on run T19's finishing database
 (run T22), but no clean run of that commit was made before the RTL
 changed. Runs T23 and T24 laid out the first gearbox repair, and their
 tops failed sign-off (run T23 on static drop, die area and record, run
-T24 on electrical and record). Run T25, of the RTL of 5f2a26c, before the parser
-mend, passes at both levels in the main checkout, but it is not a release: no clean checkout
-of its commit has been built with `make signoff` from an empty folder, so
-release 1.1 stays the last release.
+T24 on electrical and record). Run T25, of the RTL before the parser
+mend, passed at both levels in the main checkout. Run T26, of the current
+RTL, is signed off in the main checkout, but it is not a release: no clean
+checkout of its commit has been built with one `make signoff` from an
+empty folder, and `signoff run --release` was not run on it, so release
+1.1 stays the last release.
 
 Release 1.0 (commit e202342, run T14b, record "Release 1.0: the run")
 was not signed off: the top gave SIGNOFF OPEN on the port skew of
