@@ -71,8 +71,10 @@ equivalence, setup and hold in both modes at every corner, the electrical
 limits, the clock-pin slew, the port skew and the faults. The project's
 own checks (scan shift, four-state, cell use, clock, floorplan figures,
 flat timing, idle ratio, skew schedule, root gate simulation, lane views
-against flat timing, gearbox room), each seen to fail on a bad input, are
-listed with their results on run T26 in its record, and all of them pass.
+against flat timing), each seen to fail on a bad input, are listed with
+their results on run T26 in its record, and all of them pass. The gearbox
+room check, also seen to fail on its faults, runs on the RTL in `make ci`
+and passes at commit 98aa8af.
 Flat timing of both levels reads setup +12.9 ps at SS and hold +4.9 ps
 in func mode and +0.2 ps in shift mode at FF. `signoff/pending` has no
 row.
@@ -119,9 +121,8 @@ How the top closed, by class (records "Run T14" to "Run T26"):
   three scan inputs 0.7 to 3.8 ps short at FF with three swaps.
 - Make: the final SPEF, copied from the ECO stage with its date, is
   dated anew (commit 50fd720), so a later make no longer runs the hold
-  trim again (it did
-  in the sign-off makes of runs T25 and T26, each time with the same
-  result).
+  trim again (it did in the sign-off makes of runs T25 and T26, each
+  time with the same result).
 - Skew schedule: run T26 meets the table on every group without a change
   to the schedule's scripts; `u_coef_bank_4`, which missed by 13.8 ps in
   run T25, lies inside the banks' range.
